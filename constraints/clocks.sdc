@@ -1,0 +1,22 @@
+# CLOCKS
+create_clock -name pclk -period $pclk_period [get_ports pclk]
+create_clock -name rclk -period 40.0 [get_ports rclk]
+
+set_clock_uncertainty -setup 0.225 [get_clocks pclk]
+set_clock_uncertainty -hold 0.05 [get_clocks pclk]
+set_clock_uncertainty -setup 1.0 [get_clocks rclk]
+set_clock_uncertainty -hold 0.05 [get_clocks rclk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# ON-CHIP VARIATION
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# PORT DRIVERS AND LOADS
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.030 [all_outputs]

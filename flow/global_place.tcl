@@ -1,0 +1,61 @@
+source flow/common.tcl
+read_libraries
+read_db $build/power_grid.odb
+read_constraints constraints/func.sdc
+set_wire_values
+set_routing_layers -signal $signal_layers
+set_dont_use $placement_dont_use
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $place_density
+
+# SCAN FLOPS
+# Each scan flop with its place, its clock and whether it is the first stage of a synchronizer:
+# a flop of the other clock drives its data input, or, inside a synchronizer instance, it drives
+# the data input of the next stage.
+set domain {}
+foreach clock {pclk rclk} {
+    foreach cell [all_registers -cells -clock [get_clocks $clock]] {
+        dict set domain [[sta::sta_to_db_inst $cell] getName] $clock
+    }
+}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set out [open $build/scan_flops.tsv w]
+puts $out "name\tx\ty\tclock\tfirst_stage"
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+    set name [$inst getName]
+    if {![dict exists $domain $name]} {
+        error "$name is clocked by neither pclk nor rclk"
+    }
+    set clock [dict get $domain $name]
+    set first_stage 0
+    set data [[$inst findITerm D] getNet]
+    if {$data ne "NULL"} {
+        foreach driver [$data getITerms] {
+            if {![$driver isOutputSignal]} continue
+            set source [[$driver getInst] getName]
+            if {[dict exists $domain $source] && [dict get $domain $source] ne $clock} {
+                set first_stage 1
+            }
+        }
+    }
+    set prefix [string range $name 0 [string last . $name]]
+    set output [[$inst findITerm Q] getNet]
+    if {[string match *sync* $prefix] && $output ne "NULL"} {
+        foreach load [$output getITerms] {
+            set next [[$load getInst] getName]
+            if {[[$load getMTerm] getName] eq "D" && $next ne $name && [string first $prefix $next] == 0} {
+                set first_stage 1
+            }
+        }
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    puts $out [format "%s\t%.3f\t%.3f\t%s\t%d" $name $x $y $clock $first_stage]
+}
+close $out
+
+save_stage global_place

@@ -1,0 +1,41 @@
+# FLOORPLAN
+set utilization 0.54
+set aspect_ratio 1.5
+set core_margin_x 10.08
+set core_margin_y 11.34
+set keepout_share 0.2
+set channel_height 120.0
+set south_gap 7.56
+set north_gap 7.56
+set macro_gap 4.8
+set table_gap 10.08
+set macro_halo 2.4
+set row_min_width 20.0
+set pin_pitch 4.0
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+set signal_layers Metal2-Metal5
+
+# POWER GRID
+set rail_width 0.44
+set macro_strap_width 2.0
+set macro_strap_pitch 20.0
+set tm1_width 4.0
+set tm1_spacing 6.0
+set tm1_pitch 60.0
+set tm2_width 4.0
+set tm2_spacing 6.0
+set tm2_pitch 60.0
+set supply_pins_north {0.15 0.40 0.65}
+set supply_pins_south {0.30 0.70}
+set supply_pin_length 20.0
+
+# PLACEMENT
+set place_density 0.60
+# Delay cells are kept for hold repair after the clock tree.
+set placement_dont_use {sg13g2_dl* sg13g2_sdf* sg13g2_dfrbp* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_*}
+
+# SCAN
+set scan_chains_pclk 7
+set scan_chains_rclk 1
+set scan_length_tolerance 0.05

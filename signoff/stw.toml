@@ -1,0 +1,63 @@
+include = "signoff/stw.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/flow/synth.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/mbist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# The default platform LEF lacks the kit's TopMetal via rules that the grid uses.
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
+       "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched into eight chains after global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.request", "u_regs.acknowledge", "pclk_reset_level"]
+reason = "four-phase ring handshake levels and the pclk reset level, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.request_write", "u_ring.request_address", "u_ring.request_data", "u_regs.response_status", "u_regs.response_data"]
+reason = "request and response words, held stable while the handshake that qualifies them is busy"
+
+[[crossing]]
+scheme = "reset"
+from = ["prst_n", "rrst_n"]
+modes = ["func", "mbist"]
+reason = "resets are asserted asynchronously and released through a reset synchronizer in their own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["prst_n", "rrst_n"]
+modes = ["shift"]
+reason = "in test mode the reset synchronizers are bypassed, so the reset ports drive the flops directly"
