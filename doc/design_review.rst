@@ -1,0 +1,239 @@
+Arjuno-STW design review
+========================
+
+This table holds the faults found in the plan of Arjuno-STW before design work,
+each with the case that fails, its severity, the fix now in the Arjuno-STW
+specification or the Arjuno-STW interface note, and the testbench run or flow
+check that covers it. The R rows come from the review of the plan, and the S
+rows from a second pass over it, whose fixes became rules of the interface
+note. The F rows were found while the sizes and margins of the specification
+were derived. A fix marked open waits for a change of the interface note.
+
+A fatal fault breaks every line, a serious one breaks a legal use of the
+block, and a minor one costs a budget or a margin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - With the sensors in phase the line starts at cycle 2,049 of the row,
+       but the read role rotated only at the next start of line (2,080).
+       Sensor 0 was read from the previous macro for 15 to 19 words, so
+       columns 0 to about 60 of each line came from the scan row before.
+       Waiting for the rotation gives 2,099 cycles of latency against 2,072.
+     - fatal
+     - Start of line moves only the write role. The sequencer latches each
+       sensor's read macro at line start and keeps it for the line. A start of
+       line that would claim a macro being read is flagged as an overrun.
+     - ``test=normal`` (pixels carry their scan-row number), ``test=skew``
+   * - R2
+     - Both lanes hold column 1,023 on the last cycle of seam 0. Copying lane 1
+       into lane 0 and stepping lane 1 by one gave 1,023 and then 1,024 again.
+       Columns 1,024 to 3,903 came out as 1,023 to 3,902, seams 1 and 2
+       blended columns one apart, and column 3,903 was never made.
+     - serious
+     - At a seam end lane 0 takes lane 1's state stepped by one column, and
+       lane 1 steps by two. Lane 1's mapper makes both results.
+     - ``test=normal``, ``test=seams`` (each beat against the model, seams at
+       nominal and shifted positions)
+   * - R3
+     - At a seam start lane 1 moves to a cold bank. Its first taps need 2 or 3
+       words, which one read a cycle delivers 1 to 2 cycles late, and the
+       2,048 cycles have no stall cycle. At slope 1.25 the taps can also cover
+       all four words, so a refill word that lands early overwrites a word
+       still in use.
+     - serious
+     - Each bank is prefilled at line start from the integer part of its
+       start state. Steady-state refill reads are issued from the position
+       pipe, and a word lands in the cycle its predecessor retires.
+     - ``test=seams`` (seam start at 5.2 pixels), ``test=slopes`` (0.75 and
+       1.25 across whole lines)
+   * - R4
+     - A burst arrives at one byte per ``rclk`` with no back-pressure, and a
+       toggle handshake per byte took 2 to 3 ``rclk``. About half the bytes of
+       a phase-table burst were lost.
+     - serious
+     - The ring node gathers a 64-bit word with its address and command, and
+       one crossing carries it, with 8 ``rclk`` per word (see F2).
+     - ``test=ring`` (64-word burst at the full ring rate, read back)
+   * - R5
+     - With a toggle handshake, ``prst_n`` made the acknowledge equal to the
+       request, and the ring reported success with data 0 for a write that
+       never happened. ``rrst_n`` flipped the request toggle, which ``pclk``
+       took as a write to ``0x0000`` with reset data.
+     - serious
+     - Four-phase level handshake whose levels reset to idle, word registers
+       without reset that change only while the handshake is idle, and status
+       ``0x02`` while the ring node sees ``pclk`` in reset.
+     - ``test=preset``, ``test=rreset``, ``test=resets``
+   * - R6
+     - Software clears enable at line cycle 100 and then writes. If the line
+       runs on, a sensor 3 start state written before cycle 1,504 enters the
+       running line, a new seam width changes the pixel count mid-line, and a
+       table access meets the lane's read in the same cycle. If the line stops
+       at once, ``out_sol`` is never followed by ``out_eol``.
+     - serious
+     - Enable and disable act at line boundaries. Configuration writes and
+       phase-table accesses are accepted only while the engine is idle, and
+       are refused and flagged otherwise.
+     - ``test=disable``
+   * - R7
+     - Tables loaded during BIST were silently lost. An enable during BIST
+       streamed March data as lines. After BIST each table word was 0, so each
+       pixel was 0, with no flag. A sensor write next to an A_BIST_EN edge
+       broke the datasheet's idle rule.
+     - serious
+     - BIST starts only when idle and, while busy, refuses enable,
+       configuration and table access. It masks the functional enables around
+       A_BIST_EN edges, clears ``tableN_loaded`` and invalidates the stored
+       rows.
+     - ``test=bist``
+   * - R8
+     - March C- on all 14 macros draws about 607 pJ a cycle, against about
+       126 pJ a cycle that the virus draws in the macros (typical Liberty, an
+       estimate). The IR sign-off under the virus did not bound BIST.
+     - serious
+     - BIST runs in five groups (each sensor's three macros, then both
+       tables), about 11,000 cycles.
+     - ``test=bist`` for the grouping. The drop during BIST is not analysed,
+       because sign-off takes the virus window only, and no run covers it
+       yet. A group still puts its current into one macro row.
+   * - R9
+     - A seam width of 0 was legal. The seam-start load and the seam-end copy
+       then fell in one cycle, lane 0 copied the old sensor's state, and the
+       pairing was one column off for the rest of the line.
+     - serious
+     - Widths are even, from 2 to 64. A write outside that range gets status
+       ``0x05``.
+     - ``test=seams`` (widths 2 and 64), ``test=ring`` (each status code)
+   * - R10
+     - The plan's storage alone came to about 4,200 flops before the ring,
+       BIST, sequencer and configuration, all of them 63.5 um2 scan flops.
+       Fanout trees, hold fixes and tie cells add 3,300 to 4,500 cells. With 8
+       taps that is 33,000 to 35,000 cells against about 31,000.
+     - minor
+     - Budgets restated at about 630,000 um2. ``TAPS`` is set from the first
+       synthesis count, likely 6 or 7.
+     - first synthesis count, entered in the specification, and sign-off's
+       ``placed_cells``
+   * - R11
+     - 0.6 ns of register skew plus a 0.3 ns SRAM clock advance gave about
+       0.9 ns within ``pclk``. The advance was not needed, because DOUT to
+       capture keeps about 0.5 ns with the full skew against it.
+     - minor
+     - No useful skew. The SRAM clock pins count in the 0.6 ns.
+     - skew script, over each register and SRAM clock pin at each corner
+   * - R12
+     - The outline came from the area before the scan swap and buffering, so
+       utilization after the swap was about 58%. A low area could also leave
+       too little width west of the keep-out for both 784.48 um tables.
+     - minor
+     - Utilization counts the scan-swapped netlist before placement
+       buffering. Below 2,012 um of width, table 1 moves under the keep-out.
+     - floorplan check in CI (utilization, keep-out, macro orientation)
+   * - R13
+     - Metal5 straps run parallel to the Metal1 rails and do not cross them,
+       and each macro has a separate VDDARRAY! pin.
+     - minor
+     - The rails reach TopMetal1 through via stacks. Metal5 straps cross the
+       macros' Metal4 pins, with VDDARRAY! on VDD.
+     - sign-off grid and ir, IR at 1.25 times virus power script
+   * - S1
+     - A staggered sensor that lags by 16 cycles has not finished its row *T*
+       when line *T* starts. "The row completed before the last one" is then
+       its row *T-2*, not *T-1*.
+     - serious
+     - Rows carry period numbers. A staggered sensor supplies its row of
+       period *T-1* whether or not its row *T* has finished.
+     - ``test=skew``
+   * - S2
+     - One sensor leads by 10 cycles and misses row *N*. Pairing by arrival
+       then joins its row *N+1* with the other sensors' row *N* in each later
+       line.
+     - serious
+     - Period numbers are given in 16-cycle skew windows, and a line is built
+       only from rows whose periods match after the stagger offset.
+     - ``test=rows`` (a missing row with sensor skew)
+   * - S3
+     - The ring has no ready signal and a fixed pass-through latency. A read
+       response can therefore collide on ``ring_out`` with a packet passing
+       through.
+     - serious
+     - Host rule. After a request that returns a response, the host sends
+       nothing else until the response is back.
+     - ``test=ring`` (back-to-back requests at the host rule's limit)
+   * - S4
+     - Enable is accepted while no line has started yet. The engine still
+       counts as idle, so a BIST start or a table load is accepted and the
+       first line runs on erased or changing tables.
+     - serious
+     - Idle means enable clear and no line in progress, so an accepted enable
+       makes the engine busy at once. A disable between lines acts at once.
+     - ``test=disable``
+   * - S5
+     - A ring reset falls inside a packet. After it the node takes the next
+       payload byte as the first byte of a header.
+     - serious
+     - Framing, with ``ring_in_valid`` high through a packet and low between
+       packets. After a reset the node ignores its input until it has seen
+       ``ring_in_valid`` low.
+     - ``test=rreset``
+   * - F1
+     - The latest sensor is 16 cycles late in period *T* and on time in
+       *T+1*. The rows of line *T+1* are complete 2,064 cycles after those of
+       line *T*, but at the planned pipeline line *T* is in progress for 2,066
+       cycles. Line *T+1* is dropped with ``FLAGS.line_overrun``, and the block
+       falls below one line per 2,080 cycles.
+     - serious
+     - Sensor lags must stay constant in operation (specification, section
+       Lag changes). A lag step of up to 7 cycles is absorbed by any design
+       within the latency budget, and 14 at the planned pipeline. A larger
+       step drops one line and flags it, as the interface note states.
+       Holding line *T+1* until line *T* ends, which would keep it within the
+       26-cycle latency budget, is open.
+     - ``test=skew`` (lag steps of up to 7 cycles, no line dropped). Steps
+       over 14 cycles are not tested.
+   * - F2
+     - A word takes the four phases of the handshake, 6 ``rclk`` with two
+       synchronizer edges per acknowledge edge, and 8 when both acknowledge
+       edges resolve late. The plan counted 3 to 4 for one round trip. At 8
+       ``rclk`` between the words of a full-rate burst the worst case has no
+       margin, and one more register in the loop loses words of a
+       phase-table burst.
+     - serious
+     - The ring node raises the request in the cycle in which it loads the
+       word and acts on a synchronized acknowledge at once (specification,
+       section Register ring). A longer loop needs a second word buffer.
+     - ``test=ring`` (64-word burst at the full ring rate). Late resolution
+       does not occur in RTL simulation and is not covered.
+   * - F3
+     - With seam 0 at (960, 64) and seam 1 at (1,024, 64), seam 0 ends at
+       column 1,023 and seam 1 starts at 1,024. The seam-start rule makes lane
+       0 take its two-column step on sensor 0 instead of moving to sensor 1,
+       and all of seam 1 is computed from the wrong sensor. With seam 0 at
+       column 0, the line-start rule loads lane 1 with sensor 0 instead of
+       sensor 1. Overlapping or unordered seams are accepted with status
+       ``0x00`` and have no defined output.
+     - serious
+     - The sequencer handles a seam end followed at once by a seam start, and
+       a seam at column 0 (specification, section Seam placement). Software
+       places seams in order inside the line. Refusing other placements at
+       enable is open.
+     - ``test=seams``, with touching seams and a seam at column 0 added.
+       Overlapping seams are not tested.
+   * - F4
+     - The plan had every run that streams lines print the three figures.
+       Sign-off's goals take the largest value over the runs, and
+       ``test=rows`` drops a line for its missing row, so its mean distance
+       between ``out_sol`` beats exceeds 2,080 cycles and the goal fails on a
+       correct design.
+     - minor
+     - Only ``test=workload`` prints ``line_cycles``, ``output_cycles`` and
+       ``latency_cycles`` (specification, section Verification).
+     - sign-off bench goals

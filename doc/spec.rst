@@ -1,0 +1,1076 @@
+Arjuno-STW specification
+========================
+
+Arjuno-STW stitches the rows of four overlapping contact sensors into one
+corrected line of 3,904 pixels for the line-scan camera. Each sensor has 1,024
+pixels of 12 bits, and neighbouring sensors overlap by up to 64 pixels at three
+seams. The block maps each output column to a position on its sensor with a
+cubic per sensor, resamples the sensor row there with a polyphase FIR, and
+feathers the two sensors together inside each seam. It is one flat block in IHP
+SG13G2, clocked by ``pclk`` at 133 MHz, with 14 SRAM macros and about 31,000
+placed standard cells. A register ring on a separate 25 MHz clock loads the
+configuration and starts memory BIST.
+
+The ports, the registers, the arithmetic and the outcome of each request are
+defined in the Arjuno-STW interface note, and the signals between units in the
+Arjuno-STW unit interfaces. They are not repeated here.
+
+Data flow
+---------
+
+Each sensor writes its row into a line store, four pixels to a 48-bit
+word. When the aligned rows of all four sensors are complete, the line
+sequencer starts one output line and two lanes walk it from column 0 to 3,903.
+Outside a seam, lane 0 computes the even column and lane 1 the odd column, and
+a beat of two pixels leaves in each cycle. Inside a seam, lane 0 resamples the
+left sensor and lane 1 the right sensor for the same column, and the feather
+merges the two into one pixel.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 8 52
+
+   * - unit
+     - module
+     - copies
+     - function
+   * - sensor input
+     - ``stw_sensor_in``
+     - 4
+     - input registers, 4-pixel packer, pixel count, row periods and stagger
+   * - line store
+     - ``stw_line_store``
+     - 4
+     - three ``stw_sram_256x48``, DOUT capture registers at the pins, read mux
+   * - row alignment
+     - ``stw_row_align``
+     - 1
+     - period windows, row validity, line start
+   * - line sequencer
+     - ``stw_sequencer``
+     - 1
+     - steps the pair and seam stretches of a line and the lane hand-overs
+   * - column mapper
+     - ``stw_mapper``
+     - 2
+     - cubic forward differences, one or two columns a cycle
+   * - window bank
+     - ``stw_window``
+     - 4
+     - 16 pixels of one sensor, refilled one word at a time
+   * - tap select
+     - ``stw_tap_select``
+     - 2
+     - bank select, then ``TAPS`` consecutive pixels out of 16
+   * - resampler
+     - ``stw_fir``
+     - 2
+     - ``TAPS`` products of pixel and coefficient, adder tree, round, clamp
+   * - phase table
+     - ``stw_phase_table``
+     - 2
+     - one ``stw_sram_64x64`` per lane
+   * - blend and output
+     - ``stw_blend``
+     - 1
+     - feather in seams, pairing, output register
+   * - ring node
+     - ``stw_ring``
+     - 1
+     - framing, pass-through, word gathering and responses in ``rclk``
+   * - register file
+     - ``stw_regs``
+     - 1
+     - configuration, status, table and BIST access in ``pclk``
+   * - memory BIST
+     - ``stw_mbist``
+     - 1
+     - March C- on the 14 macros through their BIST ports
+   * - wrappers
+     - ``stw_sram_256x48``, ``stw_sram_64x64``, ``stw_clock_gate``,
+       ``stw_sync``, ``stw_reset_sync``
+     -
+     - the only modules that name kit cells or macros
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 7 17 28
+
+   * - use
+     - macro
+     - count
+     - size (um)
+     - notes
+   * - line store
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - 12
+     - 596.48 x 118.78
+     - three per sensor, 256 words hold one row
+   * - phase table
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - 2
+     - 784.48 x 64.36
+     - one per lane, word = phase, byte *k* = tap *k*
+
+The macros cover 951,177 um2. Their signal pins sit on one long edge on
+Metal2, their supply pins run on Metal4, and they use no metal above Metal4.
+Because clock to DOUT is 5.32 ns at the slow corner, DOUT goes straight into a
+capture register placed at the pins, with no logic between. A_DLY is tied
+high, as the datasheet asks. A_BM and A_BIST_BM are tied high because all
+writes are full words. The datasheet also asks for one idle cycle (A_MEN and
+A_BIST_MEN low) before and after each change of A_BIST_EN.
+
+Normal operation
+----------------
+
+Line store and row alignment
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each sensor has three macros used in turn. A start of line moves the sensor's
+write role to the next macro. The read role does not follow it. At line start
+the sequencer latches, for each sensor, the macro that holds the sensor's row
+for this line and keeps it until the line ends. The line starts about 31
+cycles before the sensors' next start of line, and a role change at the next
+start of line would come too late.
+
+Rows are matched by period number. Starts of line that fall in one 16-cycle
+window get the same number, and line *T* is built from each sensor's row of
+period *T*, or of period *T-1* where the sensor's ``STAGGER`` bit is set (even
+sensors by default). The exact window and validity rules are in the interface
+note, section Row periods and alignment. Two consequences matter for the
+design:
+
+- A staggered sensor that lags by up to 16 cycles still supplies its row of
+  period *T-1*, whether or not its row *T* has finished when the line starts.
+- A missing row costs only the line that needed it. Later lines pair rows of
+  matching periods, so a sensor that leads by 10 cycles and missed one row
+  does not mix periods afterwards.
+
+With three macros, the macro that holds row *T-1* of a staggered sensor is
+claimed again by its row *T+2*. The worst case is a staggered sensor 3, whose
+reads run to the end of the line. Its last refill read is issued about 4,100
+cycles after the start of period *T*, and its row *T+2* claims the macro at
+4,160, which leaves 60 cycles. A line that starts 16 cycles late against a
+sensor with no lag leaves 44.
+
+Column mapper
+^^^^^^^^^^^^^
+
+.. list-table:: Number formats
+   :header-rows: 1
+   :widths: 40 60
+
+   * - quantity
+     - format
+   * - pixel
+     - 12 bits unsigned
+   * - mapper values ``x``, ``d1``, ``d2``, ``d3``
+     - 48-bit two's complement, 36 fraction bits
+   * - pixel index
+     - ``x`` [47:36], signed
+   * - phase
+     - ``x`` [35:30], 64 phases of 1/64 pixel
+   * - coefficient
+     - 8 bits signed, 6 fraction bits
+   * - product
+     - 21 bits signed
+   * - FIR sum (8 taps)
+     - 23 bits signed, then ``(sum + 32) >> 6`` clamped to 0 to 4,095
+   * - feather weight ``a``
+     - 9 bits, 0 to 256
+
+Each lane keeps the position and its three forward differences. Per cycle it
+steps one column (``x += d1``, ``d1 += d2``, ``d2 += d3``) or two (``x += 2*d1
++ d2``, ``d1 += 2*d2 + d3``, ``d2 += 2*d3``). The arithmetic is modulo 2^48 and
+the reference model reproduces it bit for bit. The loop is one register stage
+and cannot be pipelined, because the next column needs this column's state.
+
+The 36 fraction bits follow from the drift against the exact cubic. The only
+error is the rounding of the four start values to 2^-36, at most 2^-37 each.
+After *n* steps the position error is bounded by
+
+.. math::
+
+   e \le 2^{-37}\left(1 + n + \frac{n(n-1)}{2} + \frac{n(n-1)(n-2)}{6}\right)
+
+For *n* = 1,024 the bracket is 178,957,825 and *e* is 0.0013 pixel. Half a
+phase is 1/128 = 0.0078 pixel, and the drift stays six times below it. With 33
+fraction bits the bound would be 0.0104 pixel. 34 is the least that works,
+and 36 makes the word 12 integer bits plus 36 fraction bits. The 12 integer
+bits cover indexes from -2,048 to 2,047, and the taps clamp to 0 to 1,023.
+
+Lane states always stand for the column that the lane computes:
+
+- At line start lane 0 loads sensor 0 and lane 1 loads sensor 0 advanced by
+  one column.
+- At a seam start lane 0 takes its usual two-column step and lane 1 loads the
+  next sensor's start state, so both lanes compute the first seam column.
+- Inside a seam both lanes step one column.
+- At a seam end lane 0 takes lane 1's state stepped by one column, and lane 1
+  steps by two. Lane 1's mapper makes both results in the same cycle, and the
+  two mappers are placed side by side.
+
+Window and tap select
+^^^^^^^^^^^^^^^^^^^^^
+
+The taps read pixels through a 16-pixel window per sensor, four words of four
+pixels. With ``h = floor((TAPS - 1) / 2)``, lane 0 at index *i0* and lane 1 at
+*i1*, the taps of a pair cycle read pixels ``i0 - h`` to ``i1 - h + TAPS - 1``.
+At a slope of at most 1.25, *i1* - *i0* is at most 2, so the taps span at most
+``TAPS + 2`` pixels. For 8 taps that is 10 pixels, which can touch all four
+words (offset 3 in the first word). With 6 or 7 taps the span fits in three
+words and the window has one word spare.
+
+The window rule follows. The window of a sensor holds words *w* to *w+3*, where
+*w* is the word of the lowest tap. Word *w+4* is written into the slot of word
+*w* in the cycle in which the lowest tap first reaches word *w+1*, and not
+earlier, because with 8 taps word *w* can be in use until then. The lowest tap
+moves at most 3 pixels a cycle (below). In that cycle it is at most at
+``4w + 6`` and the highest tap at most at ``4w + 15``, and word *w+4* is first
+needed one cycle later. Steady-state refill reads are therefore issued from
+the position pipe, five cycles ahead of the tap select (address, SRAM,
+capture, read mux, window), and not from the mapper head.
+
+In pair cycles the position moves at most 2 x 1.25 = 2.5 pixels a cycle, and
+its integer part at most 3. The lowest tap therefore crosses at most one word
+boundary per cycle, and the refill needs at most 2.5 / 4 = 0.625 words a
+cycle, budgeted as 0.65, against the one read a cycle that a macro gives.
+Inside a seam each bank moves at most 1.25 pixels a cycle. Positions must
+increase with a slope from 0.75 to 1.25 pixels per column. Outside that range
+see Slopes outside the window range below.
+
+No stall cycle is free at a seam, because the pair and seam cycles fill the
+line budget (see Throughput). At line start each bank is therefore
+prefilled with its first four words, taken from the integer part of its
+sensor's start state. Banks 1 to 3 fill beside bank 0 from their macros,
+so a bank is warm when its seam starts.
+
+The tap select first picks the bank (4 to 1) and then ``TAPS`` consecutive
+pixels out of 16. For 8 taps each tap input chooses among 4 banks x 9 offsets,
+a 36-to-1 multiplexer per bit.
+
+Resampler, feather and output
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each lane reads its phase table at the phase of its column, one word a
+cycle, and multiplies tap *k* by byte *k*. The multipliers take two stages, the
+adder tree two, and the rounding and clamp one. The phase-table read (address
+from the mapper, SRAM, capture) runs beside the window refill.
+
+Inside seam *k* the feather weight rises by the seam's step per column and
+saturates at 256. The pairing stage collects two columns per beat. Outside the
+seams a beat leaves each cycle, and inside a seam after each second column.
+
+Throughput
+^^^^^^^^^^
+
+.. list-table:: Output line at the widest seams
+   :header-rows: 1
+
+   * - stretch
+     - columns
+     - cycles
+     - beats
+   * - pairs
+     - 3,712
+     - 1,856
+     - 1,856
+   * - seams (3 x 64)
+     - 192
+     - 192
+     - 96
+   * - line
+     - 3,904
+     - 2,048
+     - 1,952
+   * - between lines
+     -
+     - 32
+     -
+   * - row period
+     -
+     - 2,080
+     -
+
+A line takes ``(3904 + w0 + w1 + w2) / 2`` cycles, 2,048 at the widest seams,
+and lines start 2,080 cycles apart when the sensors send rows 2,080 cycles
+apart. The number of taps does not change the throughput.
+
+Note that a line is in progress from its start to its last beat, which is the
+pipeline depth plus 2,048 cycles. At the planned 18 cycles from line start to
+first beat that is 2,066 cycles, and only 14 of the 32 idle cycles are left
+before the next line start (see Lag changes).
+
+Latency
+^^^^^^^
+
+On the nominal pace the last pixel of a row arrives 2,046 cycles after its
+first. The first beat must leave within 2,072 cycles of the first pixel of the
+latest sensor's row, which leaves 26 cycles for the pipeline after the last
+pixel. We plan 21.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 12 14
+
+   * - stage
+     - cycles
+     - total
+   * - last pixel registered, word packed and written
+     - 2
+     - 2
+   * - row complete, line start
+     - 1
+     - 3
+   * - first prefill word (address, SRAM, capture, read mux, window)
+     - 5
+     - 8
+   * - three more prefill words, one read a cycle
+     - 3
+     - 11
+   * - tap select
+     - 1
+     - 12
+   * - multiply (2), adder tree (2), round and clamp (1)
+     - 5
+     - 17
+   * - feather (2), pairing and output register (2)
+     - 4
+     - 21
+   * - margin
+     - 5
+     - 26
+
+The three further prefill words are needed because, with 8 taps, the first
+pair can touch all four words of a bank. The planned latency is 2,067 cycles
+against the limit of 2,072.
+
+Special cases
+-------------
+
+Rows that are short, long or missing
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A short row is still used and its missing pixels read as zero. Pixels beyond
+the end of a row are dropped. Either case sets the sensor's bit in
+``FLAGS.short`` or ``FLAGS.long``, and the line leaves on schedule. A missing
+row costs the line that uses it,
+and a sensor that stops sending rows stops the output, with ``FLAGS.missing``
+showing which sensor. A start of line that would claim a macro still being read
+drops that row and sets ``FLAGS.row_overrun``. The rules are in the interface
+note, section Sensor input.
+
+Lag changes
+^^^^^^^^^^^
+
+Each sensor's lag against the others must stay constant in operation. Lines
+then start 2,080 cycles apart whatever the lags are. If the latest sensor's lag
+shrinks between two periods, the next line's rows are complete early by the
+same amount, and line *T+1* finds line *T* still in progress if the step is
+larger than the idle cycles that remain. The interface note drops that line
+and sets ``FLAGS.line_overrun``.
+
+Let the line start *k* cycles and the first beat *F* cycles after the last
+pixel of the latest row. Line *T* is in progress until ``F + 2047`` cycles
+after that pixel, and the rows of line *T+1* end ``2080 - d`` cycles after it
+for a step of *d* cycles. A step is absorbed while ``d <= 32 + k - F``. At the
+planned ``k = 3`` and ``F = 21`` that is 14 cycles. Any design within the
+latency budget (``k >= 1``, ``F <= 26``) absorbs 7. A step of up to 7
+cycles must not drop a line.
+
+Seam placement
+^^^^^^^^^^^^^^
+
+Seam starts and widths are even, and widths run from 2 to 64. Each seam
+therefore has a start cycle and a separate end cycle. The hand-over rules above
+also assume a pair cycle before each seam start and after each seam end, so
+the sequencer must handle the cases where a stretch of pairs is empty:
+
+- Seam 0 at column 0. At line start lane 1 loads sensor 1's start state, not
+  sensor 0 advanced by one column.
+- A seam end followed at once by the next seam start (``S1 = S0 + w0``). Lane 0
+  takes lane 1's state stepped by one column, and lane 1 loads the next
+  sensor's start state instead of stepping by two.
+
+Software must place seams in order and inside the line, with
+``S0 + w0 <= S1``, ``S1 + w1 <= S2`` and ``S2 + w2 <= 3904``. The registers
+accept other placements, and the output for them is not defined.
+
+Slopes outside the window range
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A mapping whose slope leaves 0.75 to 1.25 pixels per column can make the taps
+reach past the window. ``FLAGS.underrun`` is then set, the affected beats carry
+undefined values, and the line still runs to its end of line with normal
+timing. A slope of 3.0 moves the taps 1.5 words a cycle in pair cycles, more
+than one read a cycle can refill.
+
+Enable, disable and idle
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The engine is idle when ``CONTROL.enable`` is clear and no line is in
+progress. An accepted enable makes it busy at once, even before the first line
+starts, and a BIST start or a table access after it is refused. A disable
+lets a line in progress run to its end of line and acts at once between
+lines. Configuration writes, which the line path reads at any time during a
+line, and phase-table accesses are accepted only while the engine is idle and
+BIST is not busy. Each lane reads its single-port table in each cycle of a line.
+
+Memory BIST in operation
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+A BIST start is accepted only while the engine is idle. While BIST is busy it
+refuses enable, configuration writes and table accesses, and the sensors' rows
+are not stored. The controller masks the functional memory enables, sensor
+writes included, from the cycle before A_BIST_EN rises to the cycle after it
+falls. Because BIST leaves the macros erased, it clears both
+``tableN_loaded`` bits, which enable requires, and invalidates all stored
+rows. The first line after
+BIST is built only from rows that started after it.
+
+Register ring
+-------------
+
+The ring is an 8-bit daisy chain on ``rclk``. The packet formats, the status
+codes and the host rules are in the interface note, section Register ring.
+The points below shape the design:
+
+- ``ring_in_valid`` is high through a packet and low between packets. After a
+  ring reset the node ignores its input until it has seen ``ring_in_valid``
+  low, and it cannot take payload bytes for a header.
+- A packet for another node passes through two ``rclk`` cycles later, byte for
+  byte. The ring has no ready signal, so a response could otherwise collide
+  with pass-through traffic. The host sends nothing else after a request that
+  returns a response until that response is back, and the node starts a
+  response only while nothing is passing.
+- The node gathers a whole 64-bit word with its address and command before the
+  word crosses to ``pclk``. A burst at one byte per ``rclk`` then offers a word
+  every 8 ``rclk`` cycles.
+
+One four-phase handshake carries each word. The loop below assumes that the
+ring node raises the request in the cycle in which it loads the word, and acts
+on a synchronized acknowledge in the cycle after it leaves the synchronizer.
+
+.. list-table:: Handshake loop
+   :header-rows: 1
+   :widths: 60 40
+
+   * - event
+     - rclk edge
+   * - word loaded, request raised
+     - E
+   * - request seen and word carried out in pclk, acknowledge raised
+     - before E+1 (at most 4 pclk, 30 ns)
+   * - acknowledge seen, request lowered
+     - E+3
+   * - acknowledge lowered in pclk
+     - before E+4
+   * - acknowledge seen low, next word may be loaded
+     - E+6
+
+A late resolution in the acknowledge synchronizer adds one ``rclk`` cycle at
+each of the two acknowledge edges. A word therefore takes 6 to 8 cycles
+against the 8 cycles between the words of a full-rate burst, and the worst
+case leaves no margin. One more register anywhere in this loop loses words of
+a burst unless the node has a second word buffer.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 10 22 26 42
+
+   * - clock
+     - period
+     - source
+     - contents
+   * - ``pclk``
+     - 7.5 ns (133.3 MHz)
+     - west edge, sensor interface
+     - datapath, line store, register file, BIST
+   * - ``rclk``
+     - 40 ns (25 MHz)
+     - south edge
+     - ring node and its side of the handshake
+
+.. list-table:: Modes
+   :header-rows: 1
+   :widths: 10 10 10 10 10 50
+
+   * - mode
+     - pclk
+     - rclk
+     - ``scan_en``
+     - ``test_mode``
+     - case analysis and purpose
+   * - ``func``
+     - 7.5 ns
+     - 40 ns
+     - 0
+     - 0
+     - functional paths and scan capture
+   * - ``mbist``
+     - 7.5 ns
+     - 40 ns
+     - 0
+     - 0
+     - BIST select register output held at 1, which times the macros through
+       their BIST pins, used only by a BIST run
+   * - ``shift``
+     - 40 ns
+     - 40 ns
+     - 1
+     - 1
+     - scan shift, scan ports timed here only
+
+In ``func`` the BIST select is left free, and both sets of macro pins are
+timed there.
+
+Crossings
+^^^^^^^^^
+
+``pclk`` and ``rclk`` are asynchronous, and the ring handshake is the only
+crossing. The request and acknowledge levels each pass a two-flop ``stw_sync``.
+The request and response words have no reset and change only while the
+handshake is idle, and the receiving side reads them at least two of its clock
+edges after the level that guards them. The timing exceptions, with their
+reasons:
+
+- Synchronizer inputs are bounded to one ``pclk`` period (7.5 ns) with clock
+  latency ignored, and have no hold check, because hold has no meaning
+  between asynchronous clocks.
+- The request word into ``pclk`` and the response word into ``rclk`` get the
+  same bound. A word that arrives within 7.5 ns is stable before the
+  receiving side reads it, two of its clock edges after the guarding level.
+- The reset ports are bounded to 7.5 ns and have no hold check, because their
+  assertion has no launching clock.
+
+Resets
+^^^^^^
+
+Each reset is asserted asynchronously and released through ``stw_reset_sync``
+two edges of the domain's clock later. The interface note, section Resets,
+states what each reset alone clears, and that no port accepts a transfer while
+the logic behind it is in reset.
+
+Either reset must be held low for at least 160 ns (4 ``rclk`` periods):
+
+- ``prst_n`` alone must be seen by the ring node, so that a word in flight is
+  answered with status ``0x02`` and not left waiting for an acknowledge that
+  the reset cleared. The "pclk in reset" level passes a two-flop synchronizer
+  in ``rclk``. At 160 ns it is sampled high at three ``rclk`` edges or more.
+- ``rrst_n`` alone holds the request low. The register side must see it low
+  and drop its acknowledge (4 ``pclk``, 30 ns) before the node leaves reset,
+  because the node's acknowledge synchronizer restarts at 0 and would
+  otherwise take a stale acknowledge for the next word.
+
+After a ``pclk`` reset the register side takes no request until it has seen
+the request low. A request raised before the reset is then not carried out
+twice.
+
+Clock gating
+^^^^^^^^^^^^
+
+Each register group with a natural enable (window banks, idle lanes, packers,
+the register file, BIST, the ring node) sits behind ``stw_clock_gate``, built
+on sg13g2_slgcp_1 with its test enable on ``scan_en``.
+
+Design for test
+---------------
+
+The design has full scan. Flops are swapped for their scan twins after the
+floorplan and stitched by location after a first placement. There are 8 chains,
+7 in ``pclk`` and 1 in ``rclk``. No chain mixes clocks, so no lockup latch is
+needed, and no chain ends on the first stage of a synchronizer. At about 5,400
+flops, of which a few hundred are in the ring node, the ``pclk`` chains hold
+about 750 flops each and are balanced to within 5%. One load then takes about
+30 us at 40 ns. The scan ports are declared in the RTL, and the scan outputs
+are held low by ``scan_en`` outside ``shift``. In ``test_mode`` the reset
+synchronizers are bypassed and the reset ports reach the flops directly.
+
+Memory BIST runs March C- at ``pclk``, 10 operations per word. It tests the
+macros in five groups, the three macros of each sensor and then both phase
+tables, in ``4 x 10 x 256 + 10 x 64`` = 10,880 cycles plus a few per group,
+about 82 us. The groups keep the SRAM current near that of the power virus.
+From the typical Liberty (an estimate), all 14 macros at once would draw about
+607 pJ a cycle against about 126 pJ a cycle that the virus draws in the
+macros. A group draws roughly a fifth of the 607 pJ. Note that a group
+concentrates that current in one macro row, unlike the virus. BIST compares at
+the functional capture registers, and needs no extra DOUT registers. It
+leaves ``busy``, ``done`` and a 14-bit fail vector.
+
+Floorplan
+---------
+
+Outline
+^^^^^^^
+
+The outline is a rectangle of about 1.5:1, sized for a starting utilization
+of 54%.
+
+.. math::
+
+   \frac{A_{cells} + A_{macros}}{A_{core} - A_{keepout}} = 0.54
+
+*A_cells* is the standard-cell area of the synthesized netlist with scan flops
+swapped in, before placement buffering. The keep-out is a fifth of the width
+by a fifth of the height, 1/25 of the outline.
+
+For planning we take 630,000 um2 of cells. With 951,177 um2 of macros the free
+core must be 2,928,106 um2. The core is then 3,050,110 um2, or 2,139 x 1,426
+um. That rounds to the planning outline of about 2,150 x 1,435 um. The
+floorplan script solves the same equation with the core margins (10.08 um east
+and west, 11.34 um north and south) and the keep-out's overlap with them, which
+gives 2,164 x 1,443 um at this area. The figures below use that solution.
+
+.. list-table:: Outline at RTL freeze
+   :header-rows: 1
+
+   * - item
+     - planning
+     - measured at RTL freeze
+   * - cell area with scan flops (um2)
+     - 630,000
+     - *to be entered from the freeze netlist*
+   * - die (um)
+     - 2,164 x 1,443
+     - *to be entered*
+   * - utilization
+     - 0.54
+     - *to be entered*
+
+Both phase tables must fit west of the keep-out with their gaps, which needs
+``10.08 + 3 x 10.08 + 2 x 784.48`` = 1,609 um below 0.8 of the width, so a
+width of at least 2,012 um. That holds down to about 412,000 um2 of cells.
+Below it the script moves table 1 under the keep-out on the east side.
+
+Macro rows and channels
+^^^^^^^^^^^^^^^^^^^^^^^
+
+::
+
+            N: supply taps at 0.15, 0.40, 0.65 of the width
+       +----------------------------------------------+-------------+
+       | [ phase table 0 ]     [ phase table 1 ]      |  keep-out   |
+       |   lane 0 FIR            lane 1 FIR           |  (fuses)    |
+       |   window banks, tap select, mappers,         +-------------+
+       |   sequencer, register file       blend, output             |--> out_*
+       |        +====== row 3, sensor 3, pins down =====+           |
+   --> |        channel B: sensors 2 and 3                          |
+       |        +====== row 2, sensor 2, pins up   =====+           |
+       |        +====== row 1, sensor 1, pins down =====+           |
+   --> |        channel A: sensors 0 and 1                          |
+       |        +====== row 0, sensor 0, pins up   =====+  ring     |
+       |                                                   BIST     |
+       +------------------------------------------------------------+
+         scan_*, test_mode     S: taps at 0.30, 0.70    ring_*, rclk
+
+Each sensor's three line-store macros form one row of
+``3 x 596.48 + 2 x 4.8`` = 1,799.04 um, centred in the core. Rows 0 and 1 face
+channel A and rows 2 and 3 face channel B. Rows 1 and 2 stand back to back,
+with their pinless edges 4.8 um apart under a placement blockage.
+
+.. list-table:: Vertical stack from the south core edge
+   :header-rows: 1
+
+   * - item
+     - height (um)
+   * - gap
+     - 7.56
+   * - row 0
+     - 118.78
+   * - channel A
+     - 120
+   * - row 1
+     - 118.78
+   * - gap
+     - 4.8
+   * - row 2
+     - 118.78
+   * - channel B
+     - 120
+   * - row 3
+     - 118.78
+   * - total
+     - 727.48
+
+Positions are snapped up to the 3.78 um cell row, which adds a few microns.
+The north band above row 3 is then about 690 um high at the planning outline.
+The keep-out takes the top 289 um of it at the east side, for 433 um of width.
+
+A channel is 120 um high, 32 cell rows once snapped. It holds, for two sensors,
+the input registers, the packers, the write drivers, the capture registers of
+six macros, the read muxes and the BIST compare. That is about 620 flops, or
+39,000 um2 of scan flops, and about 80,000 um2 with logic and hold buffers (an
+estimate). Against ``2,144 x 120`` = 257,000 um2 of channel that is about 31%,
+which leaves room for the pin escapes of six macros.
+
+The end gaps beside the rows are ``(2,144 - 1,799) / 2`` = 172 um wide each at
+the planning outline, and 96 um at the narrowest outline that still takes both
+phase tables. Only 48-bit words, their addresses and the BIST bus leave the
+channels through them, to the window banks in the north band. The window banks
+sit next to the tap select and the lanes. The crossbar from four banks to
+the multiplier inputs stays in the north band and crosses no channel.
+
+The phase tables line the north edge, pins facing south, and each lane sits
+under its table. Blend and output sit at the east edge below the keep-out.
+The ring node and the BIST controller sit in the south-east end gap beside
+their pins.
+
+Keep-out
+^^^^^^^^
+
+The keep-out at the north-east corner is reserved for the chip's fuse bank. It
+carries a hard placement blockage and routing blockages on Metal1 to Metal5.
+No cell, rail, strap or via below TopMetal1 enters it.
+
+Pins
+^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 36 10 22 22
+
+   * - side
+     - ports
+     - pins
+     - span at 4 um pitch
+     - room
+   * - west
+     - ``sensor_*`` of sensors 0 and 1 in the mouth of channel A, of sensors
+       2 and 3 in channel B
+     - 4 x 14
+     - 52 um per sensor
+     - 57 um, half a mouth
+   * - west
+     - ``pclk``, ``prst_n`` at mid-height
+     - 2
+     -
+     - west end gap
+   * - east
+     - ``out_*``
+     - 27
+     - 104 um
+     - 393 um between row 3 and the keep-out
+   * - south
+     - ``ring_*``, ``rclk``, ``rrst_n``, east of the rows
+     - 20
+     - 76 um
+     - 152 um
+   * - south
+     - ``scan_*``, ``test_mode``, west of the rows
+     - 18
+     - 68 um
+     - 152 um
+
+Signal routing uses Metal2 to Metal5, and pins sit on Metal3 (west and east)
+and Metal2 (south).
+
+Clock
+^^^^^
+
+``pclk`` enters at mid-height on the west edge, in the west end gap. The tree
+spreads its leaf buffers, with no clusters at SRAM clock pins or in the
+multiplier array, because bunched buffers there make the worst IR drop. No
+useful skew is planned. The SRAM clock pins count in the 0.6 ns ``pclk`` skew
+like any register.
+
+Power grid and IR drop
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - layer
+     - direction
+     - use
+   * - Metal1
+     - horizontal
+     - cell rails, 0.44 um, reaching TopMetal1 through via stacks
+   * - Metal5
+     - horizontal
+     - over the macros only, 2 um straps at a 20 um pitch, crossing their
+       Metal4 pins with VDDARRAY! on VDD
+   * - TopMetal1
+     - vertical
+     - VDD and VSS pairs, 4 um wide, 6 um apart, 60 um pitch
+   * - TopMetal2
+     - horizontal
+     - VDD and VSS pairs, 4 um wide, 6 um apart, 60 um pitch
+
+Metal5 runs parallel to the rails and does not cross them. The rails therefore
+reach the grid through via stacks, and Metal5 stays free for signals over the
+logic.
+
+The chip feeds each rail at five TopMetal2 taps, at 0.15, 0.40 and 0.65 of the
+width on the north edge and at 0.30 and 0.70 on the south edge, with VSS beside
+VDD on the next strap. At the planning outline the north taps sit at 325, 866
+and 1,407 um, all west of the keep-out at 1,731 um. These are the block's only
+supply pins.
+
+TM2.bR asks for 5 um between TopMetal2 lines where one is wider than 5 um and
+they run side by side for over 50 um. The straps are 4 um wide at a 6 um gap,
+so the rule holds as built, and it still holds if a strap is widened to clear
+a hot spot while the gap stays at 5 um or more. The same applies to any ring.
+
+The static drop must stay within 2% of the supply on each rail at 1.25 times
+the virus power, on the typical corner (1.20 V), which is 24 mV. A static drop
+scales with current. At the virus power itself the limit is
+2% / 1.25 = 1.6%, or 19.2 mV, and sign-off checks that figure. A project script
+reports the drop at 1.25 times the virus power against 2%. The 2% is the
+block's share, measured from its taps, and the chip grid's drop is added at
+the top.
+
+The workload is the testbench run ``+test=workload`` (see Verification),
+windowed by its ``virus_start_ns`` and ``virus_end_ns`` figures. Hot spots
+under this load are cleared locally with added straps and vias and by spreading
+clustered clock buffers, with timing still closed in every mode.
+
+Cell and area budget
+--------------------
+
+.. list-table:: Estimate at 8 taps
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - group
+     - cells
+     - area
+   * - flops, all scan flops at 63.5 um2
+     - 5,400
+     - 343,000 um2
+   * - logic
+     - 22,000
+     -
+   * - buffers, clock, hold and tie cells
+     - 3,500
+     -
+   * - placed
+     - about 31,000
+     - about 630,000 um2
+
+The count is sign-off's ``placed_cells``, without fill, decap or tap cells.
+Fanout-8 trees for scan enable, reset and clock, and the tie cells of flops
+without reset, add about 2,000 cells before any repair. Tie cells for the tied
+SRAM pins are shared up to a fanout of 8. The locked ceiling is 62,000 cells.
+
+A tap costs about 700 cells in each lane, so one step of ``TAPS`` moves the
+count by about 1,400. The estimate puts 8 taps at 33,000 to 35,000 cells, so 6
+or 7 taps come closest to 31,000. ``TAPS`` is set after the first synthesis to
+the value, from 6 to 8, that gives the count nearest 31,000.
+
+.. list-table:: First synthesis
+   :header-rows: 1
+
+   * - item
+     - value
+   * - cells at 8 taps
+     - *to be entered from the first synthesis*
+   * - ``TAPS`` chosen
+     - *to be entered with its reason*
+
+Timing budget
+-------------
+
+Timing is checked at the slow corner (1.08 V, 125 C) for setup and at the slow
+and fast corners for hold, with 5% OCV, scan flops and clock gates in place.
+Placed timing is brought within 5% of the period by RTL changes before the
+first full pass.
+
+.. list-table:: Binding paths
+   :header-rows: 1
+   :widths: 30 70
+
+   * - path
+     - budget
+   * - SRAM DOUT to capture
+     - 7.5 - 0.225 (uncertainty) - 5.59 (5.32 ns with 5% OCV) = 1.69 ns for
+       setup, wire and skew. With the full 0.6 ns skew against it about 0.5 ns
+       is left (an estimate), so no logic may stand between.
+   * - mapper step
+     - a 3-input 48-bit add and a mux in one cycle, with no pipelining
+       possible. The two mappers are placed together because lane 0 takes
+       lane 1's result at a seam end.
+   * - tap select
+     - a 36-to-1 mux per bit in one cycle
+   * - multiplier
+     - 12 x 8 bits in two stages
+
+.. list-table:: Port budgets
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - ports
+     - external
+     - left inside
+   * - ``sensor_*``
+     - 3.0 ns input delay
+     - 7.5 - 3.0 - 0.225 = 4.275 ns to the port register
+   * - ``out_*``
+     - 3.75 ns output delay
+     - 7.5 - 3.75 - 0.225 = 3.525 ns from the port register
+   * - ``ring_*``
+     - 16 ns each way
+     - 40 - 16 - 1.0 = 23 ns
+   * - ``scan_*`` (``shift``)
+     - 16 ns each way
+     - 40 - 16 - 0.225 = 23.775 ns
+   * - ``prst_n``, ``rrst_n``
+     - 7.5 ns maximum delay
+     -
+
+Port delays are taken against the mean ``pclk`` arrival at the registers.
+Each sensor input and pixel output has one register at the port, and the skew
+at those registers counts against the port budget. Inputs are driven by
+sg13g2_buf_4 and outputs drive 30 fF.
+
+The hold uncertainty is 50 ps on both clocks. The SRAM inputs need 0.85 to
+1.08 ns of hold at the slow corner. The write bus of each sensor and the
+shared BIST bus are hold-fixed once at the net root, not at each macro. Hold
+buffers must stay under 10% of the cell area, about 63,000 um2 at the planned
+area.
+
+The ``pclk`` skew over every register and SRAM clock pin must stay within
+0.6 ns at each corner.
+
+Verification
+------------
+
+The specification and a bit-true reference model come first. The model writes
+the expected outputs for the testbench into ``tests/cases/``, together with its
+generator. The self-checking testbench ``tb/stw_tb.sv`` is written from this
+specification and the interface note, independently of the RTL. It selects one
+run with ``+test=NAME``. Sign-off appends ``+period_ns=7.5`` as the last
+plusarg, and ``pclk`` must run at that period, with ``rclk`` at 40 ns. The
+twelve runs must take under 40 s together in Verilator.
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+   :widths: 14 86
+
+   * - run
+     - covers
+   * - ``normal``
+     - a few lines with identity mapping and nominal seams. Pixels carry their
+       scan-row number, so a one-row slip fails. Each beat is compared with
+       the model.
+   * - ``workload``
+     - the power virus. 20,000 cycles of full-swing pseudo-random pixels in
+       every valid slot, all seams at width 64, a phase change every column,
+       both lanes busy, all four sensors writing, rows 2,080 cycles apart.
+       Prints the figures below.
+   * - ``seams``
+     - widths 2 and 64 at nominal and shifted positions, a seam start at a
+       fractional position (5.2 pixels), different tables in the two lanes
+   * - ``slopes``
+     - slopes 0.75 and 1.25 across whole lines with no underrun, and 3.0, which
+       sets ``FLAGS.underrun`` while the line keeps its framing
+   * - ``skew``
+     - odd sensors up to 16 cycles late, staggered sensors up to 16 cycles
+       late, starts of line aligned, and lag steps of up to 7 cycles, with rows
+       of the right period in every seam
+   * - ``rows``
+     - short, long and missing rows and their flags, a missing row with sensor
+       skew and no mixed periods afterwards, and a sensor that stops
+   * - ``bist``
+     - BIST passing on all 14 macros, a start with sensors running, enable
+       refused until both tables are rewritten, and the first line after BIST
+       built only from rows that started after it
+   * - ``ring``
+     - reads, writes, refused writes, every status code, a 64-word phase-table
+       burst at the full ring rate read back, pass-through with its two-cycle
+       latency, and back-to-back requests at the host rule's limit
+   * - ``disable``
+     - disable at line cycles 1, 1,000 and 2,047, each followed at once by a
+       phase-table write, a phase-table read and a BIST start, a BIST start or
+       table load refused while an enable is pending, and a disable between
+       lines
+   * - ``preset``
+     - ``prst_n`` alone for 160 ns in mid-traffic at every ``pclk`` offset
+       across a ring write and a read, an access in the first cycle after it,
+       outputs and flags afterwards
+   * - ``rreset``
+     - ``rrst_n`` alone for 160 ns at every ``rclk`` offset across a write and
+       a read and inside a long burst, input ignored until ``ring_in_valid``
+       is seen low, an access right after it
+   * - ``resets``
+     - both resets together for 160 ns from a random state reached by random
+       traffic, then a normal access and a normal line
+
+The ``workload`` run prints ``FIGURE name value`` lines, and no other run
+prints the first three. Sign-off checks the largest value over the runs that
+print a figure, and runs that drop lines or stop a sensor on purpose would
+exceed the limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 62 16
+
+   * - figure
+     - definition
+     - limit
+   * - ``line_cycles``
+     - mean ``pclk`` cycles between consecutive ``out_sol`` beats while the
+       sensors send rows 2,080 cycles apart
+     - 2,080
+   * - ``output_cycles``
+     - largest count of cycles from a line's ``out_sol`` beat to its
+       ``out_eol`` beat, inclusive
+     - 2,048
+   * - ``latency_cycles``
+     - largest count of cycles from the first pixel of the latest sensor's
+       aligned row to that line's first output beat
+     - 2,072
+   * - ``virus_start_ns``, ``virus_end_ns``
+     - simulation times of the start and end of the 20,000-cycle window of
+       full activity
+     -
+
+Sign-off covers the testbench on the RTL and the netlists (the ``bist`` run
+on the final netlist), coverage, mutants, equivalence, clock-domain crossings,
+timing in each mode at both corners, port budgets, electrical rules, the
+power grid, static IR drop at the virus's power, DRC and LVS. CI runs the
+lock, design and bench checks, the flow through global placement, the
+equivalence of its last netlist with the RTL, and the early sign-off check.
+
+The project's scripts cover only what sign-off does not. Each of them must be
+seen to fail once on a bad input, and a script that cannot run (missing file,
+report section or tool, crash, time-out) fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - script
+     - fails when
+   * - scan shift
+     - a pattern shifted through any of the 8 chains in ``shift`` does not
+       come out unchanged after the chain's length
+   * - four-state reset
+     - any control output (``out_valid``, ``out_sol``, ``out_eol``,
+       ``ring_out_valid``, ``scan_out``) is unknown after both resets
+   * - utilization
+     - the floorplan's utilization by the formula above is not 0.54 within
+       the rounding of the outline
+   * - keep-out
+     - a cell, rail, strap or via below TopMetal1 lies in the keep-out
+   * - pin sides
+     - a port is off the side given in the pin table
+   * - macro orientation
+     - a macro's pin edge does not face its channel, or a phase table's does
+       not face south
+   * - tap points
+     - a supply pin is off its five positions, off TopMetal2, or over the
+       keep-out
+   * - TM2.bR spacing
+     - two TopMetal2 lines closer than 5 um run side by side for over 50 um
+       while one is wider than 5 um
+   * - pclk skew
+     - the skew over every register and SRAM clock pin exceeds 0.6 ns at any
+       corner
+   * - hold-buffer share
+     - hold buffers take 10% of the cell area or more
+   * - IR at 1.25 times virus power
+     - the static drop on either rail exceeds 2% at 1.25 times the virus power
