@@ -136,18 +136,23 @@ stagger bit is clear, or of period *T-1* if it is set. Line *T* starts in
 the cycle after the last of these rows ends, provided that:
 
 - ``CONTROL.enable`` is set,
-- no line is in progress (from its start to its last output beat), and
+- no line is still reading its rows, and
 - every one of these rows is valid.
 
-If the rows are all present but a line is still in progress, line *T* is
-dropped and ``FLAGS.line_overrun`` is set. If a row is missing, line *T* is
+A line reads its rows from its start until at most 8 cycles after its last
+column cycle. Its last beats may still be on their way to the ports when the
+next line starts, so a period whose latest sensor is up to 16 cycles earlier
+than in the period before still gets its line.
+
+If the rows are all present but a line is still reading its rows, line *T*
+is dropped and ``FLAGS.line_overrun`` is set. If a row is missing, line *T* is
 never made and the output waits for the next complete period. A row of an
 older period that has no partner is never used.
 
 A row is valid when it started after the pclk domain left reset and after the
 last memory BIST ended, and was not dropped for overrun. Each sensor has
 three row buffers used in turn. A start of line takes the next buffer. If
-that buffer holds a row that the line in progress is reading, the new row is
+that buffer holds a row that a line is still reading, the new row is
 dropped and ``FLAGS.row_overrun`` bit *s* is set.
 
 Latency and throughput
@@ -163,6 +168,11 @@ nominal pace).
 
 Column mapping and resampling
 -----------------------------
+
+Seams must lie in order with at least one pair cycle before, between and
+after them: ``S0 >= 2``, ``Sk + wk + 2 <= Sk+1`` and ``S2 + w2 <= 3902``.
+The register checks only evenness and the width range, and the output of a
+line with seams outside these rules is not defined.
 
 Output columns are numbered 0 to 3903. Sensor 0 covers columns 0 to
 ``S0 + w0 - 1``, sensor 1 covers ``S0`` to ``S1 + w1 - 1``, sensor 2 covers
@@ -181,7 +191,9 @@ column ``c_s``. One column step is, in this order and modulo 2^48::
 The state at column ``c`` is the start state after ``c - c_s`` steps. The
 block may take two columns in one step; the result is the same. The pixel
 index ``i`` is bits [47:36] of ``x`` read as a signed number, and the phase
-``p`` is bits [35:30].
+``p`` is bits [35:30]. The index never wraps: a start state whose position
+leaves the range -2,048 to 2,047 within its sensor's columns is outside the
+supported mappings below.
 
 Taps. With ``TAPS`` taps and ``h = floor((TAPS - 1) / 2)``, tap *k*
 (0 to ``TAPS - 1``) reads pixel ``i - h + k`` of the sensor's row. An index

@@ -83,6 +83,13 @@ Line path to memory side
      - line path
      - high from the cycle after ``line_start`` to the cycle of the line's
        last beat on the ports, inclusive
+   * - ``line_reading``
+     - line path
+     - high from the cycle after ``line_start`` until the line path no
+       longer reads this line's buffers or uses its windows, at most 8
+       cycles after the line's last column cycle. The memory side uses it,
+       not ``line_active``, for the line-start and overrun rules, so a
+       line can start while the previous line's last beats drain.
    * - ``line_done``
      - line path
      - one-cycle pulse with the last beat of a line
@@ -116,6 +123,17 @@ The line path clamps word addresses to 0 to 255 itself, and replicates the
 edge pixel for taps beyond the row. It reads a sensor's buffer only between
 ``line_start`` and the end of ``line_active``, and a phase table only while
 ``line_active`` is high.
+
+The memory side raises ``line_start`` in cycle *x + 3* when the last row of
+the line ends with the sensor port in cycle *x* (its 1,024th pixel, its time
+limit or the next start of line), and it does not use ``line_done``.
+
+Line path timing
+----------------
+
+With ``line_start`` high in cycle *t*, the beat of column cycle *n* of the
+line (counted from 0) is on ``out_*`` in cycle *t + n + 16*, so the first
+beat leaves 16 cycles after ``line_start``.
 
 Control to the pclk units
 -------------------------
@@ -201,4 +219,6 @@ one four-phase handshake carries it.
 ``request`` is synchronized into pclk and ``acknowledge`` and
 ``pclk_in_reset`` into rclk by ``stw_sync``. After a pclk reset, the register
 side waits until it has seen ``request`` low before it takes a request, so
-that a request raised before the reset is never carried out twice.
+that a request raised before the reset is never carried out twice. If the ring
+node sees ``pclk_in_reset`` while it waits for ``acknowledge``, it lowers
+``request`` without it and answers the word with ``0x02``.
