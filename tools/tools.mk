@@ -5,3 +5,7 @@ EQUIV := eqcheck
 
 SYNTH_RUN = $(SYNTH) tools/synth.tcl
 PNR_RUN = $(PNR) -exit
+EQUIV_RUN = bash tools/equiv.sh
+
+# Batch simulation for the project's checks, kit cells without timing
+SIM_BATCH = tools/simulate.sh
