@@ -160,6 +160,21 @@ def check_utilization(scan_block, block, keepout, settings):
            f"(target {target}, scan flops in, before placement buffering)")
 
 
+# The keep-out fills a corner of the die, so a routed segment can only enter it with an end point
+# inside it, and the points of each wire suffice.
+def wire_points(wire):
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    while True:
+        opcode = decoder.next()
+        if opcode == odb.dbWireDecoder.END_DECODE:
+            return
+        if opcode == odb.dbWireDecoder.POINT:
+            yield decoder.getLayer().getName(), *decoder.getPoint()[:2]
+        elif opcode == odb.dbWireDecoder.POINT_EXT:
+            yield decoder.getLayer().getName(), *decoder.getPoint_ext()[:2]
+
+
 def check_keepout(block, keepout):
     hard = [box_um(block, blockage.getBBox()) for blockage in block.getBlockages() if not blockage.isSoft()]
     report("keepout", any(covers(box, keepout) for box in hard), "hard placement blockage over the keep-out")
@@ -184,8 +199,9 @@ def check_keepout(block, keepout):
                 if layers & low and overlap(box_um(block, sbox), keepout):
                     shapes += 1
         wire = net.getWire()
-        if wire is not None and overlap(box_um(block, wire.getBBox()), keepout):
-            shapes += 1
+        if wire is not None:
+            shapes += sum(1 for layer, x, y in wire_points(wire)
+                          if layer in low and overlap([microns(block, x), microns(block, y)] * 2, keepout))
     report("keepout", shapes == 0, f"{shapes} rails, straps or wires below TopMetal1 inside")
     pins = [bterm.getName() for bterm in block.getBTerms() for bpin in bterm.getBPins()
             if overlap(box_um(block, bpin.getBBox()), keepout)]
