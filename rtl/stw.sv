@@ -1,6 +1,6 @@
 // Arjuno-STW stitching and distortion-correction engine.
 module stw #(
-  parameter int TAPS = 8
+  parameter int TAPS = 6
 ) (
   input  logic        pclk,
   input  logic        prst_n,

@@ -1,0 +1,534 @@
+import argparse
+import pathlib
+import random
+import sys
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+
+import stw_model as model
+from stw_model import Config, Engine, Segment, Seam, fixed
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+PERIOD = 2080
+IDENTITY = [0, 1 << 36, 0, 0]
+
+
+# TABLES
+
+def pack(coefficients):
+    word = 0
+    for k, value in enumerate(coefficients):
+        word |= (value & 0xFF) << (8 * k)
+    return word
+
+
+def interpolating_table(taps, lane):
+    """Linear interpolation between taps h and h+1, with unused bytes filled."""
+    half = (taps - 1) // 2
+    table = []
+    for phase in range(64):
+        coefficients = [0] * 8
+        coefficients[half] = 64 - phase
+        coefficients[half + 1] = phase
+        for k in range(taps, 8):
+            coefficients[k] = 0x55 + lane
+        table.append(pack(coefficients))
+    return table
+
+
+def random_table(taps, rng):
+    """Interpolating kernels with noise, so that outputs swing and sometimes clamp."""
+    half = (taps - 1) // 2
+    table = []
+    for phase in range(64):
+        coefficients = [rng.randint(-6, 6) for _ in range(8)]
+        coefficients[half] += 64 - phase
+        coefficients[half + 1] += phase
+        if half >= 1:
+            coefficients[half - 1] -= phase // 8
+        if half + 2 < taps:
+            coefficients[half + 2] -= (63 - phase) // 8
+        for k in range(taps, 8):
+            coefficients[k] = rng.randint(-128, 127)
+        table.append(pack([max(-128, min(127, c)) for c in coefficients]))
+    return table
+
+
+# MAPPINGS
+
+def smooth_map(rng, first, last, changing_phase=True):
+    """A gentle cubic whose slope keeps at least 1/64 pixel away from whole pixels."""
+    columns = last - first + 1
+    while True:
+        slope = 1.0 + rng.choice([-1, 1]) * rng.uniform(0.025, 0.065)
+        curve = rng.uniform(-4e-6, 4e-6)
+        cubic = rng.uniform(-4e-9, 4e-9)
+        state = [fixed(rng.uniform(-1.5, 12.0)), fixed(slope), fixed(curve), fixed(cubic)]
+        xs, slopes = model.walk(state, columns)
+        values = [model.signed(s, 48) / (1 << 36) for s in slopes]
+        if not all(0.9 <= v <= 1.1 and abs(v - 1.0) > 0.018 for v in values):
+            continue
+        phases = [model.position(x)[1] for x in xs]
+        if changing_phase and any(a == b for a, b in zip(phases, phases[1:])):
+            continue
+        return state
+
+
+def cubic_map(x, slope, curve=0.0, cubic=0.0):
+    return [fixed(x), fixed(slope), fixed(curve), fixed(cubic)]
+
+
+# PIXELS
+
+def tagged(scan_line, sensor):
+    """Pixels that carry the scan line in [11:8], so a row from the wrong period shows."""
+    return [((scan_line & 0xF) << 8) | ((n + 37 * sensor) & 0xFF) for n in range(model.ROW_PIXELS)]
+
+
+def noise(rng, count=model.ROW_PIXELS):
+    return [rng.randrange(4096) for _ in range(count)]
+
+
+# CASES
+
+class Case:
+    def __init__(self, name, taps):
+        self.name = name
+        self.taps = taps
+        self.config = Config()
+        self.written = Config()
+        self.segments = []
+        self.writes = []                        # (segment, address, words)
+        self.script = []                        # register set-up, accesses and events, in bench order
+
+    def segment(self, **options):
+        segment = Segment(len(self.segments), self.config.copy(), **options)
+        self.write_changes(segment.name)
+        self.segments.append(segment)
+        self.script.append(("config", segment.name))
+        return segment
+
+    def access(self, phase, write, address, data=0):
+        """A ring access that the bench makes in the given phase of its run."""
+        self.script.append(("access", phase, write, address, data))
+
+    def event(self, name, value=None):
+        self.script.append((name, value))
+
+    def accesses(self):
+        """Each access with the status and read data that the register model gives."""
+        registers = model.Registers()
+        expected = []
+        for step in self.script:
+            if step[0] == "config":
+                for index, address, words in self.writes:
+                    for offset, word in enumerate(words if index == step[1] else []):
+                        if registers.write(address + offset, word) != model.DONE:
+                            raise model.ModelError(f"{self.name}: set-up write to {address + offset:#06x} fails")
+            elif step[0] == "access":
+                _, phase, write, address, data = step
+                if write:
+                    status, result = registers.write(address, data), 0
+                else:
+                    status, result = registers.read(address)
+                expected.append(phase << 156 | int(write) << 152 | address << 136 | data << 72
+                                | status << 64 | result)
+            elif step[0] == "bist_end":
+                registers.bist_end()
+            elif step[0] == "line_active":
+                registers.line_active = step[1]
+            elif step[0] == "clear_flags":
+                registers.write(0x0002, model.FLAG_MASK)
+        return expected
+
+    def write_changes(self, index):
+        """Register writes that bring the device from what was written to self.config."""
+        old, new = self.written, self.config
+        if new.stagger != old.stagger or any(a.word() != b.word() for a, b in zip(new.seams, old.seams)):
+            self.writes.append((index, 0x0003, [new.stagger] + [seam.word() for seam in new.seams]))
+        if new.maps != old.maps:
+            self.writes.append((index, 0x0010, [value for state in new.maps for value in state]))
+        for lane in range(2):
+            if new.tables[lane] != old.tables[lane]:
+                self.writes.append((index, 0x0100 * (lane + 1), list(new.tables[lane])))
+        self.written = new.copy()
+
+    def build(self):
+        engines = [Engine(self.taps, advances) for advances in (False, True)]
+        results = []
+        for engine in engines:
+            flags = [engine.run(segment) for segment in self.segments]
+            counts = []
+            total = 0
+            for segment in self.segments:
+                total += sum(1 for line in engine.lines if line.segment == segment.name)
+                counts.append(total & 0xFFFF)
+            results.append((engine, flags, counts))
+        first, second = results
+        if first[1] != second[1] or [l.beats for l in first[0].lines] != [l.beats for l in second[0].lines]:
+            raise model.ModelError(f"{self.name}: the outcome depends on the buffer order after a row overrun")
+        return first
+
+    def write(self, folder, command, check=False):
+        """Write the case files, or with check, list those that differ from them."""
+        engine, flags, counts = self.build()
+        header = f"// generated by {command}"
+        stale = []
+
+        events = []
+        pixels = []
+        for segment in self.segments:
+            for start, sensor, sol, pace, values in sorted(segment.events, key=lambda e: (e[1], e[0])):
+                events.append(segment.name << 60 | sensor << 58 | int(sol) << 57 | pace << 54
+                              | len(values) << 41 | start << 20 | len(pixels))
+                pixels.extend(values)
+
+        config = []
+        for index, address, words in self.writes:
+            config.append(index << 60 | 1 << 56 | address << 16 | len(words))
+            config.extend(words)
+        config.append(0xF << 56)
+
+        lines = []
+        beats = []
+        for line in engine.lines:
+            first = line.first_pixel - line.offset
+            last = line.last_end - line.offset
+            lines.append(line.segment << 124 | int(line.checked) << 123 | line.config.seam_field() << 64
+                         | (first & 0xFFFFFFFF) << 32 | (last & 0xFFFFFFFF))
+            beats.extend(line.beats)
+
+        checks = []
+        for index, segment in enumerate(self.segments):
+            mask = model.FLAG_MASK & ~model.REFUSED
+            if not segment.underrun and not model.window_safe(segment.config):
+                mask &= ~model.UNDERRUN
+            mask &= ~segment.unsure
+            checks.append(counts[index] << 48 | mask << 20 | flags[index])
+
+        accesses = self.accesses()
+        counts_file = [len(events), len(pixels), len(config), len(lines), len(self.segments),
+                       self.taps, len(accesses)]
+
+        def dump(name, values, digits):
+            text = "\n".join(f"{v:0{digits}x}" for v in values)
+            path = folder / name
+            if check:
+                if not path.exists() or path.read_text() != f"{header}\n{text}\n":
+                    stale.append(str(path.relative_to(ROOT)))
+            else:
+                folder.mkdir(parents=True, exist_ok=True)
+                path.write_text(f"{header}\n{text}\n")
+
+        dump("counts.hex", counts_file, 8)
+        dump("events.hex", events, 16)
+        dump("pixels.hex", pixels, 3)
+        dump("config.hex", config, 16)
+        dump("lines.hex", lines, 32)
+        dump("beats.hex", beats, 6)
+        dump("checks.hex", checks, 16)
+        dump("accesses.hex", accesses, 40)
+        return engine, flags, stale
+
+
+def period(segment, start, rows, skew=(0, 0, 0, 0)):
+    for sensor in range(4):
+        if rows[sensor] is not None:
+            segment.row(sensor, start + skew[sensor], rows[sensor])
+
+
+def scan_rows(scan_line, stagger):
+    """Tagged rows of one period: a staggered sensor already sees the next scan line."""
+    return [tagged(scan_line + ((stagger >> s) & 1), s) for s in range(4)]
+
+
+def case_normal(taps):
+    case = Case("normal", taps)
+    for address, (_, _, _, value) in sorted(model.register_map().items()):
+        if value is not None:
+            case.access(0, False, address)
+    case.config.tables = [interpolating_table(taps, 0), interpolating_table(taps, 1)]
+    segment = case.segment()
+    for p in range(5):
+        period(segment, p * PERIOD, scan_rows(p, case.config.stagger))
+    case.access(1, False, 0x0001)
+    case.access(1, True, 0x0000, 1)
+    case.access(1, False, 0x0001)
+    case.event("line_active", True)
+    case.access(2, False, 0x0001)
+    case.event("line_active", False)
+    case.event("clear_flags")
+    case.access(3, True, 0x0000, 0)
+    case.access(3, False, 0x0001)
+    return case
+
+
+def case_workload(taps):
+    rng = random.Random(2080)
+    case = Case("workload", taps)
+    case.config.tables = [random_table(taps, rng), random_table(taps, rng)]
+    firsts = model.first_columns(case.config)
+    lasts = model.last_columns(case.config)
+    case.config.maps = [smooth_map(rng, firsts[s], lasts[s]) for s in range(4)]
+    segment = case.segment()
+    for p in range(12):
+        period(segment, p * PERIOD, [noise(rng) for _ in range(4)])
+    return case
+
+
+def case_seams(taps):
+    rng = random.Random(64)
+    case = Case("seams", taps)
+    case.config.tables = [random_table(taps, rng), random_table(taps, rng)]
+    case.config.stagger = 0
+
+    # narrowest seams at the nominal starts
+    case.config.seams = [Seam(960, 2, 128), Seam(1920, 2, 128), Seam(2880, 2, 200)]
+    segment = case.segment()
+    for p in range(2):
+        period(segment, p * PERIOD, [noise(rng) for _ in range(4)])
+
+    # widest seams, shifted, with sensor 1 starting at 5.2 pixels
+    case.config.seams = [Seam(900, 64, 4), Seam(1950, 64, 5), Seam(2816, 64, 3)]
+    firsts = model.first_columns(case.config)
+    lasts = model.last_columns(case.config)
+    case.config.maps = [smooth_map(rng, firsts[s], lasts[s], False) for s in range(4)]
+    case.config.maps[1] = cubic_map(5.2, 0.97)
+    segment = case.segment()
+    for p in range(2):
+        period(segment, p * PERIOD, [noise(rng) for _ in range(4)])
+
+    # mixed widths, back to the staggered sensors
+    case.config.seams = [Seam(1000, 2, 256), Seam(1900, 64, 4), Seam(2900, 34, 8)]
+    case.config.maps = [list(IDENTITY) for _ in range(4)]
+    case.config.maps[3] = cubic_map(-2.5, 1.0)
+    case.config.stagger = 0x5
+    segment = case.segment()
+    for p in range(2):
+        period(segment, p * PERIOD, [noise(rng) for _ in range(4)])
+    return case
+
+
+def case_slopes(taps):
+    rng = random.Random(75)
+    case = Case("slopes", taps)
+    case.config.tables = [random_table(taps, rng), random_table(taps, rng)]
+    case.config.stagger = 0
+
+    case.config.maps = [cubic_map(3.3 + s, 0.75) for s in range(4)]
+    segment = case.segment()
+    for p in range(2):
+        period(segment, p * PERIOD, [noise(rng) for _ in range(4)])
+
+    case.config.maps = [cubic_map(-3.0 + 0.7 * s, 1.25) for s in range(4)]
+    segment = case.segment()
+    for p in range(2):
+        period(segment, p * PERIOD, [noise(rng) for _ in range(4)])
+
+    # slope from 0.76 up to 1.24 across each sensor, with a cubic term
+    columns = 1024
+    cubic = 1.0e-9
+    curve = (0.48 - cubic * columns * (columns - 1) / 2) / columns
+    case.config.maps = [cubic_map(1.1 * s, 0.76, curve, cubic) for s in range(4)]
+    segment = case.segment()
+    period(segment, 0, [noise(rng) for _ in range(4)])
+
+    # far outside the window: a slope of 3.0 on sensor 2
+    case.config.maps = [list(IDENTITY) for _ in range(4)]
+    case.config.maps[2] = cubic_map(0.0, 3.0)
+    segment = case.segment()
+    segment.underrun = True
+    period(segment, 0, [noise(rng) for _ in range(4)])
+
+    case.config.maps = [list(IDENTITY) for _ in range(4)]
+    segment = case.segment()
+    period(segment, 0, [noise(rng) for _ in range(4)])
+    return case
+
+
+def case_skew(taps):
+    case = Case("skew", taps)
+    case.config.tables = [interpolating_table(taps, 0), interpolating_table(taps, 1)]
+    stagger = case.config.stagger
+    # A period whose latest row is 16 cycles earlier than the one before still
+    # gets its line. Odd rows set the latest row because the staggered rows of
+    # a line came one period earlier.
+    skews = [
+        (0, 0, 0, 0),
+        (0, 16, 0, 9),                          # odd sensors late
+        (16, 9, 7, 16),                         # staggered sensors late
+        (16, 16, 16, 16),
+        (3, 16, 16, 10),
+        (16, 16, 0, 16),                        # sensor 2 opens the window alone
+        (5, 16, 11, 12),
+        (0, 0, 0, 0),                           # latest row 16 cycles earlier
+        (0, 12, 0, 10),
+    ]
+    segment = case.segment()
+    for p, skew in enumerate(skews):
+        period(segment, p * PERIOD, scan_rows(p, stagger), skew)
+    return case
+
+
+def case_rows(taps):
+    case = Case("rows", taps)
+    case.config.tables = [interpolating_table(taps, 0), interpolating_table(taps, 1)]
+    stagger = case.config.stagger
+    scan = 0
+
+    def rows():
+        nonlocal scan
+        scan += 1
+        return scan_rows(scan, stagger)
+
+    # short and long rows
+    segment = case.segment()
+    period(segment, 0, rows())
+    data = rows()
+    data[2] = data[2][:1000]
+    data[1] = data[1] + [0xABC, 0x123, 0xFFF]
+    period(segment, PERIOD, data)
+    period(segment, 2 * PERIOD, rows())
+
+    # slow sensor 3, and stray pixels from sensor 0 between its rows
+    segment = case.segment()
+    data = rows()
+    period(segment, 0, [data[0], data[1], data[2], None])
+    segment.row(3, 0, data[3][:690], pace=3)
+    segment.row(0, 2060, [0x777, 0x888], sol=False)
+    period(segment, PERIOD, rows())
+
+    # missing odd row, then missing staggered row
+    segment = case.segment()
+    period(segment, 0, rows())
+    data = rows()
+    data[1] = None
+    period(segment, PERIOD, data)
+    period(segment, 2 * PERIOD, rows())
+    segment = case.segment()
+    period(segment, 0, rows())
+    data = rows()
+    data[2] = None
+    period(segment, PERIOD, data)
+    period(segment, 2 * PERIOD, rows())
+    period(segment, 3 * PERIOD, rows())
+
+    # sensor 3 one cycle outside the skew window
+    segment = case.segment()
+    period(segment, 0, rows())
+    period(segment, PERIOD, rows(), (0, 0, 0, 17))
+    scan += 1
+    for p in range(2, 4):
+        period(segment, p * PERIOD, rows())
+
+    # a second line's rows complete while the first line runs
+    segment = case.segment()
+    period(segment, 0, rows())
+    for start in (3200, 4300):
+        for sensor, values in enumerate(rows()):
+            segment.row(sensor, start, values, pace=1)
+    period(segment, 7400, rows())
+    period(segment, 7400 + PERIOD, rows())
+
+    # rows 700 cycles apart while a line reads, without stagger so that every
+    # sensor's third start of line finds its buffer in use. The note leaves
+    # open whether the pixels of a dropped row count as long.
+    case.config.stagger = 0
+    segment = case.segment()
+    segment.unsure = sum(model.long(s) for s in range(4))
+    period(segment, 0, rows())
+    for start in (2080, 2780, 3480):
+        period(segment, start, [values[:300] for values in rows()])
+    for p in range(2, 5):
+        period(segment, 2080 + p * PERIOD, rows())
+    case.config.stagger = stagger
+
+    # sensor 1 stops
+    segment = case.segment()
+    period(segment, 0, rows())
+    for p in range(1, 4):
+        data = rows()
+        data[1] = None
+        period(segment, p * PERIOD, data)
+    return case
+
+
+def case_bist(taps):
+    case = Case("bist", taps)
+    case.config.tables = [interpolating_table(taps, 0), interpolating_table(taps, 1)]
+    stagger = case.config.stagger
+    segment = case.segment()
+    for p in range(3):
+        period(segment, p * PERIOD, scan_rows(p, stagger))
+    case.access(0, True, 0x0000, 1)
+    case.event("clear_flags")
+    case.access(1, True, 0x0000, 0)
+    case.access(1, False, 0x0001)
+
+    # rows while BIST starts and runs: none of them may be used
+    segment = case.segment(enabled=False, rows_valid=False, invalidate=True)
+    for p in range(4):
+        period(segment, p * PERIOD, scan_rows(3 + p, stagger))
+    case.access(2, True, 0x0008, 1)
+    case.access(2, False, 0x0001)
+    case.access(2, False, 0x0009)
+    case.access(2, True, 0x0000, 1)
+    case.access(2, True, 0x0003, 0x5)
+    case.access(2, True, 0x0004, Seam(960, 64, 4).word())
+    case.access(2, True, 0x0200, 0x40)
+    case.access(2, False, 0x0103)
+    case.access(2, True, 0x0008, 1)
+    case.access(2, False, 0x0002)
+    case.access(2, True, 0x0002, model.REFUSED)
+    case.event("bist_end")
+    case.access(3, False, 0x0009)
+    case.access(3, False, 0x0001)
+    case.access(3, False, 0x0105)
+    case.access(3, False, 0x023F)
+    case.event("clear_flags")
+    case.access(4, True, 0x0000, 1)
+
+    # BIST leaves both tables at zero, so both are written again
+    tables = case.config.tables
+    case.written.tables = [[0] * 64, [0] * 64]
+    case.config.tables = [tables[0], [0] * 64]
+    case.segment()
+    case.access(5, False, 0x0001)
+    case.access(5, True, 0x0000, 1)
+    case.config.tables = tables
+    segment = case.segment()
+    for p in range(3):
+        period(segment, p * PERIOD, scan_rows(7 + p, stagger))
+    case.access(6, True, 0x0000, 1)
+    case.access(6, False, 0x0002)
+    case.access(6, True, 0x0002, model.REFUSED)
+    return case
+
+
+CASES = [case_normal, case_workload, case_seams, case_slopes, case_skew, case_rows, case_bist]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the bench cases in tests/cases/ from the model.")
+    parser.add_argument("--taps", type=int, default=8, choices=range(2, 9), metavar="N")
+    parser.add_argument("--only", nargs="*", default=None)
+    parser.add_argument("--check", action="store_true", help="compare with the files instead of writing them")
+    arguments = parser.parse_args()
+
+    command = f"python3 model/generate.py --taps {arguments.taps}"
+    stale = []
+    for make in CASES:
+        case = make(arguments.taps)
+        if arguments.only and case.name not in arguments.only:
+            continue
+        engine, flags, differ = case.write(ROOT / "tests" / "cases" / case.name, command, arguments.check)
+        stale.extend(differ)
+        print(f"{case.name}: {len(engine.lines)} lines, flags "
+              + " ".join(f"{f:05x}" for f in flags))
+    if stale:
+        print("out of date: " + " ".join(stale))
+        sys.exit(1)
+
+
+if __name__ == "__main__":
+    main()
