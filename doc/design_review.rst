@@ -7,7 +7,7 @@ specification or the Arjuno-STW interface note, and the testbench run or flow
 check that covers it. The R rows come from the review of the plan, and the S
 rows from a second pass over it, whose fixes became rules of the interface
 note. The F rows were found while the sizes and margins of the specification
-were derived. A fix marked open waits for a change of the interface note.
+were derived, and their fixes are now rules of the interface note and the RTL.
 
 A fatal fault breaks every line, a serious one breaks a legal use of the
 block, and a minor one costs a budget or a margin.
@@ -118,8 +118,10 @@ block, and a minor one costs a budget or a margin.
        Fanout trees, hold fixes and tie cells add 3,300 to 4,500 cells. With 8
        taps that is 33,000 to 35,000 cells against about 31,000.
      - minor
-     - Budgets restated at about 630,000 um2. ``TAPS`` is set from the first
-       synthesis count, likely 6 or 7.
+     - Budgets restated at about 630,000 um2. ``TAPS`` is 6, the setting
+       nearest 31,000 cells from the first synthesis (29,641, 31,002 and
+       32,372 cells at 6, 7 and 8 taps). Every setting places above 31,000,
+       and route-final placed 37,610 cells, within the 62,000 ceiling.
      - first synthesis count, entered in the specification, and sign-off's
        ``placed_cells``
    * - R11
@@ -191,14 +193,14 @@ block, and a minor one costs a budget or a margin.
        cycles. Line *T+1* is dropped with ``FLAGS.line_overrun``, and the block
        falls below one line per 2,080 cycles.
      - serious
-     - Sensor lags must stay constant in operation (specification, section
-       Lag changes). A lag step of up to 7 cycles is absorbed by any design
-       within the latency budget, and 14 at the planned pipeline. A larger
-       step drops one line and flags it, as the interface note states.
-       Holding line *T+1* until line *T* ends, which would keep it within the
-       26-cycle latency budget, is open.
-     - ``test=skew`` (lag steps of up to 7 cycles, no line dropped). Steps
-       over 14 cycles are not tested.
+     - Fixed. The line-start and overrun rules use ``line_reading``, which
+       falls at most 8 cycles after the line's last column cycle, so line
+       *T+1* can start while the last beats of line *T* drain. A period whose
+       latest sensor is up to 16 cycles earlier than in the period before
+       gets its line, with 23 cycles of room at the widest seams
+       (specification, section Lag changes).
+     - ``test=skew`` (a latest sensor 16 cycles late in one period and on time
+       in the next, no line dropped)
    * - F2
      - A word takes the four phases of the handshake, 6 ``rclk`` with two
        synchronizer edges per acknowledge edge, and 8 when both acknowledge
@@ -221,12 +223,13 @@ block, and a minor one costs a budget or a margin.
        sensor 1. Overlapping or unordered seams are accepted with status
        ``0x00`` and have no defined output.
      - serious
-     - The sequencer handles a seam end followed at once by a seam start, and
-       a seam at column 0 (specification, section Seam placement). Software
-       places seams in order inside the line. Refusing other placements at
-       enable is open.
-     - ``test=seams``, with touching seams and a seam at column 0 added.
-       Overlapping seams are not tested.
+     - Placement rule of the interface note: ``S0 >= 2``,
+       ``Sk + wk + 2 <= Sk+1`` and ``S2 + w2 <= 3902``, so a pair cycle lies
+       before, between and after the seams. The registers check only evenness
+       and the width range, and other placements have no defined output
+       (specification, section Seam placement).
+     - ``test=seams``, within the rule. Touching, overlapping and unordered
+       seams and a seam at column 0 are outside the rule and not tested.
    * - F4
      - The plan had every run that streams lines print the three figures.
        Sign-off's goals take the largest value over the runs, and

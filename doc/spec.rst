@@ -7,9 +7,9 @@ pixels of 12 bits, and neighbouring sensors overlap by up to 64 pixels at three
 seams. The block maps each output column to a position on its sensor with a
 cubic per sensor, resamples the sensor row there with a polyphase FIR, and
 feathers the two sensors together inside each seam. It is one flat block in IHP
-SG13G2, clocked by ``pclk`` at 133 MHz, with 14 SRAM macros and about 31,000
-placed standard cells. A register ring on a separate 25 MHz clock loads the
-configuration and starts memory BIST.
+SG13G2, clocked by ``pclk`` at 133 MHz, with 14 SRAM macros and a plan of
+about 31,000 placed standard cells. A register ring on a separate 25 MHz clock
+loads the configuration and starts memory BIST.
 
 The ports, the registers, the arithmetic and the outcome of each request are
 defined in the Arjuno-STW interface note, and the signals between units in the
@@ -110,7 +110,8 @@ merges the two into one pixel.
      - RM_IHPSG13_1P_64x64_c2_bm_bist
      - 2
      - 784.48 x 64.36
-     - one per lane, word = phase, byte *k* = tap *k*
+     - one per lane, word = phase, byte *k* = tap *k*, bytes 6 and 7 unused
+       at 6 taps
 
 The macros cover 951,177 um2. Their signal pins sit on one long edge on
 Metal2, their supply pins run on Metal4, and they use no metal above Metal4.
@@ -174,7 +175,7 @@ Column mapper
      - 8 bits signed, 6 fraction bits
    * - product
      - 21 bits signed
-   * - FIR sum (8 taps)
+   * - FIR sum (up to 8 taps)
      - 23 bits signed, then ``(sum + 32) >> 6`` clamped to 0 to 4,095
    * - feather weight ``a``
      - 9 bits, 0 to 256
@@ -246,20 +247,32 @@ sensor's start state. Banks 1 to 3 fill beside bank 0 from their macros,
 so a bank is warm when its seam starts.
 
 The tap select first picks the bank (4 to 1) and then ``TAPS`` consecutive
-pixels out of 16. For 8 taps each tap input chooses among 4 banks x 9 offsets,
-a 36-to-1 multiplexer per bit.
+pixels out of 16, at offsets 0 to ``16 - TAPS``. At 6 taps each tap input
+chooses among 4 banks x 11 offsets, a 44-to-1 multiplexer per bit. The offset
+is formed from the bank's next refill word and waits in a short pipe until
+that refill has landed, so the select itself is one register stage.
 
 Resampler, feather and output
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 Each lane reads its phase table at the phase of its column, one word a
-cycle, and multiplies tap *k* by byte *k*. The multipliers take two stages, the
-adder tree two, and the rounding and clamp one. The phase-table read (address
-from the mapper, SRAM, capture) runs beside the window refill.
+cycle, and multiplies tap *k* by byte *k*. The resampler has four stages:
+
+- 12 x 4 partial products on the low and high nibble of each coefficient,
+- products combined and added in pairs,
+- the pair sums accumulated with the rounding constant,
+- the clamp to 0 to 4,095.
+
+The phase-table read (address from the mapper, SRAM, capture) runs beside the
+window refill, and its address is delayed so that the coefficients arrive with
+the taps.
 
 Inside seam *k* the feather weight rises by the seam's step per column and
-saturates at 256. The pairing stage collects two columns per beat. Outside the
-seams a beat leaves each cycle, and inside a seam after each second column.
+saturates at 256. Outside the seams both weights are 256, and each lane passes
+through the same multipliers unchanged. The blend takes three stages (weighted
+products, feather and pixel select, output register), and the pairing register
+holds the even column of a seam until the odd one joins it. Outside the seams a
+beat leaves each cycle, and inside a seam after each second column.
 
 Throughput
 ^^^^^^^^^^
@@ -294,12 +307,15 @@ Throughput
 
 A line takes ``(3904 + w0 + w1 + w2) / 2`` cycles, 2,048 at the widest seams,
 and lines start 2,080 cycles apart when the sensors send rows 2,080 cycles
-apart. The number of taps does not change the throughput.
+apart. The number of taps does not change the throughput. The ``workload``
+run measured ``line_cycles`` 2,080 and ``output_cycles`` 2,048 against limits
+of 2,080 and 2,048.
 
-Note that a line is in progress from its start to its last beat, which is the
-pipeline depth plus 2,048 cycles. At the planned 18 cycles from line start to
-first beat that is 2,066 cycles, and only 14 of the 32 idle cycles are left
-before the next line start (see Lag changes).
+Note that the next line does not wait for the last beat of the line before
+it. A line stops reading its rows and windows at most 8 cycles after its last
+column cycle (``line_reading``), and the line-start and overrun rules use that
+instead of ``line_active``. The last beats of one line can therefore still be
+in the pipeline when the next line starts (see Lag changes).
 
 Latency
 ^^^^^^^
@@ -307,7 +323,11 @@ Latency
 On the nominal pace the last pixel of a row arrives 2,046 cycles after its
 first. The first beat must leave within 2,072 cycles of the first pixel of the
 latest sensor's row, which leaves 26 cycles for the pipeline after the last
-pixel. We plan 21.
+pixel. As built it takes 19.
+
+With ``line_start`` in cycle *t*, the beat of column cycle *n* is on the
+ports in cycle *t + n + 16*. The memory side raises ``line_start`` 3 cycles
+after the last pixel of the row that completes the line.
 
 .. list-table::
    :header-rows: 1
@@ -316,34 +336,41 @@ pixel. We plan 21.
    * - stage
      - cycles
      - total
-   * - last pixel registered, word packed and written
-     - 2
-     - 2
-   * - row complete, line start
-     - 1
+   * - last pixel registered, word written, row end, line start
      - 3
-   * - first prefill word (address, SRAM, capture, read mux, window)
+     - 3
+   * - column state, mapper state
+     - 2
      - 5
-     - 8
-   * - three more prefill words, one read a cycle
-     - 3
+   * - lowest tap index
+     - 1
+     - 6
+   * - tap offset, held until the window refill lands
+     - 5
      - 11
    * - tap select
      - 1
      - 12
-   * - multiply (2), adder tree (2), round and clamp (1)
-     - 5
-     - 17
-   * - feather (2), pairing and output register (2)
+   * - partial products, pair sums, accumulate and round, clamp
      - 4
-     - 21
+     - 16
+   * - weighted products, feather and pixel select, output register
+     - 3
+     - 19
    * - margin
-     - 5
+     - 7
      - 26
 
-The three further prefill words are needed because, with 8 taps, the first
-pair can touch all four words of a bank. The planned latency is 2,067 cycles
-against the limit of 2,072.
+The prefill runs beside the mapper and the position pipe. Its four reads are
+presented in the four cycles after ``line_start``, each word is valid 3
+cycles after its read (SRAM, capture, read mux) and enters the window one
+cycle later. The fourth word is in its bank 8 cycles after ``line_start``,
+which is the cycle in which the first column's taps are selected, so the
+prefill adds no cycle to the latency.
+
+The ``workload`` run measured ``latency_cycles`` 2,064 against the limit of
+2,072. This and the throughput figures come from sign-off's bench check on the
+RTL of commit 495f64c.
 
 Special cases
 -------------
@@ -354,47 +381,60 @@ Rows that are short, long or missing
 A short row is still used and its missing pixels read as zero. Pixels beyond
 the end of a row are dropped. Either case sets the sensor's bit in
 ``FLAGS.short`` or ``FLAGS.long``, and the line leaves on schedule. A missing
-row costs the line that uses it,
-and a sensor that stops sending rows stops the output, with ``FLAGS.missing``
-showing which sensor. A start of line that would claim a macro still being read
-drops that row and sets ``FLAGS.row_overrun``. The rules are in the interface
-note, section Sensor input.
+row costs the line that uses it, and a sensor that stops sending rows stops
+the output, with ``FLAGS.missing`` showing which sensor. A start of line
+that would claim a macro still being read drops that row and sets
+``FLAGS.row_overrun``. The rules are in the interface note, section Sensor
+input.
 
 Lag changes
 ^^^^^^^^^^^
 
-Each sensor's lag against the others must stay constant in operation. Lines
-then start 2,080 cycles apart whatever the lags are. If the latest sensor's lag
-shrinks between two periods, the next line's rows are complete early by the
-same amount, and line *T+1* finds line *T* still in progress if the step is
-larger than the idle cycles that remain. The interface note drops that line
-and sets ``FLAGS.line_overrun``.
+Sensor lags may change from one period to the next. If the latest sensor's lag
+shrinks by *d* cycles, the rows of line *T+1* are complete ``2080 - d`` cycles
+after those of line *T*, and line *T+1* must not find line *T* still reading.
+A period whose latest sensor is up to 16 cycles earlier than in the period
+before must get its line. A larger step that finds the previous line still
+reading drops the line and sets ``FLAGS.line_overrun``, as the interface note
+states in section Row periods and alignment.
 
-Let the line start *k* cycles and the first beat *F* cycles after the last
-pixel of the latest row. Line *T* is in progress until ``F + 2047`` cycles
-after that pixel, and the rows of line *T+1* end ``2080 - d`` cycles after it
-for a step of *d* cycles. A step is absorbed while ``d <= 32 + k - F``. At the
-planned ``k = 3`` and ``F = 21`` that is 14 cycles. Any design within the
-latency budget (``k >= 1``, ``F <= 26``) absorbs 7. A step of up to 7
-cycles must not drop a line.
+The line path raises ``line_reading`` from the cycle after ``line_start``
+until the last column has left its window. With ``line_start`` in cycle *t*
+and *N* column cycles it is high from *t + 1* to *t + N + 7*. The row
+alignment decides a line in the cycle before its ``line_start`` and starts it
+only while neither ``line_start`` nor ``line_reading`` is high, so the next
+``line_start`` can come in cycle *t + N + 9* at the earliest. The rows of line
+*T+1* lead to a ``line_start`` in cycle ``t + 2080 - d``, and the step is
+absorbed while
+
+.. math::
+
+   d \le 2071 - N
+
+At the widest seams (*N* = 2,048) that is 23 cycles, against the 16 that the
+sensor skew allows. The last beat of line *T* leaves in cycle *t + N + 15*,
+after line *T+1* may have started. The first beat of line *T+1* still follows
+it, because both lines take the same 16 cycles from ``line_start`` to the
+ports.
 
 Seam placement
 ^^^^^^^^^^^^^^
 
-Seam starts and widths are even, and widths run from 2 to 64. Each seam
-therefore has a start cycle and a separate end cycle. The hand-over rules above
-also assume a pair cycle before each seam start and after each seam end, so
-the sequencer must handle the cases where a stretch of pairs is empty:
+Seam starts and widths are even, and widths run from 2 to 64. The hand-over
+rules above need a pair cycle before each seam start and after each seam end.
+The interface note (section Column mapping and resampling) therefore requires
+the seams in order with at least one pair cycle before, between and after
+them:
 
-- Seam 0 at column 0. At line start lane 1 loads sensor 1's start state, not
-  sensor 0 advanced by one column.
-- A seam end followed at once by the next seam start (``S1 = S0 + w0``). Lane 0
-  takes lane 1's state stepped by one column, and lane 1 loads the next
-  sensor's start state instead of stepping by two.
+- ``S0 >= 2``,
+- ``Sk + wk + 2 <= Sk+1``,
+- ``S2 + w2 <= 3902``.
 
-Software must place seams in order and inside the line, with
-``S0 + w0 <= S1``, ``S1 + w1 <= S2`` and ``S2 + w2 <= 3904``. The registers
-accept other placements, and the output for them is not defined.
+The sequencer does not support a seam at column 0, because at line start lane
+1 always loads sensor 0 advanced by one column. It does not support touching
+seams (``S1 = S0 + w0``) either, because a seam end and the next seam start
+would fall in one cycle. The ``SEAMn`` registers check only evenness and the
+width range, and a line whose seams break the rule has no defined output.
 
 Slopes outside the window range
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -582,10 +622,10 @@ Design for test
 The design has full scan. Flops are swapped for their scan twins after the
 floorplan and stitched by location after a first placement. There are 8 chains,
 7 in ``pclk`` and 1 in ``rclk``. No chain mixes clocks, so no lockup latch is
-needed, and no chain ends on the first stage of a synchronizer. At about 5,400
-flops, of which a few hundred are in the ring node, the ``pclk`` chains hold
-about 750 flops each and are balanced to within 5%. One load then takes about
-30 us at 40 ns. The scan ports are declared in the RTL, and the scan outputs
+needed, and no chain ends on the first stage of a synchronizer. At 5,620
+flops (6 taps), of which about 200 are in the ring node, the ``pclk`` chains
+hold about 770 flops each and are balanced to within 5%. One load then takes
+about 31 us at 40 ns. The scan ports are declared in the RTL, and the scan outputs
 are held low by ``scan_en`` outside ``shift``. In ``test_mode`` the reset
 synchronizers are bypassed and the reset ports reach the flops directly.
 
@@ -854,22 +894,34 @@ Cell and area budget
 The count is sign-off's ``placed_cells``, without fill, decap or tap cells.
 Fanout-8 trees for scan enable, reset and clock, and the tie cells of flops
 without reset, add about 2,000 cells before any repair. Tie cells for the tied
-SRAM pins are shared up to a fanout of 8. The locked ceiling is 62,000 cells.
+SRAM pins are shared up to a fanout of 8. The ceiling is 62,000 placed cells,
+twice the plan.
 
 A tap costs about 700 cells in each lane, so one step of ``TAPS`` moves the
-count by about 1,400. The estimate puts 8 taps at 33,000 to 35,000 cells, so 6
-or 7 taps come closest to 31,000. ``TAPS`` is set after the first synthesis to
-the value, from 6 to 8, that gives the count nearest 31,000.
+count by about 1,400. The estimate put 8 taps at 33,000 to 35,000 cells, so 6
+or 7 taps would come closest to 31,000. ``TAPS`` was set after the first
+synthesis to the value, from 6 to 8, that gives the count nearest 31,000.
 
-.. list-table:: First synthesis
+.. list-table:: First synthesis, before the scan swap and placement
    :header-rows: 1
 
-   * - item
-     - value
-   * - cells at 8 taps
-     - *to be entered from the first synthesis*
-   * - ``TAPS`` chosen
-     - *to be entered with its reason*
+   * - ``TAPS``
+     - cells
+     - flops
+   * - 6
+     - 29,641
+     - 5,620
+   * - 7
+     - 31,002
+     - 5,754
+   * - 8
+     - 32,372
+     - 5,844
+
+Placement adds about 5,000 to 6,500 cells, so every setting places above
+31,000, and 6 taps comes nearest. ``TAPS`` is therefore 6. The routed run
+route-final (Runs) placed 37,610 cells at 6 taps, within the ceiling but above
+the plan.
 
 Timing budget
 -------------
@@ -894,7 +946,7 @@ first full pass.
        possible. The two mappers are placed together because lane 0 takes
        lane 1's result at a seam end.
    * - tap select
-     - a 36-to-1 mux per bit in one cycle
+     - a 44-to-1 mux per bit in one cycle at 6 taps
    * - multiplier
      - 12 x 8 bits in two stages
 
@@ -944,7 +996,7 @@ generator. The self-checking testbench ``tb/stw_tb.sv`` is written from this
 specification and the interface note, independently of the RTL. It selects one
 run with ``+test=NAME``. Sign-off appends ``+period_ns=7.5`` as the last
 plusarg, and ``pclk`` must run at that period, with ``rclk`` at 40 ns. The
-twelve runs must take under 40 s together in Verilator.
+twelve runs must take under 40 s together in sign-off's bench check.
 
 .. list-table:: Testbench runs
    :header-rows: 1
@@ -962,15 +1014,17 @@ twelve runs must take under 40 s together in Verilator.
        both lanes busy, all four sensors writing, rows 2,080 cycles apart.
        Prints the figures below.
    * - ``seams``
-     - widths 2 and 64 at nominal and shifted positions, a seam start at a
-       fractional position (5.2 pixels), different tables in the two lanes
+     - widths 2, 34 and 64 at nominal and shifted positions, all within the
+       placement rule, a seam start at a fractional position (5.2 pixels),
+       different tables in the two lanes
    * - ``slopes``
      - slopes 0.75 and 1.25 across whole lines with no underrun, and 3.0, which
        sets ``FLAGS.underrun`` while the line keeps its framing
    * - ``skew``
      - odd sensors up to 16 cycles late, staggered sensors up to 16 cycles
-       late, starts of line aligned, and lag steps of up to 7 cycles, with rows
-       of the right period in every seam
+       late, starts of line aligned, and a latest sensor 16 cycles late in one
+       period and on time in the next, with no line dropped and rows of the
+       right period in every seam
    * - ``rows``
      - short, long and missing rows and their flags, a missing row with sensor
        skew and no mixed periods afterwards, and a sensor that stops
