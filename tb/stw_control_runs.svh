@@ -764,9 +764,14 @@
   end
 
   // DISABLE
-  // One disable aimed at a cycle of the first line, followed at once by a
-  // phase-table write, a phase-table read and a BIST start.
-  task automatic disable_case(input int line_cycle, input int previous_count);
+  // One disable aimed at a cycle counted from the start of the first line,
+  // followed at once by a phase-table write, a phase-table read and, unless
+  // skipped, a BIST start. Each is expected to be refused, done, or either
+  // (ANY_STATUS), in which case the state after it must agree with its status.
+  localparam logic [7:0] ANY_STATUS = 8'hFF;
+
+  task automatic disable_case(input int line_cycle, input int previous_count,
+                              input logic [7:0] expected, input bit with_bist);
     logic [15:0] write_address;
     logic [15:0] read_address;
     logic [63:0] table_word;
@@ -776,7 +781,6 @@
     logic [7:0] read_status;
     logic [7:0] bist_status;
     logic [7:0] drain_status;
-    bit bound;
     int start;
     int landing;
     string label;
@@ -798,17 +802,23 @@
     if (status !== DONE)
       fail($sformatf("%s: status 0x%02h", label, status));
 
-    // Accesses that still meet the line are refused. One that meets the drained
-    // engine is accepted, and every later one must be too.
-    bound = line_cycle < 2000;
     host.write_word(write_address, ~table_word, write_status);
     host.read(read_address, data, read_status);
-    host.write_word(BIST_CONTROL, 64'h1, bist_status);
-    $display("%s: table write, table read and BIST start answered 0x%02h 0x%02h 0x%02h",
-             label, write_status, read_status, bist_status);
-    if (bound && (write_status !== REFUSED || read_status !== REFUSED || bist_status !== REFUSED))
-      fail($sformatf("%s: statuses 0x%02h 0x%02h 0x%02h during the line, expected refused",
-                     label, write_status, read_status, bist_status));
+    bist_status = DONE;
+    if (with_bist)
+      host.write_word(BIST_CONTROL, 64'h1, bist_status);
+    if (with_bist)
+      $display("%s: table write, table read and BIST start answered 0x%02h 0x%02h 0x%02h",
+               label, write_status, read_status, bist_status);
+    else
+      $display("%s: table write and table read answered 0x%02h 0x%02h", label, write_status,
+               read_status);
+    if (expected !== ANY_STATUS &&
+        (write_status !== expected || read_status !== expected || bist_status !== expected))
+      fail($sformatf("%s: statuses 0x%02h 0x%02h 0x%02h, expected 0x%02h", label,
+                     write_status, read_status, bist_status, expected));
+
+    // Once one access is accepted the engine is idle, and stays idle.
     if (write_status !== DONE && write_status !== REFUSED ||
         read_status !== DONE && read_status !== REFUSED ||
         bist_status !== DONE && bist_status !== REFUSED)
@@ -825,7 +835,7 @@
     // timed to be carried out a few cycles before out_eol is refused, and the
     // next one, after it, is done. At the case's seams out_eol follows out_sol
     // by (3904 + 3 * 64) / 2 - 1 cycles.
-    if (bound) begin
+    if (expected === REFUSED) begin
       write_at(last_sol + 2047 - 6 + 1, write_address, ~table_word, drain_status, landing);
       host.write_word(write_address, table_word, status);
       wait_until(last_sol + 2048);
@@ -845,7 +855,7 @@
     end_play();
     check_read(label, LINE_COUNT, 64'(previous_count + 1));
 
-    if (bist_status === DONE) begin
+    if (bist_status === DONE && with_bist) begin
       check_read(label, STATUS, 64'h11);
       return;
     end
@@ -857,7 +867,7 @@
   endtask
 
   task automatic run_disable();
-    logic [7:0] status;
+    int gap;
 
     host.idle(4);
     load_case("normal");
@@ -880,10 +890,17 @@
     check_read("disable between lines", PHASE0 + 16'd3, case_word(PHASE0 + 16'd3));
     check_write("disable between lines", FLAGS, 64'hFFFFF, DONE);
 
-    // DISABLE IN A LINE
-    disable_case(1, 0);
-    disable_case(1000, 1);
-    disable_case(2047, 2);
+    // DISABLE IN A LINE AND BETWEEN LINES
+    // The gap case lands 6 cycles before the second line would start, after the
+    // first line's out_eol, so the engine must be idle at once.
+    gap = int'(case_lines[1][31:0] - case_lines[0][31:0]) - 6;
+    disable_case(1, 0, REFUSED, 1'b1);
+    disable_case(1000, 1, REFUSED, 1'b1);
+    disable_case(gap, 2, DONE, 1'b0);
+    if (last_eol >= line_start(0) + gap - 1)
+      fail($sformatf("disable between lines: out_eol in cycle %0d, not before the disable",
+                     last_eol));
+    disable_case(2047, 3, ANY_STATUS, 1'b1);
   endtask
 
   // PCLK RESET IN A LINE
