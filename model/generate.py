@@ -194,7 +194,8 @@ class Case:
         for line in engine.lines:
             first = line.first_pixel - line.offset
             last = line.last_end - line.offset
-            lines.append(line.segment << 124 | int(line.checked) << 123 | line.config.seam_field() << 64
+            lines.append(line.segment << 124 | int(line.checked) << 123 | int(line.timed) << 122
+                         | line.config.seam_field() << 64
                          | (first & 0xFFFFFFFF) << 32 | (last & 0xFFFFFFFF))
             beats.extend(line.beats)
 
@@ -367,6 +368,25 @@ def case_skew(taps):
     segment = case.segment()
     for p, skew in enumerate(skews):
         period(segment, p * PERIOD, scan_rows(p, stagger), skew)
+
+    # odd sensors staggered, then sensor 3 alone
+    scan = len(skews)
+    for stagger in (0xA, 0x8):
+        case.config.stagger = stagger
+        segment = case.segment()
+        for p, skew in enumerate(skews[:4]):
+            period(segment, p * PERIOD, scan_rows(scan, stagger), skew)
+            scan += 1
+
+    # No stagger, and each sensor ends last for three periods running, so
+    # that the line waits for a row in every one of its buffers.
+    case.config.stagger = 0
+    segment = case.segment()
+    for p in range(12):
+        skew = [(3 * s + p) % 8 for s in range(4)]
+        skew[p // 3] = 12
+        period(segment, p * PERIOD, scan_rows(scan, 0), skew)
+        scan += 1
     return case
 
 
@@ -450,6 +470,36 @@ def case_rows(taps):
         data = rows()
         data[1] = None
         period(segment, p * PERIOD, data)
+
+    # Sensor 3 alone staggered, and the last row of a line cut by the next
+    # start of line, so that the line's period completes after the next
+    # window has opened. The line after it is dropped by overrun.
+    case.config.stagger = 0x8
+    segment = case.segment()
+    period(segment, 0, rows())
+    period(segment, PERIOD, rows())
+    data = rows()
+    for sensor in (0, 1, 3):
+        segment.row(sensor, 3 * PERIOD, data[sensor], pace=1)
+    segment.row(2, 3 * PERIOD, data[2][:999])
+    cut = 3 * PERIOD + 2000
+    period(segment, cut, rows())
+    period(segment, cut + PERIOD, rows())
+    case.config.stagger = stagger
+
+    # Short rows on every sensor, ended by the 2,046-cycle rule. Each length
+    # fills the three buffers in turn, and 341 and 682 between them set and
+    # clear every bit of the pixel count. The buffers still hold older rows
+    # past each short row's end. Without stagger every line waits for its
+    # short rows to end.
+    lengths = [341, 341, 341, 682, 682, 682]
+    case.config.stagger = 0
+    segment = case.segment()
+    period(segment, 0, rows())
+    for p, length in enumerate(lengths, 1):
+        period(segment, p * PERIOD, [values[:length] for values in rows()])
+    period(segment, (len(lengths) + 1) * PERIOD, rows())
+    case.config.stagger = stagger
     return case
 
 
@@ -483,8 +533,9 @@ def case_bist(taps):
     case.event("bist_end")
     case.access(3, False, 0x0009)
     case.access(3, False, 0x0001)
-    case.access(3, False, 0x0105)
-    case.access(3, False, 0x023F)
+    for lane in range(2):
+        for p in range(64):
+            case.access(3, False, 0x0100 * (lane + 1) + p)
     case.event("clear_flags")
     case.access(4, True, 0x0000, 1)
 

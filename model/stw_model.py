@@ -203,6 +203,7 @@ class Row:
         self.valid = valid
         self.pixels = [0] * ROW_PIXELS
         self.count = 0
+        self.cut = False                        # ended by a new start of line
 
 
 class Line:
@@ -213,6 +214,7 @@ class Line:
         self.start = start
         self.first_pixel = max(row.start for row in rows)
         self.last_end = max(row.end for row in rows)
+        self.timed = not any(row.cut for row in rows if row.end == self.last_end)
         self.length = line_cycles(config)
         self.checked = checked
         self.beats = make_line([row.pixels for row in rows], config, taps)
@@ -316,6 +318,7 @@ class Engine:
     def pixel(self, t, sensor, sol, value):
         if sol:
             if self.active[sensor] is not None:
+                self.active[sensor].cut = True
                 self.end_row(sensor, t - 1)
             self.start_row(t, sensor)
         row = self.active[sensor]

@@ -326,7 +326,7 @@ module stw_tb;
   logic [127:0] case_lines [LINE_MAX];
   logic [23:0] case_beats [BEAT_MAX];
   logic [63:0] case_checks [SEGMENT_MAX];
-  logic [159:0] case_accesses [64];
+  logic [159:0] case_accesses [256];
   logic [31:0] case_counts [8];
   string case_name = "";
 
@@ -500,10 +500,12 @@ module stw_tb;
   int sol_cycles[$];
   int output_cycles_max = 0;
   int latency_max = -1;                        // over lines that were queued
+  int end_delay = -1;                          // row end to first beat, set by the first line
 
-  // Line word: [127:124] segment, [123] data checked, [120:64] seams as
-  // {S0, w0, S1, w1, S2, w2}, [63:32] first pixel of the latest row, [31:0] end
-  // of the last row, both relative to the segment's first cycle.
+  // Line word: [127:124] segment, [123] data checked, [122] last row ended by
+  // its pixel count or by the 2,046-cycle rule, [120:64] seams as {S0, w0, S1,
+  // w1, S2, w2}, [63:32] first pixel of the latest row, [31:0] end of the last
+  // row, both relative to the segment's first cycle.
   task automatic build_pattern(input logic [56:0] seams);
     int start [3];
     int width [3];
@@ -556,6 +558,18 @@ module stw_tb;
                        line_index, cycle - (base + int'(word[63:32]))));
       if (cycle - (base + int'(word[63:32])) > latency_max)
         latency_max = cycle - (base + int'(word[63:32]));
+
+      // Lines start in the cycle after their last row ends, so the first beat
+      // follows that end by the same count in every line. A line whose last
+      // row was cut by a new start of line is left out, because that row may
+      // end in the cycle of the start of line or in the one before.
+      if (word[122]) begin
+        if (end_delay < 0)
+          end_delay = cycle - (base + int'(word[31:0]));
+        else if (cycle - (base + int'(word[31:0])) != end_delay)
+          fail($sformatf("line %0d began %0d cycles after its last row ended, earlier lines %0d",
+                         line_index, cycle - (base + int'(word[31:0])), end_delay));
+      end
     end else begin
       line_index = -1;
       line_checked = 1'b0;
@@ -691,6 +705,8 @@ module stw_tb;
     end
     $display("%0d lines seen, %0d beats compared, %0d lines cut by reset",
              lines_seen, beats_compared, lines_aborted);
+    if (end_delay >= 0)
+      $display("first beat %0d cycles after the last row's end", end_delay);
     if (total == 0)
       $display("BENCH PASS");
     else begin
@@ -707,19 +723,28 @@ module stw_tb;
       $error("%0d mismatches", failures + beat_failures + host.errors);
 
   // RUN STEPS
+  int bist_request_cycle = -1;                  // accepted BIST start, from request to response
+  int bist_response_cycle = -1;
+
   // Access word: [159:156] phase, [152] write, [151:136] address, [135:72]
   // write data, [71:64] status, [63:0] read data.
   task automatic run_accesses(input int phase);
     logic [159:0] word;
+    int asked;
 
     for (int i = 0; i < int'(case_counts[6]); i++) begin
       word = case_accesses[i];
       if (int'(word[159:156]) != phase)
         continue;
+      asked = cycle;
       if (word[152])
         ring_write(word[151:136], word[135:72], word[71:64]);
       else
         ring_read(word[151:136], word[63:0], word[71:64]);
+      if (word[152] && word[151:136] == BIST_CONTROL && word[72] && word[71:64] == DONE) begin
+        bist_request_cycle = asked;
+        bist_response_cycle = cycle;
+      end
     end
   endtask
 
@@ -828,6 +853,10 @@ module stw_tb;
     configure(0);
     set_enable(1'b1, DONE);
     stream(0);
+    for (int segment = 1; segment < int'(case_counts[4]); segment++) begin
+      reconfigure(segment);
+      stream(segment);
+    end
   endtask
 
   task automatic run_rows();
@@ -841,12 +870,53 @@ module stw_tb;
     end
   endtask
 
+  // BIST BUSY TIME
+  // Busy is seen only through ring accesses, so its length is bounded from
+  // the request and response cycles of the start write and of the last busy
+  // and first done polls.
+  localparam int BIST_CYCLES_MIN = 10880;
+  localparam int BIST_CYCLES_MAX = 10900;
+
+  task automatic time_bist();
+    logic [63:0] bist_status;
+    int asked;
+    int last_busy = -1;
+    int polls = 0;
+
+    if (bist_response_cycle < 0) begin
+      fail("bist: no accepted BIST start to time");
+      return;
+    end
+    while (cycle < bist_response_cycle + BIST_CYCLES_MIN - 1000)
+      @(negedge pclk);
+
+    bist_status = 64'h1;
+    while (bist_status[0] && polls < 40) begin
+      asked = cycle;
+      ring_fetch(BIST_STATUS, bist_status);
+      if (bist_status[0])
+        last_busy = asked;
+      polls++;
+    end
+
+    if (bist_status[0])
+      fail($sformatf("bist: still busy %0d cycles after its start", cycle - bist_request_cycle));
+    else if (cycle - bist_request_cycle < BIST_CYCLES_MIN)
+      fail($sformatf("bist: busy for at most %0d cycles, expected %0d to %0d",
+                     cycle - bist_request_cycle, BIST_CYCLES_MIN, BIST_CYCLES_MAX));
+    else if (last_busy < 0)
+      fail("bist: no poll saw busy near the end, so the busy time is not bounded below");
+    else if (last_busy - bist_response_cycle > BIST_CYCLES_MAX)
+      fail($sformatf("bist: busy for at least %0d cycles, expected %0d to %0d",
+                     last_busy - bist_response_cycle, BIST_CYCLES_MIN, BIST_CYCLES_MAX));
+    else
+      $display("bist: busy for %0d to %0d cycles", last_busy - bist_response_cycle,
+               cycle - bist_request_cycle);
+  endtask
+
   // Segment 1 rows run across the BIST start and end before BIST does.
   // Segments 2 and 3 write table 0 and then table 1 again.
   task automatic run_bist();
-    logic [63:0] bist_status;
-    int polls = 0;
-
     load_case("bist");
     configure(0);
     run_accesses(0);
@@ -860,13 +930,7 @@ module stw_tb;
     join_none
     wait_cycles(300);
     run_accesses(2);
-
-    bist_status = 64'h1;
-    while (bist_status[0] && polls < 20) begin
-      wait_cycles(1000);
-      ring_fetch(BIST_STATUS, bist_status);
-      polls++;
-    end
+    time_bist();
     wait (!playing);
     run_accesses(3);
     check_segment(1);
