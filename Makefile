@@ -25,8 +25,9 @@ SDC := $(wildcard constraints/*.sdc)
 FLOW_TCL := flow/common.tcl flow/checks.tcl flow/settings.tcl
 MODES := func mbist shift
 
-.PHONY: synth floorplan scan power-grid global-place place picture check-modes check-floorplan \
-	check-flow-fails ci-flow ci-floorplan ci-early clean-flow
+.PHONY: cases check-cases ci-function synth floorplan scan power-grid global-place place cts route finish gds signoff check-power-sources \
+	final-picture picture check-modes check-floorplan \
+	check-flow-fails ci-flow ci-equiv check-equiv-fails ci-floorplan ci-early clean-flow
 
 # SYNTHESIS
 synth:
@@ -67,10 +68,56 @@ global-place: power-grid
 
 place: global-place
 	@$(STAGE) place --log $(BUILD)/logs/place.log \
-		--in $(BUILD)/global_place.odb $(BUILD)/scan_chains.tsv $(SDC) flow/place.tcl $(FLOW_TCL) \
+		--in $(BUILD)/global_place.odb $(BUILD)/scan_chains.tsv $(SDC) flow/place.tcl flow/share_ties.tcl $(FLOW_TCL) \
 		--out $(BUILD)/place.odb $(BUILD)/place.def $(BUILD)/place.v \
 		-- $(PNR_RUN) flow/place.tcl
 	@cat $(BUILD)/reports/place_summary.rpt
+
+# CLOCK TREE
+cts: place
+	@$(STAGE) cts --log $(BUILD)/logs/cts.log \
+		--in $(BUILD)/place.odb $(BUILD)/floorplan_plan.tcl $(SDC) flow/cts.tcl flow/clock_regions.tcl \
+		flow/sram_hold.tcl flow/mode_hold.tcl $(FLOW_TCL) \
+		--out $(BUILD)/cts.odb $(BUILD)/cts.def \
+		-- $(PNR_RUN) flow/cts.tcl \&\& \
+		FLOW_MODE=shift FLOW_CORNER=slow $(PNR_RUN) flow/mode_hold.tcl \&\& \
+		FLOW_MODE=shift FLOW_CORNER=fast $(PNR_RUN) flow/mode_hold.tcl \&\& \
+		FLOW_MODE=func FLOW_CORNER=fast $(PNR_RUN) flow/mode_hold.tcl
+	@cat $(BUILD)/reports/cts_summary.rpt
+
+# ROUTING
+route: cts
+	@$(STAGE) route --log $(BUILD)/logs/route.log \
+		--in $(BUILD)/cts.odb $(BUILD)/floorplan_plan.tcl $(SDC) flow/route.tcl $(FLOW_TCL) \
+		--out $(BUILD)/route.odb $(BUILD)/route.def \
+		-- $(PNR_RUN) flow/route.tcl
+	@cat $(BUILD)/reports/groute_summary.rpt $(BUILD)/reports/route_summary.rpt
+
+# FINISH
+finish: route
+	@$(STAGE) finish --log $(BUILD)/logs/finish.log \
+		--in $(BUILD)/route.odb flow/finish.tcl $(FLOW_TCL) \
+		--out $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v \
+		-- $(PNR_RUN) flow/finish.tcl
+
+gds: finish
+	@$(STAGE) gds --log $(BUILD)/logs/gds.log \
+		--in $(BUILD)/final.def flow/gds.py \
+		--out $(BUILD)/final.gds \
+		-- $(KLAYOUT_PYTHON) flow/gds.py $(BUILD)/final.def $(BUILD)/final.gds
+
+signoff: gds check-power-sources
+	signoff run -j $(THREADS) signoff/stw.toml
+
+# The supply pins move with the outline, and the sign-off configuration names them by place.
+check-power-sources: finish
+	python3 scripts/supply_sources.py $(BUILD)/final.def --check signoff/stw.toml
+
+final-picture: finish
+	@$(STAGE) final_picture --log $(BUILD)/logs/final_picture.log \
+		--in $(BUILD)/final.def flow/picture.tcl \
+		--out $(BUILD)/final.png \
+		-- FLOW_PICTURE=final $(PICTURE) flow/picture.tcl
 
 picture: place
 	@$(STAGE) picture --log $(BUILD)/logs/picture.log \
@@ -110,12 +157,152 @@ check-flow-fails: place
 	grep -q "supply pins unconnected" $(BUILD)/logs/bad_supply.log
 	@echo "check-flow-fails: every flow check rejects its broken input"
 
+# EQUIVALENCE
+# The placed, scan-stitched netlist against the RTL, in a folder of its own under the build folder
+ci-equiv: place
+	$(EQUIV_RUN) build/equiv $(BUILD)/place.v $(BUILD)/stages $(RTL)
+
+check-equiv-fails: place
+	python3 tests/cases/bad_gate.py $(BUILD)/place.v $(BUILD)/bad_gate.v
+	! $(EQUIV_RUN) build/equiv_bad $(BUILD)/bad_gate.v $(BUILD)/stages $(RTL) > $(BUILD)/logs/bad_equiv.log 2>&1
+	grep -q "equiv: FAIL" $(BUILD)/logs/bad_equiv.log
+	@echo "check-equiv-fails: the equivalence check rejects a netlist with one gate changed"
+
 ci-flow: check-modes check-flow-fails picture
 
 ci-floorplan: check-floorplan
 
 ci-early: place
 	signoff run signoff/stw.toml --early $(BUILD)/place.def
+
+# FUNCTION
+# The testbench, coverage and mutants on the RTL, and the cases against the model.
+TAPS := 6
+
+cases:
+	python3 model/generate.py --taps $(TAPS)
+
+check-cases:
+	python3 model/generate.py --taps $(TAPS) --check
+
+ci-function: check-cases
+	signoff run signoff/stw.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(THREADS)
+
+# OWN CHECKS
+# Each runs on the layout that CHECK_DEF, CHECK_NETLIST and CHECK_LAYOUT name (the final one by
+# default). Run with make -k to see every result. Parasitics come from the last whole sign-off run.
+CHECKS := build/checks
+CHECK_DEF ?= $(BUILD)/final.def
+CHECK_NETLIST ?= $(BUILD)/final.v
+CHECK_LAYOUT ?= $(BUILD)/final.gds
+CHECK_CHAINS ?= $(BUILD)/scan_chains.tsv
+CHECK_REPORT ?= build/signoff/stw/report.json
+CHECK_SPEF_DIR ?= build/signoff/stw/parasitics
+CHECK_SDC ?= $(SDC)
+HOLD_PREFIX ?= hold
+CHECK_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+LEFS := $(filter %.lef,$(VIEWS))
+FLOORPLAN_CHECK := $(ODB_PYTHON) scripts/check_floorplan.py --plan $(BUILD)/floorplan.json \
+	--scan-def $(BUILD)/scan.def --settings flow/settings.tcl $(VIEWS)
+
+.PHONY: own-checks own-checks-fail check-scan-shift check-reset-state check-clock-skew check-hold-share \
+	check-ir-margin check-tm2-spacing check-supply-taps check-clock-slew
+
+own-checks: check-scan-shift check-reset-state check-clock-skew check-hold-share check-ir-margin \
+	check-tm2-spacing check-supply-taps check-clock-slew
+
+check-scan-shift:
+	SIM_THREADS=$(THREADS) python3 scripts/scan_shift.py --netlist $(CHECK_NETLIST) \
+		--chains $(CHECK_CHAINS) --simulator $(SIM_BATCH) --work $(CHECKS)/scan_shift
+
+check-reset-state:
+	SIM_THREADS=$(THREADS) python3 scripts/reset_state.py --simulator $(SIM_BATCH) \
+		--work $(CHECKS)/reset_rtl
+	SIM_THREADS=$(THREADS) python3 scripts/reset_state.py --netlist $(CHECK_NETLIST) \
+		--simulator $(SIM_BATCH) --work $(CHECKS)/reset_netlist
+
+check-clock-skew:
+	@mkdir -p $(CHECKS)/logs
+	@status=0; for corner in $(CHECK_CORNERS); do \
+		CHECK_CORNER=$$corner CHECK_DEF=$(CHECK_DEF) CHECK_LIMIT_NS=0.6 \
+		$(if $(CHECK_SPEF_DIR),CHECK_SPEF=$(CHECK_SPEF_DIR)/$$corner.spef) \
+		$(PNR_RUN) scripts/clock_skew.tcl > $(CHECKS)/logs/clock_skew_$$corner.log 2>&1 || status=1; \
+		grep -A3 "^PASS clock_skew\|^FAIL clock_skew" $(CHECKS)/logs/clock_skew_$$corner.log \
+		|| { echo "FAIL clock_skew $$corner: no result, see $(CHECKS)/logs/clock_skew_$$corner.log"; status=1; }; \
+	done; exit $$status
+
+check-hold-share:
+	python3 scripts/hold_share.py --def $(CHECK_DEF) --prefix $(HOLD_PREFIX) $(LEFS)
+
+check-ir-margin:
+	python3 scripts/ir_margin.py --report $(CHECK_REPORT)
+
+check-tm2-spacing:
+	$(KLAYOUT_PYTHON) scripts/top_metal2_spacing.py --layout $(CHECK_LAYOUT) --lef $(LEFS)
+
+# The floorplan check measures the supply taps with the rest of the floorplan. Only its supply and
+# keep-out lines are judged here, because its chain trace stops at the inverter pairs that setup
+# repair puts into scan paths after the clock tree.
+check-supply-taps:
+	@mkdir -p $(CHECKS)/logs
+	@$(FLOORPLAN_CHECK) --def $(CHECK_DEF) > $(CHECKS)/logs/supply_taps.log 2>&1; \
+	grep "^FAIL read\|^[A-Z]* supply:\|^[A-Z]* keepout: .* pins over it" $(CHECKS)/logs/supply_taps.log; \
+	if grep -q "^PASS supply" $(CHECKS)/logs/supply_taps.log \
+		&& ! grep -q "^FAIL \(read\|supply\|keepout\)" $(CHECKS)/logs/supply_taps.log; then \
+		echo "PASS supply_taps: five TopMetal2 taps per rail in place, none over the keep-out, in $(CHECK_DEF)"; \
+	else \
+		echo "FAIL supply_taps: see $(CHECKS)/logs/supply_taps.log"; exit 1; \
+	fi
+
+# No mode sets a clock-path slew limit, and sign-off checks the clock-pin slew itself. The target
+# fails once a constraint sets such a limit, until a script measures it.
+check-clock-slew:
+	@if grep -l -e "set_max_transition.*-clock_path" $(CHECK_SDC); then \
+		echo "FAIL clock_slew: the files above limit clock-path slew and no check measures it"; exit 1; \
+	else \
+		echo "SKIP clock_slew: no set_max_transition -clock_path in $(CHECK_SDC)"; \
+	fi
+
+own-checks-fail:
+	@mkdir -p $(CHECKS)/logs
+	python3 tests/cases/bad_netlist.py scan $(CHECK_NETLIST) $(CHECK_CHAINS) $(CHECKS)/bad_scan.v
+	! SIM_THREADS=$(THREADS) python3 scripts/scan_shift.py --netlist $(CHECKS)/bad_scan.v \
+		--chains $(CHECK_CHAINS) --simulator $(SIM_BATCH) --work $(CHECKS)/bad_scan > $(CHECKS)/logs/bad_scan.log 2>&1
+	grep "FAIL scan_shift: .*chain 2: " $(CHECKS)/logs/bad_scan.log
+	python3 tests/cases/bad_netlist.py reset $(CHECK_NETLIST) $(CHECK_CHAINS) $(CHECKS)/bad_reset.v
+	! SIM_THREADS=$(THREADS) python3 scripts/reset_state.py --netlist $(CHECKS)/bad_reset.v \
+		--simulator $(SIM_BATCH) --work $(CHECKS)/bad_reset > $(CHECKS)/logs/bad_reset.log 2>&1
+	grep "FAIL reset_state: .*out_valid" $(CHECKS)/logs/bad_reset.log
+	! $(MAKE) --no-print-directory check-clock-skew CHECK_DEF=$(BUILD)/place.def CHECK_SPEF_DIR= \
+		CHECK_CORNERS=slow_1p08V_125C > $(CHECKS)/logs/bad_skew.log 2>&1
+	grep "FAIL clock_skew slow_1p08V_125C: pclk skew" $(CHECKS)/logs/bad_skew.log
+	! $(MAKE) --no-print-directory check-clock-skew CHECK_DEF=$(CHECKS)/missing.def \
+		CHECK_CORNERS=fast_1p32V_m40C > $(CHECKS)/logs/missing_skew.log 2>&1
+	grep "FAIL clock_skew fast_1p32V_m40C: cannot read" $(CHECKS)/logs/missing_skew.log
+	python3 tests/cases/bad_hold_share.py $(CHECK_DEF) $(CHECKS)/bad_hold.def
+	! python3 scripts/hold_share.py --def $(CHECKS)/bad_hold.def --prefix $(HOLD_PREFIX) $(LEFS) \
+		> $(CHECKS)/logs/bad_hold.log 2>&1
+	grep "FAIL hold_share" $(CHECKS)/logs/bad_hold.log
+	! python3 scripts/ir_margin.py --report tests/cases/ir_over_limit.json > $(CHECKS)/logs/bad_ir.log 2>&1
+	grep "FAIL ir_margin: VDD 1.7% x 1.25 = 2.12%" $(CHECKS)/logs/bad_ir.log
+	! python3 scripts/ir_margin.py --report tests/cases/ir_not_run.json > $(CHECKS)/logs/missing_ir.log 2>&1
+	grep "FAIL ir_margin: no ir result" $(CHECKS)/logs/missing_ir.log
+	$(KLAYOUT_PYTHON) scripts/top_metal2_spacing.py --layout $(CHECK_LAYOUT) --lef $(LEFS) \
+		--write-region $(CHECKS)/top_metal2.gds > $(CHECKS)/logs/top_metal2.log 2>&1
+	$(KLAYOUT_PYTHON) tests/cases/bad_top_metal2.py $(CHECKS)/top_metal2.gds $(CHECKS)/bad_top_metal2.gds
+	! $(KLAYOUT_PYTHON) scripts/top_metal2_spacing.py --layout $(CHECKS)/bad_top_metal2.gds \
+		> $(CHECKS)/logs/bad_tm2.log 2>&1
+	grep "FAIL tm2_spacing: 1 places" $(CHECKS)/logs/bad_tm2.log
+	python3 tests/cases/bad_supply_tap.py $(CHECK_DEF) $(CHECKS)/bad_tap.def
+	! $(MAKE) --no-print-directory check-supply-taps CHECK_DEF=$(CHECKS)/bad_tap.def > $(CHECKS)/logs/bad_tap.log 2>&1
+	grep "FAIL supply: VDD north" $(CHECKS)/logs/bad_tap.log
+	grep "FAIL keepout: 1 pins over it VDD" $(CHECKS)/logs/bad_tap.log
+	grep "FAIL supply_taps" $(CHECKS)/logs/bad_tap.log
+	! $(MAKE) --no-print-directory check-clock-slew CHECK_SDC=tests/cases/clock_slew_limit.sdc \
+		> $(CHECKS)/logs/bad_slew.log 2>&1
+	grep "FAIL clock_slew" $(CHECKS)/logs/bad_slew.log
+	@echo "own-checks-fail: every own check rejects its bad input"
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -1,7 +1,7 @@
 # RING HANDSHAKE
 # The request, acknowledge and pclk-reset levels enter two-flop synchronizers in the other domain.
 # Bound each to one pclk period and drop hold, which has no meaning between asynchronous clocks.
-set sync_inputs [get_pins u_sync_*first_stage*/D]
+set sync_inputs [get_pins u_sync_*metastable*/D]
 set_max_delay 7.5 -ignore_clock_latency -to $sync_inputs
 set_false_path -hold -to $sync_inputs
 

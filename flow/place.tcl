@@ -73,10 +73,14 @@ global_connect
 # REPAIR AND LEGALISATION
 # The scan enable and test mode nets are held by case analysis in this mode, and repair passes over
 # held nets. Lift the case analysis while repairing so both get a buffer tree, then set it again.
+# Every port that switches gets a buffer of its own, which sign-off asks for. The scan inputs are
+# held as well and lose their case analysis for the same reason.
 estimate_parasitics -placement
-unset_case_analysis [get_ports {scan_en test_mode}]
+unset_case_analysis [get_ports {scan_en test_mode scan_in*}]
+buffer_ports
 repair_design
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+set_case_analysis 0 [get_ports {scan_en test_mode scan_in*}]
+source flow/share_ties.tcl
 detailed_placement
 check_placement -verbose
 check_macros $keepout

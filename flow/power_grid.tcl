@@ -50,6 +50,8 @@ pdngen
 # Each rail is fed at five TopMetal2 taps, on the outermost strap of its net at the north and
 # south edges. VSS sits on the strap next to VDD, at the same place along the edge.
 set die_width [expr {double([[$block getDieArea] xMax]) / $dbu}]
+# Pins are snapped to the 5 nm manufacturing grid, which the kit's rules check on TopMetal2 pins too.
+set grid [[ord::get_db_tech] getManufacturingGrid]
 set layer [[ord::get_db_tech] findLayer TopMetal2]
 foreach net_name {VDD VSS} {
     set net [$block findNet $net_name]
@@ -68,7 +70,7 @@ foreach net_name {VDD VSS} {
     foreach {edge fractions} [list north $supply_pins_north south $supply_pins_south] {
         lassign [expr {$edge eq "north" ? [lindex $straps end] : [lindex $straps 0]}] y0 y1
         foreach fraction $fractions {
-            set middle [expr {round($fraction * $die_width * $dbu)}]
+            set middle [expr {round($fraction * $die_width * $dbu / $grid) * $grid}]
             set half [expr {round($supply_pin_length * $dbu / 2)}]
             set bpin [odb::dbBPin_create $bterm]
             odb::dbBox_create $bpin $layer [expr {$middle - $half}] $y0 [expr {$middle + $half}] $y1

@@ -32,8 +32,35 @@ set supply_pin_length 20.0
 
 # PLACEMENT
 set place_density 0.60
+set tie_fanout 8
+set tie_span 200.0
 # Delay cells are kept for hold repair after the clock tree.
 set placement_dont_use {sg13g2_dl* sg13g2_sdf* sg13g2_dfrbp* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_*}
+
+# CLOCK TREE
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set clock_root_buffer sg13g2_buf_16
+set clock_cluster_size 8
+set clock_max_skew 0.3
+set clock_band_min 20.0
+set clock_band_entry 20.0
+set clock_trunk_layers Metal4-Metal5
+set clock_trunk_match 20.0
+set hold_margin 0.1
+set fast_hold_margin 0.05
+set sram_hold_stages 3
+set hold_cells sg13g2_dlygate4sd*
+
+# ROUTING
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set detail_layers {Metal1 Metal5}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 30
+set route_repair_margin 10
+set routed_repair_margin 15
+
+# FINISH
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # SCAN
 set scan_chains_pclk 7

@@ -27,6 +27,13 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
+# SUPPLY TAPS
+# The five TopMetal2 pins of each rail, as scripts/supply_sources.py prints them from the final DEF.
+# They move with the outline, and make signoff stops while they differ from the DEF.
+[power]
+sources.VDD = [["TopMetal2", 319.82, 1403.64], ["TopMetal2", 852.87, 1403.64], ["TopMetal2", 1385.90, 1403.64], ["TopMetal2", 639.65, 23.64], ["TopMetal2", 1492.51, 23.64]]
+sources.VSS = [["TopMetal2", 319.82, 1393.64], ["TopMetal2", 852.87, 1393.64], ["TopMetal2", 1385.90, 1393.64], ["TopMetal2", 639.65, 13.64], ["TopMetal2", 1492.51, 13.64]]
+
 # The default platform LEF lacks the kit's TopMetal via rules that the grid uses.
 [platform]
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",

@@ -1,0 +1,138 @@
+# The macro rows block Metal1 to Metal4 and Metal5 runs along them, so a clock wire crosses a row
+# only in the end gaps. The tree builder prices wires by straight distance, and its branches
+# across the rows came out up to 2 mm longer once routed. Each clock therefore gets fixed trunks
+# of equal length, one into each band between the rows, and the tree builder grows one tree from
+# the end of each trunk.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+lassign [box_microns [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
+
+# MACRO ROWS
+set rows {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    lassign [box_microns [$inst getBBox]] x0 y0 x1 y1
+    set key [format %.2f $y0]
+    if {[dict exists $rows $key]} {
+        lassign [dict get $rows $key] left - right
+        dict set rows $key [list [expr {min($left, $x0)}] $y0 [expr {max($right, $x1)}] $y1]
+    } else {
+        dict set rows $key [list $x0 $y0 $x1 $y1]
+    }
+}
+set rows [lsort -real -index 1 [dict values $rows]]
+set west_x [expr {($core_x0 + [lindex $rows 0 0]) / 2}]
+set east_x [expr {([lindex $rows 0 2] + $core_x1) / 2}]
+set middle_x [expr {([lindex $rows 0 0] + [lindex $rows 0 2]) / 2}]
+set north_band [expr {[llength $rows] - 1}]
+
+# Region of a point: the band between two rows, or the end gap beside the rows that bound it.
+# A band too low for cells belongs to the nearer end gap.
+proc clock_region {x y} {
+    global rows core_x0 core_y0 core_x1 core_y1 clock_band_min
+    set band 0
+    foreach row $rows {
+        if {$y > ([lindex $row 1] + [lindex $row 3]) / 2} {
+            incr band
+        }
+    }
+    set bounds {}
+    set low $core_y0
+    set high $core_y1
+    if {$band > 0} {
+        lappend bounds [lindex $rows $band-1]
+        set low [lindex $rows $band-1 3]
+    }
+    if {$band < [llength $rows]} {
+        lappend bounds [lindex $rows $band]
+        set high [lindex $rows $band 1]
+    }
+    if {$x < [tcl::mathfunc::min {*}[lmap row $bounds { lindex $row 0 }]]} {
+        return west
+    }
+    if {$x > [tcl::mathfunc::max {*}[lmap row $bounds { lindex $row 2 }]]} {
+        return east
+    }
+    if {$high - $low < $clock_band_min} {
+        return [expr {$x - $core_x0 < $core_x1 - $x ? "west" : "east"}]
+    }
+    return $band
+}
+
+# TRUNKS
+set trunk_master [[ord::get_db] findMaster $clock_root_buffer]
+set half_x [expr {[$trunk_master getWidth] / 2}]
+set half_y [expr {[$trunk_master getHeight] / 2}]
+foreach clock {pclk rclk} {
+    set port [$block findBTerm $clock]
+    set root [$port getNet]
+    lassign [box_microns [$port getBBox]] port_x port_y
+    set near [expr {$port_x < ($core_x0 + $core_x1) / 2 ? "west" : "east"}]
+    set near_x [expr {$near eq "west" ? $west_x : $east_x}]
+
+    # Sinks by region. Sinks in the end gap on the port side join the band whose entry is
+    # nearest, and those in the far gap join the north band, which reaches that gap.
+    set entries {}
+    for {set band 0} {$band <= [llength $rows]} {incr band} {
+        set low [expr {$band > 0 ? [lindex $rows $band-1 3] : $core_y0}]
+        set high [expr {$band < [llength $rows] ? [lindex $rows $band 1] : $core_y1}]
+        if {$high - $low < $clock_band_min} continue
+        dict set entries $band [expr {$band == $north_band ? $low + $clock_band_entry : ($low + $high) / 2}]
+    }
+    set regions {}
+    foreach iterm [$root getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        set y [expr {double($y) / $dbu}]
+        set region [clock_region [expr {double($x) / $dbu}] $y]
+        if {$region eq $near} {
+            set region [lindex [lsort -real -index 1 [lmap {band entry} $entries {
+                list $band [expr {abs($entry - $y)}]
+            }]] 0 0]
+        } elseif {$region in {west east}} {
+            set region $north_band
+        }
+        dict lappend regions $region $iterm
+    }
+
+    # One trunk for each region, from a driver beside the port to a buffer in the band. The
+    # trunks run on Metal4 and Metal5 at matched lengths, and each buffer stands as far along its
+    # band as the nearer bands' trunks are short, so every trunk has the same length.
+    set root_y [expr {min(max($port_y, $core_y0 + $clock_band_entry), $core_y1 - $clock_band_entry)}]
+    set reach [tcl::mathfunc::max {*}[lmap region [dict keys $regions] {
+        expr {abs([dict get $entries $region] - $root_y)}
+    }]]
+    set buffers {}
+    set trunks {}
+    dict for {region sinks} $regions {
+        set y [dict get $entries $region]
+        set x [expr {$near eq "west" ? $middle_x + $reach - abs($y - $root_y) : $middle_x - $reach + abs($y - $root_y)}]
+        set driver [odb::dbInst_create $block $trunk_master "${clock}_trunk_driver_$region"]
+        set trunk [odb::dbNet_create $block "${clock}_trunk_$region"]
+        [$driver findITerm A] connect $root
+        [$driver findITerm X] connect $trunk
+        $driver setLocation [expr {round($near_x * $dbu) - $half_x}] [expr {round($root_y * $dbu) - $half_y}]
+        set net [odb::dbNet_create $block "${clock}_region_$region"]
+        set buffer [odb::dbInst_create $block $trunk_master "${clock}_region_buffer_$region"]
+        [$buffer findITerm A] connect $trunk
+        [$buffer findITerm X] connect $net
+        foreach iterm $sinks {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        $buffer setLocation [expr {round($x * $dbu) - $half_x}] [expr {round($y * $dbu) - $half_y}]
+        lappend buffers $driver $buffer
+        lappend trunks $trunk
+        puts "clock_regions: $clock region $region, [llength $sinks] sinks, buffer at [format %.0f $x] [format %.0f $y]"
+    }
+    foreach buffer $buffers {
+        $buffer setPlacementStatus PLACED
+        $buffer setDoNotTouch 1
+    }
+    foreach trunk $trunks {
+        $trunk setDoNotTouch 1
+    }
+    set_net_routing -layers $clock_trunk_layers -match_length $clock_trunk_match [lmap trunk $trunks { $trunk getName }]
+}
+global_connect
+detailed_placement

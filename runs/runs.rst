@@ -1,0 +1,42 @@
+Runs
+====
+
+Each row is one run of the flow at 6 threads, with a record of its own beside this file. Setup
+and hold are the flow's own figures at the slow corner on the last stage reached, and the
+sign-off figures (``--only slack,electrical,clocks`` on the routed DEF, every mode and corner)
+follow in brackets where it ran. Overflow is the count of tracks over the adjusted capacity after
+the first global route, all within the raw capacity. Area is the design area of cells and macros.
+
+==================  =========  ===============  ========  ===============  ======  ===  ==========
+run                 reached    WNS (ns)         TNS (ns)  hold (ns)        overfl  DRC  area (um2)
+==================  =========  ===============  ========  ===============  ======  ===  ==========
+place-ties          placement  0                0                                       1,610,343
+route-detours       routing    -4.95            -98.4     -0.84            11,247  0    1,639,118
+route-trunks        GDS        +0.24 (0.079)    0         +0.07 (-0.026)   12,634  0    1,645,905
+route-repairs       GDS        +0.94 (1.085)    0         +0.06 (-0.021)   9,850   0    1,649,509
+route-fast-hold     GDS        +0.69 (0.585)    0         +0.11 (+0.026)   12,530  0    1,611,143
+route-margin        GDS        -0.62            -0.76     +0.11            12,530  0    1,611,773
+route-final, 1      GDS        +0.69 (0.585)    0         +0.11 (+0.026)   12,530  0    1,611,203
+route-final, 2      GDS        +0.69            0         +0.11            12,530  0    1,611,214
+route-final, 3      GDS        +0.46            0         +0.10            9,267   0    1,612,103
+==================  =========  ===============  ========  ===============  ======  ===  ==========
+
+The timing of ``route-detours`` is the global-route estimate, because its routed timing was not
+read from the extraction. The runs from ``route-fast-hold`` on are at ``TAPS`` = 6 (5,620 flops,
+37,501 placed cells in the last), the others at the earlier RTL (5,759 to 5,844 flops). Placed
+cell counts for each run are in its record.
+
+Records
+-------
+
+- ``synth-taps.rst``: first synthesis count and the choice of ``TAPS``
+- ``place-ties.rst``: shared tie cells, placed cell counts before and after
+- ``equiv.rst``: equivalence of the placed netlist, and its failure on a changed gate
+- ``route-detours.rst``: the first route, and the detours round the macro rows
+- ``route-trunks.rst``: clock trunks per region and repair at global route
+- ``route-repairs.rst``: slew and load repair at global route, hold in ``shift``
+- ``route-fast-hold.rst``: port buffers and hold at the fast corner
+- ``route-margin.rst``: a wider slew and load margin at global route, which cost setup
+- ``route-final.rst``: repair on the extracted routes
+
+``route-final.png`` is the routed layout of the last run.
