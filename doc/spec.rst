@@ -672,13 +672,25 @@ gives 2,164 x 1,443 um at this area. The figures below use that solution.
      - measured at RTL freeze
    * - cell area with scan flops (um2)
      - 630,000
-     - *to be entered from the freeze netlist*
+     - 582,546
    * - die (um)
      - 2,164 x 1,443
-     - *to be entered*
+     - 2,132.16 x 1,421.28 (3,030,396 um2)
+   * - core (um)
+     -
+     - 2,112.00 x 1,398.60 (2,953,843 um2)
    * - utilization
      - 0.54
-     - *to be entered*
+     - 0.540
+
+RTL freeze is declared at commit 495f64c (``TAPS`` = 6). The measured figures
+come from the floorplan stage on that RTL (``build/flow/floorplan.json``): the
+synthesized netlist holds 29,627 cells and 500,970 um2, and the scan swap
+raises the area to 582,546 um2. With 951,177 um2 of macros, the floorplan
+script solves the utilization equation for the core less the keep-out and
+rounds the die to the site and row grid, which gives 0.540. The die is
+1.500 times as wide as it is tall. Table 1 still fits west of the keep-out,
+because the width stays above 2,012 um.
 
 Both phase tables must fit west of the keep-out with their gaps, which needs
 ``10.08 + 3 x 10.08 + 2 x 784.48`` = 1,609 um below 0.8 of the width, so a

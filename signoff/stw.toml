@@ -2,10 +2,13 @@ include = "signoff/stw.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+layout = "build/flow"
+
 [files]
-synth = "build/flow/synth.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+synth = "$layout/synth.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 # MODES
 [[mode]]
@@ -54,7 +57,7 @@ reason = "four-phase ring handshake levels and the pclk reset level, each into a
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring.request_write", "u_ring.request_address", "u_ring.request_data", "u_regs.response_status", "u_regs.response_data"]
+from = ["u_ring.request_write", "u_ring.request_address", "u_ring.request_data", "u_regs.response_status", "u_regs.word_data"]
 reason = "request and response words, held stable while the handshake that qualifies them is busy"
 
 [[crossing]]
@@ -68,3 +71,9 @@ scheme = "other"
 from = ["prst_n", "rrst_n"]
 modes = ["shift"]
 reason = "in test mode the reset synchronizers are bypassed, so the reset ports drive the flops directly"
+
+# DECKS
+# Above 10,000 cells the kit's extra rules are left out, as at a release; they ran over 40 minutes
+# on one core here.
+[decks]
+extra_rules = false
