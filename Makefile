@@ -25,9 +25,9 @@ SDC := $(wildcard constraints/*.sdc)
 FLOW_TCL := flow/common.tcl flow/checks.tcl flow/settings.tcl
 MODES := func mbist shift
 
-.PHONY: cases check-cases ci-function synth floorplan scan power-grid global-place place cts route finish gds signoff check-power-sources \
+.PHONY: cases check-cases ci-function synth floorplan scan power-grid global-place place cts route eco finish gds signoff check-power-sources \
 	final-picture picture check-modes check-floorplan \
-	check-flow-fails ci-flow ci-equiv check-equiv-fails ci-floorplan ci-early clean-flow
+	check-flow-fails check-eco-fails ci-flow ci-equiv check-equiv-fails ci-floorplan ci-early clean-flow
 
 # SYNTHESIS
 synth:
@@ -93,10 +93,18 @@ route: cts
 		-- $(PNR_RUN) flow/route.tcl
 	@cat $(BUILD)/reports/groute_summary.rpt $(BUILD)/reports/route_summary.rpt
 
+# ECO
+eco: route
+	@$(STAGE) eco --log $(BUILD)/logs/eco.log \
+		--in $(BUILD)/route.odb $(BUILD)/floorplan_plan.tcl $(SDC) flow/eco.tcl $(FLOW_TCL) \
+		--out $(BUILD)/eco.odb $(BUILD)/eco.def \
+		-- $(PNR_RUN) flow/eco.tcl
+	@grep "^eco:\|^check_limits:" $(BUILD)/logs/eco.log
+
 # FINISH
-finish: route
+finish: eco
 	@$(STAGE) finish --log $(BUILD)/logs/finish.log \
-		--in $(BUILD)/route.odb flow/finish.tcl $(FLOW_TCL) \
+		--in $(BUILD)/eco.odb flow/finish.tcl $(FLOW_TCL) \
 		--out $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v \
 		-- $(PNR_RUN) flow/finish.tcl
 
@@ -106,8 +114,13 @@ gds: finish
 		--out $(BUILD)/final.gds \
 		-- $(KLAYOUT_PYTHON) flow/gds.py $(BUILD)/final.def $(BUILD)/final.gds
 
+# The sign-off command and then the project's own checks, which read its parasitics and figures.
+# Both always run, and the target fails if either fails.
 signoff: gds check-power-sources
-	signoff run -j $(THREADS) signoff/stw.toml
+	@status=0; \
+	signoff run -j $(THREADS) signoff/stw.toml --out build/signoff/stw || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	exit $$status
 
 # The supply pins move with the outline, and the sign-off configuration names them by place.
 check-power-sources: finish
@@ -156,6 +169,12 @@ check-flow-fails: place
 	! $(PNR_RUN) tests/cases/bad_supply.tcl > $(BUILD)/logs/bad_supply.log 2>&1
 	grep -q "supply pins unconnected" $(BUILD)/logs/bad_supply.log
 	@echo "check-flow-fails: every flow check rejects its broken input"
+
+check-eco-fails: eco
+	! $(PNR_RUN) tests/cases/bad_load.tcl > $(BUILD)/logs/bad_load.log 2>&1
+	grep -q "check_limits: no pin over a limit" $(BUILD)/logs/bad_load.log
+	grep -q "pins over a limit, see" $(BUILD)/logs/bad_load.log
+	@echo "check-eco-fails: the load check rejects a routed layout with one output overloaded"
 
 # EQUIVALENCE
 # The placed, scan-stitched netlist against the RTL, in a folder of its own under the build folder
@@ -303,6 +322,94 @@ own-checks-fail:
 		> $(CHECKS)/logs/bad_slew.log 2>&1
 	grep "FAIL clock_slew" $(CHECKS)/logs/bad_slew.log
 	@echo "own-checks-fail: every own check rejects its bad input"
+
+# HAND-OFF
+# Views of the final layout for the chip top. Parasitics and the IR map are taken from the sign-off
+# run only when its report names the same final DEF, because a later stage may have changed the
+# layout since. Otherwise the parasitics are extracted here, and the IR step fails.
+HANDOFF := build/handoff
+HANDOFF_STAGE = $(STAGE) $(1) --stamp-dir $(HANDOFF)/stamps --log $(HANDOFF)/logs/$(1).log
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+SIGNOFF_RUN ?= build/signoff/stw
+SIGNOFF_MATCH = python3 scripts/signoff_layout.py $(SIGNOFF_RUN)/report.json $(BUILD)/final.def
+
+.PHONY: handoff handoff-layout handoff-abstract handoff-sdc handoff-timing handoff-ir check-handoff \
+	check-handoff-fails
+
+handoff: handoff-layout handoff-abstract handoff-sdc handoff-timing handoff-ir
+	@$(MAKE) --no-print-directory check-handoff
+
+# The final views are read as files and never rebuilt from here. A stage removes its stamp while it
+# runs, so a missing or older stamp means the finish or GDS stage is running or failed. The hashes
+# are compared again by check-handoff, which fails if the layout changed while the views were written.
+FINAL_VIEWS := $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.gds
+
+handoff-layout:
+	@for view in $(FINAL_VIEWS); do \
+		test -s $$view || { echo "FAIL handoff: $$view is missing, run make gds first"; exit 1; }; \
+	done
+	@test -e $(BUILD)/stamps/finish -a -e $(BUILD)/stamps/gds -a ! $(BUILD)/stamps/finish -nt $(BUILD)/stamps/gds \
+		-a ! $(BUILD)/final.odb -nt $(BUILD)/stamps/finish -a ! $(BUILD)/final.gds -nt $(BUILD)/stamps/gds \
+		|| { echo "FAIL handoff: the finish or GDS stage is running or failed, run make gds first"; exit 1; }
+	@mkdir -p $(HANDOFF)
+	sha256sum $(FINAL_VIEWS) > $(HANDOFF)/layout.sha256
+	cp $(BUILD)/final.gds $(HANDOFF)/stw.gds
+	cp $(BUILD)/final.v $(HANDOFF)/stw.v
+
+handoff-abstract: handoff-layout
+	@$(call HANDOFF_STAGE,abstract) \
+		--in $(BUILD)/final.odb flow/handoff_abstract.tcl $(FLOW_TCL) \
+		--out $(HANDOFF)/stw.lef \
+		-- HANDOFF_DIR=$(HANDOFF) $(PNR_RUN) flow/handoff_abstract.tcl
+
+handoff-sdc: handoff-layout
+	@mkdir -p $(HANDOFF)/sdc
+	@$(call HANDOFF_STAGE,sdc) \
+		--in $(BUILD)/final.odb $(SDC) flow/handoff_sdc.tcl $(FLOW_TCL) \
+		--out $(foreach mode,$(MODES),$(HANDOFF)/sdc/stw_$(mode).sdc) \
+		-- $(foreach mode,$(MODES),HANDOFF_MODE=$(mode) HANDOFF_DIR=$(HANDOFF) $(PNR_RUN) flow/handoff_sdc.tcl \&\&) true
+
+handoff-timing: handoff-layout
+	@mkdir -p $(HANDOFF)/lib $(HANDOFF)/spef $(HANDOFF)/logs
+	@if $(SIGNOFF_MATCH) > $(HANDOFF)/logs/signoff_layout.log 2>&1; then spef_dir=$(SIGNOFF_RUN)/parasitics; \
+	else spef_dir=; echo "timing: sign-off parasitics not used, extraction instead ($$(cat $(HANDOFF)/logs/signoff_layout.log))"; fi; \
+	$(call HANDOFF_STAGE,timing) \
+		--in $(BUILD)/final.odb $(SDC) flow/handoff_timing.tcl $(FLOW_TCL) \
+		$${spef_dir:+$(foreach corner,$(HANDOFF_CORNERS),$$spef_dir/$(corner).spef)} \
+		--out $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lib/stw_$(corner).lib $(HANDOFF)/spef/stw_$(corner).spef) \
+		-- $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_CORNER=$(corner) HANDOFF_SPEF_DIR=$$spef_dir \
+		HANDOFF_DIR=$(HANDOFF) $(PNR_RUN) flow/handoff_timing.tcl \&\&) true
+
+handoff-ir:
+	@$(SIGNOFF_MATCH) || { echo "FAIL handoff: no IR map without a whole sign-off of $(BUILD)/final.def, run make signoff first"; exit 1; }
+	@ls $(SIGNOFF_RUN)/ir/*.csv > /dev/null 2>&1 || { echo "FAIL handoff: no IR results in $(SIGNOFF_RUN)/ir"; exit 1; }
+	@mkdir -p $(HANDOFF)/ir
+	cp $(SIGNOFF_RUN)/ir/*.csv $(HANDOFF)/ir/
+	python3 scripts/ir_map.py $(HANDOFF)/ir/VDD.voltage.csv $(HANDOFF)/ir/vdd_drop.png --supply 1.2
+
+check-handoff:
+	python3 scripts/check_handoff.py --def $(BUILD)/final.def --dir $(HANDOFF) \
+		--corners $(HANDOFF_CORNERS) --modes $(MODES)
+
+check-handoff-fails:
+	@mkdir -p $(HANDOFF)/logs
+	python3 tests/cases/bad_handoff.py $(HANDOFF) $(HANDOFF)/bad
+	! python3 scripts/check_handoff.py --def $(BUILD)/final.def --dir $(HANDOFF)/bad \
+		--corners $(HANDOFF_CORNERS) --modes $(MODES) > $(HANDOFF)/logs/bad_views.log 2>&1
+	grep "FAIL stw.lef: .*no pin for pclk, VSS off TopMetal2" $(HANDOFF)/logs/bad_views.log
+	grep "FAIL lib/stw_typ_1p20V_25C.lib: .*no pin for out_eol" $(HANDOFF)/logs/bad_views.log
+	grep "FAIL spef/stw_fast_1p32V_m40C.spef: empty" $(HANDOFF)/logs/bad_views.log
+	grep "FAIL ir/vdd_drop.png: missing" $(HANDOFF)/logs/bad_views.log
+	grep "FAIL layout.sha256: .*final.odb changed" $(HANDOFF)/logs/bad_views.log
+	! HANDOFF_CORNER=slow_1p08V_125C HANDOFF_SPEF_DIR=$(HANDOFF)/bad/cut HANDOFF_DIR=$(HANDOFF)/bad/session \
+		$(PNR_RUN) flow/handoff_timing.tcl > $(HANDOFF)/logs/bad_parasitics.log 2>&1
+	grep "parasitics do not cover the final database" $(HANDOFF)/logs/bad_parasitics.log
+	! $(MAKE) --no-print-directory handoff-ir SIGNOFF_RUN=$(HANDOFF)/bad/signoff > $(HANDOFF)/logs/bad_ir.log 2>&1
+	grep "FAIL handoff: no IR map without a whole sign-off" $(HANDOFF)/logs/bad_ir.log
+	! $(MAKE) --no-print-directory handoff-layout BUILD=$(HANDOFF)/bad/flow HANDOFF=$(HANDOFF)/bad/session \
+		> $(HANDOFF)/logs/bad_stamps.log 2>&1
+	grep "FAIL handoff: the finish or GDS stage is running or failed" $(HANDOFF)/logs/bad_stamps.log
+	@echo "check-handoff-fails: the checks reject broken views, cut parasitics, a running stage and a missing sign-off"
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -81,3 +81,20 @@ proc check_constrained {mode} {
     }
     puts "check_constrained: $mode clean"
 }
+
+proc count_lines {file pattern} {
+    set in [open $file]
+    set count [regexp -all -line $pattern [read $in]]
+    close $in
+    return $count
+}
+
+# No pin is over its slew, load or fanout limit with the parasitics that the timer holds.
+proc check_limits {report} {
+    report_check_types -max_capacitance -max_slew -max_fanout -violators -digits 4 > $report
+    set count [count_lines $report {\(VIOLATED\)}]
+    if {$count} {
+        error "$count pins over a limit, see $report"
+    }
+    puts "check_limits: no pin over a limit"
+}

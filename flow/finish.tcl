@@ -1,7 +1,7 @@
 source flow/common.tcl
 source flow/checks.tcl
 read_libraries
-read_db $build/route.odb
+read_db $build/eco.odb
 
 # FILL
 # Plain fill cells only, because the decap cells break the kit's Metal1 rule M1.b.

@@ -59,6 +59,14 @@ set antenna_margin 30
 set route_repair_margin 10
 set routed_repair_margin 15
 
+# ECO
+set eco_slow_cap_scale 1.12
+set eco_fast_cap_scale 0.88
+set eco_cap_margin 5
+# Just under zero, because hold repair pads every end that meets hold narrowly at any margin of
+# zero or more. At 0.02 it added 237 buffers where no end failed.
+set eco_hold_margin -0.001
+
 # FINISH
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 

@@ -1,11 +1,12 @@
 Runs
 ====
 
-Each row is one run of the flow at 6 threads, with a record of its own beside this file. Setup
-and hold are the flow's own figures at the slow corner on the last stage reached, and the
-sign-off figures (``--only slack,electrical,clocks`` on the routed DEF, every mode and corner)
-follow in brackets where it ran. Overflow is the count of tracks over the adjusted capacity after
-the first global route, all within the raw capacity. Area is the design area of cells and macros.
+Each row is one run of the flow at 6 threads (``eco-capacitance`` at 4), with a record of its own
+beside this file. Setup and hold are the flow's own figures at the slow corner on the last stage
+reached, and the sign-off figures (``--only slack,electrical,clocks`` on the routed DEF, every mode
+and corner) follow in brackets where it ran. Overflow is the count of tracks over the adjusted
+capacity after the first global route, all within the raw capacity. Area is the design area of
+cells and macros.
 
 ==================  =========  ===============  ========  ===============  ======  ===  ==========
 run                 reached    WNS (ns)         TNS (ns)  hold (ns)        overfl  DRC  area (um2)
@@ -19,11 +20,14 @@ route-margin        GDS        -0.62            -0.76     +0.11            12,53
 route-final, 1      GDS        +0.69 (0.585)    0         +0.11 (+0.026)   12,530  0    1,611,203
 route-final, 2      GDS        +0.69            0         +0.11            12,530  0    1,611,214
 route-final, 3      GDS        +0.46            0         +0.10            9,267   0    1,612,103
+eco-capacitance     GDS        +0.05 (0.103)    0         +0.03 (+0.022)   9,267   0    1,612,183
 ==================  =========  ===============  ========  ===============  ======  ===  ==========
 
 The timing of ``route-detours`` is the global-route estimate, because its routed timing was not
-read from the extraction. The runs from ``route-fast-hold`` on are at ``TAPS`` = 6 (5,620 flops,
-37,501 placed cells in the last), the others at the earlier RTL (5,759 to 5,844 flops). Placed
+read from the extraction. The flow figures of ``eco-capacitance`` are the ECO stage's own, read
+with sign-off's extraction rules and its 12% spread, so they sit lower than those of the rows
+above. The runs from ``route-fast-hold`` on are at ``TAPS`` = 6 (5,620 flops,
+37,509 placed cells in the last), the others at the earlier RTL (5,759 to 5,844 flops). Placed
 cell counts for each run are in its record.
 
 Records
@@ -38,5 +42,6 @@ Records
 - ``route-fast-hold.rst``: port buffers and hold at the fast corner
 - ``route-margin.rst``: a wider slew and load margin at global route, which cost setup
 - ``route-final.rst``: repair on the extracted routes
+- ``eco-capacitance.rst``: the load ECO on the routed wires that cleared the last two load misses
 
 ``route-final.png`` is the routed layout of the last run.

@@ -1,0 +1,62 @@
+source flow/common.tcl
+
+set corner $::env(HANDOFF_CORNER)
+set out $::env(HANDOFF_DIR)
+set spef_dir $::env(HANDOFF_SPEF_DIR)
+
+# CORNER LIBRARIES
+# Only this corner is loaded, because with several the model takes the slow clock-to-output at
+# every corner. The SRAM views of the fast corner are characterized at -55 C, the cells at -40 C.
+set macro_corner [string map {m40C m55C} $corner]
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
+foreach macro $macro_masters {
+    read_liberty $kit/sg13g2_sram/lib/${macro}_$macro_corner.lib
+}
+read_db $build/final.odb
+
+# CONSTRAINTS
+# set_driving_cell is made a no-op while func.sdc is read. The model would otherwise carry the
+# slow buf_4 on every input, and the top puts its own driver in front.
+rename set_driving_cell {}
+proc set_driving_cell {args} {}
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+
+# PARASITICS
+# The extraction is written out with its couplings and read back, so the model and the SPEF
+# of the hand-off hold the same parasitics. The rules are nominal, so the capacitance unit of the
+# slow and fast copies is scaled for maximum and minimum RC as sign-off scales its own SPEF.
+set spef $spef_dir/$corner.spef
+set handoff_spef $out/spef/stw_$corner.spef
+if {$spef_dir ne "" && [file exists $spef] && [file size $spef] > 0} {
+    file copy -force $spef $handoff_spef
+    puts "handoff: $corner parasitics from $spef"
+} else {
+    set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+    extract_parasitics -ext_model_file $rules
+    write_spef $handoff_spef
+    switch -glob $corner {
+        slow_* { set scale $eco_slow_cap_scale }
+        fast_* { set scale $eco_fast_cap_scale }
+        default { set scale 1 }
+    }
+    set in [open $handoff_spef]
+    set text [read $in]
+    close $in
+    if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" text]} {
+        error "$handoff_spef has no capacitance unit of 1 PF"
+    }
+    set written [open $handoff_spef w]
+    puts -nonewline $written $text
+    close $written
+    puts "handoff: $corner parasitics extracted with $rules, capacitance times $scale"
+}
+read_spef $handoff_spef
+
+with_output_to_variable annotation { report_parasitic_annotation }
+if {![regexp {Found 0 unannotated drivers.*Found 0 partially unannotated drivers} $annotation]} {
+    error "$corner: parasitics do not cover the final database:\n$annotation"
+}
+
+# MODEL
+write_timing_model -library_name stw_$corner -cell_name stw $out/lib/stw_$corner.lib
