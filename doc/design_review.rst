@@ -130,7 +130,10 @@ block, and a minor one costs a budget or a margin.
        capture keeps about 0.5 ns with the full skew against it.
      - minor
      - No useful skew. The SRAM clock pins count in the 0.6 ns.
-     - skew script, over each register and SRAM clock pin at each corner
+     - skew script, over each register and SRAM clock pin at each corner.
+       On the first whole sign-off's layout it reads 0.771 ns at the slow
+       corner (0.500 typical, 0.346 fast), so the tree misses the 0.6 ns
+       and the item stays open.
    * - R12
      - The outline came from the area before the scan swap and buffering, so
        utilization after the swap was about 58%. A low area could also leave

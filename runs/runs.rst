@@ -43,5 +43,8 @@ Records
 - ``route-margin.rst``: a wider slew and load margin at global route, which cost setup
 - ``route-final.rst``: repair on the extracted routes
 - ``eco-capacitance.rst``: the load ECO on the routed wires that cleared the last two load misses
+- ``signoff-first.rst``: the first whole sign-off, on the layout before the ECO
+- ``signoff-eco.rst``: the whole sign-off of the layout after the ECO
+- ``bench-faults.rst``: the RTL faults that the testbench found, and their fixes
 
 ``route-final.png`` is the routed layout of the last run.
