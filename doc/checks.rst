@@ -29,17 +29,17 @@ script that cannot read its input, or whose tool stops early, fails.
      - spread of ``pclk`` arrival over every register and SRAM clock pin, per corner
      - 0.6 ns at each corner
      - specification, Timing budget
-     - at the limit on estimated wires, see below
+     - FAIL at slow, 0.771 ns
    * - ``hold_share.py``
      - area of hold buffers as a share of the standard-cell area
      - under 10%
      - specification, Timing budget
-     - PASS, 1.79%
+     - PASS, 1.73%
    * - ``ir_margin.py``
      - sign-off's static drop per rail, scaled to 1.25 times the virus power
      - 2%
      - specification, Power grid and IR drop
-     - not run, no whole sign-off run yet
+     - PASS, 0.419%
    * - ``top_metal2_spacing.py``
      - TM2.bR on the merged TopMetal2 drawing
      - 5 um beside a line over 5 um wide for a run over 50 um
@@ -56,34 +56,35 @@ script that cannot read its input, or whose tool stops early, fails.
      -
      - skipped
 
-The status column is from ``make -k own-checks`` on the first routed layout of the flow
-(``final.def``, ``final.v`` and ``final.gds`` under ``build/flow``). No whole sign-off run exists
-yet, so the IR check has nothing to read and the clock was timed on estimated wires.
+The status column is from ``make -k own-checks`` on the layout after the ECO, the one whose
+whole sign-off passed (``runs/signoff-eco.rst``), with that run's extracted parasitics per corner.
 
-.. list-table:: First routed layout
+.. list-table:: Layout after the ECO
    :header-rows: 1
 
    * - figure
      - slow
      - typical
      - fast
-   * - ``pclk`` skew over 5,651 sinks, estimated wires (ns)
-     - 0.600
-     - 0.521
-     - 0.467
-   * - ``pclk`` skew over 5,651 sinks, nominal extraction (ns)
-     - 0.802
-     - 0.626
-     - 0.528
+   * - ``pclk`` skew over 5,427 sinks, 14 of them SRAM clock pins (ns)
+     - 0.771
+     - 0.502
+     - 0.384
 
-On estimated wires the slow corner sits exactly at the limit. We also extracted the routed layout
-with the platform's pattern rules at one RC corner and read that SPEF at every corner. The skew
-then misses at the slow and typical corners, with the earliest arrival at a phase-table clock pin
-(1.563 ns) and the latest at a window register (2.365 ns). Sign-off's extracted SPEF per corner
-will decide, but the tree will likely need rework.
+The skew misses at the slow corner. The earliest arrival is the clock pin of phase table 0
+(1.612 ns) and the latest a window register of the north band (2.383 ns). The item stands in
+``signoff/pending``. The same script on the first routed layout, on estimated wires, read 0.600,
+0.521 and 0.467 ns, so estimated wires understate the spread.
 
-The scan shift compared 7,116 bits over 5,844 flops. The hold cells number 958 (12,459 um2 of
-694,728 um2). TopMetal2 in the GDS holds no line wider than 5 um.
+The other checks on the same layout:
+
+- scan shift: 8 chains (7 in ``pclk``, 1 in ``rclk``), 5,620 flops, 6,828 bits compared, PASS
+- four-state reset: no control output unknown in 400 cycles after both resets, on the RTL and on
+  ``final.v``, PASS
+- hold-buffer share: 1,027 hold cells, 11,409 of 661,006 um2 (1.73%), PASS
+- IR at 1.25 times virus power: 0.419% on VDD and 0.364% on VSS, PASS
+- TM2.bR: 48 TopMetal2 shapes, none wider than 5 um, PASS
+- supply taps: five per rail, none over the keep-out, PASS
 
 Running
 -------
