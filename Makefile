@@ -413,3 +413,25 @@ check-handoff-fails:
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# BIST POWER
+# Power of the BIST run at the typical corner, against the virus figures of the sign-off run. The
+# activity comes from the RTL over the BIST window, so CHECK_DEF must be the layout that CHECK_REPORT
+# and CHECK_SPEF_DIR describe.
+BIST_POWER = python3 scripts/bist_power.py --def $(CHECK_DEF) --spef $(CHECK_SPEF_DIR)/typ_1p20V_25C.spef \
+	--simulator $(SIM_BATCH) --pnr "$(PNR_RUN)"
+
+.PHONY: check-bist-power check-bist-power-fails
+
+check-bist-power:
+	SIM_THREADS=$(THREADS) $(BIST_POWER) --report $(CHECK_REPORT) --work $(CHECKS)/bist_power
+
+check-bist-power-fails:
+	@mkdir -p $(CHECKS)/logs
+	! SIM_THREADS=$(THREADS) $(BIST_POWER) --report tests/cases/bist_power_tiny.json --no-ir \
+		--work $(CHECKS)/bist_power_bad > $(CHECKS)/logs/bad_bist_power.log 2>&1
+	grep "FAIL bist_power: .*limit 0.50 x 1.25 = 0.62" $(CHECKS)/logs/bad_bist_power.log
+	! SIM_THREADS=$(THREADS) $(BIST_POWER) --report $(CHECKS)/missing.json --no-ir \
+		--work $(CHECKS)/bist_power_bad > $(CHECKS)/logs/missing_bist_power.log 2>&1
+	grep "FAIL bist_power: missing $(CHECKS)/missing.json" $(CHECKS)/logs/missing_bist_power.log
+	@echo "check-bist-power-fails: the check rejects a tiny virus power and a missing report"
