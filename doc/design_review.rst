@@ -101,9 +101,11 @@ block, and a minor one costs a budget or a margin.
      - serious
      - BIST runs in five groups (each sensor's three macros, then both
        tables), about 11,000 cycles.
-     - ``test=bist`` for the grouping. The drop during BIST is not analysed,
-       because sign-off takes the virus window only, and no run covers it
-       yet. A group still puts its current into one macro row.
+     - ``test=bist`` for the grouping, and ``make check-bist-power`` for the
+       power and VDD drop of the BIST window beside the virus run. It reads
+       36.50 mW in all and 0.283% of drop, under the virus run, but 25.30 mW
+       in the macros against 21.38 mW allowed, a figure not yet understood
+       (the BIST power record). The item stays open.
    * - R9
      - A seam width of 0 was legal. The seam-start load and the seam-end copy
        then fell in one cycle, lane 0 copied the old sensor's state, and the
