@@ -155,6 +155,10 @@ clock pins of every edge-triggered register on ``pclk`` and every SRAM pin that 
 The skew is the latest minus the earliest late rise arrival. Parasitics are sign-off's extracted
 SPEF of the corner, or the placement estimate when ``CHECK_SPEF_DIR`` is empty.
 
+``scripts/clock_spread.tcl`` reads the same inputs and prints the arrivals by band and by sink
+kind (SRAM pin, gated register, plain register), with the earliest and latest clock paths. It
+judges nothing and fails only on a missing input.
+
 Note that the fast corner pairs the cells' -40 C view with the SRAMs' -55 C view, the only fast
 SRAM view that the PDK ships.
 

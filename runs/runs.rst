@@ -21,10 +21,12 @@ route-final, 1      GDS        +0.69 (0.585)    0         +0.11 (+0.026)   12,53
 route-final, 2      GDS        +0.69            0         +0.11            12,530  0    1,611,214
 route-final, 3      GDS        +0.46            0         +0.10            9,267   0    1,612,103
 eco-capacitance     GDS        +0.05 (0.103)    0         +0.03 (+0.022)   9,267   0    1,612,183
+clock-skew-1        GDS        +0.43 (0.549)    0         +0.02 (+0.033)   12,046  0    1,608,204
 ==================  =========  ===============  ========  ===============  ======  ===  ==========
 
 The timing of ``route-detours`` is the global-route estimate, because its routed timing was not
-read from the extraction. The flow figures of ``eco-capacitance`` are the ECO stage's own, read
+read from the extraction. ``clock-skew-1`` ran from a patch that is not in the flow, and its ECO
+stage failed its load check. The flow figures of ``eco-capacitance`` and ``clock-skew-1`` are the ECO stage's own, read
 with sign-off's extraction rules and its 12% spread, so they sit lower than those of the rows
 above. The runs from ``route-fast-hold`` on are at ``TAPS`` = 6 (5,620 flops,
 37,509 placed cells in the last), the others at the earlier RTL (5,759 to 5,844 flops). Placed
@@ -43,6 +45,9 @@ Records
 - ``route-margin.rst``: a wider slew and load margin at global route, which cost setup
 - ``route-final.rst``: repair on the extracted routes
 - ``eco-capacitance.rst``: the load ECO on the routed wires that cleared the last two load misses
+- ``clock-skew-1.rst``: gate copies and clock balance at global route, ``pclk`` skew from 0.771 to
+  0.321 ns at the slow corner on sign-off's extraction, with one load miss left by the ECO; kept
+  as a patch, not in the flow
 - ``signoff-first.rst``: the first whole sign-off, on the layout before the ECO
 - ``signoff-eco.rst``: the whole sign-off of the layout after the ECO
 - ``bench-faults.rst``: the RTL faults that the testbench found, and their fixes
