@@ -79,3 +79,9 @@ max = 2048
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 2072
+
+# OUTLINE AT RTL FREEZE
+# 2,132.16 x 1,421.28 um from 54% starting utilization at 1.5:1
+[[goal]]
+figure = "die_area_um2"
+max = 3030400
