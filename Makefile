@@ -157,6 +157,7 @@ check-flow-fails: place
 	grep -q "FAIL keepout" $(BUILD)/logs/bad_floorplan.log
 	grep -q "FAIL macros" $(BUILD)/logs/bad_floorplan.log
 	grep -q "FAIL tm2" $(BUILD)/logs/bad_floorplan.log
+	grep -q "FAIL outline" $(BUILD)/logs/bad_floorplan.log
 	! $(ODB_PYTHON) scripts/check_floorplan.py --def $(BUILD)/missing.def --plan $(BUILD)/floorplan.json \
 		--scan-def $(BUILD)/scan.def --settings flow/settings.tcl $(VIEWS) > $(BUILD)/logs/missing_floorplan.log 2>&1
 	grep -q "FAIL read" $(BUILD)/logs/missing_floorplan.log

@@ -122,31 +122,18 @@ def main():
     macro_area = sum(master_area(inst.getMaster()) for inst in macros)
 
     # OUTLINE
-    # (swapped cells + macros) / (core - keep-out) = utilization, width = aspect * height
-    utilization = settings["utilization"]
-    aspect = settings["aspect_ratio"]
+    # The outline was fixed at RTL freeze (specification, Physical targets) and no longer follows
+    # the netlist, so that a changed netlist moves neither the die nor the supply taps. The
+    # utilization that the current netlist gives in that outline is printed below.
     margin_x = settings["core_margin_x"]
     margin_y = settings["core_margin_y"]
     share = settings["keepout_share"]
-
-    def free_area(width):
-        height = width / aspect
-        core = (width - 2 * margin_x) * (height - 2 * margin_y)
-        keepout = (share * width - margin_x) * (share * height - margin_y)
-        return core - keepout
-
-    needed = (swapped_area + macro_area) / utilization
-    low, high = 100.0, 20000.0
-    for _ in range(100):
-        width = (low + high) / 2
-        if free_area(width) < needed:
-            low = width
-        else:
-            high = width
-    core_width = round((high - 2 * margin_x) / site_width) * site_width
-    core_height = round((high / aspect - 2 * margin_y) / row_height) * row_height
-    die_width = core_width + 2 * margin_x
-    die_height = core_height + 2 * margin_y
+    die_width, die_height = settings["die_size"]
+    core_width = die_width - 2 * margin_x
+    core_height = die_height - 2 * margin_y
+    if abs(core_width / site_width - round(core_width / site_width)) > 1e-6 or \
+            abs(core_height / row_height - round(core_height / row_height)) > 1e-6:
+        raise SystemExit(f"floorplan: core {core_width:.3f} x {core_height:.3f} um is off the site grid")
     core = [margin_x, margin_y, margin_x + core_width, margin_y + core_height]
 
     keepout = [
@@ -294,7 +281,7 @@ def main():
     print(
         f"floorplan: {sum(counts.values())} cells ({counts['registers']} registers), "
         f"{swapped_area:.0f} um2 with scan flops, macros {macro_area:.0f} um2, "
-        f"die {die_width:.2f} x {die_height:.2f} um, utilization {achieved:.4f}"
+        f"die {die_width:.2f} x {die_height:.2f} um (fixed), starting utilization {achieved:.4f}"
     )
 
 

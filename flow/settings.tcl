@@ -1,4 +1,7 @@
 # FLOORPLAN
+# Outline fixed at RTL freeze (specification, Physical targets): die width and height in um. It
+# came from a starting utilization of 0.54 at an aspect ratio of 1.5 on the TAPS = 6 netlist.
+set die_size {2132.16 1421.28}
 set utilization 0.54
 set aspect_ratio 1.5
 set core_margin_x 10.08

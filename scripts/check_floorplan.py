@@ -134,9 +134,11 @@ def source_through_buffers(net):
 def check_outline(block, settings):
     die = box_um(block, block.getDieArea())
     width, height = die[2] - die[0], die[3] - die[1]
-    ratio = width / height
-    report("outline", abs(ratio - settings["aspect_ratio"]) <= 0.03,
-           f"die {width:.2f} x {height:.2f} um, ratio {ratio:.3f} (target {settings['aspect_ratio']})")
+    frozen_width, frozen_height = settings["die_size"]
+    report("outline", die[0] == 0 and die[1] == 0 and abs(width - frozen_width) < 0.001
+           and abs(height - frozen_height) < 0.001,
+           f"die {width:.2f} x {height:.2f} um at ({die[0]:.2f}, {die[1]:.2f}) "
+           f"(fixed at RTL freeze: {frozen_width:.2f} x {frozen_height:.2f} um)")
     share = settings["keepout_share"]
     return die, [die[2] - share * width, die[3] - share * height, die[2], die[3]]
 
