@@ -59,6 +59,62 @@ proc clock_region {x y} {
     return $band
 }
 
+# GATE COPIES BY REGION
+# A clock gate sits in one band, but its registers can lie in several, and the tree builder
+# moves the gate towards them. The branch from the band's tree to the gate, or from the gate to
+# its registers, then crosses the macro rows, and such branches came out up to 0.9 ns late at
+# global route. A gate whose registers span regions therefore gets a copy with the same inputs in
+# each further region, and every gate stands at the middle of its own registers, so that it is
+# sorted into their region below.
+proc sinks_middle {sinks} {
+    set sum_x 0
+    set sum_y 0
+    foreach sink $sinks {
+        lassign [$sink getAvgXY] found x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    list [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
+}
+
+set gate_copies 0
+foreach clock {pclk rclk} {
+    set root [[$block findBTerm $clock] getNet]
+    foreach iterm [$root getITerms] {
+        set gate [$iterm getInst]
+        if {![string match $clock_gate_cells [[$gate getMaster] getName]]} continue
+        set gated [[$gate findITerm GCLK] getNet]
+        set groups {}
+        foreach sink [$gated getITerms] {
+            if {[$sink isOutputSignal]} continue
+            lassign [$sink getAvgXY] found x y
+            dict lappend groups [clock_region [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] $sink
+        }
+        if {![dict size $groups]} continue
+        set order [lsort -integer -decreasing -index 1 [lmap {region sinks} $groups { list $region [llength $sinks] }]]
+        $gate setLocation {*}[sinks_middle [dict get $groups [lindex $order 0 0]]]
+        foreach entry [lrange $order 1 end] {
+            set region [lindex $entry 0]
+            set sinks [dict get $groups $region]
+            set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_$region"]
+            foreach term [$gate getITerms] {
+                if {[$term isOutputSignal] || [[$term getMTerm] getSigType] in {POWER GROUND}} continue
+                [$copy findITerm [[$term getMTerm] getName]] connect [$term getNet]
+            }
+            set net [odb::dbNet_create $block "[$gated getName]_$region"]
+            [$copy findITerm GCLK] connect $net
+            foreach sink $sinks {
+                $sink disconnect
+                $sink connect $net
+            }
+            $copy setLocation {*}[sinks_middle $sinks]
+            $copy setPlacementStatus PLACED
+            incr gate_copies
+        }
+    }
+}
+puts "clock_regions: $gate_copies gate copies"
+
 # TRUNKS
 set trunk_master [[ord::get_db] findMaster $clock_root_buffer]
 set half_x [expr {[$trunk_master getWidth] / 2}]

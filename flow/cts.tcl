@@ -19,6 +19,13 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew
 set_propagated_clock [all_clocks]
 
+# BALANCE AT GLOBAL ROUTE
+# The builder balances on placement estimates. Routed, its long north-band wires land on the
+# upper layers while channel branches detour round the rows, which left the bands up to 0.25 ns
+# apart and the SRAM clock pins earliest. The tree is therefore timed on a trial global route,
+# and early bands, then early SRAM pins, get single buffers.
+source flow/clock_balance.tcl
+
 # PORT TIMING BEHIND THE TREE
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc

@@ -47,8 +47,13 @@ set clock_cluster_size 8
 set clock_max_skew 0.3
 set clock_band_min 20.0
 set clock_band_entry 20.0
+set clock_gate_cells sg13g2_*lgcp_*
 set clock_trunk_layers Metal4-Metal5
 set clock_trunk_match 20.0
+set clock_balance_band_buffer sg13g2_buf_16
+set clock_balance_pin_buffer sg13g2_buf_2
+set clock_balance_step 0.08
+set clock_balance_rounds 6
 set hold_margin 0.1
 set fast_hold_margin 0.05
 set sram_hold_stages 3

@@ -1,0 +1,132 @@
+# Clock path of a sink, from the sink back to the clock port
+proc clock_path_insts {iterm} {
+    set path {}
+    set net [$iterm getNet]
+    while {$net ne "NULL" && [$net getBTermCount] == 0} {
+        set driver "NULL"
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver $term
+            }
+        }
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        lappend path $inst
+        set next [$inst findITerm A]
+        if {$next eq "NULL"} {
+            set next [$inst findITerm CLK]
+        }
+        if {$next eq "NULL"} break
+        set net [$next getNet]
+    }
+    return $path
+}
+
+# Late arrival of each pclk sink, grouped by band, with SRAM clock pins apart
+proc pclk_groups {} {
+    set block [ord::get_db_block]
+    set pins {}
+    foreach pin [all_registers -rise_clock pclk -clock_pins -edge_triggered] {
+        dict set pins [get_full_name $pin] $pin
+    }
+    foreach macro [get_cells -filter "ref_name =~ RM_IHPSG13_*"] {
+        foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
+            if {[get_property $pin is_register_clock]} {
+                dict set pins [get_full_name $pin] $pin
+            }
+        }
+    }
+    set groups {}
+    dict for {name pin} $pins {
+        set iterm [$block findITerm $name]
+        set region ""
+        foreach inst [clock_path_insts $iterm] {
+            regexp {^pclk_region_buffer_(\S+)$} [$inst getName] - region
+        }
+        if {$region eq ""} continue
+        set kind [expr {[[[$iterm getInst] getMaster] isBlock] ? "sram" : "register"}]
+        dict lappend groups $region [list $kind [get_property $pin arrival_max_rise] $iterm]
+    }
+    return $groups
+}
+
+# The band buffer is dont_touch, so a buffer goes in front of the loads of its net instead
+proc net_loads {net} {
+    lmap term [$net getITerms] { if {[$term isOutputSignal]} continue; timer_pin $term }
+}
+
+proc timer_pin {iterm} {
+    get_pins [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc mean {values} {
+    expr {[tcl::mathfunc::double [tcl::mathop::+ {*}$values]] / [llength $values]}
+}
+
+proc balance_buffer {cell args} {
+    set inst [insert_buffer -buffer_cell $cell -buffer_name clock_balance -net_name clock_balance {*}$args]
+    [ord::get_db_block] findInst [get_full_name $inst]
+}
+
+# TRIAL ROUTE
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set trunk_nets {}
+foreach net [[ord::get_db_block] getNets] {
+    if {[string match *_trunk_* [$net getName]]} {
+        lappend trunk_nets [$net getName]
+    }
+}
+set_net_routing -layers $clock_trunk_layers -match_length $clock_trunk_match $trunk_nets
+global_route
+estimate_parasitics -global_routing
+
+# BALANCE ROUNDS
+# Bands first, then SRAM pins. An SRAM pin is raised only to the earliest register, because its
+# read data is timed from that edge and the DOUT paths have the least slack in the block.
+set balance_buffers {}
+for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
+    set groups [pclk_groups]
+    set means {}
+    set registers {}
+    dict for {region sinks} $groups {
+        set arrivals [lmap sink $sinks { if {[lindex $sink 0] ne "register"} continue; lindex $sink 1 }]
+        dict set means $region [mean $arrivals]
+        lappend registers {*}$arrivals
+    }
+    set target [tcl::mathfunc::max {*}[dict values $means]]
+    set floor [tcl::mathfunc::min {*}$registers]
+    set sorted [lsort -real -index 1 [concat {*}[dict values $groups]]]
+    puts [format "clock_balance: round %d, pclk arrivals %.3f to %.3f ns, band means %s" $round \
+        [lindex $sorted 0 1] [lindex $sorted end 1] [join [lmap {region value} $means { format "%s %.3f" $region $value }] {, }]]
+
+    global_route -start_incremental
+    set bands 0
+    dict for {region sinks} $groups {
+        if {$target - [dict get $means $region] > $clock_balance_step} {
+            lappend balance_buffers [balance_buffer $clock_balance_band_buffer \
+                -load_pins [net_loads [[ord::get_db_block] findNet pclk_region_$region]]]
+            incr bands
+        }
+    }
+    set pins 0
+    if {$bands == 0} {
+        foreach sink $sorted {
+            lassign $sink kind arrival iterm
+            if {$kind eq "sram" && $floor - $arrival > $clock_balance_step} {
+                lappend balance_buffers [balance_buffer $clock_balance_pin_buffer -load_pins [list [timer_pin $iterm]]]
+                incr pins
+            }
+        }
+    }
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    puts "clock_balance: round $round, $bands band buffers, $pins SRAM pin buffers"
+    if {$bands + $pins == 0} break
+}
+foreach buffer $balance_buffers {
+    $buffer setDoNotTouch 1
+}
+report_clock_skew -digits 3 > $build/reports/cts_balance_skew.rpt
