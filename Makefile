@@ -3,8 +3,9 @@ include tools/tools.mk
 THREADS ?= 8
 # Every run is held to 8 threads at most.
 override THREADS := $(shell t=$(THREADS); echo $$(( t > 8 ? 8 : t )))
-BUILD := build/flow
-STAGE := python3 scripts/stage.py
+BUILD ?= build/flow
+export FLOW_BUILD := $(BUILD)
+STAGE = python3 scripts/stage.py --stamp-dir $(BUILD)/stamps
 ODB_PYTHON := PYTHONPATH=flow openroad -python -exit
 PICTURE := QT_QPA_PLATFORM=offscreen openroad -exit
 

@@ -11,7 +11,7 @@ set slow_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
 foreach macro $macro_masters {
     lappend slow_libs $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
 }
-set build build/flow
+set build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
 file mkdir $build/reports
 
 set_thread_count $::env(FLOW_THREADS)
