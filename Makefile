@@ -78,7 +78,7 @@ place: global-place
 cts: place
 	@$(STAGE) cts --log $(BUILD)/logs/cts.log \
 		--in $(BUILD)/place.odb $(BUILD)/floorplan_plan.tcl $(SDC) flow/cts.tcl flow/clock_regions.tcl \
-		flow/clock_balance.tcl flow/sram_hold.tcl flow/mode_hold.tcl $(FLOW_TCL) \
+		flow/clock_balance.tcl flow/clock_spread.tcl flow/sram_hold.tcl flow/mode_hold.tcl $(FLOW_TCL) \
 		--out $(BUILD)/cts.odb $(BUILD)/cts.def \
 		-- $(PNR_RUN) flow/cts.tcl \&\& \
 		FLOW_MODE=shift FLOW_CORNER=slow $(PNR_RUN) flow/mode_hold.tcl \&\& \

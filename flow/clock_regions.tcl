@@ -158,6 +158,11 @@ foreach clock {pclk rclk} {
     set reach [tcl::mathfunc::max {*}[lmap region [dict keys $regions] {
         expr {abs([dict get $entries $region] - $root_y)}
     }]]
+    # The drivers stand two rows apart, one above the other, so that no two share a supply rail.
+    # Side by side on one rail, the four pclk drivers made the worst drop under the virus load.
+    set row_height [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / $dbu}]
+    set driver_step [expr {2 * $row_height}]
+    set driver_y [expr {$root_y - ([dict size $regions] - 1) * $driver_step / 2}]
     set buffers {}
     set trunks {}
     dict for {region sinks} $regions {
@@ -167,7 +172,8 @@ foreach clock {pclk rclk} {
         set trunk [odb::dbNet_create $block "${clock}_trunk_$region"]
         [$driver findITerm A] connect $root
         [$driver findITerm X] connect $trunk
-        $driver setLocation [expr {round($near_x * $dbu) - $half_x}] [expr {round($root_y * $dbu) - $half_y}]
+        $driver setLocation [expr {round($near_x * $dbu) - $half_x}] [expr {round($driver_y * $dbu) - $half_y}]
+        set driver_y [expr {$driver_y + $driver_step}]
         set net [odb::dbNet_create $block "${clock}_region_$region"]
         set buffer [odb::dbInst_create $block $trunk_master "${clock}_region_buffer_$region"]
         [$buffer findITerm A] connect $trunk

@@ -26,6 +26,9 @@ set_propagated_clock [all_clocks]
 # and early bands, then early SRAM pins, get single buffers.
 source flow/clock_balance.tcl
 
+# CLOCK CELLS BY RAIL SPAN
+source flow/clock_spread.tcl
+
 # PORT TIMING BEHIND THE TREE
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc

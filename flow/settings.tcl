@@ -26,6 +26,7 @@ set macro_strap_pitch 20.0
 set tm1_width 4.0
 set tm1_spacing 6.0
 set tm1_pitch 60.0
+set tm1_entry_pairs 1
 set tm2_width 4.0
 set tm2_spacing 6.0
 set tm2_pitch 60.0
@@ -54,6 +55,10 @@ set clock_balance_band_buffer sg13g2_buf_16
 set clock_balance_pin_buffer sg13g2_buf_2
 set clock_balance_step 0.08
 set clock_balance_rounds 6
+# Clock cells per rail span between two TopMetal1 stacks, weighted by drive
+set clock_spread_weights {sg13g2_buf_16 4 sg13g2_buf_8 2 sg13g2_buf_4 1 sg13g2_buf_2 0.5 sg13g2_*lgcp_* 0.5}
+set clock_spread_limit 4
+set clock_spread_steps {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8}
 set hold_margin 0.1
 set fast_hold_margin 0.05
 set sram_hold_stages 3
