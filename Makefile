@@ -334,9 +334,10 @@ HANDOFF_STAGE = $(STAGE) $(1) --stamp-dir $(HANDOFF)/stamps --log $(HANDOFF)/log
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 SIGNOFF_RUN ?= build/signoff/stw
 SIGNOFF_MATCH = python3 scripts/signoff_layout.py $(SIGNOFF_RUN)/report.json $(BUILD)/final.def
+LIBERTY_TOLERANCE_PS := 20
 
 .PHONY: handoff handoff-layout handoff-abstract handoff-sdc handoff-timing handoff-ir check-handoff \
-	check-handoff-fails
+	check-liberty check-bist-netlist check-handoff-fails
 
 handoff: handoff-layout handoff-abstract handoff-sdc handoff-timing handoff-ir
 	@$(MAKE) --no-print-directory check-handoff
@@ -360,7 +361,7 @@ handoff-layout:
 
 handoff-abstract: handoff-layout
 	@$(call HANDOFF_STAGE,abstract) \
-		--in $(BUILD)/final.odb flow/handoff_abstract.tcl $(FLOW_TCL) \
+		--in $(BUILD)/final.odb $(BUILD)/floorplan_plan.tcl flow/handoff_abstract.tcl $(FLOW_TCL) \
 		--out $(HANDOFF)/stw.lef \
 		-- HANDOFF_DIR=$(HANDOFF) $(PNR_RUN) flow/handoff_abstract.tcl
 
@@ -379,6 +380,7 @@ handoff-timing: handoff-layout
 		--in $(BUILD)/final.odb $(SDC) flow/handoff_timing.tcl $(FLOW_TCL) \
 		$${spef_dir:+$(foreach corner,$(HANDOFF_CORNERS),$$spef_dir/$(corner).spef)} \
 		--out $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lib/stw_$(corner).lib $(HANDOFF)/spef/stw_$(corner).spef) \
+		$(HANDOFF)/lib/stw_func_model.sdc \
 		-- $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_CORNER=$(corner) HANDOFF_SPEF_DIR=$$spef_dir \
 		HANDOFF_DIR=$(HANDOFF) $(PNR_RUN) flow/handoff_timing.tcl \&\&) true
 
@@ -390,19 +392,59 @@ handoff-ir:
 	python3 scripts/ir_map.py $(HANDOFF)/ir/VDD.voltage.csv $(HANDOFF)/ir/vdd_drop.png --supply 1.2
 
 check-handoff:
-	python3 scripts/check_handoff.py --def $(BUILD)/final.def --dir $(HANDOFF) \
-		--corners $(HANDOFF_CORNERS) --modes $(MODES)
+	python3 scripts/check_handoff.py --def $(BUILD)/final.def --plan $(BUILD)/floorplan.json --lef $(LEFS) \
+		--dir $(HANDOFF) --corners $(HANDOFF_CORNERS) --modes $(MODES)
+	@$(MAKE) --no-print-directory check-liberty
+	@$(MAKE) --no-print-directory check-bist-netlist
+
+# Each corner's model is timed in a wrapper and compared port by port with the flat block, both on
+# sign-off's SPEF and with the constraints that the model was written from.
+PORT_TIMING = PORT_WORK=$(HANDOFF)/check $(PNR_RUN) scripts/port_timing.tcl
+
+check-liberty:
+	@$(SIGNOFF_MATCH) > /dev/null || { echo "FAIL liberty: no sign-off of $(BUILD)/final.def in $(SIGNOFF_RUN)"; exit 1; }
+	@mkdir -p $(HANDOFF)/check $(HANDOFF)/logs
+	@rm -f $(HANDOFF)/check/*
+	@for corner in $(HANDOFF_CORNERS); do \
+		PORT_CORNER=$$corner PORT_SPEF=$(SIGNOFF_RUN)/parasitics/$$corner.spef PORT_SDC=$(HANDOFF)/lib/stw_func_model.sdc \
+		$(PORT_TIMING) > $(HANDOFF)/logs/block_$$corner.log 2>&1 && \
+		PORT_CORNER=$$corner PORT_MODEL=$(HANDOFF)/lib/stw_$$corner.lib \
+		$(PORT_TIMING) > $(HANDOFF)/logs/model_$$corner.log 2>&1 || \
+		{ echo "FAIL liberty $$corner: port timing stopped, see $(HANDOFF)/logs/*_$$corner.log"; exit 1; }; \
+	done
+	python3 scripts/check_liberty.py --lib-dir $(HANDOFF)/lib --work $(HANDOFF)/check --corners $(HANDOFF_CORNERS) \
+		--tolerance-ps $(LIBERTY_TOLERANCE_PS)
+
+# The testbench's BIST run on the hand-off netlist, with the kit's cell and SRAM models
+BIST_NETLIST = python3 scripts/bench_netlist.py --test bist --expect '^bist: busy for .*' --simulator $(SIM_BATCH)
+
+check-bist-netlist:
+	SIM_THREADS=$(THREADS) $(BIST_NETLIST) --netlist $(HANDOFF)/stw.v --work $(HANDOFF)/bist
 
 check-handoff-fails:
 	@mkdir -p $(HANDOFF)/logs
-	python3 tests/cases/bad_handoff.py $(HANDOFF) $(HANDOFF)/bad
-	! python3 scripts/check_handoff.py --def $(BUILD)/final.def --dir $(HANDOFF)/bad \
-		--corners $(HANDOFF_CORNERS) --modes $(MODES) > $(HANDOFF)/logs/bad_views.log 2>&1
-	grep "FAIL stw.lef: .*no pin for pclk, VSS off TopMetal2" $(HANDOFF)/logs/bad_views.log
-	grep "FAIL lib/stw_typ_1p20V_25C.lib: .*no pin for out_eol" $(HANDOFF)/logs/bad_views.log
+	python3 tests/cases/bad_handoff.py $(HANDOFF) $(HANDOFF)/bad $(BUILD)/floorplan.json
+	! python3 scripts/check_handoff.py --def $(BUILD)/final.def --plan $(BUILD)/floorplan.json --lef $(LEFS) \
+		--dir $(HANDOFF)/bad --corners $(HANDOFF_CORNERS) --modes $(MODES) > $(HANDOFF)/logs/bad_views.log 2>&1
+	grep "FAIL stw.lef pins: .*out_eol on the west side, wanted east.*no pin for pclk" $(HANDOFF)/logs/bad_views.log
+	grep "FAIL stw.lef supply: VSS off TopMetal2" $(HANDOFF)/logs/bad_views.log
+	grep "FAIL stw.lef antenna: sensor_pixel\[0\] has no ANTENNAGATEAREA" $(HANDOFF)/logs/bad_views.log
+	grep "FAIL stw.lef obstructions: Metal3 over the keep-out" $(HANDOFF)/logs/bad_views.log
+	grep "FAIL lib/stw_typ_1p20V_25C.lib ports: .*no pin for out_eol" $(HANDOFF)/logs/bad_views.log
 	grep "FAIL spef/stw_fast_1p32V_m40C.spef: empty" $(HANDOFF)/logs/bad_views.log
 	grep "FAIL ir/vdd_drop.png: missing" $(HANDOFF)/logs/bad_views.log
 	grep "FAIL layout.sha256: .*final.odb changed" $(HANDOFF)/logs/bad_views.log
+	! python3 scripts/check_handoff.py --def $(BUILD)/final.def --plan $(HANDOFF)/bad/floorplan.json --lef $(LEFS) \
+		--dir $(HANDOFF) --corners $(HANDOFF_CORNERS) --modes $(MODES) > $(HANDOFF)/logs/bad_keepout.log 2>&1
+	grep "FAIL final.def keep-out: [1-9][0-9]* shapes below TopMetal1" $(HANDOFF)/logs/bad_keepout.log
+	PORT_CORNER=slow_1p08V_125C PORT_MODEL=$(HANDOFF)/bad/lib/stw_slow_1p08V_125C.lib PORT_WORK=$(HANDOFF)/bad/check \
+		$(PNR_RUN) scripts/port_timing.tcl > $(HANDOFF)/logs/bad_model.log 2>&1
+	! python3 scripts/check_liberty.py --lib-dir $(HANDOFF)/bad/lib --work $(HANDOFF)/bad/check \
+		--corners slow_1p08V_125C --tolerance-ps $(LIBERTY_TOLERANCE_PS) > $(HANDOFF)/logs/bad_liberty.log 2>&1
+	grep "FAIL liberty slow_1p08V_125C: sensor_valid\[1\] hold: model" $(HANDOFF)/logs/bad_liberty.log
+	! SIM_THREADS=$(THREADS) $(BIST_NETLIST) --netlist $(HANDOFF)/bad/stw.v --work $(HANDOFF)/bad/bist \
+		> $(HANDOFF)/logs/bad_bist.log 2>&1
+	grep "FAIL bench_netlist: bist on .*read of 0x0009" $(HANDOFF)/logs/bad_bist.log
 	! HANDOFF_CORNER=slow_1p08V_125C HANDOFF_SPEF_DIR=$(HANDOFF)/bad/cut HANDOFF_DIR=$(HANDOFF)/bad/session \
 		$(PNR_RUN) flow/handoff_timing.tcl > $(HANDOFF)/logs/bad_parasitics.log 2>&1
 	grep "parasitics do not cover the final database" $(HANDOFF)/logs/bad_parasitics.log
@@ -411,7 +453,7 @@ check-handoff-fails:
 	! $(MAKE) --no-print-directory handoff-layout BUILD=$(HANDOFF)/bad/flow HANDOFF=$(HANDOFF)/bad/session \
 		> $(HANDOFF)/logs/bad_stamps.log 2>&1
 	grep "FAIL handoff: the finish or GDS stage is running or failed" $(HANDOFF)/logs/bad_stamps.log
-	@echo "check-handoff-fails: the checks reject broken views, cut parasitics, a running stage and a missing sign-off"
+	@echo "check-handoff-fails: the checks reject broken views, a shifted model arc, a BIST fault, cut parasitics, a running stage and a missing sign-off"
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -14,14 +14,6 @@ foreach macro $macro_masters {
 }
 read_db $build/final.odb
 
-# CONSTRAINTS
-# set_driving_cell is made a no-op while func.sdc is read. The model would otherwise carry the
-# slow buf_4 on every input, and the top puts its own driver in front.
-rename set_driving_cell {}
-proc set_driving_cell {args} {}
-set ::clock_tree_built 1
-read_constraints constraints/func.sdc
-
 # PARASITICS
 # The extraction is written out with its couplings and read back, so the model and the SPEF
 # of the hand-off hold the same parasitics. The rules are nominal, so the capacitance unit of the
@@ -52,6 +44,31 @@ if {$spef_dir ne "" && [file exists $spef] && [file size $spef] > 0} {
     puts "handoff: $corner parasitics extracted with $rules, capacitance times $scale"
 }
 read_spef $handoff_spef
+
+# CONSTRAINTS
+# The model is timed with func.sdc and the files it sources, written out as one file without
+# set_driving_cell. A driver on the clock port would go into every arc, and the top puts its own
+# driver in front of each input. The parasitics are read first, so the port budgets count from
+# the clock arrivals of this corner.
+proc without_drivers {path} {
+    set in [open $path]
+    set kept {}
+    foreach line [split [read $in] \n] {
+        if {[regexp {^\s*source\s+(constraints/\S+)} $line -> sourced]} {
+            append kept "# $line\n" [without_drivers $sourced]
+        } elseif {![regexp {^\s*set_driving_cell\M} $line]} {
+            append kept $line \n
+        }
+    }
+    close $in
+    return $kept
+}
+set model_sdc $out/lib/stw_func_model.sdc
+set written [open $model_sdc w]
+puts -nonewline $written [without_drivers constraints/func.sdc]
+close $written
+set ::clock_tree_built 1
+read_constraints $model_sdc
 
 with_output_to_variable annotation { report_parasitic_annotation }
 if {![regexp {Found 0 unannotated drivers.*Found 0 partially unannotated drivers} $annotation]} {
