@@ -3,8 +3,9 @@ set -euo pipefail
 
 folder=$1
 netlist=$2
-stages=$3
-shift 3
+synthesis=$3
+stages=$4
+shift 4
 
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 libs=(
@@ -12,25 +13,41 @@ libs=(
   "$kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib"
   "$kit/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib"
 )
+lib_list=$(printf "'%s', " "${libs[@]}")
+wall=${EQUIV_WALL_S:-600}
+threads=${FLOW_THREADS:-4}
 
-# eqcheck refuses a path through a symbolic link and inputs in its own folder, so it runs in the
-# resolved folder with its inputs one level below.
+# eqcheck refuses a path through a symbolic link and inputs in its own folder, so each step runs
+# in the resolved folder with its inputs one level below.
 work=$(realpath -m "$folder")
 rm -rf "$work"
-mkdir -p "$work/in"
-cp -r "$stages" "$work/in/stages"
+mkdir -p "$work/rtl/in" "$work/layout/in"
 
-# REFERENCE AND NETLIST
-# The scan outputs are AND gates of the last flop and scan_en, which the RTL ties low. Both sides
-# lose them, and scan_en and test_mode are held at 0.
-gatesyn ref --top stw $(printf -- '--lib %s ' "${libs[@]}") --remove-port scan_out \
-  --findings "$work/in/ref.findings" -o "$work/in/ref.v" "$@"
-python3 scripts/remove_port.py "$netlist" "$work/in/net.v" scan_out
+# The budget ends the search with no answer (exit 2). The outer limit also stops a run that
+# overstays it, and counts as a failure.
+prove() {
+  local step=$1 status=0 start=$SECONDS
+  (cd "$work/$step" && timeout -k 30 $((wall + 120)) eqcheck --config job.yaml > run.log 2>&1) || status=$?
+  grep -h "Verdict:" "$work/$step/run.log" || tail -5 "$work/$step/run.log"
+  if [ "$status" -eq 1 ]; then
+    echo "equiv: $step step differs after $((SECONDS - start)) s, see $work/$step/run.log"
+    return 1
+  fi
+  if [ "$status" -ne 0 ] || ! grep -q "Verdict: EQUIVALENT (exit 0)" "$work/$step/run.log"; then
+    echo "equiv: $step step has no answer (exit $status) after $((SECONDS - start)) s, see $work/$step/run.log"
+    return 1
+  fi
+  echo "equiv: $step step passes after $((SECONDS - start)) s"
+}
 
-# JOB
-# The RTL leaves unreachable case defaults as x, which the netlist may fill with any value.
-lib_list=$(printf "'%s', " "${libs[@]}")
-cat > "$work/job.yaml" <<EOF
+# RTL AGAINST SYNTHESIS
+# Free registers from a reset, so that synthesis may restructure. The RTL leaves unreachable case
+# defaults as x, which the netlist may fill with any value.
+gatesyn ref --top stw $(printf -- '--lib %s ' "${libs[@]}") \
+  --findings "$work/rtl/in/ref.findings" -o "$work/rtl/in/ref.v" "$@"
+cp "$synthesis" "$work/rtl/in/net.v"
+cp -r "$stages" "$work/rtl/in/stages"
+cat > "$work/rtl/job.yaml" <<EOF
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
   - ['in/net.v', 'in/ref.v.boxes']
@@ -48,17 +65,42 @@ constants: {scan_en: 0, test_mode: 0}
 hints: ['in/stages']
 report_json: 'report.json'
 log_file: 'equiv.log'
-threads: ${FLOW_THREADS:-6}
-budget_wall_s: ${EQUIV_WALL_S:-1800}
+threads: $threads
+budget_wall_s: $wall
+EOF
+
+# SYNTHESIS AGAINST LAYOUT
+# Registers pair by name, one to one. The clock tree stage copies clock gates per region, and a
+# copied latch has no partner in the free search of the RTL step, which then ends without an
+# answer. Here each gate stands for the enable of its own flops, so copies of one gate compare
+# alike.
+cp "$synthesis" "$work/layout/in/synth.v"
+cp "$netlist" "$work/layout/in/net.v"
+cat > "$work/layout/job.yaml" <<EOF
+input_paths:
+  - 'in/synth.v'
+  - 'in/net.v'
+verilog_design1_top: 'stw'
+verilog_design2_top: 'stw'
+liberty_files: [${lib_list%, }]
+registers: paired
+clock_gates: as_enables
+clock: ['pclk', 'rclk']
+control_rule: off
+constants: {scan_en: 0, test_mode: 0}
+report_json: 'report.json'
+log_file: 'equiv.log'
+threads: $threads
+budget_wall_s: $wall
 EOF
 
 # CHECK
-# Exit 0 is the only pass. 1 is a difference, and 2 (no answer) fails as well.
-status=0
-(cd "$work" && eqcheck --config job.yaml > run.log 2>&1) || status=$?
-grep "Verdict:" "$work/run.log" || tail -5 "$work/run.log"
-if [ "$status" -ne 0 ]; then
-  echo "equiv: FAIL $netlist (exit $status), see $work/run.log"
+# Exit 0 is the only pass. 1 is a difference, and 2 (no answer) or a time-out fails as well.
+failed=0
+prove rtl || failed=1
+prove layout || failed=1
+if [ "$failed" -ne 0 ]; then
+  echo "equiv: FAIL $netlist"
   exit 1
 fi
 echo "equiv: PASS $netlist"
