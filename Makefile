@@ -179,15 +179,26 @@ check-eco-fails: eco
 	@echo "check-eco-fails: the load check rejects a routed layout with one output overloaded"
 
 # EQUIVALENCE
-# The placed, scan-stitched netlist against the RTL, in a folder of its own under the build folder
+# The RTL against synthesis, then synthesis against the placed or final netlist, each in a folder
+# of its own under the build folder
 ci-equiv: place
-	$(EQUIV_RUN) build/equiv $(BUILD)/place.v $(BUILD)/stages $(RTL)
+	$(EQUIV_RUN) $(BUILD)/equiv $(BUILD)/place.v $(BUILD)/synth.v $(BUILD)/stages $(RTL)
 
+# The bad netlist once against synthesis, and once in place of synthesis against the RTL
 check-equiv-fails: place
 	python3 tests/cases/bad_gate.py $(BUILD)/place.v $(BUILD)/bad_gate.v
-	! $(EQUIV_RUN) build/equiv_bad $(BUILD)/bad_gate.v $(BUILD)/stages $(RTL) > $(BUILD)/logs/bad_equiv.log 2>&1
-	grep -q "equiv: FAIL" $(BUILD)/logs/bad_equiv.log
-	@echo "check-equiv-fails: the equivalence check rejects a netlist with one gate changed"
+	! $(EQUIV_RUN) $(BUILD)/equiv_bad $(BUILD)/bad_gate.v $(BUILD)/synth.v $(BUILD)/stages $(RTL) > $(BUILD)/logs/bad_equiv.log 2>&1
+	grep -q "equiv: layout step differs" $(BUILD)/logs/bad_equiv.log
+	! $(EQUIV_RUN) $(BUILD)/equiv_bad_rtl $(BUILD)/bad_gate.v $(BUILD)/bad_gate.v $(BUILD)/stages $(RTL) > $(BUILD)/logs/bad_equiv_rtl.log 2>&1
+	grep -q "equiv: rtl step differs" $(BUILD)/logs/bad_equiv_rtl.log
+	@echo "check-equiv-fails: both steps of the equivalence check reject a netlist with one gate changed"
+
+# The netlist of the own checks (CHECK_NETLIST), with the synthesis netlist beside it
+CHECK_SYNTH ?= $(dir $(CHECK_NETLIST))synth.v
+CHECK_STAGES ?= $(BUILD)/stages
+.PHONY: check-equiv-final
+check-equiv-final:
+	$(EQUIV_RUN) $(BUILD)/equiv_final $(CHECK_NETLIST) $(CHECK_SYNTH) $(CHECK_STAGES) $(RTL)
 
 ci-flow: check-modes check-flow-fails picture
 
