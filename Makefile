@@ -400,7 +400,10 @@ handoff-ir:
 	@ls $(SIGNOFF_RUN)/ir/*.csv > /dev/null 2>&1 || { echo "FAIL handoff: no IR results in $(SIGNOFF_RUN)/ir"; exit 1; }
 	@mkdir -p $(HANDOFF)/ir
 	cp $(SIGNOFF_RUN)/ir/*.csv $(HANDOFF)/ir/
-	python3 scripts/ir_map.py $(HANDOFF)/ir/VDD.voltage.csv $(HANDOFF)/ir/vdd_drop.png --supply 1.2
+	python3 scripts/ir_map.py $(HANDOFF)/ir/VDD.voltage.csv $(HANDOFF)/ir/vdd_drop.png --supply 1.2 \
+		--net VDD --taps signoff/stw.toml --plan $(BUILD)/floorplan.json --scale 3
+	python3 scripts/ir_map.py $(HANDOFF)/ir/VSS.voltage.csv $(HANDOFF)/ir/vss_drop.png --supply 0 \
+		--net VSS --taps signoff/stw.toml --plan $(BUILD)/floorplan.json --scale 3
 
 check-handoff:
 	python3 scripts/check_handoff.py --def $(BUILD)/final.def --plan $(BUILD)/floorplan.json --lef $(LEFS) \

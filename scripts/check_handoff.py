@@ -406,7 +406,7 @@ def main():
     views += [(f"spef/stw_{corner}.spef", None) for corner in args.corners]
     views += [(f"sdc/stw_{mode}.sdc", None) for mode in args.modes]
     views += [(f"ir/{net}.{kind}.csv", None) for net in args.ir_nets for kind in ("voltage", "current")]
-    views += [("ir/vdd_drop.png", None)]
+    views += [("ir/vdd_drop.png", None), ("ir/vss_drop.png", None)]
 
     for name, check in views:
         path = os.path.join(args.dir, name)

@@ -1,5 +1,6 @@
 import argparse
 import csv
+import json
 import re
 import struct
 import sys
@@ -97,7 +98,16 @@ def main():
     parser.add_argument("--keepout", type=float, nargs=4, metavar=("X0", "Y0", "X1", "Y1"),
                         help="keep-out to outline, um")
     parser.add_argument("--die", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"), help="die size, um")
+    parser.add_argument("--plan", help="floorplan summary whose die and keep-out are drawn")
     args = parser.parse_args()
+    if args.plan:
+        try:
+            with open(args.plan) as text:
+                plan = json.load(text)
+            args.die = plan["die_um"]
+            args.keepout = plan["keepout_um"]
+        except (OSError, KeyError, ValueError) as error:
+            fail(f"cannot read the die and keep-out from {args.plan} ({error})")
 
     try:
         with open(args.voltages) as text:
