@@ -9,3 +9,6 @@ EQUIV_RUN = bash tools/equiv.sh
 
 # Batch simulation for the project's checks, kit cells without timing
 SIM_BATCH = tools/simulate.sh
+
+# Procedures of the layout stages that use the place-and-route tool's own commands
+export FLOW_HOOKS := tools/hooks.tcl

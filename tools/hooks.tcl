@@ -1,0 +1,15 @@
+# Steps that need the place-and-route tool's own commands. The flow's stage scripts call these
+# procedures, so that a change of tool touches only this file.
+
+# TRUNK ROUTING
+proc trunk_routing {nets} {
+    set_net_routing -layers $::clock_trunk_layers -match_length $::clock_trunk_match $nets
+}
+
+# REPAIR ON THE DETAILED ROUTES
+# Extracts, repairs load, slew and hold, and routes again what the repair changed.
+proc repair_on_routes {rules margin hold_margin bottom_layer top_layer} {
+    repair_routed_timing -extract_args [list -ext_model_file $rules] -hold_margin $hold_margin \
+        -design_args [list -slew_margin $margin -cap_margin $margin] \
+        -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
+}
