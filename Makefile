@@ -23,7 +23,7 @@ ifndef RTL
 RTL := $(shell python3 scripts/design_files.py design.json)
 endif
 SDC := $(wildcard constraints/*.sdc)
-FLOW_TCL := flow/common.tcl flow/checks.tcl flow/settings.tcl
+FLOW_TCL := flow/common.tcl flow/checks.tcl flow/settings.tcl tools/hooks.tcl
 MODES := func mbist shift
 
 .PHONY: cases check-cases ci-function synth floorplan scan power-grid global-place place cts route eco finish gds signoff check-power-sources \

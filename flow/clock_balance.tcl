@@ -78,7 +78,7 @@ foreach net [[ord::get_db_block] getNets] {
         lappend trunk_nets [$net getName]
     }
 }
-set_net_routing -layers $clock_trunk_layers -match_length $clock_trunk_match $trunk_nets
+trunk_routing $trunk_nets
 global_route
 estimate_parasitics -global_routing
 

@@ -194,7 +194,7 @@ foreach clock {pclk rclk} {
     foreach trunk $trunks {
         $trunk setDoNotTouch 1
     }
-    set_net_routing -layers $clock_trunk_layers -match_length $clock_trunk_match [lmap trunk $trunks { $trunk getName }]
+    trunk_routing [lmap trunk $trunks { $trunk getName }]
 }
 global_connect
 detailed_placement

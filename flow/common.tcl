@@ -1,4 +1,8 @@
 source flow/settings.tcl
+if {![info exists ::env(FLOW_HOOKS)] || ![file readable $::env(FLOW_HOOKS)]} {
+    error "FLOW_HOOKS does not name a readable file of the tool's own steps"
+}
+source $::env(FLOW_HOOKS)
 
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set macro_masters {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}

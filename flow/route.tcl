@@ -24,7 +24,7 @@ foreach net [[ord::get_db_block] getNets] {
         lappend trunks [$net getName]
     }
 }
-set_net_routing -layers $clock_trunk_layers -match_length $clock_trunk_match $trunks
+trunk_routing $trunks
 global_route -congestion_report_file $build/reports/route_congestion.rpt -verbose
 
 # REPAIR AT GLOBAL ROUTE
@@ -64,9 +64,7 @@ detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
 # repair runs once more on the extracted wires and routes what it changes. Sign-off extracts the
 # slow corner with maximum RC, about 11% over these nominal rules, hence the load margin.
 set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-repair_routed_timing -extract_args [list -ext_model_file $rcx_rules] -hold_margin $fast_hold_margin \
-    -design_args [list -slew_margin $routed_repair_margin -cap_margin $routed_repair_margin] \
-    -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
+repair_on_routes $rcx_rules $routed_repair_margin $fast_hold_margin $bottom_layer $top_layer
 check_antennas -report_file $build/reports/route_antennas.rpt
 check_macros $keepout
 check_supplies
