@@ -97,10 +97,10 @@ route: cts
 # ECO
 eco: route
 	@$(STAGE) eco --log $(BUILD)/logs/eco.log \
-		--in $(BUILD)/route.odb $(BUILD)/floorplan_plan.tcl $(SDC) flow/eco.tcl $(FLOW_TCL) \
+		--in $(BUILD)/route.odb $(BUILD)/floorplan_plan.tcl $(SDC) flow/eco.tcl flow/eco_views.tcl $(FLOW_TCL) \
 		--out $(BUILD)/eco.odb $(BUILD)/eco.def \
 		-- $(PNR_RUN) flow/eco.tcl
-	@grep "^eco:\|^check_limits:" $(BUILD)/logs/eco.log
+	@grep "^eco:" $(BUILD)/logs/eco.log
 
 # FINISH
 finish: eco
@@ -176,7 +176,16 @@ check-eco-fails: eco
 	! $(PNR_RUN) tests/cases/bad_load.tcl > $(BUILD)/logs/bad_load.log 2>&1
 	grep -q "check_limits: no pin over a limit" $(BUILD)/logs/bad_load.log
 	grep -q "pins over a limit, see" $(BUILD)/logs/bad_load.log
-	@echo "check-eco-fails: the load check rejects a routed layout with one output overloaded"
+	rm -rf $(BUILD)/eco_overload
+	mkdir -p $(BUILD)/eco_overload
+	cp $(BUILD)/route.odb $(BUILD)/floorplan_plan.tcl $(BUILD)/eco_overload/
+	! FLOW_BUILD=$(BUILD)/eco_overload FLOW_ECO_SDC=tests/cases/eco_overload.sdc $(PNR_RUN) flow/eco.tcl \
+		> $(BUILD)/logs/eco_overload.log 2>&1
+	grep -q "eco: still failing after [0-9]* rounds" $(BUILD)/logs/eco_overload.log
+	grep -q "^  out_eol (.* capacitance " $(BUILD)/logs/eco_overload.log
+	test ! -e $(BUILD)/eco_overload/eco.odb
+	@echo "check-eco-fails: the load check rejects a routed layout with one output overloaded, and the ECO"
+	@echo "check-eco-fails: stage stops unsaved on a port load that no repair can meet"
 
 # EQUIVALENCE
 # The RTL against synthesis, then synthesis against the placed or final netlist, each in a folder

@@ -75,10 +75,16 @@ set routed_repair_margin 15
 # ECO
 set eco_slow_cap_scale 1.12
 set eco_fast_cap_scale 0.88
+set eco_modes {func mbist shift}
+# Held at 0 by case analysis in func, which leaves their nets without slew. Limits are repaired
+# and checked with them free.
+set eco_free_ports {scan_en test_mode scan_in*}
+# Percent of each limit kept in hand, against a spread of up to 5% between the stage's view and
+# sign-off's (run record ECO correlation with sign-off, Margins)
 set eco_cap_margin 5
-# Just under zero, because hold repair pads every end that meets hold narrowly at any margin of
-# zero or more. At 0.02 it added 237 buffers where no end failed.
-set eco_hold_margin -0.001
+set eco_slew_margin 5
+set eco_hold_margin 0.0
+set eco_rounds 3
 
 # FINISH
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
