@@ -482,23 +482,39 @@ clean-flow:
 	rm -rf $(BUILD)
 
 # BIST POWER
-# Power of the BIST run at the typical corner, against the virus figures of the sign-off run. The
-# activity comes from the RTL over the BIST window, so CHECK_DEF must be the layout that CHECK_REPORT
-# and CHECK_SPEF_DIR describe.
-BIST_POWER = python3 scripts/bist_power.py --def $(CHECK_DEF) --spef $(CHECK_SPEF_DIR)/typ_1p20V_25C.spef \
-	--simulator $(SIM_BATCH) --pnr "$(PNR_RUN)"
+# Static drop of the BIST run at 1.25 times its power on each rail, over the whole run and each
+# group, beside the virus figures of the sign-off run. The activity comes from the RTL, and
+# CHECK_DEF must be the layout that CHECK_REPORT signed, with CHECK_SPEF_DIR its parasitics.
+BIST_THREADS := $(shell t=$(THREADS); echo $$(( t > 4 ? 4 : t )))
+BIST_POWER = SIM_THREADS=$(BIST_THREADS) python3 scripts/bist_power.py --simulator $(SIM_BATCH) \
+	--pnr "$(PNR_RUN)" --threads $(BIST_THREADS) --spef $(CHECK_SPEF_DIR)/typ_1p20V_25C.spef
+BIST_ENERGY = python3 scripts/bist_energy.py --def $(CHECK_DEF) \
+	$(foreach macro,$(MACROS),--liberty $(macro)=$(KIT)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
 
-.PHONY: check-bist-power check-bist-power-fails
+.PHONY: check-bist-power check-bist-energy check-bist-power-fails
 
 check-bist-power:
-	SIM_THREADS=$(THREADS) $(BIST_POWER) --report $(CHECK_REPORT) --work $(CHECKS)/bist_power
+	$(BIST_POWER) --def $(CHECK_DEF) --report $(CHECK_REPORT) --work $(CHECKS)/bist_power
+
+# Macro power from the pin states that check-bist-power counted, an estimate from the Liberty
+check-bist-energy: check-bist-power
+	$(BIST_ENERGY) $(CHECKS)/bist_power/bist/stw_tb.log --slots 0,1,2,3,4
+	$(BIST_ENERGY) $(CHECKS)/bist_power/virus/stw_tb.log --slots 0
 
 check-bist-power-fails:
 	@mkdir -p $(CHECKS)/logs
-	! SIM_THREADS=$(THREADS) $(BIST_POWER) --report tests/cases/bist_power_tiny.json --no-ir \
-		--work $(CHECKS)/bist_power_bad > $(CHECKS)/logs/bad_bist_power.log 2>&1
-	grep "FAIL bist_power: .*limit 0.50 x 1.25 = 0.62" $(CHECKS)/logs/bad_bist_power.log
-	! SIM_THREADS=$(THREADS) $(BIST_POWER) --report $(CHECKS)/missing.json --no-ir \
-		--work $(CHECKS)/bist_power_bad > $(CHECKS)/logs/missing_bist_power.log 2>&1
+	python3 tests/cases/bist_bad_inputs.py $(CHECK_DEF) $(CHECK_REPORT) $(CHECKS)/bist_bad
+	! $(BIST_POWER) --def $(CHECKS)/bist_bad/thin_grid.def --report $(CHECKS)/bist_bad/thin_grid.json \
+		--work $(CHECKS)/bist_bad/thin_grid > $(CHECKS)/logs/bad_bist_grid.log 2>&1
+	grep "FAIL bist_power: static drop at 1.25 x BIST power, worst" $(CHECKS)/logs/bad_bist_grid.log
+	! $(BIST_POWER) --def $(CHECK_DEF) --report $(CHECKS)/bist_bad/no_ir.json \
+		--work $(CHECKS)/bist_bad/no_ir > $(CHECKS)/logs/bad_bist_report.log 2>&1
+	grep "FAIL bist_power: no virus drop per rail" $(CHECKS)/logs/bad_bist_report.log
+	! $(BIST_POWER) --def $(CHECK_DEF) --report $(CHECKS)/missing.json \
+		--work $(CHECKS)/bist_bad/missing > $(CHECKS)/logs/missing_bist_power.log 2>&1
 	grep "FAIL bist_power: missing $(CHECKS)/missing.json" $(CHECKS)/logs/missing_bist_power.log
-	@echo "check-bist-power-fails: the check rejects a tiny virus power and a missing report"
+	! $(BIST_ENERGY) tests/cases/bist_counts_bad.log > $(CHECKS)/logs/bad_bist_energy.log 2>&1
+	grep "FAIL bist_energy: .*states do not add up" $(CHECKS)/logs/bad_bist_energy.log
+	! $(BIST_ENERGY) $(CHECKS)/bist_bad/missing.log > $(CHECKS)/logs/missing_bist_energy.log 2>&1
+	grep "FAIL bist_energy: .*missing.log" $(CHECKS)/logs/missing_bist_energy.log
+	@echo "check-bist-power-fails: the checks reject a thin grid, a report without IR, missing inputs and bad counts"

@@ -7,8 +7,8 @@ pixels of 12 bits, and neighbouring sensors overlap by up to 64 pixels at three
 seams. The block maps each output column to a position on its sensor with a
 cubic per sensor, resamples the sensor row there with a polyphase FIR, and
 feathers the two sensors together inside each seam. It is one flat block in IHP
-SG13G2, clocked by ``pclk`` at 133 MHz, with 14 SRAM macros and a plan of
-about 31,000 placed standard cells. A register ring on a separate 25 MHz clock
+SG13G2, clocked by ``pclk`` at 133 MHz, with 14 SRAM macros and about 37,400
+placed standard cells (the plan said about 31,000, see Cell and area budget). A register ring on a separate 25 MHz clock
 loads the configuration and starts memory BIST.
 
 The ports, the registers, the arithmetic and the outcome of each request are
@@ -632,13 +632,23 @@ synchronizers are bypassed and the reset ports reach the flops directly.
 Memory BIST runs March C- at ``pclk``, 10 operations per word. It tests the
 macros in five groups, the three macros of each sensor and then both phase
 tables, in ``4 x 10 x 256 + 10 x 64`` = 10,880 cycles plus a few per group,
-about 82 us. The groups keep the SRAM current near that of the power virus.
+about 82 us.
 From the typical Liberty (an estimate), all 14 macros at once would draw about
 607 pJ a cycle against about 126 pJ a cycle that the virus draws in the
 macros. A group draws roughly a fifth of the 607 pJ. Note that a group
 concentrates that current in one macro row, unlike the virus. BIST compares at
 the functional capture registers, and needs no extra DOUT registers. It
 leaves ``busy``, ``done`` and a 14-bit fail vector.
+
+Memory BIST draws more power in the macros than the power virus. Priced from the macro pin states
+of the ``bist`` and ``workload`` runs with the typical Liberty (an estimate), the BIST run draws
+28.2 mW in the macros and each line-store group 28.5 mW, against 17.7 mW in the virus window, or
+1.59 and 1.61 times as much (Runs, BIST power beside the virus run). About 9.8 mW of it is input
+power of the BIST data and address pins, which reach all 14 macros. The block's total stays lower
+under BIST, 39 mW against 56 mW. The static drop limit of section Power grid and IR drop
+therefore applies to both loads. The drop on each rail must stay within 2% at 1.25 times the
+power of the whole BIST run and of each group alone, from the same five taps per rail, and the
+project script "IR at 1.25 times BIST power" checks it.
 
 Floorplan
 ---------
@@ -931,9 +941,54 @@ synthesis to the value, from 6 to 8, that gives the count nearest 31,000.
      - 5,844
 
 Placement adds about 5,000 to 6,500 cells, so every setting places above
-31,000, and 6 taps comes nearest. ``TAPS`` is therefore 6. The routed run
-route-final (Runs) placed 37,610 cells at 6 taps, within the ceiling but above
-the plan.
+31,000, and 6 taps comes nearest. ``TAPS`` is therefore 6.
+
+The plan's estimate was low. It counted about 3,500 buffer, clock, hold and tie
+cells, but setup repair alone adds over 5,000 buffers on the long crossbar and
+macro paths, and the trees, hold buffers and shared ties add about 2,700 more.
+No cells were added or removed to meet a count. The measured breakdown of the
+release layout (``scripts/cell_budget.py`` on its final DEF against the
+synthesis netlist, flow at ``TAPS`` = 6) is:
+
+.. list-table:: Placed cells at 6 taps, without fill and macros
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - origin
+     - cells
+     - share
+   * - synthesis, kept through layout (of 29,627 synthesized)
+     - 28,213
+     - 75.4%
+   * - setup repair (``rebuffer*``)
+     - 5,132
+     - 13.7%
+   * - clock trees, trunks and balance buffers
+     - 1,219
+     - 3.3%
+   * - load, slew and fanout repair
+     - 1,207
+     - 3.2%
+   * - hold buffers, SRAM inputs included
+     - 790
+     - 2.1%
+   * - shared scan tie cells
+     - 702
+     - 1.9%
+   * - port buffers
+     - 117
+     - 0.3%
+   * - scan output gates, clock gate copies, antenna diodes
+     - 18
+     - 0.0%
+   * - placed
+     - 37,398
+     -
+
+Of the 1,414 synthesized cells that did not reach the final layout, 1,406 are
+buffers and inverters that repair took out or replaced, 6 are gates that repair
+restructured and 2 are the synthesized tie cells, which the shared ties replace. The ceiling of
+62,000 placed cells holds with a wide margin.
 
 Timing budget
 -------------
@@ -1140,3 +1195,6 @@ report section or tool, crash, time-out) fails.
      - hold buffers take 10% of the cell area or more
    * - IR at 1.25 times virus power
      - the static drop on either rail exceeds 2% at 1.25 times the virus power
+   * - IR at 1.25 times BIST power
+     - the static drop on either rail exceeds 2% at 1.25 times the power of
+       the BIST run or of any one of its five groups
