@@ -251,7 +251,7 @@ FLOORPLAN_CHECK := $(ODB_PYTHON) scripts/check_floorplan.py --plan $(BUILD)/floo
 	check-ir-margin check-tm2-spacing check-supply-taps check-clock-slew
 
 own-checks: check-scan-shift check-reset-state check-clock-skew check-hold-share check-ir-margin \
-	check-tm2-spacing check-supply-taps check-clock-slew
+	check-tm2-spacing check-supply-taps check-clock-slew check-equiv-final check-bist-power check-bist-energy
 
 check-scan-shift:
 	SIM_THREADS=$(THREADS) python3 scripts/scan_shift.py --netlist $(CHECK_NETLIST) \

@@ -4,16 +4,16 @@ stw,bench_line_cycles,2080
 stw,bench_output_cycles,2048
 stw,bench_virus_end_ns,230918
 stw,bench_virus_start_ns,80917.5
-stw,cell_area_um2,661006
+stw,cell_area_um2,659972
 stw,core_area_um2,2.95384e+06
 stw,die_area_um2,3.0304e+06
 stw,excepted_endpoints,9940
 stw,exceptions,17
-stw,hold_slack_ns,0.022225
+stw,hold_slack_ns,0.038099
 stw,max_delays_ns,7.5
 stw,period_ns,7.5
-stw,power_mw,55.9746
-stw,setup_slack_ns,0.103328
+stw,power_mw,55.6058
+stw,setup_slack_ns,0.659279
 stw,synth_cells,29627
-stw,timed_endpoints,44563
-stw,wire_length_um,3.44733e+06
+stw,timed_endpoints,44581
+stw,wire_length_um,3.40249e+06
