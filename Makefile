@@ -518,3 +518,16 @@ check-bist-power-fails:
 	! $(BIST_ENERGY) $(CHECKS)/bist_bad/missing.log > $(CHECKS)/logs/missing_bist_energy.log 2>&1
 	grep "FAIL bist_energy: .*missing.log" $(CHECKS)/logs/missing_bist_energy.log
 	@echo "check-bist-power-fails: the checks reject a thin grid, a report without IR, missing inputs and bad counts"
+
+# EXTRA DRC RULES
+# The kit's extra rules are left out of the sign-off configuration, as at a release of over 10,000
+# cells, because they run for most of an hour. This variant of the configuration turns them on for
+# the drc check alone.
+DRC_EXTRA := build/drc_extra
+.PHONY: drc-extra
+
+drc-extra: gds
+	@mkdir -p $(DRC_EXTRA)
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' signoff/stw.toml > $(DRC_EXTRA)/stw_extra.toml
+	grep -q "^extra_rules = true$$" $(DRC_EXTRA)/stw_extra.toml
+	signoff run $(DRC_EXTRA)/stw_extra.toml -D layout=$(BUILD) --only drc -j $(THREADS) --out build/signoff/extra

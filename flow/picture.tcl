@@ -7,4 +7,7 @@ set stage [expr {[info exists ::env(FLOW_PICTURE)] ? $::env(FLOW_PICTURE) : "pla
 read_def $build/$stage.def
 gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
-save_image -resolution 2.0 $build/$stage.png
+# Microns per pixel. A small picture for the records takes about 4.
+set resolution [expr {[info exists ::env(FLOW_PICTURE_RESOLUTION)] ? $::env(FLOW_PICTURE_RESOLUTION) : 2.0}]
+set picture [expr {[info exists ::env(FLOW_PICTURE_FILE)] ? $::env(FLOW_PICTURE_FILE) : "$build/$stage.png"}]
+save_image -resolution $resolution $picture
