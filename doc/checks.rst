@@ -29,17 +29,33 @@ script that cannot read its input, or whose tool stops early, fails.
      - spread of ``pclk`` arrival over every register and SRAM clock pin, per corner
      - 0.6 ns at each corner
      - specification, Timing budget
-     - FAIL at slow, 0.771 ns
+     - PASS, 0.356 ns at slow
    * - ``hold_share.py``
      - area of hold buffers as a share of the standard-cell area
      - under 10%
      - specification, Timing budget
-     - PASS, 1.73%
+     - PASS, 1.52%
    * - ``ir_margin.py``
      - sign-off's static drop per rail, scaled to 1.25 times the virus power
      - 2%
      - specification, Power grid and IR drop
-     - PASS, 0.419%
+     - PASS, 0.376%
+   * - ``bist_power.py``
+     - static drop per rail at 1.25 times the power of the BIST run and of each group
+     - 2%
+     - specification, Design for test
+     - PASS, 0.327%
+   * - ``bist_energy.py``
+     - macro power of the BIST and virus windows from the macros' cycles by state, priced with the
+       typical Liberty (an estimate)
+     - none, a figure beside the drop
+     - specification, Design for test
+     - PASS, 28.2 against 17.7 mW
+   * - ``tools/equiv.sh``
+     - the final netlist against synthesis, and synthesis against the RTL
+     - equivalent, decided within the budget
+     - specification, Verification
+     - PASS
    * - ``top_metal2_spacing.py``
      - TM2.bR on the merged TopMetal2 drawing
      - 5 um beside a line over 5 um wide for a run over 50 um
@@ -56,10 +72,12 @@ script that cannot read its input, or whose tool stops early, fails.
      -
      - skipped
 
-The status column is from ``make -k own-checks`` on the layout after the ECO, the one whose
-whole sign-off passed (``runs/signoff-eco.rst``), with that run's extracted parasitics per corner.
+The status column is from ``make -k own-checks`` on the closed layout (run ``closure-d``, the
+layout of the whole sign-off in ``runs/signoff-closure.rst``), with that run's extracted
+parasitics per corner. The hand-off checks (``make check-handoff``: abstract, timing models
+against the block, BIST on the hand-off netlist) are described in the flow notes.
 
-.. list-table:: Layout after the ECO
+.. list-table:: Closed layout
    :header-rows: 1
 
    * - figure
@@ -67,24 +85,26 @@ whole sign-off passed (``runs/signoff-eco.rst``), with that run's extracted para
      - typical
      - fast
    * - ``pclk`` skew over 5,427 sinks, 14 of them SRAM clock pins (ns)
-     - 0.771
-     - 0.502
-     - 0.384
-
-The skew misses at the slow corner. The earliest arrival is the clock pin of phase table 0
-(1.612 ns) and the latest a window register of the north band (2.383 ns). The item stands in
-``signoff/pending``. The same script on the first routed layout, on estimated wires, read 0.600,
-0.521 and 0.467 ns, so estimated wires understate the spread.
+     - 0.356
+     - 0.226
+     - 0.176
 
 The other checks on the same layout:
 
 - scan shift: 8 chains (7 in ``pclk``, 1 in ``rclk``), 5,620 flops, 6,828 bits compared, PASS
 - four-state reset: no control output unknown in 400 cycles after both resets, on the RTL and on
   ``final.v``, PASS
-- hold-buffer share: 1,027 hold cells, 11,409 of 661,006 um2 (1.73%), PASS
-- IR at 1.25 times virus power: 0.419% on VDD and 0.364% on VSS, PASS
+- hold-buffer share: 790 hold cells, 10,015 of 659,972 um2 (1.52%), PASS
+- IR at 1.25 times virus power: 0.376% on VDD and 0.363% on VSS, PASS
+- IR at 1.25 times BIST power: worst 3.93 mV (0.327%) on VDD in sensor 2's group, whole run
+  3.55 mV on VDD and 3.52 mV on VSS, PASS
+- equivalence: RTL against synthesis in 10 s, synthesis against ``final.v`` in 2 s, PASS
 - TM2.bR: 48 TopMetal2 shapes, none wider than 5 um, PASS
 - supply taps: five per rail, none over the keep-out, PASS
+
+On the layout of ``runs/signoff-eco.rst``, before the skew fix, the skew check failed at the slow
+corner with 0.771 ns (0.502 typical, 0.384 fast). Its earliest arrival was the clock pin of phase
+table 0 and its latest a window register of the north band (``runs/clock-skew-1.rst``).
 
 Running
 -------
@@ -124,6 +144,12 @@ The faults are planted in copies of the layout under ``build/checks``.
      - the third northern VDD tap moved to 0.85 of the width, over the keep-out
    * - clock-tree slew
      - a constraint file with ``set_max_transition -clock_path``
+   * - BIST drop and energy (``make check-bist-power-fails``)
+     - a copy of the layout with straps narrowed to 0.08 um, a report without IR results, a
+       missing report, a pin-state log that does not add up, and a missing log
+   * - equivalence (``make check-equiv-fails``)
+     - the ``out_eol`` output buffer changed to an inverter, once against synthesis and once in
+       place of synthesis against the RTL
 
 Method
 ------

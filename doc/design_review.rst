@@ -135,9 +135,10 @@ block, and a minor one costs a budget or a margin.
      - minor
      - No useful skew. The SRAM clock pins count in the 0.6 ns.
      - skew script, over each register and SRAM clock pin at each corner.
-       On the first whole sign-off's layout it reads 0.771 ns at the slow
-       corner (0.500 typical, 0.346 fast), so the tree misses the 0.6 ns
-       and the item stays open.
+       The first whole sign-off's layout read 0.771 ns at the slow corner.
+       With clock gates copied per region and bands and SRAM pins balanced
+       at global route, the closed layout reads 0.356 ns slow, 0.226
+       typical and 0.176 fast, PASS (the closure sign-off record).
    * - R12
      - The outline came from the area before the scan swap and buffering, so
        utilization after the swap was about 58%. A low area could also leave
@@ -152,7 +153,10 @@ block, and a minor one costs a budget or a margin.
      - minor
      - The rails reach TopMetal1 through via stacks. Metal5 straps cross the
        macros' Metal4 pins, with VDDARRAY! on VDD.
-     - sign-off grid and ir, IR at 1.25 times virus power script
+     - sign-off grid and ir, IR at 1.25 times virus power script. The
+       closed layout reads 0.376% on VDD and 0.363% on VSS at 1.25 times
+       the virus power, after the clock cells were spread over the rail
+       spans (the hot-spot record).
    * - S1
      - A staggered sensor that lags by 16 cycles has not finished its row *T*
        when line *T* starts. "The row completed before the last one" is then

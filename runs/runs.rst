@@ -1,8 +1,8 @@
 Runs
 ====
 
-Each row is one run of the flow at 6 threads (``eco-capacitance`` at 4), with a record of its own
-beside this file. Setup and hold are the flow's own figures at the slow corner on the last stage
+Each row is one run of the flow at 6 threads (``eco-capacitance`` at 4, the closure runs at 8),
+with a record of its own beside this file. Setup and hold are the flow's own figures at the slow corner on the last stage
 reached, and the sign-off figures (``--only slack,electrical,clocks`` on the routed DEF, every mode
 and corner) follow in brackets where it ran. Overflow is the count of tracks over the adjusted
 capacity after the first global route, all within the raw capacity. Area is the design area of
@@ -22,8 +22,14 @@ route-final, 2      GDS        +0.69            0         +0.11            12,53
 route-final, 3      GDS        +0.46            0         +0.10            9,267   0    1,612,103
 eco-capacitance     GDS        +0.05 (0.103)    0         +0.03 (+0.022)   9,267   0    1,612,183
 clock-skew-1        GDS        +0.43 (0.549)    0         +0.02 (+0.033)   12,046  0    1,608,204
+closure-c           GDS        +0.71 (0.593)    0         +0.11 (+0.038)   7,606   0    1,611,094
+closure-d           GDS        +0.52 (0.659)    0         +0.02 (+0.038)   7,606   0    1,611,149
 ==================  =========  ===============  ========  ===============  ======  ===  ==========
 
+``closure-c`` and ``closure-d`` share every stage up to routing, so their overflow is the same;
+the figures of ``closure-c`` are the routing stage's, those of ``closure-d`` the new ECO stage's
+own view (every mode, kit via resistance, sign-off's corner scaling). Both were signed off whole
+(``signoff-closure.rst``); ``closure-d`` is the layout that the flow now builds.
 The timing of ``route-detours`` is the global-route estimate, because its routed timing was not
 read from the extraction. ``clock-skew-1`` ran from a patch that is not in the flow, and its ECO
 stage failed its load check. The flow figures of ``eco-capacitance`` and ``clock-skew-1`` are the ECO stage's own, read
@@ -37,7 +43,6 @@ Records
 
 - ``synth-taps.rst``: first synthesis count and the choice of ``TAPS``
 - ``place-ties.rst``: shared tie cells, placed cell counts before and after
-- ``equiv.rst``: equivalence of the placed netlist, and its failure on a changed gate
 - ``route-detours.rst``: the first route, and the detours round the macro rows
 - ``route-trunks.rst``: clock trunks per region and repair at global route
 - ``route-repairs.rst``: slew and load repair at global route, hold in ``shift``
@@ -48,6 +53,15 @@ Records
 - ``clock-skew-1.rst``: gate copies and clock balance at global route, ``pclk`` skew from 0.771 to
   0.321 ns at the slow corner on sign-off's extraction, with one load miss left by the ECO; kept
   as a patch, not in the flow
+- ``ir-hotspots.rst``: the virus-load hot spots of both rails, their cause, the clock spread and
+  entry straps, with maps before and after
+- ``eco-correlation.rst``: the ECO's view against sign-off's (via resistance, slew, load), the
+  margins set from it, and the cause of the hold padding
+- ``equiv.rst``: the two-step proof of the final netlist
+- ``bist-power.rst``: the BIST run's macro power by hand count and by the timer, and its drop per
+  rail and group
+- ``signoff-closure.rst``: the whole sign-offs of ``closure-c`` and ``closure-d`` and the project
+  checks on the closed layout
 - ``signoff-first.rst``: the first whole sign-off, on the layout before the ECO
 - ``signoff-eco.rst``: the whole sign-off of the layout after the ECO
 - ``bench-faults.rst``: the RTL faults that the testbench found, and their fixes
