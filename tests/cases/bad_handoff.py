@@ -8,12 +8,13 @@ source, target, plan = sys.argv[1:4]
 if os.path.isdir(target):
     shutil.rmtree(target)
 
-# Unchanged views are linked, not copied.
+# Unchanged views are linked, not copied. Work folders of the checks are left out, so that a bad
+# run cannot write through a link into the good run's files.
 for folder, _, names in os.walk(source):
     if os.path.abspath(folder).startswith(os.path.abspath(target)):
         continue
     relative = os.path.relpath(folder, source)
-    if relative.split(os.sep)[0] in ("bad", "logs", "stamps", "check"):
+    if relative.split(os.sep)[0] in ("bad", "logs", "stamps", "check", "bist"):
         continue
     os.makedirs(os.path.join(target, relative), exist_ok=True)
     for name in names:
