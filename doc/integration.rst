@@ -698,9 +698,8 @@ What was not checked
 
 These were not run or not checked on the closed layout:
 
-- the kit's extra DRC rules, which the sign-off configuration leaves out for a block of over
-  10,000 cells. Their one run, on the release layout, is recorded in the Arjuno-STW release
-  note,
+- the kit's extra DRC rules in the sign-off itself, which leaves them out for a block of over
+  10,000 cells. They ran once on the release layout, with no marker (Arjuno-STW release note),
 - metal density, and the inside of the SRAM macros in DRC and LVS, which are black boxes,
 - glitch power, because the activity comes from a run without cell delays,
 - electromigration and dynamic drop, on either load,

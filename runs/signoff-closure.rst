@@ -50,6 +50,22 @@ margin, setup +0.520 ns and hold +0.022 ns in its own view. The whole sign-off r
 The scan shift through all 8 chains, the four-state reset on the RTL and on ``final.v``, TM2.bR
 and the supply taps passed as well.
 
+Clean checkout
+--------------
+
+``make signoff THREADS=8`` from a clean clone of commit 0099398 (the closure commit, with the
+recorded figures) rebuilt everything from synthesis, gave the same ``final.def`` as ``closure-d``
+(same SHA-256), and ended::
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS stw: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+followed by every project check passing (scan shift, four-state reset, skew 0.356 / 0.226 /
+0.176 ns, hold share 1.52%, IR margin 0.376% / 0.363%, TM2.bR, supply taps, equivalence of
+``final.v``, BIST drop 3.93 mV and the BIST energy estimate). The clone lay outside the project's
+folder, where the locked limits are not found, so ``lock`` was not applicable in that run; the
+release run compares them (release record).
+
 Figures
 -------
 
