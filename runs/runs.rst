@@ -62,6 +62,8 @@ Records
   rail and group
 - ``signoff-closure.rst``: the whole sign-offs of ``closure-c`` and ``closure-d`` and the project
   checks on the closed layout
+- ``release-1.0.rst``: ``make signoff``, ``make handoff``, the release sign-off and the extra DRC
+  rules on the release commit
 - ``signoff-first.rst``: the first whole sign-off, on the layout before the ECO
 - ``signoff-eco.rst``: the whole sign-off of the layout after the ECO
 - ``bench-faults.rst``: the RTL faults that the testbench found, and their fixes
