@@ -251,3 +251,142 @@ block, and a minor one costs a budget or a margin.
      - Only ``test=workload`` prints ``line_cycles``, ``output_cycles`` and
        ``latency_cycles`` (specification, section Verification).
      - sign-off bench goals
+
+Release 1.1 review
+------------------
+
+The O rows come from a review of the release 1.1 change plan and of the interface note's offset
+rules by an engineer who had no part in the change. Each fix is in the interface note, the
+specification, the change plan or the ECO scripts, and the last column names the run that covers
+it. ``test=seams_offset`` is the seams run of release 1.1, which continues with the offset case
+after a reset of both domains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - O1
+     - The host rule of one row period between the ``OFFSET`` write and
+       ``enable`` is too short with ``STAGGER`` set, the default. Line *T*
+       takes a staggered sensor's row of period *T-1*, so the first line after
+       ``enable`` could use a row that straddles the write. A line is decided
+       up to 2,049 cycles after its latest unstaggered row starts, which needs
+       at least 4,145 cycles.
+     - serious
+     - The host waits 4,160 ``pclk`` cycles from the response to the
+       ``OFFSET`` write to the first byte of the ``enable`` write (interface
+       note, Dark-level offset).
+     - ``test=seams_offset``, segments 10 and 11 (stagger 0x5, offsets
+       changed between enable periods)
+   * - O2
+     - The cycle from which a write takes effect, and the output of a line
+       built from a row that straddles the write, were not stated.
+     - minor
+     - Pixels sampled from the edge after the write take the new value. Such
+       a line keeps its framing and its values are not defined.
+     - not tested: the cases keep writes away from rows in progress
+   * - O3
+     - "At zero the block behaves exactly as release 1.0" is false for the
+       register map. Release 1.0 answers ``0x000B`` with status ``0x03``, and
+       its ``ring`` run lists ``0x000B`` as unmapped.
+     - minor
+     - The note now says that the pixel path behaves as release 1.0 and the
+       register map differs at ``0x000B``. The release 1.1 ``ring`` run uses
+       ``0x000C``.
+     - released runs on the release 1.1 RTL and netlist: 11 pass, ``ring``
+       fails only at ``0x000B`` (Runs, Release 1.1 ECO)
+   * - O4
+     - The plan left the reset and scan enable of the new flops open. Both
+       trees are built at a fanout of 8, and the nearest net may be full.
+     - minor
+     - Each new flop joins the nearest copy of its reset and scan enable with
+       fewer than 8 loads, and the release ECO stage repairs load and slew in
+       every mode.
+     - ECO stage checks, sign-off electrical
+   * - O5
+     - Flops placed between the register file and the sensor channels would
+       use distant clock leaves and send every bit across the macro rows
+       twice.
+     - minor
+     - A new flop is placed beside the logic that writes it, so one wire per
+       bit runs to the sensors. Its clock comes from the nearest ungated
+       ``pclk`` leaf with spare fanout.
+     - pclk skew check, ECO run record
+   * - O6
+     - The claim that the subtraction fits the port budget had no figures, and
+       sweeping the old input paths removes their hold buffers.
+     - minor
+     - The specification gives the figures. The ECO stage repairs hold in
+       every mode, and the offset path has no timing exception.
+     - sign-off port budgets at both corners
+   * - O7
+     - The plan rebuilt no hand-off views, although the ``sensor_pixel``
+       setup arcs change.
+     - serious
+     - Step 6 of the change plan writes every view and runs the hand-off
+       checks. The integration notes gain ``OFFSET`` and the host rule.
+     - ``make eco-handoff``
+   * - O8
+     - The field layout of ``OFFSET`` and the treatment of bits 12 to 15 of
+       each field were not spelled out.
+     - minor
+     - The register table lists the four fields, and every value is
+       accepted.
+     - ``test=seams_offset``, segment 7 (read-back of all ones and a mixed
+       word)
+   * - O9
+     - After a reset the offset is zero with no sign to the host.
+     - minor
+     - The host writes ``OFFSET`` again after a reset of either domain or a
+       status ``0x02``.
+     - ``test=seams_offset`` (``OFFSET`` reads zero after ``prst_n``),
+       ``test=resets``
+   * - O10
+     - The equivalence constants and the chain balance measure were not
+       stated, and holding scan off leaves the stitching unproved.
+     - minor
+     - The plan states the release's constants and pairing. New flops are
+       shared out so that no chain grows beyond its share, and the scan-shift
+       check on the final netlist proves the stitching.
+     - scan-shift check on the ECO netlist
+   * - O11
+     - "Every start cell locked" conflicted with repairs that resize cells.
+     - minor
+     - New cells are placed with every start cell locked. The release ECO
+       stage may resize a start cell in place or add a buffer, and resized
+       and moved cells are counted apart.
+     - ``[frozen]`` placement and goals of the ECO sign-off
+   * - O12
+     - The targets had no numbers, so no goal could fail.
+     - minor
+     - The bounds are set from the patch before the first ECO run on the
+       database (change plan, Targets).
+     - ECO sign-off goals
+   * - O13
+     - The offset run's content was not defined, and with ``OFFSET`` at zero
+       in every released run, mutants in the new logic would survive.
+     - serious
+     - The offset case covers offsets 0, 1 and 4,095, pixels around each
+       offset, every seam with different offsets, a short row, refused writes
+       while enabled, in a line and during BIST, read-back and the reset
+       value.
+     - ``test=seams_offset``, sign-off coverage and mutants on the release
+       1.1 RTL
+   * - O14
+     - Clamped pixels switch less, so a workload with offsets may draw less
+       than release 1.0 and the drop figures rest on it.
+     - minor
+     - The workload uses small offsets that differ per sensor. Its power is
+       compared with release 1.0, and both drop checks run on the ECO layout.
+     - ECO sign-off power and IR, IR at 1.25 times BIST power
+   * - O15
+     - Functional ECOs with the router were untried here.
+     - minor
+     - Every step writes its database only after its own check, and a
+       failed attempt is kept with its cause in the run record.
+     - Runs, Release 1.1 ECO

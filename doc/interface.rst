@@ -119,6 +119,35 @@ first pixel of a row carries ``sensor_sol``.
 - While ``prst_n`` is low, and until the pclk domain has left reset, the
   sensor inputs are ignored.
 
+Dark-level offset
+^^^^^^^^^^^^^^^^^
+
+Release 1.1 removes each sensor's dark level as its pixels arrive. Every pixel
+*p* of sensor *s* that the block uses is ``max(p - offset_s, 0)``, where
+``offset_s`` is the field of sensor *s* in ``OFFSET``. The subtraction sits
+ahead of the sensor port register, so it adds no cycle to the latency and
+leaves the throughput as it is.
+
+- A pixel that is sampled at a ``pclk`` edge is corrected with the value that
+  ``OFFSET`` holds just before that edge. A write is carried out at one edge,
+  so the pixels sampled from the next edge on take the new value.
+- A row in progress at the write holds pixels corrected with both values. A
+  line built from such a row keeps its framing, and its pixel values are not
+  defined.
+- Line *T* may use a staggered sensor's row of period *T-1*, which began one
+  row period before the rows of period *T*, and the first line after
+  ``enable`` is set may use rows that began before it. A host therefore lets
+  at least 4,160 ``pclk`` cycles (two row periods, 31.2 us) pass between the
+  response to its ``OFFSET`` write and the first byte of its ``enable`` write.
+  Every row of every line is then corrected with one value.
+- The missing pixels of a short row still read as zero.
+- ``OFFSET`` is reset to zero by ``prst_n``. After a reset of either domain,
+  or a response with status ``0x02``, the host writes ``OFFSET`` again and
+  waits as above before it sets ``enable``.
+- With ``OFFSET`` at zero the pixel path behaves exactly as in release 1.0.
+  The register map differs at ``0x000B``, which release 1.0 answers with
+  status ``0x03``.
+
 Row periods and alignment
 -------------------------
 
@@ -367,6 +396,12 @@ zero and are ignored on write.
      - ``LINE_COUNT``
      - RO
      - [15:0] lines completed since reset, modulo 2^16
+     - 0
+   * - ``0x000B``
+     - ``OFFSET``
+     - RW, idle
+     - dark level of sensor *s* in [16s+11:16s]: [11:0], [27:16], [43:32],
+       [59:48]; every value from 0 to 4,095 is accepted (release 1.1)
      - 0
    * - ``0x0010 + 4s + k``
      - ``MAP``

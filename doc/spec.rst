@@ -37,7 +37,8 @@ merges the two into one pixel.
    * - sensor input
      - ``stw_sensor_in``
      - 4
-     - input registers, 4-pixel packer, pixel count, row periods and stagger
+     - dark-level offset (release 1.1), input registers, 4-pixel packer,
+       pixel count, row periods and stagger
    * - line store
      - ``stw_line_store``
      - 4
@@ -153,6 +154,29 @@ reads run to the end of the line. Its last refill read is issued about 4,100
 cycles after the start of period *T*, and its row *T+2* claims the macro at
 4,160, which leaves 60 cycles. A line that starts 16 cycles late against a
 sensor with no lag leaves 44.
+
+Dark-level offset
+^^^^^^^^^^^^^^^^^
+
+From release 1.1 each sensor's dark level is removed as its pixels arrive, so
+that both sides of a seam share one black. The ``OFFSET`` register holds a
+12-bit level per sensor, and each pixel becomes ``max(p - offset_s, 0)``.
+The interface note, section Dark-level offset, gives the exact rules.
+
+The subtraction and clamp sit between the ``sensor_pixel`` pins and the port
+register of ``stw_sensor_in``. This adds no pipeline stage, so latency and
+throughput stay as they are, and the only registers whose next state changes
+are the 48 port registers, the register file's read and status logic and the
+new 48-bit ``OFFSET``. The subtractor sits behind the input buffers of the
+``sensor_pixel`` ports. A 12-bit subtraction and clamp takes about 1.0 to
+1.2 ns at the slow corner, and release 1.0 left 3.1 ns of setup slack on
+these inputs, so it fits the 4.275 ns that the port budget leaves to the port
+register (Timing budget). ``OFFSET`` may change while sensors are sampled, so
+its path to the port registers is timed as a normal single-cycle path, with no
+exception.
+
+Release 1.1 is built as a functional ECO on the routed database of release
+1.0 (Release 1.1 change plan).
 
 Column mapper
 ^^^^^^^^^^^^^
@@ -1026,7 +1050,8 @@ first full pass.
      - left inside
    * - ``sensor_*``
      - 3.0 ns input delay
-     - 7.5 - 3.0 - 0.225 = 4.275 ns to the port register
+     - 7.5 - 3.0 - 0.225 = 4.275 ns to the port register, through the
+       offset subtraction from release 1.1
    * - ``out_*``
      - 3.75 ns output delay
      - 7.5 - 3.75 - 0.225 = 3.525 ns from the port register

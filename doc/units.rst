@@ -163,6 +163,10 @@ Control to the pclk units
    * - ``map_state[767:0]``
      - regs
      - value *k* of sensor *s* in [48(4s+k)+47:48(4s+k)]
+   * - ``offset[47:0]``
+     - regs
+     - ``OFFSET`` field of sensor *s* in [12s+11:12s] (release 1.1), to
+       ``stw_sensor_in`` *s*, which subtracts it ahead of its port register
    * - ``bist_start``
      - regs
      - one-cycle pulse, only when the start is accepted
