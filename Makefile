@@ -240,6 +240,7 @@ CHECK_CHAINS ?= $(BUILD)/scan_chains.tsv
 CHECK_REPORT ?= build/signoff/stw/report.json
 CHECK_SPEF_DIR ?= build/signoff/stw/parasitics
 CHECK_SDC ?= $(SDC)
+DESIGN ?= design.json
 HOLD_PREFIX ?= hold
 CHECK_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -254,13 +255,13 @@ own-checks: check-scan-shift check-reset-state check-clock-skew check-hold-share
 	check-tm2-spacing check-supply-taps check-clock-slew check-equiv-final check-bist-power check-bist-energy
 
 check-scan-shift:
-	SIM_THREADS=$(THREADS) python3 scripts/scan_shift.py --netlist $(CHECK_NETLIST) \
+	SIM_THREADS=$(THREADS) python3 scripts/scan_shift.py --netlist $(CHECK_NETLIST) --design $(DESIGN) \
 		--chains $(CHECK_CHAINS) --simulator $(SIM_BATCH) --work $(CHECKS)/scan_shift
 
 check-reset-state:
-	SIM_THREADS=$(THREADS) python3 scripts/reset_state.py --simulator $(SIM_BATCH) \
+	SIM_THREADS=$(THREADS) python3 scripts/reset_state.py --simulator $(SIM_BATCH) --design $(DESIGN) \
 		--work $(CHECKS)/reset_rtl
-	SIM_THREADS=$(THREADS) python3 scripts/reset_state.py --netlist $(CHECK_NETLIST) \
+	SIM_THREADS=$(THREADS) python3 scripts/reset_state.py --netlist $(CHECK_NETLIST) --design $(DESIGN) \
 		--simulator $(SIM_BATCH) --work $(CHECKS)/reset_netlist
 
 check-clock-skew:
@@ -439,7 +440,8 @@ check-liberty:
 		--tolerance-ps $(LIBERTY_TOLERANCE_PS)
 
 # The testbench's BIST run on the hand-off netlist, with the kit's cell and SRAM models
-BIST_NETLIST = python3 scripts/bench_netlist.py --test bist --expect '^bist: busy for .*' --simulator $(SIM_BATCH)
+BIST_NETLIST = python3 scripts/bench_netlist.py --test bist --expect '^bist: busy for .*' --simulator $(SIM_BATCH) \
+	--design $(DESIGN)
 
 check-bist-netlist:
 	SIM_THREADS=$(THREADS) $(BIST_NETLIST) --netlist $(HANDOFF)/stw.v --work $(HANDOFF)/bist
@@ -486,7 +488,7 @@ clean-flow:
 # group, beside the virus figures of the sign-off run. The activity comes from the RTL, and
 # CHECK_DEF must be the layout that CHECK_REPORT signed, with CHECK_SPEF_DIR its parasitics.
 BIST_THREADS := $(shell t=$(THREADS); echo $$(( t > 4 ? 4 : t )))
-BIST_POWER = SIM_THREADS=$(BIST_THREADS) python3 scripts/bist_power.py --simulator $(SIM_BATCH) \
+BIST_POWER = SIM_THREADS=$(BIST_THREADS) python3 scripts/bist_power.py --simulator $(SIM_BATCH) --design $(DESIGN) \
 	--pnr "$(PNR_RUN)" --threads $(BIST_THREADS) --spef $(CHECK_SPEF_DIR)/typ_1p20V_25C.spef
 BIST_ENERGY = python3 scripts/bist_energy.py --def $(CHECK_DEF) \
 	$(foreach macro,$(MACROS),--liberty $(macro)=$(KIT)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
@@ -531,3 +533,165 @@ drc-extra: gds
 	sed -e 's/^extra_rules = false$$/extra_rules = true/' signoff/stw.toml > $(DRC_EXTRA)/stw_extra.toml
 	grep -q "^extra_rules = true$$" $(DRC_EXTRA)/stw_extra.toml
 	signoff run $(DRC_EXTRA)/stw_extra.toml -D layout=$(BUILD) --only drc -j $(THREADS) --out build/signoff/extra
+
+# RELEASE 1.1 ECO
+# The dark-level offset is made as a functional ECO on the routed database of release 1.0, which
+# the stages above build unchanged. The RTL, model and testbench change is a patch that is applied
+# to a copy; every result goes to the ECO build folder.
+ECO := build/eco
+ECO_DESIGN := $(ECO)/design
+ECO_FLOW := $(ECO)/flow
+ECO_PATCH := eco/offset.patch
+ECO_STAGE = $(STAGE) $(1) --stamp-dir $(ECO)/stamps --log $(ECO)/logs/$(1).log
+ECO_RTL_FILES = $$(python3 scripts/design_files.py $(ECO_DESIGN)/design.json)
+ECO_PNR = FLOW_BUILD=$(ECO_FLOW) $(PNR_RUN)
+ECO_SIGNOFF := build/signoff/stw_offset
+ECO_START := $(BUILD)/final.odb $(BUILD)/floorplan_plan.tcl $(BUILD)/floorplan.json $(BUILD)/scan.def \
+	$(BUILD)/scan_chains.tsv $(BUILD)/final.v
+
+.PHONY: eco-design eco-cases eco-synth eco-patch eco-apply eco-route eco-repair eco-finish eco-gds eco-signoff eco-own-checks \
+	eco-handoff eco-picture
+
+eco-design:
+	@$(call ECO_STAGE,design) \
+		--in $(ECO_PATCH) $(RTL) design.json $(wildcard tb/* model/*.py) scripts/eco_design.py \
+		--out $(ECO_DESIGN)/design.json \
+		-- python3 scripts/eco_design.py --patch $(ECO_PATCH) --out $(ECO_DESIGN)
+
+# The cases of the offset and workload runs come from the patched model. They are committed, and
+# this target checks them against what the model gives.
+eco-cases: eco-design
+	cd $(ECO_DESIGN) && rm -rf tests && mkdir -p tests && cp -r $(CURDIR)/tests/cases tests/ && \
+		python3 model/generate.py --taps $(TAPS) --only offset workload_offset --check
+
+eco-synth: eco-design
+	@$(call ECO_STAGE,synth) \
+		--in $(ECO_DESIGN)/design.json $(ECO_PATCH) $(RTL) $(SDC) constraints/offset_synth.sdc tools/synth.tcl tools/tools.mk \
+		--out $(ECO)/synth.v \
+		-- SYNTH_DIR=$(ECO) SYNTH_THREADS=$(THREADS) SYNTH_TOP=stw SYNTH_SDC=constraints/offset_synth.sdc \
+		SYNTH_FILES=\"$(ECO_RTL_FILES)\" $(SYNTH_RUN)
+
+# The netlist comparison finds the changed registers and their cones, and the patch is written
+# for the layout scripts.
+eco-patch: eco-synth gds
+	@$(call ECO_STAGE,patch) \
+		--in $(ECO)/synth.v $(BUILD)/final.v scripts/eco_netlist.py scripts/eco_tcl.py \
+		--out $(ECO)/patch.json $(ECO_FLOW)/patch.tcl \
+		-- mkdir -p $(ECO_FLOW) \&\& python3 scripts/eco_netlist.py --old $(BUILD)/final.v --new $(ECO)/synth.v \
+		--out $(ECO)/patch.json \&\& python3 scripts/eco_tcl.py $(ECO)/patch.json $(ECO_FLOW)/patch.tcl
+
+# The patched database is kept only once its netlist is proved equal to the new synthesis.
+eco-apply: eco-patch
+	@$(call ECO_STAGE,apply) \
+		--in $(ECO_START) $(ECO_FLOW)/patch.tcl $(ECO)/synth.v flow/eco_apply.tcl $(FLOW_TCL) tools/equiv.sh \
+		--out $(ECO_FLOW)/eco_placed.odb $(ECO_FLOW)/eco_placed.v $(ECO_FLOW)/scan_chains.tsv $(ECO_FLOW)/eco_touched.tcl \
+		$(ECO_FLOW)/start_cells.txt \
+		-- rm -f $(ECO_FLOW)/eco_placed.odb \&\& cp $(BUILD)/final.odb $(ECO_FLOW)/start.odb \&\& \
+		cp $(BUILD)/scan_chains.tsv $(ECO_FLOW)/start_chains.tsv \&\& \
+		cp $(BUILD)/floorplan_plan.tcl $(BUILD)/floorplan.json $(BUILD)/scan.def $(ECO_FLOW)/ \&\& \
+		$(ECO_PNR) flow/eco_apply.tcl \&\& \
+		$(EQUIV_RUN) $(ECO)/equiv_placed $(ECO_FLOW)/eco_applied.v $(ECO)/synth.v $(ECO)/stages $(ECO_RTL_FILES) \&\& \
+		mv $(ECO_FLOW)/eco_applied.odb $(ECO_FLOW)/eco_placed.odb \&\& \
+		mv $(ECO_FLOW)/eco_applied.def $(ECO_FLOW)/eco_placed.def \&\& \
+		mv $(ECO_FLOW)/eco_applied.v $(ECO_FLOW)/eco_placed.v
+
+eco-route: eco-apply
+	@$(call ECO_STAGE,route) \
+		--in $(ECO_FLOW)/eco_placed.odb $(ECO_FLOW)/eco_touched.tcl $(SDC) flow/eco_route.tcl $(FLOW_TCL) \
+		--out $(ECO_FLOW)/route.odb $(ECO_FLOW)/route.def \
+		-- $(ECO_PNR) flow/eco_route.tcl
+
+# The release's own ECO stage, with the start cells held, then finish and GDS, on the ECO build folder
+eco-repair: eco-route
+	@$(call ECO_STAGE,repair) \
+		--in $(ECO_FLOW)/route.odb $(ECO_FLOW)/start_cells.txt $(SDC) flow/eco_offset_repair.tcl flow/eco.tcl \
+		flow/eco_views.tcl $(FLOW_TCL) \
+		--out $(ECO_FLOW)/eco.odb $(ECO_FLOW)/eco.def \
+		-- $(ECO_PNR) flow/eco_offset_repair.tcl
+	@grep "^eco:" $(ECO)/logs/repair.log
+
+eco-finish: eco-repair
+	@$(call ECO_STAGE,finish) \
+		--in $(ECO_FLOW)/eco.odb flow/finish.tcl $(FLOW_TCL) \
+		--out $(ECO_FLOW)/final.odb $(ECO_FLOW)/final.def $(ECO_FLOW)/final.v \
+		-- $(ECO_PNR) flow/finish.tcl
+
+eco-gds: eco-finish
+	@$(call ECO_STAGE,gds) \
+		--in $(ECO_FLOW)/final.def flow/gds.py \
+		--out $(ECO_FLOW)/final.gds \
+		-- $(KLAYOUT_PYTHON) flow/gds.py $(ECO_FLOW)/final.def $(ECO_FLOW)/final.gds
+
+# Sign-off of the ECO layout, then every project check on it. Both always run, and the target
+# fails if either fails.
+ECO_CHECK_VARS = BUILD=$(ECO_FLOW) CHECKS=build/checks_eco CHECK_REPORT=$(ECO_SIGNOFF)/report.json \
+	CHECK_SPEF_DIR=$(ECO_SIGNOFF)/parasitics CHECK_SYNTH=$(ECO)/synth.v CHECK_STAGES=$(ECO)/stages \
+	DESIGN=$(ECO_DESIGN)/design.json RTL="$(ECO_RTL_FILES)"
+
+eco-signoff: eco-gds
+	@python3 scripts/supply_sources.py $(ECO_FLOW)/final.def --check signoff/stw_offset.toml
+	@status=0; \
+	signoff run -j $(THREADS) signoff/stw_offset.toml --out $(ECO_SIGNOFF) || status=1; \
+	$(MAKE) --no-print-directory -k eco-own-checks || status=1; \
+	exit $$status
+
+eco-own-checks:
+	@$(MAKE) --no-print-directory -k own-checks $(ECO_CHECK_VARS)
+
+# Every view of release 1.1 from the ECO database, with the checks of the release hand-off
+eco-handoff:
+	@$(MAKE) --no-print-directory handoff $(ECO_CHECK_VARS) HANDOFF=build/handoff_1.1 SIGNOFF_RUN=$(ECO_SIGNOFF)
+
+# The ECO layout with its added cells marked, and the cell counts against the start
+eco-picture: eco-finish
+	@$(call ECO_STAGE,picture) \
+		--in $(BUILD)/final.def $(ECO_FLOW)/final.def scripts/eco_cells.py flow/eco_picture.tcl \
+		--out $(ECO_FLOW)/eco_added.png \
+		-- python3 scripts/eco_cells.py --start $(BUILD)/final.def --final $(ECO_FLOW)/final.def \
+		--added $(ECO_FLOW)/eco_added.txt \&\& \
+		FLOW_BUILD=$(ECO_FLOW) QT_QPA_PLATFORM=offscreen openroad -gui -exit flow/eco_picture.tcl
+
+# The ECO scripts on bad inputs. The netlist comparison finds nothing to patch in the release's own
+# synthesis, finds a difference that random patterns miss, and stops on an unknown cell, an undriven
+# net, a loop and an undecided proof. The layout scripts refuse a patch that removes a register,
+# exception lists that differ from the patch, and a patch whose new cell drives nothing.
+ECO_FAILS := $(ECO)/fails
+.PHONY: check-eco-patch-fails
+
+check-eco-patch-fails: gds
+	@mkdir -p $(ECO_FAILS)
+	python3 scripts/eco_netlist.py --old $(BUILD)/final.v --new $(BUILD)/synth.v --out $(ECO_FAILS)/release.json \
+		| tee $(ECO_FAILS)/release.log
+	grep -q "^eco_netlist: 0 changed endpoints (0 D), 0 added and 0 removed registers, 0 cells added" $(ECO_FAILS)/release.log
+	for kind in rare unknown undriven loop; do \
+		python3 tests/cases/eco_bad_patch.py $$kind $(BUILD)/synth.v $(ECO_FAILS)/$$kind.v || exit 1; \
+	done
+	python3 scripts/eco_netlist.py --old $(BUILD)/final.v --new $(ECO_FAILS)/rare.v --out $(ECO_FAILS)/rare.json \
+		| tee $(ECO_FAILS)/rare.log
+	grep -q "^eco_netlist: 1 changed endpoints (1 D)" $(ECO_FAILS)/rare.log
+	for kind in unknown undriven loop; do \
+		! python3 scripts/eco_netlist.py --old $(BUILD)/final.v --new $(ECO_FAILS)/$$kind.v \
+			--out $(ECO_FAILS)/$$kind.json > $(ECO_FAILS)/$$kind.log 2>&1 || exit 1; \
+		grep -q "^FAIL eco_netlist" $(ECO_FAILS)/$$kind.log || exit 1; \
+		test ! -e $(ECO_FAILS)/$$kind.json || exit 1; \
+	done
+	! python3 scripts/eco_netlist.py --old $(BUILD)/final.v --new $(ECO_FAILS)/rare.v --out $(ECO_FAILS)/undecided.json \
+		--solver tests/cases/solver_unknown.sh > $(ECO_FAILS)/undecided.log 2>&1
+	grep -q "^FAIL eco_netlist" $(ECO_FAILS)/undecided.log
+	python3 -c "import json; p = json.load(open('$(ECO_FAILS)/rare.json')); \
+		p['removed_registers'] = ['\\\\u_regs.enable\$$_DFFE_PP0P_ ']; json.dump(p, open('$(ECO_FAILS)/removes.json', 'w'))"
+	! python3 scripts/eco_tcl.py $(ECO_FAILS)/removes.json $(ECO_FAILS)/removes.tcl > $(ECO_FAILS)/removes.log 2>&1
+	grep -q "^FAIL eco_tcl: the patch removes registers" $(ECO_FAILS)/removes.log
+	sed -e '0,/^  "/{/^  "/d}' signoff/stw_offset.toml > $(ECO_FAILS)/short_except.toml
+	! python3 scripts/eco_frozen.py --patch $(ECO)/patch.json --config $(ECO_FAILS)/short_except.toml \
+		> $(ECO_FAILS)/short_except.log 2>&1
+	grep -q "^FAIL eco_frozen: the exceptions" $(ECO_FAILS)/short_except.log
+	rm -rf $(ECO_FAILS)/flow && mkdir -p $(ECO_FAILS)/flow
+	cp $(BUILD)/final.odb $(ECO_FAILS)/flow/start.odb
+	cp $(BUILD)/scan_chains.tsv $(ECO_FAILS)/flow/start_chains.tsv
+	cp $(BUILD)/floorplan_plan.tcl $(ECO_FAILS)/flow/
+	python3 scripts/eco_tcl.py tests/cases/eco_dead_cell.json $(ECO_FAILS)/flow/patch.tcl
+	! FLOW_BUILD=$(ECO_FAILS)/flow $(PNR_RUN) flow/eco_apply.tcl > $(ECO_FAILS)/dead_cell.log 2>&1
+	grep -q "net eco_net_2 drives nothing" $(ECO_FAILS)/dead_cell.log
+	test ! -e $(ECO_FAILS)/flow/eco_applied.odb
+	@echo "check-eco-patch-fails: the ECO scripts reject every bad input and find the hidden difference"

@@ -10,7 +10,7 @@ import sys
 import bist_energy
 from simulation import design_files, model_files, simulate
 
-BENCH = ["tb/stw_ring_host.sv", "tb/stw_tb.sv", "scripts/bist_window.sv"]
+WINDOW = "scripts/bist_window.sv"
 MACROS = ["RM_IHPSG13_1P_256x48_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist"]
 CORNER = "typ_1p20V_25C"
 PERIOD_NS = 7.5
@@ -169,8 +169,11 @@ def worst_drop(path, net):
 
 def run_simulation(args, name, plusargs):
     work = os.path.join(args.work, name)
-    files = model_files(args.design) + design_files(args.design) + BENCH
-    status, output = simulate(args.simulator, "stw_tb", files, work, ["+incdir+tb", "--top", "stw_bist_window"] + plusargs)
+    with open(args.design) as text:
+        bench = json.load(text)["bench"]
+    files = model_files(args.design) + design_files(args.design) + bench["files"] + [WINDOW]
+    folders = [f"+incdir+{folder}" for folder in bench["inc"]]
+    status, output = simulate(args.simulator, "stw_tb", files, work, folders + ["--top", "stw_bist_window"] + plusargs)
     if status is None:
         raise CheckError(output)
     if status != 0 or "BENCH PASS" not in output:
