@@ -442,7 +442,7 @@ index d22184e..2f59d08 100644
      widths = {0, 1, 63, 65, 66, 127};
      host.idle(4);
 diff --git a/tb/stw_tb.sv b/tb/stw_tb.sv
-index 77b79b6..d36a00e 100644
+index 77b79b6..03705c2 100644
 --- a/tb/stw_tb.sv
 +++ b/tb/stw_tb.sv
 @@ -58,6 +58,7 @@ module stw_tb;
@@ -462,10 +462,11 @@ index 77b79b6..d36a00e 100644
      configure(0);
      set_enable(1'b1, DONE);
      expect_lines(0);
-@@ -943,6 +944,69 @@ module stw_tb;
+@@ -943,7 +944,70 @@ module stw_tb;
      stream(3);
    endtask
  
+-`include "tb/stw_control_runs.svh"
 +  // Segments 1 to 6 change the offsets alone. Segment 7 takes the all-ones
 +  // read-back as its set-up. Segment 8 is enabled and disabled by the case's
 +  // accesses, so that the register model sees the engine busy.
@@ -529,9 +530,10 @@ index 77b79b6..d36a00e 100644
 +    ring_read(STATUS, 64'h1, DONE);
 +  endtask
 +
- `include "tb/stw_control_runs.svh"
++`include "stw_control_runs.svh"
  
    // DISPATCH
+   initial begin
 @@ -959,6 +1023,12 @@ module stw_tb;
        "skew":     run_skew();
        "rows":     run_rows();
