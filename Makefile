@@ -229,6 +229,12 @@ check-cases:
 ci-function: check-cases
 	signoff run signoff/stw.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(THREADS)
 
+# The release 1.1 patch applies, its cases match the patched model, and its design passes the
+# function checks, with mutants drawn from the patched RTL.
+ci-eco: eco-cases
+	signoff run signoff/stw_offset.toml --only lock,design,bench,coverage,mutants --out build/signoff/eco_function \
+		-j $(THREADS)
+
 # OWN CHECKS
 # Each runs on the layout that CHECK_DEF, CHECK_NETLIST and CHECK_LAYOUT name (the final one by
 # default). Run with make -k to see every result. Parasitics come from the last whole sign-off run.
@@ -367,13 +373,14 @@ handoff: handoff-layout handoff-abstract handoff-sdc handoff-timing handoff-ir
 # runs, so a missing or older stamp means the finish or GDS stage is running or failed. The hashes
 # are compared again by check-handoff, which fails if the layout changed while the views were written.
 FINAL_VIEWS := $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.gds
+STAMPS ?= $(BUILD)/stamps
 
 handoff-layout:
 	@for view in $(FINAL_VIEWS); do \
 		test -s $$view || { echo "FAIL handoff: $$view is missing, run make gds first"; exit 1; }; \
 	done
-	@test -e $(BUILD)/stamps/finish -a -e $(BUILD)/stamps/gds -a ! $(BUILD)/stamps/finish -nt $(BUILD)/stamps/gds \
-		-a ! $(BUILD)/final.odb -nt $(BUILD)/stamps/finish -a ! $(BUILD)/final.gds -nt $(BUILD)/stamps/gds \
+	@test -e $(STAMPS)/finish -a -e $(STAMPS)/gds -a ! $(STAMPS)/finish -nt $(STAMPS)/gds \
+		-a ! $(BUILD)/final.odb -nt $(STAMPS)/finish -a ! $(BUILD)/final.gds -nt $(STAMPS)/gds \
 		|| { echo "FAIL handoff: the finish or GDS stage is running or failed, run make gds first"; exit 1; }
 	@mkdir -p $(HANDOFF)
 	sha256sum $(FINAL_VIEWS) > $(HANDOFF)/layout.sha256
@@ -550,7 +557,7 @@ ECO_START := $(BUILD)/final.odb $(BUILD)/floorplan_plan.tcl $(BUILD)/floorplan.j
 	$(BUILD)/scan_chains.tsv $(BUILD)/final.v
 
 .PHONY: eco-design eco-cases eco-synth eco-patch eco-apply eco-route eco-repair eco-finish eco-gds eco-signoff eco-own-checks \
-	eco-handoff eco-picture
+	eco-handoff eco-picture ci-eco
 
 eco-design:
 	@$(call ECO_STAGE,design) \
@@ -597,7 +604,8 @@ eco-apply: eco-patch
 
 eco-route: eco-apply
 	@$(call ECO_STAGE,route) \
-		--in $(ECO_FLOW)/eco_placed.odb $(ECO_FLOW)/eco_touched.tcl $(SDC) flow/eco_route.tcl $(FLOW_TCL) \
+		--in $(ECO_FLOW)/eco_placed.odb $(ECO_FLOW)/eco_touched.tcl $(ECO_FLOW)/start_cells.txt $(SDC) \
+		flow/eco_route.tcl flow/eco_views.tcl $(FLOW_TCL) \
 		--out $(ECO_FLOW)/route.odb $(ECO_FLOW)/route.def \
 		-- $(ECO_PNR) flow/eco_route.tcl
 
@@ -633,6 +641,7 @@ eco-signoff: eco-gds
 	@status=0; \
 	signoff run -j $(THREADS) signoff/stw_offset.toml --out $(ECO_SIGNOFF) || status=1; \
 	$(MAKE) --no-print-directory -k eco-own-checks || status=1; \
+	$(MAKE) --no-print-directory check-released-runs || status=1; \
 	exit $$status
 
 eco-own-checks:
@@ -640,7 +649,8 @@ eco-own-checks:
 
 # Every view of release 1.1 from the ECO database, with the checks of the release hand-off
 eco-handoff:
-	@$(MAKE) --no-print-directory handoff $(ECO_CHECK_VARS) HANDOFF=build/handoff_1.1 SIGNOFF_RUN=$(ECO_SIGNOFF)
+	@$(MAKE) --no-print-directory handoff $(ECO_CHECK_VARS) HANDOFF=build/handoff_1.1 SIGNOFF_RUN=$(ECO_SIGNOFF) \
+		STAMPS=$(ECO)/stamps
 
 # The ECO layout with its added cells marked, and the cell counts against the start
 eco-picture: eco-finish
@@ -695,3 +705,21 @@ check-eco-patch-fails: gds
 	grep -q "net eco_net_2 drives nothing" $(ECO_FAILS)/dead_cell.log
 	test ! -e $(ECO_FAILS)/flow/eco_applied.odb
 	@echo "check-eco-patch-fails: the ECO scripts reject every bad input and find the hidden difference"
+
+# The released testbench on the release 1.1 netlist. With OFFSET at zero every run must behave as
+# on release 1.0, except the ring run's read of 0x000B, which release 1.0 answers as unmapped.
+RING_DIFFERENCE := ring=BENCH FAIL ring: 1 mismatches (0 from the ring host), first: read of 0x000b: status 0x00, expected 0x03
+RELEASED_RUNS = SIM_THREADS=2 python3 scripts/released_runs.py --design design.json --simulator $(SIM_BATCH) \
+	--expect "$(RING_DIFFERENCE)"
+.PHONY: check-released-runs check-released-runs-fails
+
+check-released-runs:
+	$(RELEASED_RUNS) --netlist $(ECO_FLOW)/final.v --work build/checks_eco/released_runs --jobs 4
+
+# On the release 1.0 netlist the ring run passes, so the listed difference is missing and the
+# check fails.
+check-released-runs-fails:
+	@mkdir -p build/checks_eco/logs
+	! $(RELEASED_RUNS) --netlist $(BUILD)/final.v --work build/checks_eco/released_fail --only ring \
+		> build/checks_eco/logs/released_fail.log 2>&1
+	grep "FAIL released_runs: 1 of 1 runs differ" build/checks_eco/logs/released_fail.log

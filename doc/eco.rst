@@ -56,25 +56,29 @@ folder only after its own check has passed.
    register is taken from the new netlist back to shared signals, and the gates
    of the old cones that no longer drive anything are swept.
 3. Apply the patch to the routed database. Fill is removed. New cells are
-   placed in free sites next to the pins they connect, with every cell of the
-   start database locked, so only new cells can move. New flops get their scan
-   twins. Each joins the nearest copy of its reset and scan enable that has
-   fewer than 8 loads, and is stitched into a nearby ``pclk`` chain ahead of
-   an existing flop, so no chain ends elsewhere. The new flops are shared out
-   so that no ``pclk`` chain grows by more than its share, and the longest
-   chain stays within 5% of the shortest. Their clock pins join the nearest
-   ungated ``pclk`` leaf net with fewer than 8 loads, so no tree level is
-   added.
+   placed next to the pins they connect, with every cell of the start
+   database locked, so only new cells can move. Each new flop joins an
+   ungated ``pclk`` leaf net with fewer than 8 loads, at most two new flops a
+   leaf, and is placed among that leaf's sinks, so its clock wire is short and
+   no tree level is added. It gets its scan twin, the nearest copy of its
+   unit's reset tree with spare fanout and the nearest scan enable, and is
+   stitched into a nearby ``pclk`` chain ahead of an existing flop, so no chain
+   ends elsewhere. The new flops are shared out so that no chain grows by more
+   than its share, and the longest chain stays within 5% of the shortest. The
+   new logic is then repaired for load, slew and setup on a global route of the
+   whole layout, with the start cells held in size and place.
 4. Prove the patched netlist equal to the new synthesis before any routing,
    with the release's equivalence script: scan enable and test mode held at
    zero, registers paired by name and clock gates compared as enables. The
    scan stitching is proved by the scan-shift check on the final netlist, with
    the chain file that step 3 writes.
-5. Route the touched nets incrementally, then run the release's ECO stage on
-   the result: repair of load, slew and hold in ``func``, ``mbist`` and
-   ``shift``, incremental route, antenna repair and the same checks, with no
-   database written unless they pass. That stage may resize a start cell in
-   place or add a buffer. Fill and GDS follow as in release 1.0.
+5. Route the touched nets incrementally. Setup is then read on sign-off's
+   extraction rules and repaired on the routes, again with the start cells
+   held, and each round routes what it changed. The release's ECO stage follows
+   with the start cells held: repair of load, slew and hold in ``func``,
+   ``mbist`` and ``shift``, incremental route, antenna repair and the same
+   checks, with no database written unless they pass. Fill and GDS follow as in
+   release 1.0.
 6. Write every hand-off view of release 1.1 from the ECO database and run the
    hand-off checks of release 1.0 on them. The timing models change at the
    ``sensor_pixel`` inputs.
@@ -87,8 +91,8 @@ exception with its reason. Its goals are the ECO's own targets below.
 Targets
 -------
 
-The targets are estimated from the patch before the first ECO run on the
-database.
+The targets are estimated from the patch, which adds 1,100 cells, sweeps 535
+and touches 1,907 nets.
 
 .. list-table::
    :header-rows: 1
@@ -99,13 +103,22 @@ database.
      - basis
    * - start cells moved
      - 0
-     - every start cell is locked during legalization
+     - every start cell is held during placement and repair
    * - cells added
-     - to be set from the patch
-     - the patch's cells plus repair buffers
+     - 1,600
+     - the patch's 1,100 cells, 400 buffers of the repairs before and after
+       routing, and 100 of the ECO stage
+   * - cells removed
+     - 585
+     - the 535 swept gates and 50 buffers that repair may remove
    * - nets rerouted
-     - to be set from the patch
-     - nets of added, swept and reconnected pins plus the router's neighbours
+     - 3,800
+     - the touched nets and as many again for the neighbours that the router
+       moves
+
+The first bound on added cells was 1,400, with 200 buffers for a repair on
+placement estimates. That repair left setup misses on the routes, and its
+replacement on global-route wires adds more buffers (Runs, Release 1.1 ECO).
 
 Verification
 ------------

@@ -357,6 +357,12 @@ words. In normal operation the host releases both resets, writes the configurati
 and then sets ``CONTROL.enable``. The first line starts at the next period whose rows are
 complete.
 
+Release 1.1 adds ``OFFSET`` at ``0x000B``, the dark level of each sensor, which is written with the
+configuration. A host lets at least 4,160 ``pclk`` cycles (31.2 us) pass between the response to
+its ``OFFSET`` write and the first byte of its ``enable`` write, because the first line may use a
+staggered sensor's row from one period earlier, and writes ``OFFSET`` again after any reset. In
+release 1.0 the address answers status ``0x03``.
+
 Memory BIST
 -----------
 
@@ -376,7 +382,7 @@ first group to ``done`` (Runs, BIST power beside the virus run). The host runs i
    ``tableN_loaded`` bits, so enable is refused until both are loaded. The first line after
    BIST is built only from rows that started after it.
 
-.. list-table:: Registers for start-up and BIST
+.. list-table:: Registers for start-up, offset and BIST
    :header-rows: 1
    :widths: 16 16 10 58
 
@@ -401,6 +407,10 @@ first group to ``done`` (Runs, BIST power beside the virus run). The host runs i
      - ``BIST_STATUS``
      - RO
      - [0] ``busy``, [1] ``done``, [29:16] ``fail``
+   * - ``0x000B``
+     - ``OFFSET``
+     - RW, idle
+     - release 1.1: dark level of sensor *s* (0 to 4,095) in [16s+11:16s], reset 0
    * - ``0x0100`` + *p*
      - ``PHASE0``
      - RW, idle

@@ -17,6 +17,7 @@ set dbu [$block getDbUnitsPerMicron]
 set scan_master sg13g2_sdfrbpq_1
 set plain_flop sg13g2_dfrbpq_1
 set clock_leaf_fanout 8
+set clock_leaf_new 2
 set pass_cells {sg13g2_buf_* sg13g2_dlygate*}
 
 proc fail {message} {
@@ -72,6 +73,32 @@ proc matches_any {name patterns} {
     }
     return 0
 }
+
+# CLOCK ARRIVALS
+# The mean pclk arrival of the registers on each leaf net of the start database, on placement
+# estimates. A new flop joins only a leaf near the middle of the arrivals, so that it widens
+# neither end of the skew.
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+set_wire_values
+estimate_parasitics -placement
+set leaf_arrivals [dict create]
+set arrivals {}
+foreach pin [all_registers -rise_clock pclk -clock_pins -edge_triggered] {
+    set arrival [get_property $pin arrival_max_rise]
+    dict lappend leaf_arrivals [[[sta::sta_to_db_pin $pin] getNet] getName] $arrival
+    lappend arrivals $arrival
+}
+if {[llength $arrivals] < 1000} {
+    fail "only [llength $arrivals] pclk register clock pins are timed"
+}
+set arrivals [lsort -real $arrivals]
+set median_arrival [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+set arrival_window 0.05
+dict for {name values} $leaf_arrivals {
+    dict set leaf_arrivals $name [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+puts "eco_apply: pclk register arrivals [format %.3f [lindex $arrivals 0]] to [format %.3f [lindex $arrivals end]] ns, median [format %.3f $median_arrival] ns"
 
 # START STATE
 set start_status [dict create]
@@ -243,26 +270,32 @@ dict for {name place} $places {
 }
 
 # CONNECTIONS
+# Leaf nets of the clock tree that drive flops, each with its load count and the middle of its
+# sinks
 proc flop_clock_leaves {} {
     set leaves {}
     foreach net [[ord::get_db_block] getNets] {
         set sinks 0
         set flops 0
+        set x 0.0
+        set y 0.0
         foreach iterm [$net getITerms] {
             if {[$iterm isInputSignal]} {
                 incr sinks
+                lassign [inst_center [$iterm getInst]] sink_x sink_y
+                set x [expr {$x + $sink_x}]
+                set y [expr {$y + $sink_y}]
                 if {[[$iterm getMTerm] getName] eq "CLK" && [[[$iterm getInst] getMaster] isSequential]} {
                     incr flops
                 }
             }
         }
         if {$flops} {
-            lappend leaves $net $sinks
+            lappend leaves $net $sinks [list [expr {$x / $sinks}] [expr {$y / $sinks}]]
         }
     }
     return $leaves
 }
-
 # The clock a leaf net comes from, through clock buffers and inverters only
 proc leaf_root {net} {
     for {set depth 0} {$depth < 40} {incr depth} {
@@ -292,25 +325,33 @@ proc leaf_root {net} {
 }
 
 set leaves [dict create]
-foreach {net sinks} [flop_clock_leaves] {
+foreach {net sinks center} [flop_clock_leaves] {
     set root [leaf_root $net]
     if {$root ne ""} {
-        dict lappend leaves $root [list $net $sinks [net_source $net]]
+        dict lappend leaves $root [list $net $sinks $center 0]
     }
 }
 
+# A new flop joins the leaf whose sinks lie nearest, among leaves near the middle of the arrivals
+# with spare fanout that have not yet taken their share of new flops, and is placed among those
+# sinks, so its clock wire stays short and no leaf gains much load.
 proc nearest_leaf {clock place} {
-    global leaves clock_leaf_fanout
+    global leaves clock_leaf_fanout clock_leaf_new
     if {![dict exists $leaves $clock]} {
         fail "no ungated leaf net of $clock"
     }
     set best ""
-    set best_distance ""
     set index 0
     foreach leaf [dict get $leaves $clock] {
-        lassign $leaf net sinks source
-        if {$sinks < $clock_leaf_fanout} {
-            set gap [distance $source $place]
+        lassign $leaf net sinks center new
+        set name [$net getName]
+        if {![dict exists $::leaf_arrivals $name]
+            || abs([dict get $::leaf_arrivals $name] - $::median_arrival) > $::arrival_window} {
+            incr index
+            continue
+        }
+        if {$sinks < $clock_leaf_fanout && $new < $clock_leaf_new} {
+            set gap [distance $center $place]
             if {$best eq "" || $gap < $best_distance} {
                 set best $index
                 set best_distance $gap
@@ -319,14 +360,13 @@ proc nearest_leaf {clock place} {
         incr index
     }
     if {$best eq ""} {
-        fail "every ungated leaf net of $clock has $clock_leaf_fanout sinks"
+        fail "no ungated leaf net of $clock has room for another flop"
     }
-    set leaf [lindex [dict get $leaves $clock] $best]
-    lset leaf 1 [expr {[lindex $leaf 1] + 1}]
     set list [dict get $leaves $clock]
-    lset list $best $leaf
+    lassign [lindex $list $best] net sinks center new
+    lset list $best [list $net [expr {$sinks + 1}] $center [expr {$new + 1}]]
     dict set leaves $clock $list
-    return [lindex $leaf 0]
+    return [list $net $center]
 }
 
 proc net_sinks {net} {
@@ -401,15 +441,24 @@ foreach inst $new_cells {
                 # A reset comes from the reset tree of the flop's own unit, which passes the test
                 # mode bypass, and takes the nearest leaf with spare fanout. The patch names the
                 # synchronizer output instead, which equals it only outside test mode. Data takes
-                # the first net that the patch names, whose other copies the patch may have swept.
+                # the nearest of the copies that the patch names.
                 if {$pin eq "RESET_B"} {
                     set net [nearest_net [unit_resets $name] $place]
                 } else {
-                    set net [find_net [lindex $value 0]]
+                    set net ""
+                    foreach candidate $value {
+                        set copy [find_net $candidate]
+                        set gap [distance [net_source $copy] $place]
+                        if {$net eq "" || $gap < $best_gap} {
+                            set net $copy
+                            set best_gap $gap
+                        }
+                    }
                 }
             }
             clock {
-                set net [nearest_leaf $value $place]
+                lassign [nearest_leaf $value $place] net place
+                dict set places $name $place
                 lappend added_flops $inst
                 lappend added_names $name
             }
@@ -592,9 +641,6 @@ legalise
 # REPAIR
 # The new logic is repaired for load, slew and setup on estimated wires before it is routed. Start
 # cells are held in size and place, so repair sizes new cells and buffers their nets.
-set ::clock_tree_built 1
-read_constraints constraints/func.sdc
-set_wire_values
 set_dont_use $placement_dont_use
 set start_cells [lmap inst [$block getInsts] {
     expr {[dict exists $start_status [$inst getName]] ? [$inst getName] : [continue]}
@@ -605,19 +651,37 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus LOCKED
     }
 }
-estimate_parasitics -placement
+# Repair reads wires from a global route of the whole layout. On placement estimates the new
+# flops' input paths read 1.1 ns better than on the routed extraction, because those flops sit at
+# clock leaves with room, away from the logic that drives them.
+set_routing_layers -signal $signal_layers
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+source flow/eco_views.tcl
+restore_cut_resistance
+global_route
+estimate_parasitics -global_routing
 report_worst_slack -max
 repair_design
 repair_timing -setup
 unset_dont_touch [get_cells $start_cells]
 legalise
-estimate_parasitics -placement
+global_route
+estimate_parasitics -global_routing
 report_worst_slack -max
 report_tns
 report_checks -path_delay max -group_path_count 5 -format end
 set new_cells [lmap inst [$block getInsts] {
     expr {[dict exists $start_status [$inst getName]] ? [continue] : $inst}
 }]
+set longest 0.0
+foreach inst $added_flops {
+    set net [[$inst findITerm CLK] getNet]
+    set gap [expr {[distance [net_source $net] [inst_center $inst]] / $dbu}]
+    set longest [expr {max($longest, $gap)}]
+}
+puts "eco_apply: new flops lie at most [format %.1f $longest] um from their clock leaf driver"
 foreach inst $new_cells {
     foreach iterm [$inst getITerms] {
         touch [$iterm getNet]

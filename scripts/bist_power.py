@@ -47,13 +47,15 @@ def read_report(path, def_path):
             drops[found.group(1)] = float(value.group(1))
     if ir.get("status") not in ("pass", "fail") or set(drops) != {"VDD", "VSS"}:
         raise CheckError(f"no virus drop per rail in {path} (ir check {ir.get('status', 'not run')})")
+    # A report of an ECO also names its start layout, so the layout is found by its path.
     layouts = [name for name in report.get("inputs", {}) if name.endswith(".def")]
-    if len(layouts) != 1:
-        raise CheckError(f"{path} names {len(layouts)} layouts among its inputs")
+    signed = os.path.normpath(def_path)
+    if signed not in layouts:
+        raise CheckError(f"{path} names {' '.join(layouts) or 'no layout'} among its inputs, not {def_path}")
     with open(def_path, "rb") as layout:
         digest = hashlib.sha256(layout.read()).hexdigest()
-    if digest != report["inputs"][layouts[0]]:
-        raise CheckError(f"{def_path} is not the layout that {path} signed ({layouts[0]})")
+    if digest != report["inputs"][signed]:
+        raise CheckError(f"{def_path} is not the layout that {path} signed")
     return values["power_mw"], values["macro_power_mw"], window, drops
 
 

@@ -1,6 +1,7 @@
 import argparse
 import hashlib
 import json
+import os
 import sys
 
 
@@ -23,9 +24,10 @@ try:
 except (OSError, ValueError) as error:
     sys.exit(f"FAIL signoff_layout: no finished sign-off run, {args.report} cannot be read ({error})")
 
+# A report of an ECO also names its start layout, so the DEF must stand under its own path.
 judged = {path: sha for path, sha in inputs.items() if path.endswith(".def")}
 if not judged:
     sys.exit(f"FAIL signoff_layout: {args.report} names no DEF")
-if digest(args.def_file) not in judged.values():
+if judged.get(os.path.normpath(args.def_file)) != digest(args.def_file):
     sys.exit(f"FAIL signoff_layout: the sign-off in {args.report} judged {' '.join(judged)}, not {args.def_file}")
 print(f"PASS signoff_layout: {args.report} judged {args.def_file}")

@@ -674,17 +674,19 @@ except = [
 # END OF FROZEN EXCEPTIONS
 
 # ECO TARGETS
-# Bounds estimated from the patch (Release 1.1 change plan, Targets): 1,100 patch cells plus 200
-# buffers of the repair before routing and 100 of the ECO stage; 1,907 touched nets plus as many
-# again for the neighbours that the router moves; the 535 swept gates plus 50 buffers that repair
-# may remove.
+# Bounds estimated from the patch (Release 1.1 change plan, Targets): 1,100 patch cells, plus 400
+# buffers of the repairs on global-route wires before routing and on the extracted routes, plus 100
+# of the ECO stage; 1,907 touched nets plus as many again for the neighbours that the router moves;
+# the 535 swept gates plus 50 buffers that repair may remove. The first bound on added cells, 1,400,
+# allowed 200 buffers for a repair on placement estimates, which left setup misses on the routes
+# (Runs, Release 1.1 ECO).
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 1400
+max = 1600
 
 [[goal]]
 figure = "cells_removed"
