@@ -672,7 +672,7 @@ check-eco-patch-fails: gds
 	@mkdir -p $(ECO_FAILS)
 	python3 scripts/eco_netlist.py --old $(BUILD)/final.v --new $(BUILD)/synth.v --out $(ECO_FAILS)/release.json \
 		| tee $(ECO_FAILS)/release.log
-	grep -q "^eco_netlist: 0 changed endpoints (0 D), 0 added and 0 removed registers, 0 cells added" $(ECO_FAILS)/release.log
+	grep -q "^eco_netlist: 0 changed endpoints (none), 0 added and 0 removed registers, 0 cells added" $(ECO_FAILS)/release.log
 	for kind in rare unknown undriven loop; do \
 		python3 tests/cases/eco_bad_patch.py $$kind $(BUILD)/synth.v $(ECO_FAILS)/$$kind.v || exit 1; \
 	done

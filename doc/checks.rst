@@ -106,6 +106,41 @@ On the layout of ``runs/signoff-eco.rst``, before the skew fix, the skew check f
 corner with 0.771 ns (0.502 typical, 0.384 fast). Its earliest arrival was the clock pin of phase
 table 0 and its latest a window register of the north band (``runs/clock-skew-1.rst``).
 
+Release 1.1
+^^^^^^^^^^^
+
+``make eco-own-checks`` runs the same checks on the ECO layout of release 1.1, with the patched
+design's RTL and testbench and the ECO sign-off's parasitics (``runs/eco-1.1.rst``). Every check
+passed: ``pclk`` skew 0.352, 0.222 and 0.174 ns over 5,475 sinks, scan shift through 8 chains of
+5,668 flops, four-state reset on the patched RTL and on ``final.v``, hold share 1.39%, IR at 1.25
+times virus power 0.376% and 0.365%, IR at 1.25 times BIST power 0.331% (worst group), equivalence
+of ``final.v`` against the patched RTL, TM2.bR and the supply taps.
+
+Release 1.1 adds three checks of its own:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - check
+     - measures
+     - bad input
+   * - ``released_runs.py`` (``make check-released-runs``)
+     - the 12 runs of the released testbench on the release 1.1 netlist; each must pass, but the
+       ring run, which must fail exactly at its read of ``0x000B``
+     - the release 1.0 netlist, whose ring run passes (``make check-released-runs-fails``)
+   * - ``eco_netlist.py`` and ``eco_tcl.py``
+     - the patch: changed endpoints proved exactly, cones, swept gates
+     - an unknown cell, an undriven net, a loop, a solver that answers unknown, a difference that
+       random patterns miss, and a patch that removes a register
+       (``make check-eco-patch-fails``)
+   * - ``eco_frozen.py``
+     - the ``[frozen]`` exceptions of the ECO configuration against the patch
+     - a configuration with one swept gate missing from the list (``make check-eco-patch-fails``)
+
+The ECO stage ``flow/eco_apply.tcl`` also stops, and keeps no database, on a patch whose new cell
+drives nothing, and ``make check-eco-patch-fails`` shows it.
+
 Running
 -------
 

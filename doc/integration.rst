@@ -10,6 +10,11 @@ reserves its north-east corner for the chip's fuse bank.
 The ports, the registers and every outcome at them are defined in the Arjuno-STW interface
 note, and the sizes and budgets are derived in the Arjuno-STW specification.
 
+Release 1.1 adds a dark-level offset per sensor (``OFFSET``), made as an ECO on the routed
+database of release 1.0, and is signed off in the same way (``runs/eco-1.1.rst``). Its views come
+from ``make eco-handoff``. Where release 1.1 differs from release 1.0 below, the text says so; the
+figures without a release are those of release 1.0.
+
 The block is signed off. The whole sign-off of the closed layout (run ``closure-d``) gives
 SIGNOFF PASS in every mode and corner, every project check passes on that layout, and nothing is
 pending (Runs, Closure: skew in the flow, the new ECO and the whole sign-off). The release commit
@@ -123,7 +128,8 @@ block's registers, and the skew of the port registers counts against it.
    * - ``sensor_*``
      - ``pclk``
      - 3.0 ns input, 0 ns minimum
-     - 4.275 ns to the port register
+     - 4.275 ns to the port register, through the offset subtractor in release 1.1, whose worst
+       ``sensor_pixel`` path keeps +0.312 ns
    * - ``out_*``
      - ``pclk``
      - 3.75 ns output, 0 ns minimum
@@ -694,11 +700,35 @@ every bit after exactly these lengths on all 8 chains (Project checks).
      -
      - 5,620
 
+The ECO of release 1.1 adds the 48 ``OFFSET`` flops to the ``pclk`` chains, each ahead of a nearby
+flop, so no chain ends elsewhere. On its final netlist the scan-shift check returned every bit after
+exactly these lengths.
+
+.. list-table:: Release 1.1
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flops
+   * - 0 to 5
+     - ``pclk``
+     - 781 each
+   * - 6
+     - ``pclk``
+     - 775
+   * - 7
+     - ``rclk``
+     - 207
+   * - all
+     -
+     - 5,668
+
+
 The rules for ``scan_en`` and ``test_mode`` are:
 
 - Both are low in functional use and during BIST.
-- Both are high for shift, with ``pclk`` and ``rclk`` at 40 ns. One load takes 774 shift cycles,
-  about 31 us.
+- Both are high for shift, with ``pclk`` and ``rclk`` at 40 ns. One load takes 774 shift cycles
+  (781 in release 1.1), about 31 us.
 - ``scan_out`` is low whenever ``scan_en`` is low.
 - ``test_mode`` bypasses the reset synchronizers, so the reset ports reach the flops directly.
 - Capture is timed in ``func``, with ``scan_en`` and ``test_mode`` low.

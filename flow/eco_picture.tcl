@@ -22,6 +22,6 @@ foreach name $names {
     }
 }
 set die [box_microns [$block getDieArea]]
-save_image -area $die -width 1200 -display_option {Nets/* false} -display_option {Instances/Physical/* false} \
+save_image -area $die -width 900 -display_option {Nets/* false} -display_option {Instances/Physical/* false} \
     $build/eco_added.png
 puts "eco_picture: [llength $names] added cells marked"
