@@ -1014,6 +1014,10 @@ buffers and inverters that repair took out or replaced, 6 are gates that repair
 restructured and 2 are the synthesized tie cells, which the shared ties replace. The ceiling of
 62,000 placed cells holds with a wide margin.
 
+Release 1.1 places 38,398 cells. Its ECO adds 1,535 cells to the layout of release 1.0: the
+patch's 1,100 (48 ``OFFSET`` flops, the four subtractors and the new read-back and status logic)
+and the buffers and sizes of its repairs. It removes the 535 gates of the old logic cones.
+
 Timing budget
 -------------
 

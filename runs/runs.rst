@@ -24,12 +24,16 @@ eco-capacitance     GDS        +0.05 (0.103)    0         +0.03 (+0.022)   9,267
 clock-skew-1        GDS        +0.43 (0.549)    0         +0.02 (+0.033)   12,046  0    1,608,204
 closure-c           GDS        +0.71 (0.593)    0         +0.11 (+0.038)   7,606   0    1,611,094
 closure-d           GDS        +0.52 (0.659)    0         +0.02 (+0.038)   7,606   0    1,611,149
+eco-1.1             GDS        +0.12 (0.312)    0         +0.01 (+0.024)   n/a     0    1,623,514
 ==================  =========  ===============  ========  ===============  ======  ===  ==========
 
 ``closure-c`` and ``closure-d`` share every stage up to routing, so their overflow is the same;
 the figures of ``closure-c`` are the routing stage's, those of ``closure-d`` the new ECO stage's
 own view (every mode, kit via resistance, sign-off's corner scaling). Both were signed off whole
-(``signoff-closure.rst``); ``closure-d`` is the layout that the flow now builds.
+(``signoff-closure.rst``); ``closure-d`` is the layout that the flow now builds for release 1.0.
+``eco-1.1`` is the functional ECO of release 1.1 on that layout, with the release ECO stage's own
+view and the ECO sign-off in brackets; it routes only the nets it touched, so it has no overflow
+figure of its own (``eco-1.1.rst``).
 The timing of ``route-detours`` is the global-route estimate, because its routed timing was not
 read from the extraction. ``clock-skew-1`` ran from a patch that is not in the flow, and its ECO
 stage failed its load check. The flow figures of ``eco-capacitance`` and ``clock-skew-1`` are the ECO stage's own, read
@@ -64,6 +68,10 @@ Records
   checks on the closed layout
 - ``release-1.0.rst``: ``make signoff``, ``make handoff``, the release sign-off and the extra DRC
   rules on the release commit
+- ``eco-1.1.rst``: the functional ECO of release 1.1, its attempts and its result, with
+  ``eco-1.1.png``, the layout with the added cells marked
+- ``release-1.1.rst``: release 1.0 and 1.1 rebuilt and signed off from one clean checkout, the
+  release sign-off of 1.1 and its hand-off
 - ``signoff-first.rst``: the first whole sign-off, on the layout before the ECO
 - ``signoff-eco.rst``: the whole sign-off of the layout after the ECO
 - ``bench-faults.rst``: the RTL faults that the testbench found, and their fixes
