@@ -1,13 +1,73 @@
 Arjuno-STW release note
 =======================
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 plus a programmable dark-level offset per sensor, made as a functional
+ECO on the routed database of release 1.0. It is commit 00bc0e6 on main. A clean checkout of that
+commit rebuilds release 1.0 unchanged with ``make signoff`` (its ``final.def`` has the SHA-256
+``ed0c84375d148ae45f4b3780837c7451e7a9fe7a499520e5260af51391cbcaf4`` of release 1.0), builds and
+signs off release 1.1 with ``make eco-signoff``, and writes its views for the chip with ``make
+eco-handoff``. The runs that released it are in the Runs record "Release 1.1 runs".
+
+Changes against release 1.0:
+
+- ``OFFSET`` at ``0x000B`` ("RW, idle", reset 0), four 12-bit fields, and each pixel of sensor
+  *s* becomes ``max(p - offset_s, 0)`` ahead of its port register, with no added cycle. The host
+  waits 4,160 ``pclk`` cycles between the ``OFFSET`` write and ``enable``. Release 1.0 answers
+  ``0x000B`` with status ``0x03``.
+- The change is the patch ``eco/offset.patch`` of the RTL, reference model and testbench, with
+  the generated cases ``offset`` and ``workload_offset``. The released ``rtl/``, ``model/``,
+  ``tb/`` and flow scripts are unchanged.
+- The ECO scripts (patch from the netlists, patch on the database, incremental route and setup
+  repair, the release ECO stage with every start cell held) and the sign-off configuration
+  ``signoff/stw_offset.toml`` with a ``[frozen]`` table on the release database and the ECO's
+  own goals.
+- The timing models change at the ``sensor_pixel`` inputs, whose setup now includes the
+  subtractor; the worst sensor input path keeps +0.312 ns of the 3.0 ns budget.
+- The scan chains hold 781 flops (chains 0 to 5), 775 (chain 6) and 207 (chain 7, ``rclk``).
+
+================================  ==========================================================
+figure                            release 1.1 (ECO layout, ``signoff/stw_offset.toml``)
+================================  ==========================================================
+sign-off verdict                  SIGNOFF PASS, 30 checks, locked limits compared
+``[frozen]`` and ECO goals        pass: 0 start cells moved, 1,535 added, 535 removed,
+                                  3,484 nets rerouted
+setup, slow corner                +0.312 ns
+hold, fast corner                 +0.024 ns
+pclk skew, slow / typ / fast      0.352 / 0.222 / 0.174 ns (0.6 allowed)
+IR at 1.25 x virus, VDD / VSS     0.376% / 0.365% (2% allowed)
+IR at 1.25 x BIST, worst group    0.331% VDD (2% allowed)
+power, virus window               55.96 mW
+placed cells                      38,398 (ceiling 62,000)
+DRC, LVS                          no marker, clean
+line period, output, latency      2,080, 2,048 and 2,064 cycles
+================================  ==========================================================
+
+The release sign-off of the ECO configuration (``--release``) on the same clean checkout gave
+SIGNOFF PASS with 31 checks and nothing pending.
+
+Open for release 1.1, beside the points of release 1.0 below:
+
+- A write of ``OFFSET`` in the middle of a row is not simulated, since the interface note leaves
+  such a line undefined.
+- The mutant draw of the patched design placed no mutant in the new offset logic. Its three
+  survivors lie in unchanged logic and have no better test yet.
+- The kit's extra DRC rules were not run on the release 1.1 layout.
+- The ECO's goals were written after its first attempts had run, and the bound on added cells was
+  raised once (Runs, Release 1.1 ECO).
+
+Release 1.0
+-----------
+
 Release 1.0 of Arjuno-STW, the sensor stitching and distortion-correction block, is commit
 2fab92a on main. A clean checkout of that commit rebuilds the signed-off layout with ``make
 signoff`` and the views for the chip with ``make handoff``. The runs that released it are in the
 Runs record "Release 1.0 runs".
 
 Contents
---------
+^^^^^^^^
 
 - RTL at freeze (commit 495f64c), ``TAPS`` = 6, with the reference model, the bench cases and the
   self-checking testbench
@@ -23,7 +83,7 @@ Contents
 - the specification, interface note, unit note, review table, integration notes and run records
 
 Results
--------
+^^^^^^^
 
 ================================  ==========================================================
 figure                            release run (``make signoff`` on a clean checkout)
@@ -46,7 +106,7 @@ block of this size, so they were run once on the release layout with the variant
 ``make drc-extra``, and found no marker.
 
 Open
-----
+^^^^
 
 Nothing stands in ``signoff/pending``. Not checked, or only estimated:
 
