@@ -58,9 +58,10 @@ folder only after its own check has passed.
 3. Apply the patch to the routed database. Fill is removed. New cells are
    placed next to the pins they connect, with every cell of the start
    database locked, so only new cells can move. Each new flop joins an
-   ungated ``pclk`` leaf net with fewer than 8 loads, at most two new flops a
-   leaf, and is placed among that leaf's sinks, so its clock wire is short and
-   no tree level is added. It gets its scan twin, the nearest copy of its
+   ungated ``pclk`` leaf net with fewer than 8 loads whose registers arrive
+   within 50 ps of the median arrival, at most two new flops a leaf, and is
+   placed among that leaf's sinks, so its clock wire is short, the skew keeps
+   its ends and no tree level is added. It gets its scan twin, the nearest copy of its
    unit's reset tree with spare fanout and the nearest scan enable, and is
    stitched into a nearby ``pclk`` chain ahead of an existing flop, so no chain
    ends elsewhere. The new flops are shared out so that no chain grows by more
