@@ -98,6 +98,9 @@ of the start registers' arrivals), is the ECO that make now builds. Its stages:
 - ``eco-repair``, the release ECO stage with the start cells held: one round, 6 cells added, 2
   resized, 15 nets routed again; setup +0.125 ns, hold +0.010 ns in its own view.
 
+From the patched copy to the GDS, ``make eco-gds`` took 2 min 17 s in the clean checkout of
+the release commit (``runs/release-1.1.rst``), at 7 threads beside the sign-off of release 1.0.
+
 The whole sign-off of that layout (``signoff run signoff/stw_offset.toml --record``) gave SIGNOFF
 PASS, 30 checks, with the locked limits compared and ``[frozen]`` passing::
 
@@ -122,8 +125,10 @@ start cells resized                                     0
 nets rerouted                                           3,484                  3,800
 setup, slow, func and mbist      +0.659 ns              +0.312 ns              0
 setup, slow, shift               +0.753 ns              +0.315 ns              0
-setup, typical, func             +2.610 ns              +1.892 ns              0
-setup, fast, func                +2.963 ns              +2.794 ns              0
+setup, typical, func and mbist   +2.610 ns              +1.892 ns              0
+setup, typical, shift            +3.512 ns              +3.284 ns              0
+setup, fast, func and mbist      +2.963 ns              +2.794 ns              0
+setup, fast, shift               +4.976 ns              +4.749 ns              0
 hold, slow, every mode           +0.133 ns              +0.094 ns              0
 hold, typical, every mode        +0.078 ns              +0.057 ns              0
 hold, fast, every mode           +0.038 ns              +0.024 ns              0
