@@ -40,7 +40,7 @@
     "plusargs": [
       "+test=normal",
       "+test=workload",
-      "+test=seams",
+      "+test=seams_offset",
       "+test=slopes",
       "+test=skew",
       "+test=rows",

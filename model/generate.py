@@ -146,6 +146,8 @@ class Case:
         old, new = self.written, self.config
         if new.stagger != old.stagger or any(a.word() != b.word() for a, b in zip(new.seams, old.seams)):
             self.writes.append((index, 0x0003, [new.stagger] + [seam.word() for seam in new.seams]))
+        if new.offsets != old.offsets:
+            self.writes.append((index, 0x000B, [model.offset_word(new.offsets)]))
         if new.maps != old.maps:
             self.writes.append((index, 0x0010, [value for state in new.maps for value in state]))
         for lane in range(2):
@@ -245,8 +247,8 @@ def scan_rows(scan_line, stagger):
 
 def case_normal(taps):
     case = Case("normal", taps)
-    for address, (_, _, _, value) in sorted(model.register_map().items()):
-        if value is not None:
+    for address, (name, _, _, value) in sorted(model.register_map().items()):
+        if value is not None and name != "OFFSET":      # read by the offset run
             case.access(0, False, address)
     case.config.tables = [interpolating_table(taps, 0), interpolating_table(taps, 1)]
     segment = case.segment()
@@ -266,11 +268,13 @@ def case_normal(taps):
 
 def case_workload(taps):
     rng = random.Random(2080)
-    case = Case("workload", taps)
+    case = Case("workload_offset", taps)
     case.config.tables = [random_table(taps, rng), random_table(taps, rng)]
     firsts = model.first_columns(case.config)
     lasts = model.last_columns(case.config)
     case.config.maps = [smooth_map(rng, firsts[s], lasts[s]) for s in range(4)]
+    # Offsets below a quarter of the range keep most pixels live and still switch the clamp.
+    case.config.offsets = [0x2AB, 0x1D4, 0x3C9, 0x136]
     segment = case.segment()
     for p in range(12):
         period(segment, p * PERIOD, [noise(rng) for _ in range(4)])
@@ -556,7 +560,107 @@ def case_bist(taps):
     return case
 
 
-CASES = [case_normal, case_workload, case_seams, case_slopes, case_skew, case_rows, case_bist]
+def near_offsets(rng, offsets):
+    """Noise with pixels just below, at and above each sensor's offset, and both ends of the range."""
+    rows = []
+    for offset in offsets:
+        row = noise(rng)
+        for n in range(0, model.ROW_PIXELS, 8):
+            for k, value in enumerate((offset - 2, offset - 1, offset, offset + 1, 0, 4095)):
+                row[n + k] = min(max(value, 0), 4095)
+        rows.append(row)
+    return rows
+
+
+def case_offset(taps):
+    rng = random.Random(0xB)
+    case = Case("offset", taps)
+    case.config.tables = [interpolating_table(taps, 0), interpolating_table(taps, 1)]
+    case.config.stagger = 0
+
+    # reset value
+    case.access(0, False, 0x000B)
+    segment = case.segment()
+    period(segment, 0, [noise(rng) for _ in range(4)])
+
+    # each sensor alone, with a short row on sensor 2
+    for sensor, value in enumerate((0x5A3, 0xA5C, 0x3E7, 0xC18)):
+        case.config.offsets = [0] * 4
+        case.config.offsets[sensor] = value
+        segment = case.segment()
+        rows = near_offsets(rng, case.config.offsets)
+        if sensor == 2:
+            rows[2] = rows[2][:1000]
+        period(segment, 0, rows)
+
+    # both sides of every seam
+    case.config.offsets = [0x0C8, 0x6A4, 0x1F0, 0x93B]
+    segment = case.segment()
+    period(segment, 0, [noise(rng) for _ in range(4)])
+
+    # clamp at zero
+    case.config.offsets = [0x001, 0x7FF, 0x800, 0xFFE]
+    segment = case.segment()
+    period(segment, 0, near_offsets(rng, case.config.offsets))
+
+    # Read-back, then offset 4,095 on every sensor. The all-ones write is the
+    # next segment's set-up, so no set-up write follows it.
+    case.access(1, True, 0x000B, 0x123456789ABCDEF0)
+    case.access(1, False, 0x000B)
+    case.access(1, True, 0x000B, (1 << 64) - 1)
+    case.access(1, False, 0x000B)
+    case.written.offsets = [0xFFF] * 4
+    case.config.offsets = [0xFFF] * 4
+    segment = case.segment()
+    period(segment, 0, near_offsets(rng, [0xFFF, 0xFFE, 0x800, 0x001]))
+
+    # refused while enabled and while a line runs
+    case.config.offsets = [0x0F0, 0x1E1, 0x2D2, 0x3C3]
+    segment = case.segment()
+    period(segment, 0, near_offsets(rng, case.config.offsets))
+    case.access(2, True, 0x0000, 1)
+    case.access(2, False, 0x0001)
+    case.access(2, True, 0x000B, 0xFABCEDEF11235045)
+    case.access(2, False, 0x0002)
+    case.access(2, False, 0x000B)
+    case.access(2, True, 0x0002, model.REFUSED)
+    case.event("line_active", True)
+    case.access(3, True, 0x0000, 0)
+    case.access(3, True, 0x000B, 0)
+    case.access(3, False, 0x0001)
+    case.access(3, False, 0x0002)
+    case.access(3, False, 0x000B)
+    case.event("line_active", False)
+    case.event("clear_flags")
+    case.access(4, False, 0x0001)
+    case.access(4, False, 0x000B)
+
+    # refused while BIST is busy, and kept through it
+    case.access(5, True, 0x0008, 1)
+    case.access(5, True, 0x000B, 0x0FFF0FFF0FFF0FFF)
+    case.access(5, False, 0x000B)
+    case.access(5, False, 0x0002)
+    case.access(5, False, 0x0001)
+    case.event("bist_end")
+    case.access(6, False, 0x0009)
+    case.access(6, False, 0x000B)
+    case.access(6, True, 0x0002, model.REFUSED)
+    case.written.tables = [[0] * 64, [0] * 64]
+    segment = case.segment(invalidate=True)
+    period(segment, 0, near_offsets(rng, case.config.offsets))
+
+    # New offsets between two enable periods. The staggered sensors' rows of
+    # the first line after the change were sampled with the old offsets.
+    case.config.stagger = 0x5
+    for offsets in ([0x210, 0x5A0, 0x0C3, 0x3FF], [0x7C0, 0x015, 0x4E2, 0x900]):
+        case.config.offsets = offsets
+        segment = case.segment()
+        for p in range(2):
+            period(segment, p * PERIOD, [noise(rng) for _ in range(4)])
+    return case
+
+
+CASES = [case_normal, case_workload, case_seams, case_slopes, case_skew, case_rows, case_bist, case_offset]
 
 
 def main():
@@ -566,7 +670,7 @@ def main():
     parser.add_argument("--check", action="store_true", help="compare with the files instead of writing them")
     arguments = parser.parse_args()
 
-    command = f"python3 model/generate.py --taps {arguments.taps}"
+    command = f"python3 model/generate.py --taps {arguments.taps} (release 1.1 model, make eco-cases)"
     stale = []
     for make in CASES:
         case = make(arguments.taps)

@@ -16,6 +16,8 @@ UNDERRUN = 1 << 1
 LINE_OVERRUN = 1 << 2
 FLAG_MASK = 0xFFFF7
 
+OFFSET_MASK = 0x0FFF0FFF0FFF0FFF
+
 
 def row_overrun(sensor):
     return 1 << (4 + sensor)
@@ -54,6 +56,10 @@ def position(x):
     return signed(x >> 36, 12), (x >> 30) & 63
 
 
+def offset_word(offsets):
+    return sum((value & 0xFFF) << (16 * sensor) for sensor, value in enumerate(offsets))
+
+
 # CONFIGURATION
 
 class Seam:
@@ -78,6 +84,7 @@ class Config:
         self.seams = [Seam(960, 64, 4), Seam(1920, 64, 4), Seam(2880, 64, 4)]
         self.maps = [[0, 1 << 36, 0, 0] for _ in range(4)]
         self.tables = [[0] * 64, [0] * 64]
+        self.offsets = [0] * 4
 
     def copy(self):
         other = Config()
@@ -85,6 +92,7 @@ class Config:
         other.seams = [Seam(s.start, s.width, s.step) for s in self.seams]
         other.maps = [list(m) for m in self.maps]
         other.tables = [list(t) for t in self.tables]
+        other.offsets = list(self.offsets)
         return other
 
     def seam_field(self):
@@ -325,7 +333,8 @@ class Engine:
         if row is None:
             self.flags |= long(sensor)
             return
-        row.pixels[row.count] = value
+        # Cases write OFFSET only between segments, and every pixel of a segment takes its value.
+        row.pixels[row.count] = max(value - self.segment.config.offsets[sensor], 0)
         row.count += 1
         if row.count == ROW_PIXELS:
             self.end_row(sensor, t)
@@ -406,6 +415,7 @@ def register_map():
         0x0008: ("BIST_CONTROL", WO, 0x1, 0),
         0x0009: ("BIST_STATUS", RO, 0x3FFF0003, 0),
         0x000A: ("LINE_COUNT", RO, 0xFFFF, 0),
+        0x000B: ("OFFSET", RW_IDLE, OFFSET_MASK, offset_word(defaults.offsets)),
     }
     for k, seam in enumerate(defaults.seams):
         registers[0x0004 + k] = (f"SEAM{k}", RW_IDLE, 0x1FF007F0FFF, seam.word())

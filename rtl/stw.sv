@@ -115,6 +115,7 @@ module stw #(
   logic [20:0]  seam_width;
   logic [26:0]  seam_step;
   logic [767:0] map_state;
+  logic [47:0]  offset;
   logic         bist_start;
   logic         bist_busy;
   logic         bist_done;
@@ -162,6 +163,7 @@ module stw #(
     .seam_width        (seam_width),
     .seam_step         (seam_step),
     .map_state         (map_state),
+    .offset            (offset),
     .line_start        (line_start),
     .line_active       (line_active),
     .line_done         (line_done),
@@ -232,6 +234,7 @@ module stw #(
     .phase_coefficients (phase_coefficients),
     .enable             (enable),
     .stagger            (stagger),
+    .offset             (offset),
     .bist_start         (bist_start),
     .bist_busy          (bist_busy),
     .bist_done          (bist_done),

@@ -20,6 +20,7 @@ module stw_regs (
   output logic [20:0]  seam_width,
   output logic [26:0]  seam_step,
   output logic [767:0] map_state,
+  output logic [47:0]  offset,             // sensor s in [12s+11:12s]
   input  logic         line_start,
   input  logic         line_active,
   input  logic         line_done,
@@ -60,6 +61,7 @@ module stw_regs (
   localparam logic [15:0] ADDRESS_BIST_CONTROL = 16'h0008;
   localparam logic [15:0] ADDRESS_BIST_STATUS = 16'h0009;
   localparam logic [15:0] ADDRESS_LINE_COUNT = 16'h000A;
+  localparam logic [15:0] ADDRESS_OFFSET = 16'h000B;
   localparam logic [11:0] PAGE_MAP = 12'h001;        // 0x0010 to 0x001F
   localparam logic [9:0]  PAGE_PHASE0 = 10'h004;     // 0x0100 to 0x013F
   localparam logic [9:0]  PAGE_PHASE1 = 10'h008;     // 0x0200 to 0x023F
@@ -97,6 +99,7 @@ module stw_regs (
   logic        hit_bist_control;
   logic        hit_bist_status;
   logic        hit_line_count;
+  logic        hit_offset;
   logic        hit_map;
   logic        hit_phase;
   logic        table_lane;
@@ -109,6 +112,7 @@ module stw_regs (
   assign hit_bist_control = address == ADDRESS_BIST_CONTROL;
   assign hit_bist_status = address == ADDRESS_BIST_STATUS;
   assign hit_line_count = address == ADDRESS_LINE_COUNT;
+  assign hit_offset = address == ADDRESS_OFFSET;
   assign hit_map = address[15:4] == PAGE_MAP;
   assign hit_phase = address[15:6] == PAGE_PHASE0 || address[15:6] == PAGE_PHASE1;
   assign table_lane = address[9];
@@ -134,9 +138,10 @@ module stw_regs (
 
   assign take = state == READY && request;
   assign known = hit_control || hit_status || hit_flags || hit_stagger || |hit_seam
-              || hit_bist_control || hit_bist_status || hit_line_count || hit_map || hit_phase;
+              || hit_bist_control || hit_bist_status || hit_line_count || hit_offset || hit_map
+              || hit_phase;
   assign read_only = hit_status || hit_bist_status || hit_line_count;
-  assign needs_idle = hit_phase || (request_write && (hit_stagger || |hit_seam || hit_map));
+  assign needs_idle = hit_phase || (request_write && (hit_stagger || |hit_seam || hit_offset || hit_map));
   assign engine_free = idle && !bist_busy;
   assign start_bist = request_write && hit_bist_control && request_data[0];
   assign set_enable = request_write && hit_control && request_data[0];
@@ -239,6 +244,11 @@ module stw_regs (
       read_value[29:0] = {bist_fail, 14'd0, bist_done, bist_busy};
     end else if (hit_line_count) begin
       read_value[15:0] = line_count;
+    end else if (hit_offset) begin
+      read_value[11:0] = offset[11:0];
+      read_value[27:16] = offset[23:12];
+      read_value[43:32] = offset[35:24];
+      read_value[59:48] = offset[47:36];
     end else if (hit_map) begin
       read_value[47:0] = map_state[48*address[3:0] +: 48];
     end else if (|hit_seam) begin
@@ -426,6 +436,18 @@ module stw_regs (
     end
 
     assign map_state[48*word +: 48] = map_word;
+  end
+
+  // OFFSETS
+  // The offsets load through an enable on pclk instead of a clock gate of their own, because they
+  // are added to the routed layout on leaves of the existing clock tree.
+
+  always_ff @(posedge pclk or negedge reset_n) begin
+    if (!reset_n) begin
+      offset <= '0;
+    end else if (config_write && hit_offset) begin
+      offset <= {request_data[59:48], request_data[43:32], request_data[27:16], request_data[11:0]};
+    end
   end
 
 endmodule

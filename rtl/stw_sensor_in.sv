@@ -8,6 +8,7 @@ module stw_sensor_in (
   input  logic [11:0] pixel_in,
   input  logic        valid_in,
   input  logic        sol_in,
+  input  logic [11:0] offset,
 
   // ROW ALIGNMENT
   output logic        sol_event,
@@ -40,9 +41,12 @@ module stw_sensor_in (
   logic [11:0] pixel;
   logic        valid;
   logic        sol;
+  logic [12:0] difference;        // borrow in bit 12
+
+  assign difference = {1'b0, pixel_in} - {1'b0, offset};
 
   always_ff @(posedge clock) begin
-    pixel <= pixel_in;
+    pixel <= difference[12] ? 12'd0 : difference[11:0];
   end
 
   always_ff @(posedge clock or negedge reset_n) begin

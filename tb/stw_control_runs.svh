@@ -139,7 +139,7 @@
     logic [15:0] addresses[$];
 
     addresses = {CONTROL, STATUS, STAGGER, SEAM0, SEAM0 + 16'd1, SEAM0 + 16'd2,
-                 BIST_CONTROL, BIST_STATUS, LINE_COUNT};
+                 BIST_CONTROL, BIST_STATUS, LINE_COUNT, OFFSET};
     for (int i = 0; i < 16; i++)
       if (every_map || i % 5 == 0)
         addresses.push_back(MAP + 16'(i));
@@ -204,7 +204,7 @@
     logic [15:0] unmapped[$];
     int widths[$];
 
-    unmapped = {16'h0007, 16'h000B, 16'h000F, 16'h0020, 16'h00FF, 16'h0140, 16'h01FF,
+    unmapped = {16'h0007, 16'h000C, 16'h000F, 16'h0020, 16'h00FF, 16'h0140, 16'h01FF,
                 16'h0240, 16'h0300, 16'h8000, 16'hFFFF};
     widths = {0, 1, 63, 65, 66, 127};
     host.idle(4);

@@ -58,6 +58,7 @@ module stw_tb;
   localparam logic [15:0] BIST_CONTROL = 16'h0008;
   localparam logic [15:0] BIST_STATUS = 16'h0009;
   localparam logic [15:0] LINE_COUNT = 16'h000A;
+  localparam logic [15:0] OFFSET = 16'h000B;
   localparam logic [15:0] MAP = 16'h0010;
   localparam logic [15:0] PHASE0 = 16'h0100;
   localparam logic [15:0] PHASE1 = 16'h0200;
@@ -795,7 +796,7 @@ module stw_tb;
     realtime rows_end;
     int intervals;
 
-    load_case("workload");
+    load_case("workload_offset");
     configure(0);
     set_enable(1'b1, DONE);
     expect_lines(0);
@@ -943,7 +944,70 @@ module stw_tb;
     stream(3);
   endtask
 
-`include "tb/stw_control_runs.svh"
+  // Segments 1 to 6 change the offsets alone. Segment 7 takes the all-ones
+  // read-back as its set-up. Segment 8 is enabled and disabled by the case's
+  // accesses, so that the register model sees the engine busy.
+  task automatic run_offset();
+    load_case("offset");
+    run_accesses(0);
+    configure(0);
+    set_enable(1'b1, DONE);
+    stream(0);
+    for (int segment = 1; segment < 7; segment++) begin
+      reconfigure(segment);
+      stream(segment);
+    end
+
+    // READ-BACK
+    set_enable(1'b0, DONE);
+    run_accesses(1);
+    configure(7);
+    set_enable(1'b1, DONE);
+    stream(7);
+
+    // REFUSED WHILE ENABLED AND IN A LINE
+    set_enable(1'b0, DONE);
+    configure(8);
+    run_accesses(2);
+    expect_lines(8);
+    playing = 1'b1;
+    fork
+      play(8);
+    join_none
+    wait (in_line);
+    run_accesses(3);
+    wait (!playing);
+    wait_lines(4500);
+    check_segment(8);
+    run_accesses(4);
+
+    // REFUSED WHILE BIST IS BUSY
+    run_accesses(5);
+    time_bist();
+    run_accesses(6);
+    configure(9);
+    set_enable(1'b1, DONE);
+    stream(9);
+
+    // CHANGE BETWEEN ENABLE PERIODS
+    reconfigure(10);
+    stream(10);
+    reconfigure(11);
+    stream(11);
+
+    // PCLK RESET
+    set_enable(1'b0, DONE);
+    ring_read(OFFSET, case_word(OFFSET), DONE);
+    prst_n = 1'b0;
+    #200;
+    @(negedge pclk);
+    prst_n = 1'b1;
+    repeat (10) @(negedge rclk);
+    ring_read(OFFSET, '0, DONE);
+    ring_read(STATUS, 64'h1, DONE);
+  endtask
+
+`include "stw_control_runs.svh"
 
   // DISPATCH
   initial begin
@@ -959,6 +1023,12 @@ module stw_tb;
       "skew":     run_skew();
       "rows":     run_rows();
       "bist":     run_bist();
+      "offset":   run_offset();
+      "seams_offset": begin
+        run_seams();
+        reset_both();
+        run_offset();
+      end
       "ring":     run_ring();
       "disable":  run_disable();
       "preset":   run_preset();
