@@ -187,6 +187,24 @@ check-eco-fails: eco
 	@echo "check-eco-fails: the load check rejects a routed layout with one output overloaded, and the ECO"
 	@echo "check-eco-fails: stage stops unsaved on a port load that no repair can meet"
 
+# The cell breakdown on a layout with a cell of unknown origin, a garbled component line and a
+# missing DEF
+BREAKDOWN_FAILS := $(BUILD)/breakdown_fails
+BREAKDOWN := python3 scripts/cell_breakdown.py --synth tests/cases/bad_breakdown.v \
+	--lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+.PHONY: check-breakdown-fails
+
+check-breakdown-fails:
+	@mkdir -p $(BREAKDOWN_FAILS)
+	! $(BREAKDOWN) --stage final=tests/cases/bad_breakdown.def > $(BREAKDOWN_FAILS)/unknown.log 2>&1
+	grep -q "^FAIL cell_breakdown: 1 placed cells of unknown origin, first spare_buffer_3" $(BREAKDOWN_FAILS)/unknown.log
+	sed 's/- spare_buffer_3/spare_buffer_3/' tests/cases/bad_breakdown.def > $(BREAKDOWN_FAILS)/garbled.def
+	! $(BREAKDOWN) --stage final=$(BREAKDOWN_FAILS)/garbled.def > $(BREAKDOWN_FAILS)/garbled.log 2>&1
+	grep -q "^FAIL cell_breakdown: .*unparsed line 4 of COMPONENTS" $(BREAKDOWN_FAILS)/garbled.log
+	! $(BREAKDOWN) --stage final=$(BREAKDOWN_FAILS)/missing.def > $(BREAKDOWN_FAILS)/missing.log 2>&1
+	grep -q "^FAIL cell_breakdown: cannot read" $(BREAKDOWN_FAILS)/missing.log
+	@echo "check-breakdown-fails: the breakdown rejects an unknown cell, a garbled line and a missing DEF"
+
 # EQUIVALENCE
 # The RTL against synthesis, then synthesis against the placed or final netlist, each in a folder
 # of its own under the build folder
