@@ -195,7 +195,7 @@ def classify(stages, synthesized, patch_synthesized, masters):
     return first_stage, reasons, changes, removed
 
 
-def print_cells(args, stages, synthesized, masters, first_stage, reasons, changes, removed):
+def print_cells(stages, synthesized, masters, first_stage, reasons, changes, removed):
     final_name, final = stages[-1]
     stage_names = [stage for stage, _ in stages]
     synth_area = sum(masters[master]["area"] for master in synthesized.values() if not is_macro(master, masters))
@@ -386,7 +386,7 @@ def infer_units(names, pins, instances, masters, loads):
     return found
 
 
-def print_power(args, figures, groups, rows, reasons, final, masters, pins, instances, loads):
+def print_power(figures, groups, rows, reasons, final, masters, pins, instances, loads):
     total = figures["power_mw"]
     print()
     print(f"virus-window power by group, sign-off report: {total:.2f} mW")
@@ -398,6 +398,7 @@ def print_power(args, figures, groups, rows, reasons, final, masters, pins, inst
         if name not in final:
             fail(f"{name} of the power table is not in the final DEF")
     named = {}
+    added = collections.Counter()
     flat = [name for name, reason in reasons.items() if reason in ("synthesis", "ECO patch cells") and not unit_of(name)]
     inferred = infer_units(flat, pins, instances, masters, loads) if pins else {}
     for name, (cell, power) in rows.items():
@@ -420,6 +421,8 @@ def print_power(args, figures, groups, rows, reasons, final, masters, pins, inst
             row = inferred[name]
         else:
             row = "logic of no unit"
+        if reasons.get(name, "synthesis") != "synthesis":
+            added[reasons[name]] += power * 1000
         named.setdefault(row, [0, 0.0])
         named[row][0] += 1
         named[row][1] += power * 1000
@@ -430,6 +433,10 @@ def print_power(args, figures, groups, rows, reasons, final, masters, pins, inst
     print(f"virus-window power by unit, sum of the instance table: {summed:.2f} mW")
     for row, (count, value) in sorted(named.items(), key=lambda item: -item[1][1]):
         print(f"  {row:32} {count:>7,d} {value:8.3f} mW {100 * value / total:5.1f}%")
+    print()
+    print("virus-window power of the added cells by reason")
+    for reason, value in added.most_common():
+        print(f"  {reason:32} {value:8.3f} mW")
 
 
 # SIGN-OFF SLACK
@@ -453,7 +460,7 @@ def read_slacks(paths):
     return ends
 
 
-def print_slack(args, ends, reasons, pins, instances, masters, loads):
+def print_slack(ends, reasons, pins, instances, masters, loads, rows):
     end_nets = collections.defaultdict(list)
     for name, connection in pins.items():
         for pin, net in connection.items():
@@ -478,6 +485,7 @@ def print_slack(args, ends, reasons, pins, instances, masters, loads):
     forward_minimum(starts, pins, instances, masters, loads, value_of_end, cache)
     bins = collections.Counter()
     area = collections.Counter()
+    power = collections.Counter()
     for name in buffers:
         values = [cache.get(net) for net in outputs(name, pins, instances, masters)]
         values = [value for value in values if value is not None]
@@ -488,10 +496,11 @@ def print_slack(args, ends, reasons, pins, instances, masters, loads):
             label = next((f"below {edge:.2f} ns" for edge in SLACK_BINS if slack < edge), f"{SLACK_BINS[-1]:.2f} ns or more")
         bins[label] += 1
         area[label] += masters[instances[name]]["area"]
+        power[label] += rows[name][1] * 1000 if name in rows else 0.0
     print()
     print(f"setup-repair buffers by the worst sign-off setup slack of the ends they reach ({len(buffers):,d} buffers)")
     for label in [f"below {edge:.2f} ns" for edge in SLACK_BINS] + [f"{SLACK_BINS[-1]:.2f} ns or more", "reaches no timed end"]:
-        print(f"  {label:32} {bins[label]:>7,d} {area[label]:>11,.1f}")
+        print(f"  {label:32} {bins[label]:>7,d} {area[label]:>11,.1f} um2" + (f" {power[label]:8.3f} mW" if rows else ""))
 
 
 # LIBERTY
@@ -649,7 +658,7 @@ def main():
             fail(f"no LEF for master {master} of {name}")
 
     first_stage, reasons, changes, removed = classify(stages, synthesized, patch_synthesized, masters)
-    print_cells(args, stages, synthesized, masters, first_stage, reasons, changes, removed)
+    print_cells(stages, synthesized, masters, first_stage, reasons, changes, removed)
     final = stages[-1][1]
 
     if args.report and (figures := read_report(args.report)):
@@ -662,16 +671,16 @@ def main():
     if args.netlist:
         instances, pins = read_netlist(args.netlist, connections=True)
         _, loads = build_graph(pins, instances, masters)
+    rows = read_instances(args.power) if args.power else {}
     if args.power:
         if not args.report:
             fail("--power needs --report")
-        rows = read_instances(args.power)
         figures, groups = read_report(args.report)
-        print_power(args, figures, groups, rows, reasons, final, masters, pins or {}, instances or {}, loads or {})
+        print_power(figures, groups, rows, reasons, final, masters, pins or {}, instances or {}, loads or {})
     if args.timing:
         if not args.netlist:
             fail("--timing needs --netlist")
-        print_slack(args, read_slacks(args.timing), reasons, pins, instances, masters, loads)
+        print_slack(read_slacks(args.timing), reasons, pins, instances, masters, loads, rows)
     used = collections.Counter(final[name] for name in reasons)
     for flow_path, signoff_path in args.liberty:
         print_liberty(flow_path, signoff_path, used)
