@@ -247,12 +247,6 @@ check-cases:
 ci-function: check-cases
 	signoff run signoff/stw.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(THREADS)
 
-# The release 1.1 patch applies, its cases match the patched model, and its design passes the
-# function checks, with mutants drawn from the patched RTL.
-ci-eco: eco-cases
-	signoff run signoff/stw_offset.toml --only lock,design,bench,coverage,mutants --out build/signoff/eco_function \
-		-j $(THREADS)
-
 # OWN CHECKS
 # Each runs on the layout that CHECK_DEF, CHECK_NETLIST and CHECK_LAYOUT name (the final one by
 # default). Run with make -k to see every result. Parasitics come from the last whole sign-off run.
@@ -559,51 +553,83 @@ drc-extra: gds
 	grep -q "^extra_rules = true$$" $(DRC_EXTRA)/stw_extra.toml
 	signoff run $(DRC_EXTRA)/stw_extra.toml -D layout=$(BUILD) --only drc -j $(THREADS) --out build/signoff/extra
 
-# RELEASE 1.1 ECO
-# The dark-level offset is made as a functional ECO on the routed database of release 1.0, which
-# the stages above build unchanged. The RTL, model and testbench change is a patch that is applied
-# to a copy; every result goes to the ECO build folder.
-ECO := build/eco
+# FUNCTIONAL ECO
+# A functional change made as an ECO on the routed release database of BUILD. The change is a
+# patch of the RTL, model and testbench under eco/ (ECO_PATCH), applied to a copy, and it is signed
+# off with its own configuration (ECO_CONFIG), copied from eco/stw_eco.toml. Every result goes to
+# the ECO build folder. The release database is read as files and never rebuilt from here.
+ECO ?= build/eco
+ECO_PATCH ?=
+ECO_NAME ?= $(basename $(notdir $(ECO_PATCH)))
+ECO_CONFIG ?= signoff/stw_$(ECO_NAME).toml
+ECO_SYNTH_SDC ?= constraints/func.sdc
+ECO_CASES ?=
+ECO_EXPECT ?= $(wildcard eco/$(ECO_NAME).expect)
 ECO_DESIGN := $(ECO)/design
 ECO_FLOW := $(ECO)/flow
-ECO_PATCH := eco/offset.patch
+ECO_CHECKS := $(ECO)/checks
 ECO_STAGE = $(STAGE) $(1) --stamp-dir $(ECO)/stamps --log $(ECO)/logs/$(1).log
 ECO_RTL_FILES = $$(python3 scripts/design_files.py $(ECO_DESIGN)/design.json)
 ECO_PNR = FLOW_BUILD=$(ECO_FLOW) $(PNR_RUN)
-ECO_SIGNOFF := build/signoff/stw_offset
-ECO_START := $(BUILD)/final.odb $(BUILD)/floorplan_plan.tcl $(BUILD)/floorplan.json $(BUILD)/scan.def \
-	$(BUILD)/scan_chains.tsv $(BUILD)/final.v
+ECO_SIGNOFF ?= build/signoff/stw_$(ECO_NAME)
+ECO_START := $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.gds $(BUILD)/synth.v \
+	$(BUILD)/floorplan_plan.tcl $(BUILD)/floorplan.json $(BUILD)/scan.def $(BUILD)/scan_chains.tsv
 
-.PHONY: eco-design eco-cases eco-synth eco-patch eco-apply eco-route eco-repair eco-finish eco-gds eco-signoff eco-own-checks \
-	eco-handoff eco-picture ci-eco
+.PHONY: eco-given eco-config eco-start eco-design eco-cases eco-function eco-synth eco-patch eco-frozen eco-apply eco-route \
+	eco-repair eco-finish eco-gds eco-signoff eco-own-checks eco-handoff eco-picture
 
-eco-design:
+eco-given:
+	@test -n "$(ECO_PATCH)" || { echo "FAIL eco: no change given, run make $(or $(filter eco-%,$(MAKECMDGOALS)),eco-gds) ECO_PATCH=eco/NAME.patch"; exit 1; }
+	@test -f "$(ECO_PATCH)" || { echo "FAIL eco: $(ECO_PATCH) is missing"; exit 1; }
+
+eco-config: eco-given
+	@test -f "$(ECO_CONFIG)" || { echo "FAIL eco: no sign-off configuration $(ECO_CONFIG), copy eco/stw_eco.toml there"; exit 1; }
+
+# A missing or older stamp means that the finish or GDS stage of the release build is running or
+# failed.
+eco-start:
+	@for file in $(ECO_START); do \
+		test -s $$file || { echo "FAIL eco: $$file is missing, build the release database with make gds first"; exit 1; }; \
+	done
+	@test -e $(BUILD)/stamps/finish -a -e $(BUILD)/stamps/gds -a ! $(BUILD)/stamps/finish -nt $(BUILD)/stamps/gds \
+		|| { echo "FAIL eco: the finish or GDS stage of $(BUILD) is running or failed"; exit 1; }
+
+eco-design: eco-given
 	@$(call ECO_STAGE,design) \
 		--in $(ECO_PATCH) $(RTL) design.json $(wildcard tb/* model/*.py) scripts/eco_design.py \
 		--out $(ECO_DESIGN)/design.json \
 		-- python3 scripts/eco_design.py --patch $(ECO_PATCH) --out $(ECO_DESIGN)
 
-# The cases of the offset and workload runs come from the patched model. They are committed, and
-# this target checks them against what the model gives.
+# The change's cases are committed under tests/cases, and are checked against the patched model
+# (every case, or those of ECO_CASES).
 eco-cases: eco-design
 	cd $(ECO_DESIGN) && rm -rf tests && mkdir -p tests && cp -r $(CURDIR)/tests/cases tests/ && \
-		python3 model/generate.py --taps $(TAPS) --only offset workload_offset --check
+		python3 model/generate.py --taps $(TAPS) $(if $(ECO_CASES),--only $(ECO_CASES)) --check
+
+# The patched design passes the function checks, with mutants drawn from the patched RTL.
+eco-function: eco-config eco-cases
+	signoff run $(ECO_CONFIG) -D eco=$(ECO) -D release=$(BUILD) --only lock,design,bench,coverage,mutants \
+		--out $(ECO_SIGNOFF)_function -j $(THREADS)
 
 eco-synth: eco-design
 	@$(call ECO_STAGE,synth) \
-		--in $(ECO_DESIGN)/design.json $(ECO_PATCH) $(RTL) $(SDC) constraints/offset_synth.sdc tools/synth.tcl tools/tools.mk \
+		--in $(ECO_DESIGN)/design.json $(ECO_PATCH) $(RTL) $(SDC) $(ECO_SYNTH_SDC) tools/synth.tcl tools/tools.mk \
 		--out $(ECO)/synth.v \
-		-- SYNTH_DIR=$(ECO) SYNTH_THREADS=$(THREADS) SYNTH_TOP=stw SYNTH_SDC=constraints/offset_synth.sdc \
+		-- SYNTH_DIR=$(ECO) SYNTH_THREADS=$(THREADS) SYNTH_TOP=stw SYNTH_SDC=$(ECO_SYNTH_SDC) \
 		SYNTH_FILES=\"$(ECO_RTL_FILES)\" $(SYNTH_RUN)
 
 # The netlist comparison finds the changed registers and their cones, and the patch is written
 # for the layout scripts.
-eco-patch: eco-synth gds
+eco-patch: eco-synth eco-start
 	@$(call ECO_STAGE,patch) \
 		--in $(ECO)/synth.v $(BUILD)/final.v scripts/eco_netlist.py scripts/eco_tcl.py \
 		--out $(ECO)/patch.json $(ECO_FLOW)/patch.tcl \
 		-- mkdir -p $(ECO_FLOW) \&\& python3 scripts/eco_netlist.py --old $(BUILD)/final.v --new $(ECO)/synth.v \
 		--out $(ECO)/patch.json \&\& python3 scripts/eco_tcl.py $(ECO)/patch.json $(ECO_FLOW)/patch.tcl
+
+# The swept gates and added flops of the patch, written into the ECO's configuration for commit
+eco-frozen: eco-config eco-patch
+	python3 scripts/eco_frozen.py --patch $(ECO)/patch.json --config $(ECO_CONFIG) --write
 
 # The patched database is kept only once its netlist is proved equal to the new synthesis.
 eco-apply: eco-patch
@@ -630,10 +656,10 @@ eco-route: eco-apply
 # The release's own ECO stage, with the start cells held, then finish and GDS, on the ECO build folder
 eco-repair: eco-route
 	@$(call ECO_STAGE,repair) \
-		--in $(ECO_FLOW)/route.odb $(ECO_FLOW)/start_cells.txt $(SDC) flow/eco_offset_repair.tcl flow/eco.tcl \
+		--in $(ECO_FLOW)/route.odb $(ECO_FLOW)/start_cells.txt $(SDC) flow/eco_repair.tcl flow/eco.tcl \
 		flow/eco_views.tcl $(FLOW_TCL) \
 		--out $(ECO_FLOW)/eco.odb $(ECO_FLOW)/eco.def \
-		-- $(ECO_PNR) flow/eco_offset_repair.tcl
+		-- $(ECO_PNR) flow/eco_repair.tcl
 	@grep "^eco:" $(ECO)/logs/repair.log
 
 eco-finish: eco-repair
@@ -648,26 +674,29 @@ eco-gds: eco-finish
 		--out $(ECO_FLOW)/final.gds \
 		-- $(KLAYOUT_PYTHON) flow/gds.py $(ECO_FLOW)/final.def $(ECO_FLOW)/final.gds
 
-# Sign-off of the ECO layout, then every project check on it. Both always run, and the target
-# fails if either fails.
-ECO_CHECK_VARS = BUILD=$(ECO_FLOW) CHECKS=build/checks_eco CHECK_REPORT=$(ECO_SIGNOFF)/report.json \
+# Sign-off of the ECO layout, every project check on it, and the released testbench on its
+# netlist, with the differences that eco/NAME.expect lists. All three always run, and the target
+# fails if any fails.
+ECO_CHECK_VARS = BUILD=$(ECO_FLOW) CHECKS=$(ECO_CHECKS) CHECK_REPORT=$(ECO_SIGNOFF)/report.json \
 	CHECK_SPEF_DIR=$(ECO_SIGNOFF)/parasitics CHECK_SYNTH=$(ECO)/synth.v CHECK_STAGES=$(ECO)/stages \
 	DESIGN=$(ECO_DESIGN)/design.json RTL="$(ECO_RTL_FILES)"
 
-eco-signoff: eco-gds
-	@python3 scripts/supply_sources.py $(ECO_FLOW)/final.def --check signoff/stw_offset.toml
+eco-signoff: eco-config eco-gds
+	@python3 scripts/supply_sources.py $(ECO_FLOW)/final.def --check $(ECO_CONFIG)
+	@python3 scripts/eco_frozen.py --patch $(ECO)/patch.json --config $(ECO_CONFIG)
 	@status=0; \
-	signoff run -j $(THREADS) signoff/stw_offset.toml --out $(ECO_SIGNOFF) || status=1; \
+	signoff run -j $(THREADS) $(ECO_CONFIG) -D eco=$(ECO) -D release=$(BUILD) --out $(ECO_SIGNOFF) || status=1; \
 	$(MAKE) --no-print-directory -k eco-own-checks || status=1; \
-	$(MAKE) --no-print-directory check-released-runs || status=1; \
+	$(MAKE) --no-print-directory check-released-runs RELEASED_NETLIST=$(ECO_FLOW)/final.v \
+		RELEASED_WORK=$(ECO_CHECKS)/released_runs RELEASED_EXPECT=$(ECO_EXPECT) || status=1; \
 	exit $$status
 
-eco-own-checks:
+eco-own-checks: eco-given
 	@$(MAKE) --no-print-directory -k own-checks $(ECO_CHECK_VARS)
 
-# Every view of release 1.1 from the ECO database, with the checks of the release hand-off
-eco-handoff:
-	@$(MAKE) --no-print-directory handoff $(ECO_CHECK_VARS) HANDOFF=build/handoff_1.1 SIGNOFF_RUN=$(ECO_SIGNOFF) \
+# Every view of the ECO layout, with the checks of the release hand-off
+eco-handoff: eco-given
+	@$(MAKE) --no-print-directory handoff $(ECO_CHECK_VARS) HANDOFF=$(ECO)/handoff SIGNOFF_RUN=$(ECO_SIGNOFF) \
 		STAMPS=$(ECO)/stamps
 
 # The ECO layout with its added cells marked, and the cell counts against the start
@@ -679,14 +708,15 @@ eco-picture: eco-finish
 		--added $(ECO_FLOW)/eco_added.txt \&\& \
 		FLOW_BUILD=$(ECO_FLOW) QT_QPA_PLATFORM=offscreen openroad -gui -exit flow/eco_picture.tcl
 
-# The ECO scripts on bad inputs. The netlist comparison finds nothing to patch in the release's own
-# synthesis, finds a difference that random patterns miss, and stops on an unknown cell, an undriven
-# net, a loop and an undecided proof. The layout scripts refuse a patch that removes a register,
-# exception lists that differ from the patch, and a patch whose new cell drives nothing.
+# The ECO scripts on bad inputs, made from the release database of BUILD, with no patch given. The
+# netlist comparison finds nothing to patch in the release's own synthesis, finds a difference that
+# random patterns miss, and stops on an unknown cell, an undriven net, a loop and an undecided
+# proof. The layout scripts refuse a patch that removes a register, an exception list that differs
+# from the patch, and a patch whose new cell drives nothing.
 ECO_FAILS := $(ECO)/fails
 .PHONY: check-eco-patch-fails
 
-check-eco-patch-fails: gds
+check-eco-patch-fails: eco-start
 	@mkdir -p $(ECO_FAILS)
 	python3 scripts/eco_netlist.py --old $(BUILD)/final.v --new $(BUILD)/synth.v --out $(ECO_FAILS)/release.json \
 		| tee $(ECO_FAILS)/release.log
@@ -710,34 +740,50 @@ check-eco-patch-fails: gds
 		p['removed_registers'] = ['\\\\u_regs.enable\$$_DFFE_PP0P_ ']; json.dump(p, open('$(ECO_FAILS)/removes.json', 'w'))"
 	! python3 scripts/eco_tcl.py $(ECO_FAILS)/removes.json $(ECO_FAILS)/removes.tcl > $(ECO_FAILS)/removes.log 2>&1
 	grep -q "^FAIL eco_tcl: the patch removes registers" $(ECO_FAILS)/removes.log
-	sed -e '0,/^  "/{/^  "/d}' signoff/stw_offset.toml > $(ECO_FAILS)/short_except.toml
-	! python3 scripts/eco_frozen.py --patch $(ECO)/patch.json --config $(ECO_FAILS)/short_except.toml \
+	cp eco/stw_eco.toml $(ECO_FAILS)/frozen.toml
+	python3 scripts/eco_frozen.py --patch tests/cases/eco_frozen.json --config $(ECO_FAILS)/frozen.toml --write
+	python3 scripts/eco_frozen.py --patch tests/cases/eco_frozen.json --config $(ECO_FAILS)/frozen.toml
+	signoff validate $(ECO_FAILS)/frozen.toml
+	sed -e '0,/^  "/{/^  "/d}' $(ECO_FAILS)/frozen.toml > $(ECO_FAILS)/short_except.toml
+	! python3 scripts/eco_frozen.py --patch tests/cases/eco_frozen.json --config $(ECO_FAILS)/short_except.toml \
 		> $(ECO_FAILS)/short_except.log 2>&1
 	grep -q "^FAIL eco_frozen: the exceptions" $(ECO_FAILS)/short_except.log
 	rm -rf $(ECO_FAILS)/flow && mkdir -p $(ECO_FAILS)/flow
 	cp $(BUILD)/final.odb $(ECO_FAILS)/flow/start.odb
 	cp $(BUILD)/scan_chains.tsv $(ECO_FAILS)/flow/start_chains.tsv
 	cp $(BUILD)/floorplan_plan.tcl $(ECO_FAILS)/flow/
-	python3 scripts/eco_tcl.py tests/cases/eco_dead_cell.json $(ECO_FAILS)/flow/patch.tcl
+	python3 tests/cases/eco_dead_cell.py $(BUILD)/final.v $(ECO_FAILS)/dead_cell.json
+	python3 scripts/eco_tcl.py $(ECO_FAILS)/dead_cell.json $(ECO_FAILS)/flow/patch.tcl
 	! FLOW_BUILD=$(ECO_FAILS)/flow $(PNR_RUN) flow/eco_apply.tcl > $(ECO_FAILS)/dead_cell.log 2>&1
 	grep -q "net eco_net_2 drives nothing" $(ECO_FAILS)/dead_cell.log
 	test ! -e $(ECO_FAILS)/flow/eco_applied.odb
 	@echo "check-eco-patch-fails: the ECO scripts reject every bad input and find the hidden difference"
 
-# The released testbench on the release 1.1 netlist. With OFFSET at zero every run must behave as
-# on release 1.0, except the ring run's read of 0x000B, which release 1.0 answers as unmapped.
-RING_DIFFERENCE := ring=BENCH FAIL ring: 1 mismatches (0 from the ring host), first: read of 0x000b: status 0x00, expected 0x03
-RELEASED_RUNS = SIM_THREADS=2 python3 scripts/released_runs.py --design design.json --simulator $(SIM_BATCH) \
-	--expect "$(RING_DIFFERENCE)"
+# RELEASED RUNS
+# Every run of the testbench on a final netlist, each one simulator thread. Every run must pass,
+# but for the differences that RELEASED_EXPECT lists (lines of TEST=VERDICT), which an ECO gives.
+RELEASED_NETLIST ?= $(BUILD)/final.v
+RELEASED_WORK ?= $(CHECKS)/released_runs
+RELEASED_EXPECT ?=
+RELEASED_FAILS := $(CHECKS)/released_fails
+RELEASED_RUNS = SIM_THREADS=1 python3 scripts/released_runs.py --design design.json --simulator $(SIM_BATCH) \
+	--jobs $(THREADS)
 .PHONY: check-released-runs check-released-runs-fails
 
 check-released-runs:
-	$(RELEASED_RUNS) --netlist $(ECO_FLOW)/final.v --work build/checks_eco/released_runs --jobs 4
+	$(RELEASED_RUNS) --netlist $(RELEASED_NETLIST) --work $(RELEASED_WORK) $(if $(RELEASED_EXPECT),--expect-file $(RELEASED_EXPECT))
 
-# On the release 1.0 netlist the ring run passes, so the listed difference is missing and the
-# check fails.
+# A netlist whose first buffered output port is inverted fails the normal run, and a listed
+# difference that the netlist does not show fails too.
 check-released-runs-fails:
-	@mkdir -p build/checks_eco/logs
-	! $(RELEASED_RUNS) --netlist $(BUILD)/final.v --work build/checks_eco/released_fail --only ring \
-		> build/checks_eco/logs/released_fail.log 2>&1
-	grep "FAIL released_runs: 1 of 1 runs differ" build/checks_eco/logs/released_fail.log
+	@mkdir -p $(RELEASED_FAILS)/logs
+	python3 tests/cases/bad_gate.py $(RELEASED_NETLIST) $(RELEASED_FAILS)/bad_gate.v
+	! $(RELEASED_RUNS) --netlist $(RELEASED_FAILS)/bad_gate.v --work $(RELEASED_FAILS)/bad_gate --only normal \
+		> $(RELEASED_FAILS)/logs/bad_gate.log 2>&1
+	grep "^  +test=normal: BENCH FAIL" $(RELEASED_FAILS)/logs/bad_gate.log
+	grep "FAIL released_runs: 1 of 1 runs differ" $(RELEASED_FAILS)/logs/bad_gate.log
+	! $(RELEASED_RUNS) --netlist $(RELEASED_NETLIST) --work $(RELEASED_FAILS)/listed --only ring \
+		--expect "ring=BENCH FAIL ring: 1 mismatches" > $(RELEASED_FAILS)/logs/listed.log 2>&1
+	grep "^  +test=ring: BENCH PASS (expected BENCH FAIL" $(RELEASED_FAILS)/logs/listed.log
+	grep "FAIL released_runs: 1 of 1 runs differ" $(RELEASED_FAILS)/logs/listed.log
+	@echo "check-released-runs-fails: the check rejects an inverted output port and a listed difference that is not there"

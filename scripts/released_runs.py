@@ -33,6 +33,7 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--expect", action="append", default=[], metavar="TEST=VERDICT",
                         help="a run whose verdict differs from BENCH PASS on purpose")
+    parser.add_argument("--expect-file", help="lines of TEST=VERDICT, as --expect gives them")
     parser.add_argument("--only", nargs="*")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=1800)
@@ -40,6 +41,13 @@ def main():
 
     with open(args.design) as text:
         bench = json.load(text)["bench"]
+    if args.expect_file:
+        try:
+            with open(args.expect_file) as text:
+                args.expect += [line.strip() for line in text if line.strip() and not line.startswith("#")]
+        except OSError as error:
+            print(f"FAIL released_runs: {error}")
+            return 1
     expected = {}
     for item in args.expect:
         test, _, verdict = item.partition("=")

@@ -7,7 +7,7 @@ set start_file [open $build/start_cells.txt]
 set ::start_cells [split [string trim [read $start_file]] \n]
 close $start_file
 if {[llength $::start_cells] < 1000} {
-    error "eco_offset_repair: $build/start_cells.txt names only [llength $::start_cells] cells"
+    error "eco_repair: $build/start_cells.txt names only [llength $::start_cells] cells"
 }
 
 rename read_db release_read_db
@@ -23,7 +23,7 @@ proc read_db {path} {
         }
     }
     set_dont_touch [get_cells $::start_cells]
-    puts "eco_offset_repair: [llength $::start_cells] start cells held"
+    puts "eco_repair: [llength $::start_cells] start cells held"
 }
 
 rename write_db release_write_db
