@@ -5,7 +5,9 @@ set macros {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
 set_thread_count $::env(SYNTH_THREADS)
 
 # LIBRARIES
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# The platform's cell Liberty, which layout and sign-off read too. The SRAM views are the kit's,
+# whose tables equal the platform's and whose output load limit is written as a plain number.
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach macro $macros {
     read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
 }
