@@ -17,13 +17,17 @@ KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 MACROS := RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 VIEWS := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
 	$(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef) \
-	$(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+	$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
 ifndef RTL
 RTL := $(shell python3 scripts/design_files.py design.json)
 endif
 SDC := $(wildcard constraints/*.sdc)
 FLOW_TCL := flow/common.tcl flow/checks.tcl flow/settings.tcl tools/hooks.tcl
+# A trial's settings, read after flow/settings.tcl, for runs in a build folder of their own
+TRIAL ?=
+export FLOW_TRIAL := $(TRIAL)
+FLOW_TCL += $(TRIAL)
 MODES := func mbist shift
 
 .PHONY: cases check-cases ci-function synth floorplan scan power-grid global-place place cts route eco finish gds signoff check-power-sources \
@@ -114,6 +118,24 @@ gds: finish
 		--in $(BUILD)/final.def flow/gds.py \
 		--out $(BUILD)/final.gds \
 		-- $(KLAYOUT_PYTHON) flow/gds.py $(BUILD)/final.def $(BUILD)/final.gds
+
+# FLOW TIMING
+# The final layout timed by the flow in each mode and corner, one session each, with sign-off's
+# Liberty, extraction rules and corner scaling, and compared with sign-off's own timing.
+TIMING_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+.PHONY: flow-timing timing-correlation
+
+flow-timing: finish
+	@mkdir -p $(BUILD)/logs
+	@for mode in $(MODES); do for corner in $(TIMING_CORNERS); do \
+		FLOW_MODE=$$mode FLOW_CORNER=$$corner $(PNR_RUN) flow/timing_report.tcl \
+			> $(BUILD)/logs/timing_$${mode}_$$corner.log 2>&1 || { echo "FAIL flow-timing: $$mode $$corner"; exit 1; }; \
+		grep "^timing_report:" $(BUILD)/logs/timing_$${mode}_$$corner.log; \
+	done; done
+
+timing-correlation: flow-timing
+	python3 scripts/timing_correlation.py --flow $(BUILD)/reports --signoff $(SIGNOFF_RUN)/timing \
+		| tee $(BUILD)/reports/timing_correlation.txt
 
 # The sign-off command and then the project's own checks, which read its parasitics and figures.
 # Both always run, and the target fails if either fails.

@@ -1,4 +1,7 @@
 source flow/settings.tcl
+if {[info exists ::env(FLOW_TRIAL)] && $::env(FLOW_TRIAL) ne ""} {
+    source $::env(FLOW_TRIAL)
+}
 if {![info exists ::env(FLOW_HOOKS)] || ![file readable $::env(FLOW_HOOKS)]} {
     error "FLOW_HOOKS does not name a readable file of the tool's own steps"
 }
@@ -11,10 +14,29 @@ set cell_lefs [list $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef]
 foreach macro $macro_masters {
     lappend cell_lefs $kit/sg13g2_sram/lef/$macro.lef
 }
-set slow_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
-foreach macro $macro_masters {
-    lappend slow_libs $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+
+# LIBERTY
+# The cell views are the platform's, which sign-off reads at every corner. The SRAM views are the
+# kit's: their tables equal the platform's copies, whose output load limit of "6.4e-14" the
+# place-and-route tool reads as zero, where sign-off and the kit's copy give 64 fF. The SRAM views
+# of the fast corner are characterized at -55 C, the cells at -40 C.
+set liberty_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+set macro_liberty_dir $kit/sg13g2_sram/lib
+proc corner_libs {corner} {
+    set libs [list $::liberty_dir/sg13g2_stdcell_$corner.lib]
+    set macro_corner [string map {m40C m55C} $corner]
+    foreach macro $::macro_masters {
+        lappend libs $::macro_liberty_dir/${macro}_$macro_corner.lib
+    }
+    foreach lib $libs {
+        if {![file readable $lib]} {
+            error "cannot read the Liberty view $lib"
+        }
+    }
+    return $libs
 }
+set slow_libs [corner_libs slow_1p08V_125C]
+set fast_libs [corner_libs fast_1p32V_m40C]
 set build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
 file mkdir $build/reports
 
@@ -26,8 +48,33 @@ proc read_libraries {} {
     }
 }
 
+# The platform's wire values give each via from Via1 to Via4 2 ohm, a tenth of the kit's LEF,
+# which sign-off extracts with. Every cut layer gets its LEF value back, in the estimates and in the
+# database that extraction reads.
 proc set_wire_values {} {
     source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+    set tech [ord::get_db_tech]
+    set in [open $::tech_lef]
+    set layer ""
+    set restored 0
+    foreach line [split [read $in] \n] {
+        if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+            set layer $name
+        } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
+            set layer ""
+        } elseif {$layer ne "" && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
+            set cut [$tech findLayer $layer]
+            if {$cut ne "NULL" && [$cut getType] eq "CUT" && $layer ne "Cont"} {
+                set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+                $cut setResistance $ohms
+                incr restored
+            }
+        }
+    }
+    close $in
+    if {$restored < 6} {
+        error "found the resistance of only $restored cut layers in $::tech_lef"
+    }
 }
 
 # A constraint that matches nothing is an error here, not a warning.

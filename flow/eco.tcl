@@ -9,10 +9,6 @@ file delete -force $build/eco.odb $build/eco.def
 # Each mode is timed at the slow corner for setup and limits and at the fast corner for hold,
 # as sign-off times them. Per end, hold in a fast scene here equals that of a session with the
 # fast corner alone.
-set fast_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
-foreach macro $macro_masters {
-    lappend fast_libs $kit/sg13g2_sram/lib/${macro}_fast_1p32V_m55C.lib
-}
 foreach lib [concat $slow_libs $fast_libs] {
     read_liberty $lib
 }

@@ -12,10 +12,6 @@ if {[info exists ::env(FLOW_PLATFORM_CUTS)]} {
 }
 
 # One func scene per corner and parasitics set, so both sets are timed in the same session
-set fast_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
-foreach macro $macro_masters {
-    lappend fast_libs $kit/sg13g2_sram/lib/${macro}_fast_1p32V_m55C.lib
-}
 foreach lib [concat $slow_libs $fast_libs] {
     read_liberty $lib
 }

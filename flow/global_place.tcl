@@ -7,7 +7,7 @@ set_routing_layers -signal $signal_layers
 set_dont_use $placement_dont_use
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -density $place_density -keep_resize_below_overflow $place_repair_overflow
 
 # SCAN FLOPS
 # Each scan flop with its place, its clock and whether it is the first stage of a synchronizer:

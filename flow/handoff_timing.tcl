@@ -6,11 +6,9 @@ set spef_dir $::env(HANDOFF_SPEF_DIR)
 
 # CORNER LIBRARIES
 # Only this corner is loaded, because with several the model takes the slow clock-to-output at
-# every corner. The SRAM views of the fast corner are characterized at -55 C, the cells at -40 C.
-set macro_corner [string map {m40C m55C} $corner]
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
-foreach macro $macro_masters {
-    read_liberty $kit/sg13g2_sram/lib/${macro}_$macro_corner.lib
+# every corner.
+foreach lib [corner_libs $corner] {
+    read_liberty $lib
 }
 read_db $build/final.odb
 

@@ -2,9 +2,8 @@ source flow/common.tcl
 set mode $::env(FLOW_MODE)
 set corner $::env(FLOW_CORNER)
 if {$corner eq "fast"} {
-    read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-    foreach macro $macro_masters {
-        read_liberty $kit/sg13g2_sram/lib/${macro}_fast_1p32V_m55C.lib
+    foreach lib $fast_libs {
+        read_liberty $lib
     }
     set margin $fast_hold_margin
 } else {

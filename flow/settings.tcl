@@ -36,6 +36,8 @@ set supply_pin_length 20.0
 
 # PLACEMENT
 set place_density 0.60
+# Timing-driven placement keeps the buffers and sizes of its repair passes up to this overflow
+set place_repair_overflow 1.0
 set tie_fanout 8
 set tie_span 200.0
 # Delay cells are kept for hold repair after the clock tree.

@@ -211,9 +211,10 @@ def main():
 
 def check(args):
     # INPUTS
-    kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
-    liberty = {macro: f"{kit}/sg13g2_sram/lib/{macro}_{CORNER}.lib" for macro in MACROS}
-    views = [f"{kit}/sg13g2_stdcell/lib/sg13g2_stdcell_{CORNER}.lib"] + list(liberty.values())
+    # The platform's Liberty, as sign-off's power check reads it
+    folder = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2", "lib")
+    liberty = {macro: f"{folder}/{macro}_{CORNER}.lib" for macro in MACROS}
+    views = [f"{folder}/sg13g2_stdcell_{CORNER}.lib"] + list(liberty.values())
     missing = [path for path in [args.def_file, args.spef, args.report, "constraints/func.sdc"] + views
                if not os.path.isfile(path)]
     if missing:

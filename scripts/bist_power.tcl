@@ -5,9 +5,11 @@ set_thread_count $::env(BIST_THREADS)
 
 # VIEWS
 set masters {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
+# The platform's Liberty, which sign-off's power check reads
+set liberty_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+read_liberty $liberty_dir/sg13g2_stdcell_$corner.lib
 foreach master $masters {
-    read_liberty $kit/sg13g2_sram/lib/${master}_$corner.lib
+    read_liberty $liberty_dir/${master}_$corner.lib
 }
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef

@@ -11,13 +11,10 @@ proc fail {text} {
 }
 
 # CORNER VIEWS
-# The SRAM views of the fast corner are characterized at -55 C, the cells at -40 C.
-set macro_corner [string map {m40C m55C} $corner]
-set views [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib]
-foreach macro $macro_masters {
-    lappend views $kit/sg13g2_sram/lib/${macro}_$macro_corner.lib
+if {[catch {corner_libs $corner} views]} {
+    fail $views
 }
-foreach path [concat $views [list $layout] $spef] {
+foreach path [concat [list $layout] $spef] {
     if {![file isfile $path]} {
         fail "cannot read $path"
     }

@@ -7,12 +7,11 @@ set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
 # LAYOUT
 # Without CHECK_DEF the design already loaded in the session is measured.
 if {$layout ne ""} {
-    set macro_corner [string map {m40C m55C} $corner]
-    set views [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib]
-    foreach macro $macro_masters {
-        lappend views $kit/sg13g2_sram/lib/${macro}_$macro_corner.lib
+    if {[catch {corner_libs $corner} views]} {
+        puts "FAIL clock_spread $corner: $views"
+        exit 1
     }
-    foreach path [concat $views [list $layout] $spef] {
+    foreach path [concat [list $layout] $spef] {
         if {![file isfile $path]} {
             puts "FAIL clock_spread $corner: cannot read $path"
             exit 1

@@ -2,13 +2,11 @@ source flow/common.tcl
 
 set corner $::env(PORT_CORNER)
 set work $::env(PORT_WORK)
-set macro_corner [string map {m40C m55C} $corner]
 
 if {![info exists ::env(PORT_MODEL)]} {
     # BLOCK
-    read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
-    foreach macro $macro_masters {
-        read_liberty $kit/sg13g2_sram/lib/${macro}_$macro_corner.lib
+    foreach lib [corner_libs $corner] {
+        read_liberty $lib
     }
     read_db $build/final.odb
     read_spef $::env(PORT_SPEF)
