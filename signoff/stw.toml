@@ -77,3 +77,21 @@ reason = "in test mode the reset synchronizers are bypassed, so the reset ports 
 # on one core here.
 [decks]
 extra_rules = false
+
+# RELEASE GOALS
+# Release 1.1 placed 38,398 cells of 672,337 um2 and drew 55.96 mW. Of its setup-repair buffers,
+# 4,470 (32,052 um2, 1.09 mW) drive only ends with a sign-off setup slack of 0.25 ns or more and
+# were added at global placement on estimated wires (run record Cells and power of release 1.1).
+# Without them the release would place 33,928 cells of 640,285 um2 and draw 54.87 mW; the goals
+# leave about 1,000 cells and 10,000 um2 for repair that a new layout needs again.
+[[goal]]
+figure = "placed_cells"
+max = 35000
+
+[[goal]]
+figure = "cell_area_um2"
+max = 650000
+
+[[goal]]
+figure = "power_mw"
+max = 55.0
