@@ -670,7 +670,7 @@ def main():
     parser.add_argument("--check", action="store_true", help="compare with the files instead of writing them")
     arguments = parser.parse_args()
 
-    command = f"python3 model/generate.py --taps {arguments.taps} (release 1.1 model, make eco-cases)"
+    command = f"python3 model/generate.py --taps {arguments.taps}"
     stale = []
     for make in CASES:
         case = make(arguments.taps)
