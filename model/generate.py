@@ -250,6 +250,14 @@ def case_normal(taps):
     for address, (name, _, _, value) in sorted(model.register_map().items()):
         if value is not None and name != "OFFSET":      # read by the offset run
             case.access(0, False, address)
+
+    # unmapped words one address bit away from the table and map pages
+    registers = model.register_map()
+    near = {(page ^ 1 << bit) << low for page, low in ((0x004, 6), (0x008, 6), (0x001, 4))
+            for bit in range(16 - low)}
+    for address in sorted(near - set(registers)):
+        case.access(0, False, address)
+
     case.config.tables = [interpolating_table(taps, 0), interpolating_table(taps, 1)]
     segment = case.segment()
     for p in range(5):
