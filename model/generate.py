@@ -558,10 +558,13 @@ def case_bist(taps):
     case.segment()
     case.access(5, False, 0x0001)
     case.access(5, True, 0x0000, 1)
+    # Sensor 1 alone staggered, so that the first line after BIST would take
+    # its row of a period that started while BIST ran.
     case.config.tables = tables
+    case.config.stagger = 0x2
     segment = case.segment()
     for p in range(3):
-        period(segment, p * PERIOD, scan_rows(7 + p, stagger))
+        period(segment, p * PERIOD, scan_rows(7 + p, case.config.stagger))
     case.access(6, True, 0x0000, 1)
     case.access(6, False, 0x0002)
     case.access(6, True, 0x0002, model.REFUSED)
