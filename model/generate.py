@@ -512,6 +512,24 @@ def case_rows(taps):
         period(segment, p * PERIOD, [values[:length] for values in rows()])
     period(segment, (len(lengths) + 1) * PERIOD, rows())
     case.config.stagger = stagger
+
+    # A row dropped for overrun leaves the row before it alone. Each sensor in
+    # turn sends a stray row and a short row while a line reads, then a third
+    # row that finds the line's buffer in use, and the short row's line
+    # follows. The note leaves open whether the dropped pixels count as long.
+    case.config.stagger = 0
+    segment = case.segment()
+    segment.unsure = sum(model.long(s) for s in range(4))
+    start = 0
+    for sensor in range(4):
+        period(segment, start, rows())
+        segment.row(sensor, start + 2200, rows()[sensor][:100], pace=1)
+        data = rows()
+        data[sensor] = data[sensor][:500]
+        period(segment, start + 2400, data)
+        segment.row(sensor, start + 3500, rows()[sensor][:200])
+        start += 4600
+    case.config.stagger = stagger
     return case
 
 
