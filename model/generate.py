@@ -530,6 +530,21 @@ def case_rows(taps):
         segment.row(sensor, start + 3500, rows()[sensor][:200])
         start += 4600
     case.config.stagger = stagger
+
+    # Each sensor in turn stops for four periods after three whole ones, so
+    # that every one of its three buffers is looked up again under its period
+    # modulo 4 after that period was retired.
+    segment = case.segment()
+    for p in range(3):
+        period(segment, p * PERIOD, rows())
+    start = 3 * PERIOD
+    for sensor in range(4):
+        for p in range(5):
+            data = rows()
+            if p < 4:
+                data[sensor] = None
+            period(segment, start, data)
+            start += PERIOD
     return case
 
 
