@@ -399,6 +399,27 @@ def case_skew(taps):
         skew[p // 3] = 12
         period(segment, p * PERIOD, scan_rows(scan, 0), skew)
         scan += 1
+
+    # Sensor 3 starts 16 cycles late and the next window opens before its
+    # row ends, so each line is decided after that window opened and takes
+    # the staggered rows of the period before it. The next period comes at
+    # one pixel a cycle and is dropped for overrun. One plain period between
+    # the two runs changes the parity of the periods that the staggered rows
+    # hold.
+    case.config.stagger = 0x7
+    segment = case.segment()
+    start = 0
+    for run in range(2):
+        period(segment, start, scan_rows(scan, 0x7))
+        scan += 1
+        start += PERIOD
+        for _ in range(3):
+            period(segment, start, scan_rows(scan, 0x7), (0, 0, 0, 16))
+            for sensor, values in enumerate(scan_rows(scan + 1, 0x7)):
+                segment.row(sensor, start + 2060 + 16 * (sensor == 3), values, pace=1)
+            scan += 2
+            start += 2060 + PERIOD
+    period(segment, start, scan_rows(scan, 0x7))
     return case
 
 
