@@ -13,3 +13,10 @@ proc repair_on_routes {rules margin hold_margin bottom_layer top_layer} {
         -design_args [list -slew_margin $margin -cap_margin $margin] \
         -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
 }
+
+# OPTIMIZER SETTINGS
+# Kept in the design, and set again by each stage after it reads its database
+proc optimizer_settings {} {
+    set_opt_config -spend_slack $::spend_slack
+    set_signoff_parts -noise_cures $::noise_cures
+}

@@ -40,7 +40,8 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 # Every clock gate of the RTL stays, also one whose enable turns out constant.
 set_dont_touch [get_cells -filter "ref_name == sg13g2_slgcp_1" *]
 
-synthesize -stages $out/stages
+set options [expr {[info exists ::env(SYNTH_OPTIONS)] ? $::env(SYNTH_OPTIONS) : ""}]
+synthesize {*}$options -stages $out/stages
 
 report_results > $out/synth_results.rpt
 report_cell_usage > $out/synth_cells.rpt
