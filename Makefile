@@ -35,12 +35,15 @@ MODES := func mbist shift
 	check-flow-fails check-eco-fails ci-flow ci-equiv check-equiv-fails ci-floorplan ci-early clean-flow
 
 # SYNTHESIS
+# Options of the synthesis run, for a trial in a build folder of its own
+SYNTH_OPTIONS ?=
+
 synth:
 	@$(STAGE) synth --log $(BUILD)/logs/synth.log \
 		--in $(RTL) $(SDC) tools/synth.tcl tools/tools.mk \
 		--out $(BUILD)/synth.v \
 		-- SYNTH_DIR=$(BUILD) SYNTH_THREADS=$(THREADS) SYNTH_TOP=stw SYNTH_SDC=constraints/func.sdc \
-		SYNTH_FILES=\"$(RTL)\" $(SYNTH_RUN)
+		SYNTH_FILES=\"$(RTL)\" SYNTH_OPTIONS=\"$(SYNTH_OPTIONS)\" $(SYNTH_RUN)
 
 # FLOORPLAN
 floorplan: synth
@@ -125,7 +128,9 @@ gds: finish
 TIMING_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 .PHONY: flow-timing timing-correlation
 
-flow-timing: finish
+# It reads the final database as it stands and builds nothing.
+flow-timing:
+	@test -f $(BUILD)/final.odb || { echo "FAIL flow-timing: no $(BUILD)/final.odb"; exit 1; }
 	@mkdir -p $(BUILD)/logs
 	@for mode in $(MODES); do for corner in $(TIMING_CORNERS); do \
 		FLOW_MODE=$$mode FLOW_CORNER=$$corner $(PNR_RUN) flow/timing_report.tcl \

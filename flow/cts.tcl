@@ -7,6 +7,7 @@ read_constraints constraints/func.sdc
 set_wire_values
 set_routing_layers -signal $signal_layers
 set_dont_use $placement_dont_use
+optimizer_settings
 
 # CLOCK TRUNKS
 source flow/clock_regions.tcl
@@ -38,7 +39,7 @@ report_clock_skew -digits 3 > $build/reports/cts_skew.rpt
 
 # TIMING REPAIR
 unset_dont_use $hold_cells
-repair_timing -setup
+repair_timing -setup {*}$setup_repair_options
 source flow/sram_hold.tcl
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

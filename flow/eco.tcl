@@ -30,6 +30,7 @@ set_mode func
 set_wire_values
 set_routing_layers -signal $signal_layers
 set_dont_use $placement_dont_use
+optimizer_settings
 unset_dont_use $hold_cells
 
 set block [ord::get_db_block]

@@ -5,6 +5,7 @@ read_constraints constraints/func.sdc
 set_wire_values
 set_routing_layers -signal $signal_layers
 set_dont_use $placement_dont_use
+optimizer_settings
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density -keep_resize_below_overflow $place_repair_overflow

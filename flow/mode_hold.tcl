@@ -16,6 +16,7 @@ read_constraints constraints/$mode.sdc
 set_wire_values
 set_routing_layers -signal $signal_layers
 set_dont_use $placement_dont_use
+optimizer_settings
 unset_dont_use $hold_cells
 
 # HOLD IN ONE MODE AND CORNER

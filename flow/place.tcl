@@ -7,6 +7,7 @@ read_constraints constraints/func.sdc
 set_wire_values
 set_routing_layers -signal $signal_layers
 set_dont_use $placement_dont_use
+optimizer_settings
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -81,6 +82,7 @@ buffer_ports
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode scan_in*}]
 source flow/share_ties.tcl
+source flow/fanout_trees.tcl
 detailed_placement
 check_placement -verbose
 check_macros $keepout

@@ -8,6 +8,7 @@ read_constraints constraints/func.sdc
 set_wire_values
 set_routing_layers -signal $signal_layers
 set_dont_use $placement_dont_use
+optimizer_settings
 unset_dont_use $hold_cells
 
 # GLOBAL ROUTE
@@ -35,7 +36,10 @@ report_wns > $build/reports/groute_before_repair.rpt
 report_tns >> $build/reports/groute_before_repair.rpt
 report_worst_slack -min >> $build/reports/groute_before_repair.rpt
 repair_design -slew_margin $route_repair_margin -cap_margin $route_repair_margin
-repair_timing -setup
+repair_timing -setup {*}$setup_repair_options
+if {$power_recovery > 0} {
+    repair_timing -recover_power $power_recovery
+}
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement

@@ -38,8 +38,22 @@ set supply_pin_length 20.0
 set place_density 0.60
 # Timing-driven placement keeps the buffers and sizes of its repair passes up to this overflow
 set place_repair_overflow 1.0
+# Timed placement and setup repair give slack beyond the target to area and power (1) or keep it (0)
+set spend_slack 0
+# Repair also buffers nets into resets and blocks against neighbours that switch (1), which no limit
+# of sign-off asks for, or leaves them to the limits alone (0)
+set noise_cures 1
+# Options of every setup repair, such as -skip_buffering for repair by sizing alone
+set setup_repair_options {}
 set tie_fanout 8
 set tie_span 200.0
+# Nets of more loads than this (scan enable, the reset behind its test bypass) are built again as
+# trees of at most fanout_tree_size loads a buffer, within fanout_tree_span um at the leaves; 0 keeps
+# the trees of repair. The buffers grow by level from the leaves.
+set fanout_tree_min 0
+set fanout_tree_size 8
+set fanout_tree_span 150.0
+set fanout_tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 # Delay cells are kept for hold repair after the clock tree.
 set placement_dont_use {sg13g2_dl* sg13g2_sdf* sg13g2_dfrbp* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_*}
 
@@ -73,6 +87,9 @@ set antenna_cell sg13g2_antennanp
 set antenna_margin 30
 set route_repair_margin 10
 set routed_repair_margin 15
+# Share of the paths with slack, in percent, whose cells give it to power and area after setup
+# repair at global route; 0 leaves them
+set power_recovery 0
 
 # ECO
 set eco_slow_cap_scale 1.12

@@ -12,8 +12,6 @@ foreach lib [corner_libs $corner] {
     read_liberty $lib
 }
 read_db $build/final.odb
-set ::clock_tree_built 1
-read_constraints constraints/$mode.sdc
 set_wire_values
 
 set scale [dict get [list slow_1p08V_125C $eco_slow_cap_scale typ_1p20V_25C 1.0 fast_1p32V_m40C $eco_fast_cap_scale] $corner]
@@ -30,6 +28,13 @@ if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" text]} {
 set scaled [open $spef w]
 puts -nonewline $scaled $text
 close $scaled
+read_spef $spef
+
+# The constraints ask for the mean clock arrival at the registers, which the timer computes on the
+# parasitics that it holds when the file is read, so they come after the SPEF, and the SPEF again
+# after them, as sign-off reads them.
+set ::clock_tree_built 1
+read_constraints constraints/$mode.sdc
 read_spef $spef
 
 # WORST AND TOTAL SLACK

@@ -1,0 +1,165 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+proc buffer_or_inverter {inst} {
+    return [regexp {^sg13g2_(buf|inv)_\d+$} [[$inst getMaster] getName]]
+}
+
+# Each load behind the buffers and inverters of a net, with its polarity and place. The cells and
+# nets of the tree are gathered in tree_cells and tree_nets.
+proc tree_loads {net inverted} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        # Port buffers stay: sign-off asks for one at each port that switches.
+        if {[buffer_or_inverter $inst] && ![$inst isDoNotTouch] && ![string match input* [$inst getName]]} {
+            set output [[$inst getFirstOutput] getNet]
+            if {$output eq "NULL"} continue
+            if {[llength [$output getBTerms]]} {
+                return -code error "port"
+            }
+            lappend ::tree_cells $inst
+            lappend ::tree_nets $output
+            set output_inverted [expr {[string match sg13g2_inv_* [[$inst getMaster] getName]] ? !$inverted : $inverted}]
+            lappend loads {*}[tree_loads $output $output_inverted]
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            set box [$inst getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        lappend loads [list $iterm $inverted $x $y]
+    }
+    return $loads
+}
+
+proc clock_net {net} {
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# A root is a net whose driver is a port, a port buffer or a cell other than a buffer or inverter.
+proc root_net {net} {
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [clock_net $net]} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        return [expr {![buffer_or_inverter $inst] || [string match input* [$inst getName]]}]
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Levels of buffers, each driving at most fanout_tree_size loads that lie close together, from the
+# loads up to the driver. Returns the count of buffers.
+proc build_tree {net loads name} {
+    set span [expr {round($::fanout_tree_span * $::dbu)}]
+    set count 0
+    set level 0
+    while {[llength $loads] > $::fanout_tree_size} {
+        set cell [lindex $::fanout_tree_buffers [expr {min($level, [llength $::fanout_tree_buffers] - 1)}]]
+        set master [[ord::get_db] findMaster $cell]
+        set half_width [expr {[$master getWidth] / 2}]
+        set half_height [expr {[$master getHeight] / 2}]
+        set next {}
+        foreach group [group_loads $loads $::fanout_tree_size $span] {
+            set buffer [odb::dbInst_create $::block $master "${name}_$count"]
+            set output [odb::dbNet_create $::block "${name}_net_$count"]
+            [$buffer findITerm X] connect $output
+            set x 0
+            set y 0
+            foreach load $group {
+                [lindex $load 0] connect $output
+                incr x [lindex $load 2]
+                incr y [lindex $load 3]
+            }
+            set x [expr {$x / [llength $group]}]
+            set y [expr {$y / [llength $group]}]
+            $buffer setLocation [expr {$x - $half_width}] [expr {$y - $half_height}]
+            $buffer setPlacementStatus PLACED
+            lappend next [list [$buffer findITerm A] 0 $x $y]
+            incr count
+        }
+        set loads $next
+        set span [expr {$span * 2}]
+        incr level
+    }
+    foreach load $loads {
+        [lindex $load 0] connect $net
+    }
+    return $count
+}
+
+# COLLECT
+set roots {}
+if {!$fanout_tree_min} {
+    return
+}
+foreach net [$block getNets] {
+    if {![root_net $net]} continue
+    set ::tree_cells {}
+    set ::tree_nets {}
+    if {[catch {tree_loads $net 0} loads]} continue
+    if {[llength $loads] <= $fanout_tree_min} continue
+    lappend roots [list $net $loads $::tree_cells $::tree_nets]
+}
+
+# REBUILD
+# The inverted loads hang from one inverter at the root.
+set inverter_master [$db findMaster sg13g2_inv_2]
+set old_cells 0
+set new_cells 0
+set load_count 0
+set index 0
+foreach root $roots {
+    lassign $root net loads cells nets
+    foreach load $loads {
+        [lindex $load 0] disconnect
+    }
+    incr old_cells [llength [lsort -unique $cells]]
+    foreach inst [lsort -unique $cells] {
+        odb::dbInst_destroy $inst
+    }
+    foreach tree_net [lsort -unique $nets] {
+        odb::dbNet_destroy $tree_net
+    }
+    set plain [lsearch -all -inline -index 1 $loads 0]
+    set inverted [lsearch -all -inline -index 1 $loads 1]
+    incr new_cells [build_tree $net $plain fanout_tree_${index}]
+    if {[llength $inverted]} {
+        set inverter [odb::dbInst_create $block $inverter_master "fanout_tree_${index}_inverter"]
+        set inverted_net [odb::dbNet_create $block "fanout_tree_${index}_inverted"]
+        [$inverter findITerm A] connect $net
+        [$inverter findITerm Y] connect $inverted_net
+        set x 0
+        set y 0
+        foreach load $inverted {
+            incr x [lindex $load 2]
+            incr y [lindex $load 3]
+        }
+        set x [expr {$x / [llength $inverted]}]
+        set y [expr {$y / [llength $inverted]}]
+        $inverter setLocation $x $y
+        $inverter setPlacementStatus PLACED
+        incr new_cells [expr {1 + [build_tree $inverted_net $inverted fanout_tree_${index}_inverted]}]
+    }
+    incr load_count [llength $loads]
+    incr index
+}
+global_connect
+puts "fanout_trees: $index nets with $load_count loads, $old_cells buffers and inverters\
+    replaced by $new_cells"
