@@ -390,3 +390,116 @@ after a reset of both domains.
      - Every step writes its database only after its own check, and a
        failed attempt is kept with its cause in the run record.
      - Runs, Release 1.1 ECO
+
+Release 1.2 mutant survivors
+----------------------------
+
+The M rows hold the survivors of the mutant draws on the release 1.2 RTL (seeds 1 to 4) and of
+the release 1.1 draw that no port or register of the interface note can show, each with the
+reason. Severity none means that no legal use of the block sees the change. Survivors that a
+testbench change could catch are open items of the run record (Runs, Mutants of release 1.2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - M1
+     - The BIST mismatch flag of a macro stuck at 0 (phase table 1, and macro 1 of sensor 2's
+       store). Only a macro that reads back another word than was written raises it.
+     - none
+     - The macro models hold no faults, and no port can disturb a macro during BIST, because
+       rows are not stored and table accesses are refused while it is busy. ``fail`` reads 0
+       with or without the mutant.
+     - not testable in simulation. ``test=bist`` checks ``fail`` after a passing BIST.
+   * - M2
+     - A read enable stuck at 1 on a write: ``A_REN`` of phase table 0, and ``A_BIST_REN`` of a
+       line-store macro, also in the release 1.1 draw. The macro model then writes through, so
+       ``A_DOUT`` takes the written word.
+     - none
+     - A capture register loads ``A_DOUT`` only in the cycle after a read, and the next read
+       replaces the written word before any capture sees it.
+     - every run passes with it
+   * - M3
+     - ``~bist_write`` stuck at 1 in a line store's ``bist_read``, so its capture registers also
+       load after each BIST write.
+     - none
+     - A write leaves ``A_DOUT`` at the last word read, which the capture register already
+       holds.
+     - every run passes with it
+   * - M4
+     - Extra line-store reads: ``read_enable`` stuck at 1 in a macro's read hit (stores of
+       sensors 2 and 3), the read hit itself stuck at 1 (release 1.1), and ``lane_one`` stuck
+       at 1 in sensor 0's window, which then follows lane 1 after lane 0 has left sensor 0.
+     - none
+     - The extra reads load capture registers that the read mux does not select at that time,
+       or a window that no lane uses before the next line start. Its four prefill reads then
+       replace the whole window, and its next word restarts from the start state.
+     - every run passes with it. A trace found no lane on sensor 0 between such a read and the
+       next line start (Runs, Mutants of release 1.2).
+   * - M5
+     - The BIST ``running`` flag stuck at 1 (release 1.1), or its ``phase == RUN`` term stuck
+       at 1. In the first BIST after a reset the operation registers then advance in the start
+       and ``ENTER`` cycles, and one write of 0 to sensor 0's macros falls in ``SETTLE``.
+     - none
+     - March element 0 writes 0 to every address next, and after the last group the enable
+       stays 0, so no read or compare changes. The macro rule against an access in the cycle
+       after ``bist_select`` changes is not in the simulation model.
+     - every run passes with it
+   * - M6
+     - Lost resets: ``high_delay``, ``read_address`` and ``read_enable`` of a window, the second
+       stage of the request and acknowledge synchronizers, and ``decided_current`` of the row
+       aligner.
+     - none
+     - Each loads 0 at the first clock edge in reset, or is read only behind a qualifier that
+       is reset (``landing``, ``read_enable``, the fill states of the register handshake), and
+       every reset is held for at least 160 ns. ``decided_current`` is cleared when the first
+       skew window opens, before any row can complete.
+     - every run passes with it. A scratch case whose first line is decided after the second
+       window opened also passed with ``decided_current`` unreset from six random starts.
+   * - M7
+     - Bit 2 of lane 0's window offset stuck at 0 in its tap select.
+     - none
+     - Lane 0 steers the refills of the window it reads, and its offset is formed from the
+       window's updated next word, so it stays within 0 to 3 while one read a cycle keeps up,
+       below a slope of 2. Where the interface note fixes ``FLAGS.underrun`` (a slope of 3.0
+       over more than 16 paired columns), the offset also passes 16 and the flag is set
+       either way.
+     - every run passes with it. A trace found offsets from 4 to 7 on lane 0 only in the slope
+       3.0 line and in unchecked lines (Runs, Mutants of release 1.2).
+   * - M8
+     - The slot 3 term of ``write_now`` stuck at 1 in sensor 0, so every pixel writes its partly
+       filled word.
+     - none
+     - The last write of each word is the same as before, and a row that ends inside a word
+       writes its partial word either way. The extra writes go to the buffer being filled,
+       which no line reads.
+     - every run passes with it
+   * - M9
+     - ``test_mode`` stuck at 1 in the pclk reset synchronizer, so ``prst_n`` reaches the pclk
+       registers directly.
+     - none
+     - The pclk domain then leaves reset two cycles earlier. The interface note does not fix
+       that cycle, and a request in the first cycle after ``prst_n`` rises may get either
+       outcome. Metastability does not occur in RTL simulation.
+     - every run passes with it
+   * - M10
+     - ``!in_valid`` stuck at 1 in the ring node's ``channel_free``, so a response may start one
+       cycle after ``ring_in_valid`` falls.
+     - none
+     - This differs only for a one-byte packet that arrives while a response waits, because a
+       longer packet keeps ``ring_out_valid`` high in that cycle. The host rule forbids that
+       packet, and the note says that it can be lost or corrupted.
+     - ``test=ring`` (requests at the host rule's limit) passes with it
+   * - M11
+     - ``!acknowledge`` stuck at 1 in the ring node's ``words_done``, so a response starts up
+       to two ``rclk`` cycles before the acknowledge falls.
+     - none
+     - The status is taken when the acknowledge rises. The note fixes no start cycle for a
+       response, and the acknowledge falls before the host can send the four bytes that the
+       next word needs at least.
+     - ``test=ring`` (requests at the host rule's limit) passes with it
