@@ -19,4 +19,7 @@ proc repair_on_routes {rules margin hold_margin bottom_layer top_layer} {
 proc optimizer_settings {} {
     set_opt_config -spend_slack $::spend_slack
     set_signoff_parts -noise_cures $::noise_cures
+    if {$::area_per_power ne ""} {
+        set_opt_config -area_per_power $::area_per_power
+    }
 }

@@ -27,10 +27,14 @@ set_dont_use {
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
 
 # REGISTERS
-# Every register of the RTL keeps its own flop and polarity, so the netlist pairs with the RTL
-# register by register in the equivalence and sign-off checks.
-set_register_policy keep
-set_keep_registers
+# With keep, every register of the RTL keeps its own flop; with free, registers that are constant,
+# equal or complementary from reset on are dropped or joined. Polarity is kept either way, so the
+# netlist pairs with the RTL register by register in the equivalence checks.
+set registers [expr {[info exists ::env(SYNTH_REGISTERS)] ? $::env(SYNTH_REGISTERS) : "keep"}]
+set_register_policy $registers
+if {$registers eq "keep"} {
+    set_keep_registers
+}
 set_design_rules -same_polarity
 
 # DESIGN

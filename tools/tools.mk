@@ -4,6 +4,11 @@ SIM := poppy
 EQUIV := eqcheck
 
 SYNTH_RUN = $(SYNTH) tools/synth.tcl
+# Synthesis maps for area and delay together at high effort, and drops or joins registers that are
+# constant, equal or complementary from reset on (run record Cell, area and power recovery of
+# release 1.2). A trial may set others on make's command line.
+SYNTH_OPTIONS ?= -goal balanced -effort high
+SYNTH_REGISTERS ?= free
 PNR_RUN = $(PNR) -exit
 EQUIV_RUN = bash tools/equiv.sh
 
