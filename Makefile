@@ -35,15 +35,12 @@ MODES := func mbist shift
 	check-flow-fails check-eco-fails ci-flow ci-equiv check-equiv-fails ci-floorplan ci-early clean-flow
 
 # SYNTHESIS
-# Options of the synthesis run, for a trial in a build folder of its own
-SYNTH_OPTIONS ?=
-
 synth:
 	@$(STAGE) synth --log $(BUILD)/logs/synth.log \
 		--in $(RTL) $(SDC) tools/synth.tcl tools/tools.mk \
 		--out $(BUILD)/synth.v \
 		-- SYNTH_DIR=$(BUILD) SYNTH_THREADS=$(THREADS) SYNTH_TOP=stw SYNTH_SDC=constraints/func.sdc \
-		SYNTH_FILES=\"$(RTL)\" SYNTH_OPTIONS=\"$(SYNTH_OPTIONS)\" $(SYNTH_RUN)
+		SYNTH_FILES=\"$(RTL)\" SYNTH_OPTIONS=\"$(SYNTH_OPTIONS)\" SYNTH_REGISTERS=$(SYNTH_REGISTERS) $(SYNTH_RUN)
 
 # FLOORPLAN
 floorplan: synth

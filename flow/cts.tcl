@@ -17,7 +17,7 @@ source flow/clock_regions.tcl
 # its own registers, so the leaves spread as the registers do. The skew bound stops the builder
 # from spending skew on timing.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-    -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew
+    -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew {*}$clock_tree_options
 set_propagated_clock [all_clocks]
 
 # BALANCE AT GLOBAL ROUTE

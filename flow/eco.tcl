@@ -81,6 +81,12 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         repair_timing -hold -hold_margin $eco_hold_margin
     }
 
+    # Setup is repaired here on the extracted wires with sign-off's scaling, which the routing
+    # stage's own repair lacks, so a path that it left short is mended before the stage ends.
+    if {[eco_worst_slack max slow] < $eco_setup_margin} {
+        repair_timing -setup -setup_margin $eco_setup_margin
+    }
+
     # LEGALISE
     # Only new, resized and moved cells may move.
     set resized 0

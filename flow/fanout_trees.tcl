@@ -91,6 +91,7 @@ proc build_tree {net loads name} {
             set y [expr {$y / [llength $group]}]
             $buffer setLocation [expr {$x - $half_width}] [expr {$y - $half_height}]
             $buffer setPlacementStatus PLACED
+            lappend ::tree_buffers $buffer
             lappend next [list [$buffer findITerm A] 0 $x $y]
             incr count
         }
@@ -121,6 +122,7 @@ foreach net [$block getNets] {
 # REBUILD
 # The inverted loads hang from one inverter at the root.
 set inverter_master [$db findMaster sg13g2_inv_2]
+set ::tree_buffers {}
 set old_cells 0
 set new_cells 0
 set load_count 0
@@ -159,6 +161,9 @@ foreach root $roots {
     }
     incr load_count [llength $loads]
     incr index
+}
+foreach buffer $::tree_buffers {
+    $buffer setDoNotTouch $fanout_tree_keep
 }
 global_connect
 puts "fanout_trees: $index nets with $load_count loads, $old_cells buffers and inverters\

@@ -38,7 +38,7 @@ report_worst_slack -min >> $build/reports/groute_before_repair.rpt
 repair_design -slew_margin $route_repair_margin -cap_margin $route_repair_margin
 repair_timing -setup {*}$setup_repair_options
 if {$power_recovery > 0} {
-    repair_timing -recover_power $power_recovery
+    repair_timing -recover_power $power_recovery -setup_margin $power_recovery_margin
 }
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental

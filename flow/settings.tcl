@@ -37,12 +37,14 @@ set supply_pin_length 20.0
 # PLACEMENT
 set place_density 0.60
 # Timing-driven placement keeps the buffers and sizes of its repair passes up to this overflow
-set place_repair_overflow 1.0
+set place_repair_overflow 0
 # Timed placement and setup repair give slack beyond the target to area and power (1) or keep it (0)
 set spend_slack 0
 # Repair also buffers nets into resets and blocks against neighbours that switch (1), which no limit
 # of sign-off asks for, or leaves them to the limits alone (0)
-set noise_cures 1
+set noise_cures 0
+# Percent of area that 1% of power is worth to placement and repair; empty leaves the tool's price
+set area_per_power {}
 # Options of every setup repair, such as -skip_buffering for repair by sizing alone
 set setup_repair_options {}
 set tie_fanout 8
@@ -50,10 +52,12 @@ set tie_span 200.0
 # Nets of more loads than this (scan enable, the reset behind its test bypass) are built again as
 # trees of at most fanout_tree_size loads a buffer, within fanout_tree_span um at the leaves; 0 keeps
 # the trees of repair. The buffers grow by level from the leaves.
-set fanout_tree_min 0
+set fanout_tree_min 64
 set fanout_tree_size 8
-set fanout_tree_span 150.0
+set fanout_tree_span 300.0
 set fanout_tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+# Later repairs may take the trees' buffers out and size them (0), or keep them (1)
+set fanout_tree_keep 1
 # Delay cells are kept for hold repair after the clock tree.
 set placement_dont_use {sg13g2_dl* sg13g2_sdf* sg13g2_dfrbp* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_*}
 
@@ -62,6 +66,8 @@ set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set clock_root_buffer sg13g2_buf_16
 set clock_cluster_size 8
 set clock_max_skew 0.3
+# Further options of the tree builder, such as the slew its leaves aim at
+set clock_tree_options {-max_slew 0.11}
 set clock_band_min 20.0
 set clock_band_entry 20.0
 set clock_gate_cells sg13g2_*lgcp_*
@@ -90,6 +96,8 @@ set routed_repair_margin 15
 # Share of the paths with slack, in percent, whose cells give it to power and area after setup
 # repair at global route; 0 leaves them
 set power_recovery 0
+# Setup slack, in ns, that power recovery leaves on the global routes for the detailed ones
+set power_recovery_margin 0.0
 
 # ECO
 set eco_slow_cap_scale 1.12
@@ -103,6 +111,8 @@ set eco_free_ports {scan_en test_mode scan_in*}
 set eco_cap_margin 5
 set eco_slew_margin 5
 set eco_hold_margin 0.0
+# Setup slack, in ns, that the ECO stage repairs to where the extracted wires leave less
+set eco_setup_margin 0.05
 set eco_rounds 3
 
 # FINISH

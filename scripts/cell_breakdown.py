@@ -7,6 +7,7 @@ import sys
 # Name patterns of the cells that the flow adds, in the order they are matched
 ADDED = [
     ("tie cells", r"shared_tie_\d+"),
+    ("high-fanout trees", r"fanout_tree_\d+(_inverted)?_(\d+|inverter)"),
     ("port buffers", r"(input|output)\d+"),
     ("load, slew and fanout repair", r"fanout\d+|load_slew\d+|max_cap\d+|max_length\d+|wire\d+"),
     ("setup repair, buffering", r"rebuffer\d+|split\d+"),
@@ -17,7 +18,7 @@ ADDED = [
     ("scan outputs", r"scan_out_gate_\d+"),
     ("ECO patch cells", r"eco_\d+"),
 ]
-REPAIR = {"port buffers", "load, slew and fanout repair", "setup repair, buffering", "setup repair, remapping"}
+REPAIR = {"port buffers", "high-fanout trees", "load, slew and fanout repair", "setup repair, buffering", "setup repair, remapping"}
 SETUP_BUFFERS = "setup repair, buffering"
 SLACK_BINS = [0.25, 0.5, 1.0, 2.0]
 TABLES = ("cell_rise", "cell_fall", "rise_transition", "fall_transition", "rise_constraint", "fall_constraint")

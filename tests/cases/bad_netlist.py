@@ -30,7 +30,12 @@ if kind == "scan":
     found = instance(re.escape("\\" + name))
     block = replace_pin(found.group(0), "SCD", "1'b0")
 elif kind == "reset":
-    found = instance(r"\S+(?= *\(\.Q\(out_valid\)\s*,)")
+    # The flop may sit behind a port buffer.
+    net = "out_valid"
+    buffer = re.search(r"\n *sg13g2_buf_\d+ +\S+ *\(\s*\.A\(([^()]+)\)\s*,\s*\.X\(out_valid\)\);", text)
+    if buffer:
+        net = buffer.group(1).strip()
+    found = instance(r"\S+(?= *\(\.Q\(" + re.escape(net) + r"\)\s*,)")
     block = replace_pin(replace_pin(found.group(0), "CLK", "1'b0"), "RESET_B", "1'b1")
 else:
     sys.exit(f"bad_netlist: unknown fault {kind}")
