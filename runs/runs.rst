@@ -2,7 +2,8 @@ Runs
 ====
 
 Each row is one run of the flow at 6 threads (``eco-capacitance`` at 4, the closure runs at 8),
-with a record of its own beside this file. Setup and hold are the flow's own figures at the slow corner on the last stage
+with a record of its own beside this file. The runs of release 1.2 are in a table of their own
+below. Setup and hold are the flow's own figures at the slow corner on the last stage
 reached, and the sign-off figures (``--only slack,electrical,clocks`` on the routed DEF, every mode
 and corner) follow in brackets where it ran. Overflow is the count of tracks over the adjusted
 capacity after the first global route, all within the raw capacity. Area is the design area of
@@ -42,6 +43,68 @@ above. The runs from ``route-fast-hold`` on are at ``TAPS`` = 6 (5,620 flops,
 37,509 placed cells in the last), the others at the earlier RTL (5,759 to 5,844 flops). Placed
 cell counts for each run are in its record.
 
+Release 1.2
+-----------
+
+These runs build the RTL with the offset from synthesis to GDS, each in a build folder of its own
+(``build/RUN``). ``base`` is the flow as it was at commit a56ed67 (8 threads), ``r12a`` the
+corrected flow of ``flow-timing.rst`` (6 threads), and the ``t_*`` runs are the recovery trials of
+``recovery-1.2.rst`` (4 or 5 threads), each with its own trial settings file. ``t_c10`` has the
+settings that the head takes.
+
+==================  ==============  ===============  ========  ===============  ======  ======  =========
+run                 reached         WNS (ns)         TNS (ns)  hold (ns)        overfl  DRC     cell area
+                                                                                                (um2)
+==================  ==============  ===============  ========  ===============  ======  ======  =========
+base                GDS             +0.653 (0.886)   0         +0.006 (+0.030)  12,050  0       660,598
+r12a                GDS             +0.265 (0.268)   0         +0.003 (+0.027)  14,210  0       662,441
+t_norepair          GDS             +0.076           0         +0.046           13,347  0       664,640
+t_spend             GDS             +0.141           0         +0.035           13,469  0       659,444
+t_recover           routing         -0.22            -0.42     +0.07            14,210  4,454   656,655
+t_sizing            ECO, failed     -0.057                     +0.043           10,801          661,966
+t_trees             ECO, failed     -0.326                     +0.016           13,288          659,638
+t_quiet             ECO, failed     -0.361                     +0.034           13,016          657,219
+t_quiet_norepair    GDS             +0.427           0         +0.013           14,430  0       656,925
+t_quiet_trees       GDS             +0.120           0         +0.021           14,790  0       660,287
+t_qn_speed          GDS             +0.196           0         +0.052           12,769  0       660,766
+t_qn_balhigh        GDS             +0.230           0         +0.027           12,483  0       651,705
+t_bh_qn_sizing      GDS             +0.104           0         +0.024           11,021  0       652,328
+t_bh_qn_spend       GDS             +0.151           0         +0.027           14,798  0       652,478
+t_bh_d70            GDS             +0.704           0         +0.019           14,462  0       653,725
+t_bh_d80            routing, stop                                               15,332  54,481  647,882
+t_bh_trees_keep     GDS             +0.238           0         +0.022           13,962  0       657,805
+t_c1                routing, stop                                               16,580  97,474  653,044
+t_c2                routing, stop                                               16,580  94,016  653,044
+t_c3                routing, stop                                               13,962  50,487  651,936
+t_c4                ECO, failed     -0.048                     +0.017           13,283          655,907
+t_c5                ECO, failed     -0.137                     +0.004           13,962          655,436
+t_c6                ECO, failed     -0.283                     +0.045           14,106          661,726
+t_c7                GDS             +0.167           0         +0.030           13,962  0       657,894
+t_c8                GDS             +0.080           0         +0.007           20,428  0       649,666
+t_c9                ECO, failed     +0.230                     +0.018           20,336          646,814
+t_c10               GDS             +0.083           0         +0.022           17,412  0       646,324
+==================  ==============  ===============  ========  ===============  ======  ======  =========
+
+These rows differ from the table above in three measures:
+
+- Area is the LEF area of the placed standard cells without fill and macros, which is sign-off's
+  ``cell_area_um2``, where the rows above give the design area of cells and macros.
+- Overflow is the total of the final congestion report of global routing in the run's
+  ``logs/route.log`` (the last column of its ``Total`` row), not the count after the first routes
+  of the rows above. The route log's line "Overflow of the first routes" counts in another way
+  and is not used here.
+- Setup and hold are the ECO stage's own view, the worst over every mode at the slow corner for
+  setup and at the fast corner for hold, with sign-off's ``--only slack,electrical,clocks`` figures
+  in brackets for ``base`` and ``r12a`` (``flow-timing.rst``). ``base`` ran before the flow's timing was
+  corrected, and its ECO stage was 233 ps pessimistic on setup against sign-off.
+
+A run that failed in the ECO stage gives that stage's figures after its last round, and the cell
+area of the routing stage. Its TNS was not read, and the routing stage left no DRC marker. A run
+marked "routing, stop" was stopped in detailed routing with the marker count given, and its area
+is that of the clock-tree stage. ``t_recover`` gives the routing stage's own timing and marker
+count, and its ECO stage stopped when the extraction refused 304 layout faults. The placed cells
+and power of each run are in ``recovery-1.2.rst``.
+
 Records
 -------
 
@@ -75,5 +138,14 @@ Records
 - ``signoff-first.rst``: the first whole sign-off, on the layout before the ECO
 - ``signoff-eco.rst``: the whole sign-off of the layout after the ECO
 - ``bench-faults.rst``: the RTL faults that the testbench found, and their fixes
+- ``breakdown-1.1.rst``: where the cells and power of release 1.1 came from, the setup-repair
+  buffers against sign-off's slack, and the basis of the release 1.2 goals
+- ``flow-timing.rst``: the flow made to time as sign-off times (cell Liberty, SRAM Liberty, via
+  resistance), ``make flow-timing`` and ``make timing-correlation`` on ``r12a``, and the causes of
+  the differences left
+- ``recovery-1.2.rst``: the trials that recovered cells, area and power for release 1.2, and the
+  settings that the head takes from them
+- ``mutants-1.2.rst``: four mutant draws on the RTL with the offset, their survivors and the new
+  cases
 
 ``route-final.png`` is the routed layout of the last run.
