@@ -11,9 +11,11 @@ The ports, the registers and every outcome at them are defined in the Arjuno-STW
 note, and the sizes and budgets are derived in the Arjuno-STW specification.
 
 Release 1.1 adds a dark-level offset per sensor (``OFFSET``), made as an ECO on the routed
-database of release 1.0, and is signed off in the same way (``runs/eco-1.1.rst``). Its views come
-from ``make eco-handoff``. Where release 1.1 differs from release 1.0 below, the text says so; the
-figures without a release are those of release 1.0.
+database of release 1.0, and is signed off in the same way (Runs, Release 1.1 ECO). Its views come
+from ``make eco-handoff``. Release 1.2 has the function of release 1.1, built full-layer from the
+RTL with the offset, and its views come from ``make handoff`` on the release layout. Where a
+release differs from release 1.0 below, the text says so. Figures without a release are those of
+release 1.0, and the sign-off figures of release 1.2 are in the Arjuno-STW release note.
 
 The block is signed off. The whole sign-off of the closed layout (run ``closure-d``) gives
 SIGNOFF PASS in every mode and corner, every project check passes on that layout, and nothing is
@@ -32,6 +34,14 @@ TopMetal2 taps per rail, antenna areas, obstructions and a free keep-out), each 
 names every port, and the layout still matches the hashes taken when the views were written.
 The same target then compares the models with the block (see Model against the block) and runs
 the BIST test on the hand-off netlist (see Memory BIST).
+
+The timing models, and the timing of the flat block that they are compared with, read the
+platform's cell Liberty, which sign-off reads, and the kit's SRAM Liberty. The two SRAM copies
+have the same tables, but the platform's writes the output load limit in a form that the layout
+tools read as zero. The views of releases 1.0 and 1.1 were written with the kit's newer cell
+Liberty, which differs from the platform's in 11 cells by up to 4 ps of delay at the slow corner
+(run record Cells and power of release 1.1, Liberty). From release 1.2 on, the models and the
+sign-off of the block read the same cell views.
 
 .. list-table::
    :header-rows: 1
@@ -128,8 +138,8 @@ block's registers, and the skew of the port registers counts against it.
    * - ``sensor_*``
      - ``pclk``
      - 3.0 ns input, 0 ns minimum
-     - 4.275 ns to the port register, through the offset subtractor in release 1.1, whose worst
-       ``sensor_pixel`` path keeps +0.312 ns
+     - 4.275 ns to the port register, through the offset subtractor from release 1.1 on. The
+       worst ``sensor_pixel`` path of release 1.1 keeps +0.312 ns
    * - ``out_*``
      - ``pclk``
      - 3.75 ns output, 0 ns minimum
@@ -364,7 +374,7 @@ and then sets ``CONTROL.enable``. The first line starts at the next period whose
 complete.
 
 Release 1.1 adds ``OFFSET`` at ``0x000B``, the dark level of each sensor, which is written with the
-configuration. A host lets at least 4,160 ``pclk`` cycles (31.2 us) pass between the response to
+configuration, and release 1.2 keeps it. A host lets at least 4,160 ``pclk`` cycles (31.2 us) pass between the response to
 its ``OFFSET`` write and the first byte of its ``enable`` write, because the first line may use a
 staggered sensor's row from one period earlier, and writes ``OFFSET`` again after any reset. In
 release 1.0 the address answers status ``0x03``.
@@ -416,7 +426,7 @@ first group to ``done`` (Runs, BIST power beside the virus run). The host runs i
    * - ``0x000B``
      - ``OFFSET``
      - RW, idle
-     - release 1.1: dark level of sensor *s* (0 to 4,095) in [16s+11:16s], reset 0
+     - from release 1.1: dark level of sensor *s* (0 to 4,095) in [16s+11:16s], reset 0
    * - ``0x0100`` + *p*
      - ``PHASE0``
      - RW, idle
@@ -723,12 +733,37 @@ exactly these lengths.
      -
      - 5,668
 
+Release 1.2 synthesizes the RTL with the offset afresh, and synthesis may drop a register that is
+constant from reset on, or join registers that stay equal or complementary, so the netlist has
+5,647 flops, 21 fewer than release 1.1. The chains are stitched by location as in release 1.0.
+The lengths below are those of the trial layout ``t_c10``, which has the settings of the head (run
+record Cell, area and power recovery of release 1.2). The chain order file of the release layout
+gives its own lengths, and the scan-shift check on its final netlist proves them.
+
+.. list-table:: Release 1.2
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flops
+   * - 0
+     - ``pclk``
+     - 778
+   * - 1 to 6
+     - ``pclk``
+     - 777 each
+   * - 7
+     - ``rclk``
+     - 207
+   * - all
+     -
+     - 5,647
 
 The rules for ``scan_en`` and ``test_mode`` are:
 
 - Both are low in functional use and during BIST.
 - Both are high for shift, with ``pclk`` and ``rclk`` at 40 ns. One load takes 774 shift cycles
-  (781 in release 1.1), about 31 us.
+  (781 in release 1.1, 778 in release 1.2), about 31 us.
 - ``scan_out`` is low whenever ``scan_en`` is low.
 - ``test_mode`` bypasses the reset synchronizers, so the reset ports reach the flops directly.
 - Capture is timed in ``func``, with ``scan_en`` and ``test_mode`` low.
