@@ -7,7 +7,7 @@ pixels of 12 bits, and neighbouring sensors overlap by up to 64 pixels at three
 seams. The block maps each output column to a position on its sensor with a
 cubic per sensor, resamples the sensor row there with a polyphase FIR, and
 feathers the two sensors together inside each seam. It is one flat block in IHP
-SG13G2, clocked by ``pclk`` at 133 MHz, with 14 SRAM macros and about 37,400
+SG13G2, clocked by ``pclk`` at 133 MHz, with 14 SRAM macros and about 35,000
 placed standard cells (the plan said about 31,000, see Cell and area budget). A register ring on a separate 25 MHz clock
 loads the configuration and starts memory BIST.
 
@@ -647,7 +647,7 @@ The design has full scan. Flops are swapped for their scan twins after the
 floorplan and stitched by location after a first placement. There are 8 chains,
 7 in ``pclk`` and 1 in ``rclk``. No chain mixes clocks, so no lockup latch is
 needed, and no chain ends on the first stage of a synchronizer. At 5,620
-flops (6 taps), of which about 200 are in the ring node, the ``pclk`` chains
+flops (6 taps, 5,647 with the offset of release 1.2), of which about 200 are in the ring node, the ``pclk`` chains
 hold about 770 flops each and are balanced to within 5%. One load then takes
 about 31 us at 40 ns. The scan ports are declared in the RTL, and the scan outputs
 are held low by ``scan_en`` outside ``shift``. In ``test_mode`` the reset
@@ -1017,6 +1017,83 @@ restructured and 2 are the synthesized tie cells, which the shared ties replace.
 Release 1.1 places 38,398 cells. Its ECO adds 1,535 cells to the layout of release 1.0: the
 patch's 1,100 (48 ``OFFSET`` flops, the four subtractors and the new read-back and status logic)
 and the buffers and sizes of its repairs. It removes the 535 gates of the old logic cones.
+
+Recovery in release 1.2
+^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.2 builds the RTL with the offset full-layer, and its sign-off configuration sets goals of
+35,000 placed cells, 650,000 um2 of cell area and 55.0 mW in the virus window. Release 1.1 placed
+38,398 cells of 672,337 um2 and drew 55.96 mW. Most of the surplus was setup buffering that timed
+global placement kept from placement estimates, and at least 3,454 of those buffers sat on paths
+with 1 ns or more of sign-off slack (run record Cells and power of release 1.1). The flow now
+differs from release 1.1's in these settings:
+
+- timed global placement keeps none of its own repair,
+- the router's noise cures on nets into resets and blocks are off, because no sign-off limit
+  asks for them,
+- nets of over 64 loads (scan enable, the reset behind its test bypass, the BIST data bit) are
+  built again after placement repair as trees of 8 loads a buffer, and later repair keeps them,
+- synthesis maps balanced at high effort, and may drop or join registers (below),
+- the ECO stage also repairs setup, on the extracted wires with sign-off's scaling,
+- the clock tree's leaves aim at 0.11 ns of slew.
+
+The trial layout ``t_c10`` has these settings. It placed 34,862 cells of 646,324 um2 and drew
+54.54 mW in the virus window (run record Cell, area and power recovery of release 1.2). Its
+breakdown (``scripts/cell_budget.py`` on its final DEF against its synthesis) is:
+
+.. list-table:: Placed cells of ``t_c10``, without fill and macros
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - origin
+     - cells
+     - share
+   * - synthesis, kept through layout (of 28,485 synthesized)
+     - 27,261
+     - 78.2%
+   * - high-fanout trees
+     - 1,851
+     - 5.3%
+   * - load, slew and fanout repair
+     - 1,606
+     - 4.6%
+   * - setup repair
+     - 1,466
+     - 4.2%
+   * - clock trees, trunks and balance buffers
+     - 1,199
+     - 3.4%
+   * - shared scan tie cells
+     - 714
+     - 2.0%
+   * - hold buffers, SRAM inputs included
+     - 625
+     - 1.8%
+   * - port buffers
+     - 121
+     - 0.3%
+   * - scan output gates (8), clock gate copies (7), antenna diodes (4)
+     - 19
+     - 0.1%
+   * - placed
+     - 34,862
+     -
+
+Setup repair fell from 5,132 cells in release 1.0 to 1,466. The high-fanout trees are a line of
+their own here, where release 1.0 counted the buffers of those nets under load and setup repair.
+The power fell with the clock tree and not with the cell count. The clock group drew 7.87 mW in
+``t_c10`` against 8.38 to 8.69 mW in the corrected flow before recovery and the trials measured before it, with the sequential (21.27 mW),
+combinational (8.39 mW) and macro (17.02 mW) groups nearly unchanged. No cell was added or removed
+by hand to meet a goal.
+
+Releases 1.0 and 1.1 kept every register of the RTL as its own flop. From release 1.2 on,
+synthesis may drop a register that is constant from reset on, and join registers that stay equal
+or complementary from reset on, with the polarity of each kept flop unchanged. Every clock gate of
+the RTL stays. The RTL with the offset then synthesizes to 5,647 flops, 21 fewer than release
+1.1, and to 28,499 cells in synthesis's own count (macros included), against 29,347 when every
+register is kept. On the layout of
+such a netlist (trial ``t_c8``, whose synthesis is that of ``t_c10``), sign-off's ``rtl`` and
+``equiv`` checks and the project's two-step equivalence of the final netlist passed.
 
 Timing budget
 -------------
