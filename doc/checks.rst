@@ -72,9 +72,9 @@ script that cannot read its input, or whose tool stops early, fails.
      -
      - skipped
 
-The status column is from ``make -k own-checks`` on the closed layout (run ``closure-d``, the
-layout of the whole sign-off in ``runs/signoff-closure.rst``), with that run's extracted
-parasitics per corner. The hand-off checks (``make check-handoff``: abstract, timing models
+The status column is from ``make -k own-checks`` on the closed layout of release 1.0 (run
+``closure-d``, the layout of the whole sign-off in Runs, Closure: skew in the flow, the new ECO and
+the whole sign-off), with that run's extracted parasitics per corner. The hand-off checks (``make check-handoff``: abstract, timing models
 against the block, BIST on the hand-off netlist) are described in the flow notes.
 
 .. list-table:: Closed layout
@@ -102,21 +102,25 @@ The other checks on the same layout:
 - TM2.bR: 48 TopMetal2 shapes, none wider than 5 um, PASS
 - supply taps: five per rail, none over the keep-out, PASS
 
-On the layout of ``runs/signoff-eco.rst``, before the skew fix, the skew check failed at the slow
+On the layout of the run record Whole sign-off after the ECO, before the skew fix, the skew check failed at the slow
 corner with 0.771 ns (0.502 typical, 0.384 fast). Its earliest arrival was the clock pin of phase
-table 0 and its latest a window register of the north band (``runs/clock-skew-1.rst``).
+table 0 and its latest a window register of the north band (run record Clock skew, attempt 1).
 
 Release 1.1
 ^^^^^^^^^^^
 
-``make eco-own-checks`` runs the same checks on the ECO layout of release 1.1, with the patched
-design's RTL and testbench and the ECO sign-off's parasitics (``runs/eco-1.1.rst``). Every check
+``make eco-own-checks`` ran the same checks on the ECO layout of release 1.1, with the patched
+design's RTL and testbench and the ECO sign-off's parasitics (Runs, Release 1.1 ECO). Every check
 passed: ``pclk`` skew 0.352, 0.222 and 0.174 ns over 5,475 sinks, scan shift through 8 chains of
 5,668 flops, four-state reset on the patched RTL and on ``final.v``, hold share 1.39%, IR at 1.25
 times virus power 0.376% and 0.365%, IR at 1.25 times BIST power 0.331% (worst group), equivalence
-of ``final.v`` against the patched RTL, TM2.bR and the supply taps.
+of ``final.v`` against the patched RTL, TM2.bR and the supply taps. The change of release 1.1 is
+now in the RTL, so its patch and the checks that served only it have left the head.
 
-Release 1.1 adds three checks of its own:
+Other checks
+^^^^^^^^^^^^
+
+These checks run beside the ones above, on a final netlist or on the project's own reports.
 
 .. list-table::
    :header-rows: 1
@@ -126,20 +130,30 @@ Release 1.1 adds three checks of its own:
      - measures
      - bad input
    * - ``released_runs.py`` (``make check-released-runs``)
-     - the 12 runs of the released testbench on the release 1.1 netlist; each must pass, but the
-       ring run, which must fail exactly at its read of ``0x000B``
-     - the release 1.0 netlist, whose ring run passes (``make check-released-runs-fails``)
-   * - ``eco_netlist.py`` and ``eco_tcl.py``
-     - the patch: changed endpoints proved exactly, cones, swept gates
-     - an unknown cell, an undriven net, a loop, a solver that answers unknown, a difference that
-       random patterns miss, and a patch that removes a register
-       (``make check-eco-patch-fails``)
-   * - ``eco_frozen.py``
-     - the ``[frozen]`` exceptions of the ECO configuration against the patch
-     - a configuration with one swept gate missing from the list (``make check-eco-patch-fails``)
+     - every run of the released testbench on a final netlist. Each must pass, unless a functional
+       ECO lists the run with its exact verdict, and a listed difference that does not appear
+       fails as well.
+     - a netlist with one output port inverted, and a listed difference that the netlist does not
+       show (``make check-released-runs-fails``)
+   * - ``cell_breakdown.py``
+     - placed cells by the reason and stage that added them, and sign-off's power by group and
+       unit. It fails on a cell whose origin it cannot tell.
+     - a cell of unknown origin, a garbled component line and a missing DEF
+       (``make check-breakdown-fails``)
 
-The ECO stage ``flow/eco_apply.tcl`` also stops, and keeps no database, on a patch whose new cell
-drives nothing, and ``make check-eco-patch-fails`` shows it.
+The scripts of a functional ECO (netlist comparison, patch, ``[frozen]`` exceptions) and their
+checks on bad inputs are given in the functional ECO note, section Checks.
+
+Comparisons
+^^^^^^^^^^^
+
+``make timing-correlation`` compares the flow's own timing of the final layout (``make
+flow-timing``, each mode and corner in a session of its own) with sign-off's timing tables of the
+same layout. It prints the worst and total slack of each mode, corner and side on both sides, and
+sign-off's 20 worst setup endpoints with the flow's slack beside them, and it lists every figure
+that differs by more than 20 ps. It judges no limit, so it is a comparison and not a check, and it
+fails only when a report is missing or cannot be read. Its result on the corrected
+flow and the causes of the differences are in the run record Flow timing against sign-off.
 
 Running
 -------
