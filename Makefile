@@ -489,6 +489,18 @@ BIST_NETLIST = python3 scripts/bench_netlist.py --test bist --expect '^bist: bus
 check-bist-netlist:
 	SIM_THREADS=$(THREADS) $(BIST_NETLIST) --netlist $(HANDOFF)/stw.v --work $(HANDOFF)/bist
 
+# The abstract against an earlier release's (OLD_ABSTRACT), and once against a copy of itself with
+# one pin moved, which must differ
+.PHONY: compare-abstract check-abstract-fails
+compare-abstract:
+	@test -n "$(OLD_ABSTRACT)" || { echo "FAIL compare-abstract: no OLD_ABSTRACT given"; exit 1; }
+	python3 scripts/compare_abstracts.py $(OLD_ABSTRACT) $(HANDOFF)/stw.lef
+
+check-abstract-fails:
+	sed '0,/RECT /s/RECT \([0-9.]*\)/RECT 1\1/' $(HANDOFF)/stw.lef > $(HANDOFF)/moved_pin.lef
+	! python3 scripts/compare_abstracts.py $(HANDOFF)/stw.lef $(HANDOFF)/moved_pin.lef
+	@echo "check-abstract-fails: a moved pin makes the abstracts differ"
+
 check-handoff-fails:
 	@mkdir -p $(HANDOFF)/logs
 	python3 tests/cases/bad_handoff.py $(HANDOFF) $(HANDOFF)/bad $(BUILD)/floorplan.json
