@@ -736,9 +736,8 @@ exactly these lengths.
 Release 1.2 synthesizes the RTL with the offset afresh, and synthesis may drop a register that is
 constant from reset on, or join registers that stay equal or complementary, so the netlist has
 5,647 flops, 21 fewer than release 1.1. The chains are stitched by location as in release 1.0.
-The lengths below are those of the trial layout ``t_c10``, which has the settings of the head (run
-record Cell, area and power recovery of release 1.2). The chain order file of the release layout
-gives its own lengths, and the scan-shift check on its final netlist proves them.
+The lengths below are those of the release layout, whose scan-shift check passed on its final
+netlist (run record Release 1.2 runs).
 
 .. list-table:: Release 1.2
    :header-rows: 1

@@ -1,6 +1,77 @@
 Arjuno-STW release note
 =======================
 
+Release 1.2
+-----------
+
+Release 1.2 has the function of release 1.1, the dark-level offset per sensor included, built
+full-layer from the RTL with the offset instead of as an ECO. It is commit bae79ac on main. A
+clean checkout of that commit builds and signs off the layout with ``make signoff`` and writes its
+views for the chip with ``make handoff``. Its ``final.def`` has the SHA-256
+``2fd474536ce21bfc4b0cd51a38612858fd53db32fdf709b1d97c85e1e1eae24a``. The runs that released it
+are in the Runs record "Release 1.2 runs". Its abstract has the outline, pins, pin layers, supply
+taps and blocked layers of release 1.1's, so the chip takes it without a change at its top level.
+
+Changes against release 1.1:
+
+- The offset is part of ``rtl/``, the reference model and the generated cases, and the testbench
+  equals its locked copy. ``OFFSET`` at ``0x000B`` behaves as in release 1.1. New case data in
+  ``normal``, ``bist``, ``rows`` and ``skew`` catch five mutants that earlier runs passed (Runs, Mutants of release 1.2).
+- The flow times as sign-off times. Synthesis, every layout stage and every project script read
+  the platform's cell Liberty, the SRAM views are the kit's, and every stage sees the kit's via
+  resistance. ``make flow-timing`` and ``make timing-correlation`` give the flow's timing of the
+  final layout against sign-off's (Runs, Flow timing against sign-off).
+- Fewer cells, less area and less power: timed placement keeps none of its own repair, the
+  router's noise cures are off, the high-fanout trees of scan enable, reset and the BIST data bit
+  are built again after placement repair and kept, synthesis maps balanced at high effort, the
+  ECO stage also repairs setup on the extracted wires, and the clock tree's leaves aim at 0.11 ns
+  of slew (Runs, Cell, area and power recovery of release 1.2).
+- Synthesis drops registers that are constant from reset on and joins those that stay equal or
+  complementary. The netlist has 5,647 flops, and the scan chains hold 778 flops (chain 0), 777
+  (chains 1 to 6) and 207 (chain 7, ``rclk``).
+- The timing models are written with the platform's cell Liberty, which sign-off reads, where
+  those of releases 1.0 and 1.1 used the kit's newer copy.
+- The sign-off configuration sets the release goals of 35,000 placed cells, 650,000 um2 of cell
+  area and 55.0 mW in the virus window.
+- The functional ECO is a generic method on the release database (``make eco-signoff
+  ECO_PATCH=eco/NAME.patch``), and release 1.1's patch and its sign-off configuration have left
+  the head. Release 1.1 is rebuilt from its own commit.
+
+================================  ==========================================================
+figure                            release run (``make signoff`` on a clean checkout)
+================================  ==========================================================
+sign-off verdict                  SIGNOFF PASS, 30 checks
+release goals                     met, 7 of 7 items
+setup, slow corner                +0.180 ns
+hold, fast corner                 +0.017 ns
+pclk skew, slow / typ / fast      0.526 / 0.349 / 0.227 ns (0.6 allowed)
+IR at 1.25 x virus, VDD / VSS     0.366% / 0.364% (2% allowed)
+IR at 1.25 x BIST, worst group    0.359%, on VDD in group 2 (2% allowed)
+power, virus window               54.54 mW (goal 55.0)
+placed cells                      34,862 (goal 35,000, ceiling 62,000)
+cell area                         646,324 um2 (goal 650,000)
+hold buffers                      1.33% of the cell area (under 10%)
+DRC, LVS                          0, clean
+line period, output, latency      2,080, 2,048 and 2,064 cycles
+released runs on ``final.v``      12 of 12 pass
+================================  ==========================================================
+
+The release sign-off (``signoff run signoff/stw.toml --release``) on the same clean checkout gave
+SIGNOFF PASS. The three open rows of ``signoff/pending`` stand under keys of the project's own
+and were listed with it.
+
+Open for release 1.2, beside the points of release 1.0 below:
+
+- The kit's extra DRC rules were not run on the release 1.2 layout.
+- Three mutant survivors need a testbench change, which the locked testbench does not allow: the
+  reset bypass of either synchronizer, which acts only in test mode, and ``out_valid`` without
+  its reset. Rows stored during BIST are checked in sensor 1's channel only.
+- A write of ``OFFSET`` in the middle of a row is not simulated, since the interface note leaves
+  such a line undefined.
+- The flow reads setup up to 127 ps lower than sign-off on endpoints with over 0.5 ns of slack,
+  and agrees within 5 ps where setup binds. No fix was made.
+- The release goals were set from the breakdown of release 1.1 before the recovery trials ran.
+
 Release 1.1
 -----------
 
@@ -27,6 +98,9 @@ Changes against release 1.0:
 - The timing models change at the ``sensor_pixel`` inputs, whose setup now includes the
   subtractor; the worst sensor input path keeps +0.312 ns of the 3.0 ns budget.
 - The scan chains hold 781 flops (chains 0 to 5), 775 (chain 6) and 207 (chain 7, ``rclk``).
+- At the head since release 1.2, the patch, its sign-off configuration and its synthesis
+  constraints are gone, since the change is in the RTL. The ECO targets take a change as
+  ``ECO_PATCH``, and release 1.1 is built only from commit 00bc0e6.
 
 ================================  ==========================================================
 figure                            release 1.1 (ECO layout, ``signoff/stw_offset.toml``)

@@ -50,7 +50,8 @@ These runs build the RTL with the offset from synthesis to GDS, each in a build 
 (``build/RUN``). ``base`` is the flow as it was at commit a56ed67 (8 threads), ``r12a`` the
 corrected flow of ``flow-timing.rst`` (6 threads), and the ``t_*`` runs are the recovery trials of
 ``recovery-1.2.rst`` (4 or 5 threads), each with its own trial settings file. ``t_c10`` has the
-settings that the head takes.
+settings that the head takes, and the release run of ``release-1.2.rst`` rebuilt its ``final.def``
+byte for byte at 4 threads and signed it off whole (setup +0.180 ns, hold +0.017 ns).
 
 ==================  ==============  ===============  ========  ===============  ======  ======  =========
 run                 reached         WNS (ns)         TNS (ns)  hold (ns)        overfl  DRC     cell area
@@ -135,6 +136,8 @@ Records
   ``eco-1.1.png``, the layout with the added cells marked
 - ``release-1.1.rst``: release 1.0 and 1.1 rebuilt and signed off from one clean checkout, the
   release sign-off of 1.1 and its hand-off
+- ``release-1.2.rst``: release 1.2 built and signed off from one clean checkout, its release
+  sign-off, hand-off and abstract against release 1.1's, and the hot spots of its layout
 - ``signoff-first.rst``: the first whole sign-off, on the layout before the ECO
 - ``signoff-eco.rst``: the whole sign-off of the layout after the ECO
 - ``bench-faults.rst``: the RTL faults that the testbench found, and their fixes
