@@ -202,3 +202,8 @@ Limits
 - Every change gets new cells. Spare cells and metal-only changes are not part of the method.
 - New flops are placed only on ungated leaves, so a change whose registers need a clock gate of
   their own needs a new leaf, which the method does not build.
+- From release 1.2 on, synthesis may drop or join registers that are constant, equal or
+  complementary from reset on. The resynthesis of a change uses the same options, so a register
+  that the change makes equal to another may be joined with it and read as a removed register,
+  which the patch then refuses. The method has not yet been run on a database built with these
+  options; its fail checks ran on a database of the earlier register policy.
