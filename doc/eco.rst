@@ -205,5 +205,5 @@ Limits
 - From release 1.2 on, synthesis may drop or join registers that are constant, equal or
   complementary from reset on. The resynthesis of a change uses the same options, so a register
   that the change makes equal to another may be joined with it and read as a removed register,
-  which the patch then refuses. The method has not yet been run on a database built with these
-  options; its fail checks ran on a database of the earlier register policy.
+  which the patch then refuses. The fail checks (``make check-eco-patch-fails``) pass on the
+  release 1.2 database, but no change has yet been made as an ECO on it.
