@@ -102,8 +102,8 @@ SHA-256 of release 1.1 (``1114d30e…91ce``), and release 1.0's under it that of
 CI
 --
 
-``bash .ci/run`` in a clean clone of 9114864 with an empty ``HOME`` gave ``ci: 5 passed, 0
-failed`` in 10 min.
+``bash .ci/run`` in a clean clone with an empty ``HOME`` gave ``ci: 5 passed, 0 failed`` in 10 min,
+once at 9114864 and once at a5af60d, the commit of this record.
 
 Not run
 -------
