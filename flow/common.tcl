@@ -48,15 +48,12 @@ proc read_libraries {} {
     }
 }
 
-# The platform's wire values give each via from Via1 to Via4 2 ohm, a tenth of the kit's LEF,
-# which sign-off extracts with. Every cut layer gets its LEF value back, in the estimates and in the
-# database that extraction reads.
-proc set_wire_values {} {
-    source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+# The resistance of each cut layer in the kit's technology LEF, in ohms, by layer name
+proc lef_cut_resistance {} {
     set tech [ord::get_db_tech]
     set in [open $::tech_lef]
     set layer ""
-    set restored 0
+    set cuts [dict create]
     foreach line [split [read $in] \n] {
         if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
             set layer $name
@@ -64,17 +61,71 @@ proc set_wire_values {} {
             set layer ""
         } elseif {$layer ne "" && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
             set cut [$tech findLayer $layer]
-            if {$cut ne "NULL" && [$cut getType] eq "CUT" && $layer ne "Cont"} {
-                set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
-                $cut setResistance $ohms
-                incr restored
+            if {$cut ne "NULL" && [$cut getType] eq "CUT"} {
+                dict set cuts $layer $ohms
             }
         }
     }
     close $in
-    if {$restored < 6} {
-        error "found the resistance of only $restored cut layers in $::tech_lef"
+    if {[dict size $cuts] < 6} {
+        error "found the resistance of only [dict size $cuts] cut layers in $::tech_lef"
     }
+    return $cuts
+}
+
+# The platform's wire values give each via from Via1 to Via4 2 ohm, a tenth of the kit's LEF,
+# which sign-off extracts with. Every cut layer above the contacts gets its LEF value back, in the
+# estimates and in the database that extraction reads.
+proc set_wire_values {} {
+    source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+    dict for {layer ohms} [lef_cut_resistance] {
+        if {$layer eq "Cont"} continue
+        set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+}
+
+# The capacitance unit of a written SPEF scaled in place, as sign-off scales its own for maximum
+# and minimum RC
+proc scale_spef_capacitance {path scale} {
+    set in [open $path]
+    set text [read $in]
+    close $in
+    if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" text]} {
+        error "$path has no capacitance unit of 1 PF"
+    }
+    set out [open $path w]
+    puts -nonewline $out $text
+    close $out
+}
+
+# Each load behind the buffers and inverters of a net, with its polarity (flipped by each inverter)
+# and place. The cells and nets of the tree are gathered in tree_cells and tree_nets. A dont_touch
+# cell or a port buffer is a load, since sign-off asks for a buffer at each port that switches.
+proc tree_loads {net polarity} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^sg13g2_(buf|inv)_\d+$} $master] && ![$inst isDoNotTouch] && ![string match input* [$inst getName]]} {
+            set output [[$inst getFirstOutput] getNet]
+            if {$output eq "NULL"} continue
+            lappend ::tree_cells $inst
+            lappend ::tree_nets $output
+            set output_polarity [expr {[string match sg13g2_inv_* $master] ? !$polarity : $polarity}]
+            lappend loads {*}[tree_loads $output $output_polarity]
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            set box [$inst getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        lappend loads [list $iterm $polarity $x $y]
+    }
+    return $loads
 }
 
 # A constraint that matches nothing is an error here, not a warning.

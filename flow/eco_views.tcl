@@ -1,30 +1,11 @@
 set eco_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set eco_spef $build/reports/eco_extracted.spef
 
-# The platform's wire values write 2 ohm into the database for each via from Via1 to Via4, a
-# tenth of the kit's LEF and of what sign-off extracts with. Extraction takes its via resistance
-# from the database, so every cut layer gets its LEF value back before each extraction.
+# Extraction takes its via resistance from the database, so every cut layer, the contacts too,
+# gets its LEF value, which sign-off extracts with, before each extraction.
 proc restore_cut_resistance {} {
-    set tech [ord::get_db_tech]
-    set in [open $::tech_lef]
-    set layer ""
-    set restored 0
-    foreach line [split [read $in] \n] {
-        if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
-            set layer $name
-        } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
-            set layer ""
-        } elseif {$layer ne "" && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
-            set cut [$tech findLayer $layer]
-            if {$cut ne "NULL" && [$cut getType] eq "CUT"} {
-                $cut setResistance $ohms
-                incr restored
-            }
-        }
-    }
-    close $in
-    if {$restored < 5} {
-        error "found the resistance of only $restored cut layers in $::tech_lef"
+    dict for {layer ohms} [lef_cut_resistance] {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
     }
 }
 

@@ -6,37 +6,6 @@ proc buffer_or_inverter {inst} {
     return [regexp {^sg13g2_(buf|inv)_\d+$} [[$inst getMaster] getName]]
 }
 
-# Each load behind the buffers and inverters of a net, with its polarity and place. The cells and
-# nets of the tree are gathered in tree_cells and tree_nets.
-proc tree_loads {net inverted} {
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        # Port buffers stay: sign-off asks for one at each port that switches.
-        if {[buffer_or_inverter $inst] && ![$inst isDoNotTouch] && ![string match input* [$inst getName]]} {
-            set output [[$inst getFirstOutput] getNet]
-            if {$output eq "NULL"} continue
-            if {[llength [$output getBTerms]]} {
-                return -code error "port"
-            }
-            lappend ::tree_cells $inst
-            lappend ::tree_nets $output
-            set output_inverted [expr {[string match sg13g2_inv_* [[$inst getMaster] getName]] ? !$inverted : $inverted}]
-            lappend loads {*}[tree_loads $output $output_inverted]
-            continue
-        }
-        lassign [$iterm getAvgXY] found x y
-        if {!$found} {
-            set box [$inst getBBox]
-            set x [expr {([$box xMin] + [$box xMax]) / 2}]
-            set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        }
-        lappend loads [list $iterm $inverted $x $y]
-    }
-    return $loads
-}
-
 proc clock_net {net} {
     foreach iterm [$net getITerms] {
         if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
@@ -114,8 +83,14 @@ foreach net [$block getNets] {
     if {![root_net $net]} continue
     set ::tree_cells {}
     set ::tree_nets {}
-    if {[catch {tree_loads $net 0} loads]} continue
+    set loads [tree_loads $net 0]
     if {[llength $loads] <= $fanout_tree_min} continue
+    # A tree that reaches a port keeps its buffers.
+    set ports 0
+    foreach tree_net $::tree_nets {
+        incr ports [llength [$tree_net getBTerms]]
+    }
+    if {$ports} continue
     lappend roots [list $net $loads $::tree_cells $::tree_nets]
 }
 

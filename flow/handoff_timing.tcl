@@ -30,15 +30,7 @@ if {$spef_dir ne "" && [file exists $spef] && [file size $spef] > 0} {
         fast_* { set scale $eco_fast_cap_scale }
         default { set scale 1 }
     }
-    set in [open $handoff_spef]
-    set text [read $in]
-    close $in
-    if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" text]} {
-        error "$handoff_spef has no capacitance unit of 1 PF"
-    }
-    set written [open $handoff_spef w]
-    puts -nonewline $written $text
-    close $written
+    scale_spef_capacitance $handoff_spef $scale
     puts "handoff: $corner parasitics extracted with $rules, capacitance times $scale"
 }
 read_spef $handoff_spef

@@ -2,33 +2,6 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set tie_masters [dict create 1 [$db findMaster sg13g2_tiehi] 0 [$db findMaster sg13g2_tielo]]
 
-# Each load that a tie cell reaches, through buffers and inverters, with its value
-proc constant_loads {net value} {
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[regexp {^sg13g2_(buf|inv)_} $master]} {
-            set output [[$inst getFirstOutput] getNet]
-            if {$output eq "NULL"} continue
-            set output_value [expr {[string match sg13g2_inv_* $master] ? !$value : $value}]
-            lappend ::tree_cells $inst
-            lappend ::tree_nets $output
-            lappend loads {*}[constant_loads $output $output_value]
-            continue
-        }
-        lassign [$iterm getAvgXY] found x y
-        if {!$found} {
-            set box [$inst getBBox]
-            set x [expr {([$box xMin] + [$box xMax]) / 2}]
-            set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        }
-        lappend loads [list $iterm $value $x $y]
-    }
-    return $loads
-}
-
 # Halves along the longer side, in whole groups, until each holds no more than size loads within
 # span (half perimeter, database units)
 proc group_loads {loads size span} {
@@ -63,7 +36,7 @@ foreach inst [$block getInsts] {
     set value [string match sg13g2_tiehi [[$inst getMaster] getName]]
     set cells_before [llength $::tree_cells]
     set nets_before [llength $::tree_nets]
-    set found [constant_loads $net $value]
+    set found [tree_loads $net $value]
     set ports 0
     foreach tree_net [concat $net [lrange $::tree_nets $nets_before end]] {
         incr ports [llength [$tree_net getBTerms]]

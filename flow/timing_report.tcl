@@ -19,15 +19,7 @@ restore_cut_resistance
 extract_parasitics -ext_model_file $eco_rules
 set spef $build/reports/timing_${mode}_$corner.spef
 write_spef $spef
-set in [open $spef]
-set text [read $in]
-close $in
-if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" text]} {
-    error "$spef has no capacitance unit of 1 PF"
-}
-set scaled [open $spef w]
-puts -nonewline $scaled $text
-close $scaled
+scale_spef_capacitance $spef $scale
 read_spef $spef
 
 # The constraints ask for the mean clock arrival at the registers, which the timer computes on the
