@@ -68,8 +68,8 @@ Open for release 1.2, beside the points of release 1.0 below:
   its reset. Rows stored during BIST are checked in sensor 1's channel only.
 - A write of ``OFFSET`` in the middle of a row is not simulated, since the interface note leaves
   such a line undefined.
-- The flow reads setup up to 127 ps lower than sign-off on endpoints with over 0.5 ns of slack,
-  and agrees within 5 ps where setup binds. No fix was made.
+- The flow reads setup lower than sign-off, by 97 ps on the worst endpoint of the release layout,
+  from the router's extraction. Hold agrees within 5 ps at the fast corner. No fix was made.
 - The release goals were set from the breakdown of release 1.1 before the recovery trials ran.
 
 Release 1.1

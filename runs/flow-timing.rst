@@ -114,3 +114,17 @@ with 1.4 ns of slack, is 55 ps pessimistic. Hold at the fast corner, where
 it binds, agrees within 4 ps, and the flow repairs hold with a margin of 0.05 ns there. Replacing
 the router's extraction or timer would move a step out of the flow's tools for a difference on the
 safe side, so the differences stay, and this record states them.
+
+Release layout
+--------------
+
+The same comparison on the release layout of release 1.2 (``make flow-timing`` on a clean clone
+of b68d29c, whose ``final.def`` equals the release run's, against the release run's sign-off
+tables) found the flow's worst setup 97 ps pessimistic at the slow corner (0.0827 against
+0.1796 ns in ``func`` and ``mbist``), on ``u_store3.read_data[28]``, a long route from the SRAM
+capture registers. With sign-off's SPEF read into the router's timer, that endpoint reads 0.1754
+ns, so the difference is the router's extraction again. ``shift`` agrees within 15 ps at the slow
+corner, hold within 18 ps at the slow corner and 5 ps at the fast corner, where the flow is the
+optimistic one (0.0217 against 0.0168 ns). No fix was made, for the reason above: the flow errs on
+the safe side for setup, and its hold repair keeps 0.05 ns in hand at the fast corner.
+

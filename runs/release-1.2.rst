@@ -99,6 +99,14 @@ SHA-256 of release 1.1 (``1114d30e…91ce``), and release 1.0's under it that of
    pin out_eol differs in direction, use, layer or shape
    FAIL compare_abstracts: 1 differences between build/handoff/stw.lef and build/handoff/moved_pin.lef
 
+Head
+----
+
+At b68d29c, which shares three procedures between the flow scripts, a clean clone rebuilt the
+same ``final.def`` with ``make gds THREADS=4`` in 9.5 min, and ``make flow-timing`` there gave the
+comparison with the release run's sign-off that the run record Flow timing against sign-off
+states under Release layout.
+
 CI
 --
 
