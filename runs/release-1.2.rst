@@ -110,8 +110,8 @@ states under Release layout.
 CI
 --
 
-``bash .ci/run`` in a clean clone with an empty ``HOME`` gave ``ci: 5 passed, 0 failed`` in 10 min,
-once at 9114864 and once at a5af60d, the commit of this record.
+``bash .ci/run`` in a clean clone with an empty ``HOME`` gave ``ci: 5 passed, 0 failed`` in 10 to
+11 min, at 9114864, at a5af60d and at b68d29c, the last commit that changes a build input.
 
 Not run
 -------
