@@ -30,11 +30,11 @@ prove() {
   (cd "$work/$step" && timeout -k 30 $((wall + 120)) eqcheck --config job.yaml > run.log 2>&1) || status=$?
   grep -h "Verdict:" "$work/$step/run.log" || tail -5 "$work/$step/run.log"
   if [ "$status" -eq 1 ]; then
-    echo "equiv: $step step differs after $((SECONDS - start)) s, see $work/$step/run.log"
+    echo "equiv: $step step differs after $((SECONDS - start)) s, see $folder/$step/run.log"
     return 1
   fi
   if [ "$status" -ne 0 ] || ! grep -q "Verdict: EQUIVALENT (exit 0)" "$work/$step/run.log"; then
-    echo "equiv: $step step has no answer (exit $status) after $((SECONDS - start)) s, see $work/$step/run.log"
+    echo "equiv: $step step has no answer (exit $status) after $((SECONDS - start)) s, see $folder/$step/run.log"
     return 1
   fi
   echo "equiv: $step step passes after $((SECONDS - start)) s"
