@@ -105,12 +105,13 @@ took 13 s in all::
 ``make check-equiv-fails`` (with ``-o place``, on a copy of the flow's ``place.v``) took 76 s::
 
    bad_gate: output7031 drives out_eol and is now an inverter
-   equiv: layout step differs after 1 s, see /var/cache/stw/build/equiv_dev/equiv_bad/layout/run.log
-   equiv: rtl step differs after 63 s, see /var/cache/stw/build/equiv_dev/equiv_bad_rtl/rtl/run.log
+   equiv: layout step differs after 1 s, see build/equiv_dev/equiv_bad/layout/run.log
+   equiv: rtl step differs after 63 s, see build/equiv_dev/equiv_bad_rtl/rtl/run.log
    check-equiv-fails: both steps of the equivalence check reject a netlist with one gate changed
 
-The changed buffer shows as ``out_eol`` alone, and the copy on the wrong enable as 20 window 0
-pixel registers. With a budget of 5 s the RTL step ended without an answer and the check failed.
+The script printed the resolved build folder in these two lines, and prints the folder as given
+since release 1.3, so they are shown relative to the project. The changed buffer shows as
+``out_eol`` alone, and the copy on the wrong enable as 20 window 0 pixel registers. With a budget of 5 s the RTL step ended without an answer and the check failed.
 The verdict lines of these runs are kept in ``tools/logs/equiv.txt``.
 
 Not covered

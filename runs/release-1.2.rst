@@ -89,10 +89,12 @@ at the typical corner), and memory BIST on the hand-off netlist::
 Release 1.1's abstract was built in the same session from a clean clone of 00bc0e6 with ``make
 eco-gds THREADS=2`` and ``make handoff-abstract`` on its ECO folder. Its ``final.def`` had the
 SHA-256 of release 1.1 (``1114d30e…91ce``), and release 1.0's under it that of release 1.0
-(``ed0c8437…caf4``). ``make compare-abstract`` with that abstract as ``OLD_ABSTRACT``::
+(``ed0c8437…caf4``). ``make compare-abstract`` with that abstract as ``OLD_ABSTRACT`` (the release
+1.1 clone stood beside the project's folder, as ``../rel11``, and the path is shown relative to
+the project)::
 
    compare_abstracts: 125 pins on Metal2, Metal3, TopMetal2; supply taps VDD 5 on TopMetal2, VSS 5 on TopMetal2; blocked Metal1, Metal2, Metal3, Metal4, Metal5, TopMetal1, TopMetal2
-   PASS compare_abstracts: build/handoff/stw.lef has the outline, pins, pin layers, supply taps and blocked layers of /work/rel11/build/handoff_1.1/stw.lef
+   PASS compare_abstracts: build/handoff/stw.lef has the outline, pins, pin layers, supply taps and blocked layers of ../rel11/build/handoff_1.1/stw.lef
 
 ``make check-abstract-fails`` showed the comparison failing on a copy with one pin moved::
 
