@@ -95,3 +95,26 @@ max = 650000
 [[goal]]
 figure = "power_mw"
 max = 55.0
+
+# FAULTS
+# The mutant draws placed nothing in the offset subtraction and clamp, and the reset bypass kept
+# survivors.
+[[fault]]
+patch = "tests/faults/clamp_removed.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/offset_crossed.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/subtract_off_by_one.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/offset_write_swapped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/reset_bypass_inverted.patch"
+fails = "bench"
