@@ -14,6 +14,13 @@ proc repair_on_routes {rules margin hold_margin bottom_layer top_layer} {
         -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
 }
 
+# HOLD REPAIR AT THE ENDS THAT MISS
+# Plain hold repair also pads every end that meets the margin narrowly, which on the release 1.2
+# routes took 182 buffers where the ends that missed needed 4.
+proc repair_hold_misses {margin} {
+    repair_timing -hold -hold_margin $margin -hold_missed_only
+}
+
 # OPTIMIZER SETTINGS
 # Kept in the design, and set again by each stage after it reads its database
 proc optimizer_settings {} {
