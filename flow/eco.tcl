@@ -70,15 +70,14 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     set placed [cell_state]
 
     # REPAIR
-    # Load and slew are repaired in func with the free ports unheld. Hold repair runs only where an
-    # end misses the margin, because at any margin of zero or more it also pads ends that meet hold
-    # by a few picoseconds.
+    # Load and slew are repaired in func with the free ports unheld. Hold is repaired only at the
+    # ends that miss the margin, because plain repair pads every end that meets it narrowly too.
     global_route -start_incremental
     unset_case_analysis $free_ports
     repair_design -cap_margin $eco_cap_margin -slew_margin $eco_slew_margin
     set_case_analysis 0 $free_ports
     if {[eco_worst_slack min fast] < $eco_hold_margin} {
-        repair_timing -hold -hold_margin $eco_hold_margin
+        repair_hold_misses $eco_hold_margin
     }
 
     # Setup is repaired here on the extracted wires with sign-off's scaling, which the routing

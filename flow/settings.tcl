@@ -110,7 +110,9 @@ set eco_free_ports {scan_en test_mode scan_in*}
 # sign-off's (run record ECO correlation with sign-off, Margins)
 set eco_cap_margin 5
 set eco_slew_margin 5
-set eco_hold_margin 0.0
+# Hold slack kept at the fast corner on the extracted wires. The passes after the clock tree keep
+# fast_hold_margin on placement estimates only, and routing took up to 86 ps of it at SRAM data pins.
+set eco_hold_margin 0.05
 # Setup slack, in ns, that the ECO stage repairs to where the extracted wires leave less
 set eco_setup_margin 0.05
 set eco_rounds 3
