@@ -155,5 +155,7 @@ Open points
   layout. The 1.5 ps was not chased.
 - The ECO check's hold branch was not driven to fail on a bad input. The overload case stops on
   the port's load and setup.
+- ``flow/eco_repair.tcl`` runs the same ECO stage on a functional ECO's routes, so it now keeps
+  0.05 ns of hold too. No functional ECO was run with the change.
 - The fast passes after the tree still work on placement estimates, which read the SRAM input
   nets heavier than extraction. The ECO stage now has to mend what routing takes from them.
