@@ -823,3 +823,32 @@ check-released-runs-fails:
 	grep "^  +test=ring: BENCH PASS (expected BENCH FAIL" $(RELEASED_FAILS)/logs/listed.log
 	grep "FAIL released_runs: 1 of 1 runs differ" $(RELEASED_FAILS)/logs/listed.log
 	@echo "check-released-runs-fails: the check rejects an inverted output port and a listed difference that is not there"
+
+# SPEED STUDY
+# The layout under BUILD timed at faster pclk periods with the parasitics of its sign-off run, in
+# func and mbist, setup at the slow corner and hold at the fast one. The 7.5 ns period is the
+# control, which must meet sign-off's figures. The layout is read as it stands and nothing is built.
+SPEED ?= build/speed
+SPEED_SIGNOFF ?= $(SIGNOFF_RUN)
+SPEED_SPEF_DIR ?= $(SPEED_SIGNOFF)/parasitics
+SPEED_PERIODS := 7.5 6.667 6.25
+SPEED_MODES := func mbist
+SPEED_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+.PHONY: speed-study
+
+speed-study:
+	@for file in $(BUILD)/final.def $(BUILD)/final.v $(SPEED_SIGNOFF)/report.json \
+		$(foreach corner,$(SPEED_CORNERS),$(SPEED_SPEF_DIR)/$(corner).spef); do \
+		test -s $$file || { echo "FAIL speed-study: $$file is missing"; exit 1; }; \
+	done
+	@mkdir -p $(SPEED)/logs
+	@rm -f $(SPEED)/*.tsv $(SPEED)/*.rpt $(SPEED)/summary.txt
+	@for mode in $(SPEED_MODES); do for corner in $(SPEED_CORNERS); do \
+		FLOW_BUILD=$(SPEED) SPEED_WORK=$(SPEED) SPEED_MODE=$$mode SPEED_CORNER=$$corner \
+		SPEED_PERIODS="$(SPEED_PERIODS)" SPEED_LAYOUT=$(BUILD)/final.def SPEED_SPEF=$(SPEED_SPEF_DIR)/$$corner.spef \
+		openroad -exit scripts/speed_study.tcl > $(SPEED)/logs/$${mode}_$$corner.log 2>&1 \
+		|| { echo "FAIL speed-study: $$mode $$corner stopped, see $(SPEED)/logs/$${mode}_$$corner.log"; exit 1; }; \
+		grep "^speed_study:" $(SPEED)/logs/$${mode}_$$corner.log; \
+	done; done
+	python3 scripts/speed_study.py --work $(SPEED) --netlist $(BUILD)/final.v --layout $(BUILD)/final.def \
+		--signoff $(SPEED_SIGNOFF)/report.json --modes $(SPEED_MODES) --periods $(SPEED_PERIODS) --control 7.5
