@@ -208,8 +208,16 @@ check-eco-fails: eco
 	grep -q "eco: still failing after [0-9]* rounds" $(BUILD)/logs/eco_overload.log
 	grep -q "^  out_eol (.* capacitance " $(BUILD)/logs/eco_overload.log
 	test ! -e $(BUILD)/eco_overload/eco.odb
+	rm -rf $(BUILD)/eco_hold_miss
+	mkdir -p $(BUILD)/eco_hold_miss
+	cp $(BUILD)/route.odb $(BUILD)/floorplan_plan.tcl $(BUILD)/eco_hold_miss/
+	! FLOW_BUILD=$(BUILD)/eco_hold_miss FLOW_ECO_SDC=tests/cases/eco_hold_miss.sdc $(PNR_RUN) flow/eco.tcl \
+		> $(BUILD)/logs/eco_hold_miss.log 2>&1
+	grep -q "eco: still failing after [0-9]* rounds" $(BUILD)/logs/eco_hold_miss.log
+	grep -q "^  hold -[0-9.]* ns in func at the fast corner" $(BUILD)/logs/eco_hold_miss.log
+	test ! -e $(BUILD)/eco_hold_miss/eco.odb
 	@echo "check-eco-fails: the load check rejects a routed layout with one output overloaded, and the ECO"
-	@echo "check-eco-fails: stage stops unsaved on a port load that no repair can meet"
+	@echo "check-eco-fails: stage stops unsaved on a port load or a hold time that no repair can meet"
 
 # The cell breakdown on a layout with a cell of unknown origin, a garbled component line and a
 # missing DEF
