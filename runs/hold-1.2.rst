@@ -153,8 +153,10 @@ Open points
   about 0.035 ns.
 - In ``shift`` the ECO stage reads 0.0522 ns where ``make flow-timing`` reads 0.0537 ns on the same
   layout. The 1.5 ps was not chased.
-- The ECO check's hold branch was not driven to fail on a bad input. The overload case stops on
-  the port's load and setup.
+- The ECO check's hold branch is driven to fail by ``make check-eco-fails``, whose new case asks
+  for 6 ns of hold at ``out_eol`` (``tests/cases/eco_hold_miss.sdc``). On ``build/hold13`` the stage
+  stopped unsaved after three rounds with ``hold -4.04742 ns in func at the fast corner`` (and the
+  same in ``mbist`` and ``shift``), and the whole target passed in 5 min 10 s at two threads.
 - ``flow/eco_repair.tcl`` runs the same ECO stage on a functional ECO's routes, so it now keeps
   0.05 ns of hold too. No functional ECO was run with the change.
 - The fast passes after the tree still work on placement estimates, which read the SRAM input
