@@ -597,6 +597,18 @@ drc-extra: gds
 	grep -q "^extra_rules = true$$" $(DRC_EXTRA)/stw_extra.toml
 	signoff run $(DRC_EXTRA)/stw_extra.toml -D layout=$(BUILD) --only drc -j $(THREADS) --out build/signoff/extra
 
+# The kit's density rules are not in the sign-off configuration either. The block has filler cells
+# but no metal fill, so its minimum densities are met only once the chip is filled. This variant
+# turns the rules on for the drc check alone.
+DRC_DENSITY := build/drc_density
+.PHONY: drc-density
+
+drc-density: gds
+	@mkdir -p $(DRC_DENSITY)
+	sed -e '/^\[decks\]$$/a density = true' signoff/stw.toml > $(DRC_DENSITY)/stw_density.toml
+	grep -q "^density = true$$" $(DRC_DENSITY)/stw_density.toml
+	signoff run $(DRC_DENSITY)/stw_density.toml -D layout=$(BUILD) --only drc -j $(THREADS) --out build/signoff/density
+
 # FUNCTIONAL ECO
 # A functional change made as an ECO on the routed release database of BUILD. The change is a
 # patch of the RTL, model and testbench under eco/ (ECO_PATCH), applied to a copy, and it is signed
