@@ -49,7 +49,8 @@
       "+test=disable",
       "+test=preset",
       "+test=rreset",
-      "+test=resets"
+      "+test=resets",
+      "+test=bist_channels"
     ]
   },
   "spec": "doc/spec.rst",

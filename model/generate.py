@@ -625,6 +625,33 @@ def case_bist(taps):
     return case
 
 
+def case_bist_channels(taps):
+    """The bist case's check of rows stored while BIST is busy, for sensors 0, 2 and 3."""
+    case = Case("bist_channels", taps)
+    tables = [interpolating_table(taps, 0), interpolating_table(taps, 1)]
+    scan_line = 0
+    for phase, sensor in enumerate((0, 2, 3)):
+        # rows while BIST starts and runs: none of them may be used
+        segment = case.segment(enabled=False, rows_valid=False, invalidate=True)
+        for p in range(2):
+            period(segment, p * PERIOD, scan_rows(scan_line, case.config.stagger))
+            scan_line += 1
+        case.access(2 * phase, True, 0x0008, 1)
+        case.event("bist_end")
+        case.access(2 * phase + 1, False, 0x0009)
+
+        # The sensor alone is staggered, so that the first line after BIST
+        # would take its row of the last period that started while BIST ran.
+        case.written.tables = [[0] * 64, [0] * 64]
+        case.config.tables = tables
+        case.config.stagger = 1 << sensor
+        segment = case.segment()
+        for p in range(2):
+            period(segment, p * PERIOD, scan_rows(scan_line, case.config.stagger))
+            scan_line += 1
+    return case
+
+
 def near_offsets(rng, offsets):
     """Noise with pixels just below, at and above each sensor's offset, and both ends of the range."""
     rows = []
@@ -725,7 +752,8 @@ def case_offset(taps):
     return case
 
 
-CASES = [case_normal, case_workload, case_seams, case_slopes, case_skew, case_rows, case_bist, case_offset]
+CASES = [case_normal, case_workload, case_seams, case_slopes, case_skew, case_rows, case_bist, case_offset,
+         case_bist_channels]
 
 
 def main():

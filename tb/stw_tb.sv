@@ -944,6 +944,32 @@ module stw_tb;
     stream(3);
   endtask
 
+  // Sensors 0, 2 and 3 in turn, as the bist run does for sensor 1. Rows run
+  // across a BIST start, and after BIST the sensor alone is staggered, so its
+  // row of the last period that started while BIST ran would complete the
+  // first line.
+  task automatic run_bist_channels();
+    load_case("bist_channels");
+    for (int segment = 0; segment < int'(case_counts[4]); segment += 2) begin
+      configure(segment);
+      playing = 1'b1;
+      fork
+        play(segment);
+      join_none
+      wait_cycles(300);
+      run_accesses(segment);
+      time_bist();
+      wait (!playing);
+      check_segment(segment);
+      run_accesses(segment + 1);
+
+      configure(segment + 1);
+      set_enable(1'b1, DONE);
+      stream(segment + 1);
+      set_enable(1'b0, DONE);
+    end
+  endtask
+
   // Segments 1 to 6 change the offsets alone. Segment 7 takes the all-ones
   // read-back as its set-up. Segment 8 is enabled and disabled by the case's
   // accesses, so that the register model sees the engine busy.
@@ -1023,6 +1049,7 @@ module stw_tb;
       "skew":     run_skew();
       "rows":     run_rows();
       "bist":     run_bist();
+      "bist_channels": run_bist_channels();
       "offset":   run_offset();
       "seams_offset": begin
         run_seams();
