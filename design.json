@@ -50,6 +50,7 @@
       "+test=preset",
       "+test=rreset",
       "+test=resets",
+      "+test=bypass",
       "+test=bist_channels"
     ]
   },

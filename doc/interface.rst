@@ -472,9 +472,17 @@ periods), which clears every synchronizer into the other domain.
   it was given. Its response is not sent. After the reset, the node ignores
   ``ring_in`` (and passes nothing through) until it has seen
   ``ring_in_valid`` low for one cycle.
+- The outputs take their reset values from the falling edge of their reset
+  port, without a clock edge, and keep them while the port is low:
+  ``out_valid``, ``out_sol``, ``out_eol`` and ``out_pixel`` are zero from the
+  fall of ``prst_n``, and ``ring_out_valid`` and ``ring_out`` from the fall of
+  ``rrst_n``. A beat or ring byte in progress is cut within 1 ns.
 - With both resets together, the block returns to its reset state.
 - No port accepts a transfer while the logic behind it is in reset: the
   sensor inputs during a pclk reset, and ``ring_in`` during a ring reset.
+- The pclk domain leaves reset two ``pclk`` cycles after ``prst_n`` rises.
+  The sensor inputs are first sampled at the third rising edge of ``pclk``
+  after the release.
 - The ring node leaves reset two ``rclk`` cycles after ``rrst_n`` rises.
   A packet whose first byte comes before the node has then seen
   ``ring_in_valid`` low is ignored whole and gets no response. The next
@@ -484,10 +492,31 @@ periods), which clears every synchronizer into the other domain.
   answered with ``0x02``. One that crosses later is carried out normally, so a
   request sent in the first cycle after ``prst_n`` rises gets either outcome.
 
+Test mode
+^^^^^^^^^
+
+With ``test_mode`` high, each reset port drives the registers of its domain
+directly and its synchronizer is bypassed. Assertion and everything that a
+reset clears are as above, and the pclk-domain reset still reaches the ring
+node through its synchronizer. Only the release differs, because a domain
+leaves reset as its port rises, two cycles earlier than in functional use:
+
+- The sensor inputs are first sampled at the first rising edge of ``pclk``
+  after ``prst_n`` rises.
+- The ring node samples ``ring_in_valid`` from the first rising edge of
+  ``rclk`` after ``rrst_n`` rises. A packet whose first byte comes on that
+  edge is ignored whole, and one whose first byte comes on the second edge is
+  handled normally.
+
+Nothing times the release in test mode, so the port must rise between two
+edges of its clock and meet the recovery time of the domain's registers.
+
 Scan and test
 -------------
 
 ``scan_en`` and ``test_mode`` are low in functional use. In shift mode both
 are high, and each of the eight chains shifts from ``scan_in[n]`` to
-``scan_out[n]``. The chains are stitched during layout, so their order and
-length are given in the layout records, not here.
+``scan_out[n]``. With ``test_mode`` high and ``scan_en`` low the block works
+as in functional use, apart from the reset release (Resets, Test mode). The
+chains are stitched during layout, so their order and length are given in the
+layout records, not here.

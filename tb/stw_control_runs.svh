@@ -1080,3 +1080,150 @@
     wait (playing_segment < 0);
     check_segment(0);
   endtask
+
+  // TEST MODE
+  // The release probe starts rows on the first four pclk edges after prst_n
+  // rises. Only edge 3 on is sampled in functional use, so sensors 0 and 1 lose
+  // their starts of line and their later pixels are long. Test mode samples
+  // from edge 1.
+  localparam logic [63:0] PROBE_FLAGS = 64'h33C00;       // short 2, 3, long and missing 0, 1
+  localparam logic [63:0] PROBE_FLAGS_TEST = 64'h00F00;  // short 0 to 3
+
+  // prst_n falls in a beat of the first line and stays low through two requests
+  // and a passing packet.
+  task automatic bypass_prst(input bit test);
+    string label;
+
+    label = test ? "prst_n in test mode" : "prst_n in functional mode";
+    configure(0);
+    start_play();
+    wait_until(segment_base[0] + 2200);
+    check_write(label, CONTROL, 64'h1, DONE);
+    line_queue.push_back(0);
+    wait_until(line_start(0) + 200);
+
+    @(posedge pclk);
+    #1ns;
+    if (out_valid !== 1'b1)
+      fail($sformatf("%s: out_valid %b as prst_n falls, the run needs a beat", label, out_valid));
+    prst_n = 1'b0;
+    stop_sensors();
+    flush_lines();
+    check_packet(label, read_packet(STAGGER), IN_RESET);
+    check_write(label, STAGGER, 64'h3, IN_RESET);
+    host.pass_through({8'h52, random_bytes(6)});
+
+    @(negedge pclk);
+    probe_first = cycle + 2;
+    wait_until(probe_first - 1);
+    prst_n = 1'b1;
+    wait_until(probe_first + 2046 + 20);
+    probe_first = -1;
+    if (lines_aborted != 1 + test)
+      fail($sformatf("%s: %0d lines cut in the run, expected %0d", label, lines_aborted, 1 + test));
+    check_reset_state(label, test ? PROBE_FLAGS_TEST : PROBE_FLAGS, 1'b0);
+    check_write(label, FLAGS, 64'hFFFFF, DONE);
+  endtask
+
+  // A read whose first byte is sampled on the given rclk edge after rrst_n rises
+  task automatic ring_release_case(input bit test, input int edge_number, input bit answered);
+    string label;
+
+    label = $sformatf("rrst_n in functional mode, first byte on edge %0d", edge_number);
+    if (test)
+      label = $sformatf("rrst_n in test mode, first byte on edge %0d", edge_number);
+    host.idle(1);
+    pulse_rrst(1);
+    host.idle(edge_number - 1);
+    if (answered)
+      check_read(label, STAGGER, reset_value(STAGGER));
+    else begin
+      host.send_unanswered(read_packet(STATUS));
+      host.expect_silence(40);
+    end
+    wait_ring_open();
+  endtask
+
+  // rrst_n in a read response while a line runs, then under a passing packet
+  task automatic bypass_rrst(input int reply);
+    byte_queue seen;
+    byte_queue legal;
+    logic [63:0] stagger;
+    int packets;
+    string label;
+
+    label = "rrst_n in test mode in a response";
+    stagger = reset_value(STAGGER);
+    legal = {host.HOST_ADDRESS, host.NODE_ADDRESS, DONE};
+    for (int b = 7; b >= 0; b--)
+      legal.push_back(stagger[8*b +: 8]);
+    host.idle(1);
+    fork
+      host.send(read_packet(STAGGER));
+      pulse_rrst(reply + 4);
+    join
+    host.collect(seen, packets);
+    $display("%s: %0d of %0d response bytes before the reset", label, seen.size(), legal.size());
+    if (packets != 1 || seen.size() == 0 || seen.size() >= legal.size())
+      fail($sformatf("%s: %0d packets, %p, expected one cut response", label, packets, seen));
+    else
+      foreach (seen[i])
+        if (seen[i] !== legal[i])
+          fail($sformatf("%s: response %p, expected a prefix of %p", label, seen, legal));
+    wait_ring_open();
+    check_read(label, CONTROL, 64'h1);
+
+    label = "rrst_n in test mode under a passing packet";
+    host.idle(1);
+    fork
+      pulse_rrst(1);
+      begin
+        host.idle(2);
+        host.send_unanswered({8'h52, random_bytes(7)});
+      end
+    join
+    host.expect_silence(40);
+    wait_ring_open();
+    host.pass_through({8'h52, random_bytes(5)});
+    check_read(label, STATUS, status_word(1'b0, 1'b1) | 64'h2);
+  endtask
+
+  task automatic run_bypass();
+    int span;
+    int reply;
+
+    host.idle(4);
+    load_case("normal");
+    measure_span(read_packet(STAGGER), span, reply);
+
+    // FUNCTIONAL MODE
+    bypass_prst(1'b0);
+    ring_release_case(1'b0, 2, 1'b0);
+    ring_release_case(1'b0, 4, 1'b1);
+
+    // TEST MODE
+    test_mode = 1'b1;
+    bypass_prst(1'b1);
+    ring_release_case(1'b1, 1, 1'b0);
+    ring_release_case(1'b1, 2, 1'b1);
+
+    // LINES AND RING RESETS IN TEST MODE
+    // The probe rows are valid in test mode and would pair with the case's
+    // first rows into a line of their own, so a bare prst_n pulse drops them.
+    prst_n = 1'b0;
+    #160ns;
+    @(negedge pclk);
+    prst_n = 1'b1;
+    repeat (10) @(negedge rclk);
+    configure(0);
+    check_write("lines in test mode", CONTROL, 64'h1, DONE);
+    expect_lines(0);
+    fork
+      play(0);
+    join_none
+    wait (in_line);
+    bypass_rrst(reply);
+    wait_lines(5 * 2080 + 2100);
+    wait (playing_segment < 0);
+    check_segment(0);
+  endtask

@@ -14,7 +14,9 @@
 //   Resets       prst_n and rrst_n are plain variables of this module, driven from
 //                time 0. power_on() runs before every run and arms the monitor.
 //                reset_both() holds both for 200 ns and waits until the ring
-//                node takes requests again.
+//                node takes requests again. test_mode is a plain variable too.
+//   Probe        probe_first = N starts a four-pixel row on edge N + s for each
+//                sensor s, to show the edge from which pclk samples after a reset.
 //   Cases        load_case("normal") reads tests/cases/normal/*.hex. A case is split
 //                into segments 0 to 15, each with its own rows, registers and lines.
 //   Sensors      configure(segment) writes the segment's registers and expects done.
@@ -22,7 +24,8 @@
 //                pixel. Its first row starts at cycle segment_base[segment].
 //                stop_sensors() drops whatever play() still has to send.
 //   Monitor      Checks framing, idle zeros, scan_out and, for queued lines, every
-//                beat, in every pclk cycle from the power-on reset on.
+//                beat, in every pclk cycle from the power-on reset on. The outputs
+//                behind a reset port are checked from 1 ns after every fall.
 //                expect_lines(segment) queues the segment's lines.
 //                wait_lines(limit) waits until every queued line has ended.
 //                flush_lines() forgets queued lines, for a line cut by prst_n.
@@ -121,9 +124,12 @@ module stw_tb;
       drive_sol[s] = 1'b0;
     end
 
+  logic [3:0] probe_valid = '0;                 // release probe, below the sensor driver
+  logic [3:0] probe_sol = '0;
+
   assign sensor_pixel = {drive_pixel[3], drive_pixel[2], drive_pixel[1], drive_pixel[0]};
-  assign sensor_valid = {drive_valid[3], drive_valid[2], drive_valid[1], drive_valid[0]};
-  assign sensor_sol = {drive_sol[3], drive_sol[2], drive_sol[1], drive_sol[0]};
+  assign sensor_valid = {drive_valid[3], drive_valid[2], drive_valid[1], drive_valid[0]} | probe_valid;
+  assign sensor_sol = {drive_sol[3], drive_sol[2], drive_sol[1], drive_sol[0]} | probe_sol;
 
   stw dut (
     .pclk           (pclk),
@@ -479,6 +485,26 @@ module stw_tb;
     end
   end
 
+  // RELEASE PROBE
+  // Rows of four zero pixels, two cycles apart, sensor s starting on edge
+  // probe_first + s. The rows are short and end by the 2,046-cycle rule.
+  int probe_first = -1;
+
+  always @(negedge pclk) begin
+    int offset;
+
+    probe_valid = '0;
+    probe_sol = '0;
+    if (probe_first >= 0)
+      for (int s = 0; s < 4; s++) begin
+        offset = cycle + 1 - probe_first - s;
+        if (offset >= 0 && offset <= 6 && offset % 2 == 0) begin
+          probe_valid[s] = 1'b1;
+          probe_sol[s] = offset == 0;
+        end
+      end
+  end
+
   // OUTPUT MONITOR
   int line_queue[$];                            // indices into case_lines
   bit free_lines = 1'b0;
@@ -652,6 +678,54 @@ module stw_tb;
                        out_valid, out_eol, out_pixel));
     end
   end
+
+  // RESET OUTPUTS
+  // Both resets are asserted asynchronously, so the outputs behind a port are
+  // judged from 1 ns after it falls until it rises, with no clock edge needed.
+  // Each pulse reports its first mismatch only.
+  task automatic check_pixel_reset(input string when, output bit failed);
+    failed = {out_valid, out_sol, out_eol, out_pixel} !== '0;
+    if (failed)
+      fail($sformatf("pixel outputs %s: valid %b sol %b eol %b pixel 0x%06h", when,
+                     out_valid, out_sol, out_eol, out_pixel));
+  endtask
+
+  task automatic check_ring_reset(input string when, output bit failed);
+    failed = {ring_out_valid, ring_out} !== '0;
+    if (failed)
+      fail($sformatf("ring outputs %s: ring_out_valid %b ring_out 0x%02h", when,
+                     ring_out_valid, ring_out));
+  endtask
+
+  always @(negedge prst_n)
+    if ($realtime > 0) begin
+      bit failed;
+
+      failed = 1'b0;
+      #1ns;
+      if (!prst_n)
+        check_pixel_reset("not zero 1 ns after prst_n fell", failed);
+      while (!prst_n && !failed) begin
+        @(negedge pclk or posedge prst_n);
+        if (!prst_n)
+          check_pixel_reset("not zero while prst_n is low", failed);
+      end
+    end
+
+  always @(negedge rrst_n)
+    if ($realtime > 0) begin
+      bit failed;
+
+      failed = 1'b0;
+      #1ns;
+      if (!rrst_n)
+        check_ring_reset("not idle 1 ns after rrst_n fell", failed);
+      while (!rrst_n && !failed) begin
+        @(negedge rclk or posedge rrst_n);
+        if (!rrst_n)
+          check_ring_reset("not idle while rrst_n is low", failed);
+      end
+    end
 
   task automatic expect_lines(input int segment);
     for (int i = 0; i < int'(case_counts[3]); i++)
@@ -1061,6 +1135,7 @@ module stw_tb;
       "preset":   run_preset();
       "rreset":   run_rreset();
       "resets":   run_resets();
+      "bypass":   run_bypass();
       default:    fail($sformatf("unknown run '%s'", test_name));
     endcase
     finish();
