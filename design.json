@@ -44,14 +44,12 @@
       "+test=slopes",
       "+test=skew",
       "+test=rows",
-      "+test=bist",
+      "+test=bist_channels",
       "+test=ring",
       "+test=disable",
       "+test=preset",
       "+test=rreset",
-      "+test=resets",
-      "+test=bypass",
-      "+test=bist_channels"
+      "+test=resets_bypass"
     ]
   },
   "spec": "doc/spec.rst",

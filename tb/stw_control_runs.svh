@@ -1093,8 +1093,10 @@
   // and a passing packet.
   task automatic bypass_prst(input bit test);
     string label;
+    int cut;
 
     label = test ? "prst_n in test mode" : "prst_n in functional mode";
+    cut = lines_aborted;
     configure(0);
     start_play();
     wait_until(segment_base[0] + 2200);
@@ -1119,8 +1121,8 @@
     prst_n = 1'b1;
     wait_until(probe_first + 2046 + 20);
     probe_first = -1;
-    if (lines_aborted != 1 + test)
-      fail($sformatf("%s: %0d lines cut in the run, expected %0d", label, lines_aborted, 1 + test));
+    if (lines_aborted != cut + 1)
+      fail($sformatf("%s: %0d lines cut by the reset", label, lines_aborted - cut));
     check_reset_state(label, test ? PROBE_FLAGS_TEST : PROBE_FLAGS, 1'b0);
     check_write(label, FLAGS, 64'hFFFFF, DONE);
   endtask

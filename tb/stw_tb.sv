@@ -682,7 +682,7 @@ module stw_tb;
   // RESET OUTPUTS
   // Both resets are asserted asynchronously, so the outputs behind a port are
   // judged from 1 ns after it falls until it rises, with no clock edge needed.
-  // Each pulse reports its first mismatch only.
+  // A pulse reports its first mismatch at the fall and its first one after.
   task automatic check_pixel_reset(input string when, output bit failed);
     failed = {out_valid, out_sol, out_eol, out_pixel} !== '0;
     if (failed)
@@ -701,10 +701,10 @@ module stw_tb;
     if ($realtime > 0) begin
       bit failed;
 
-      failed = 1'b0;
       #1ns;
       if (!prst_n)
         check_pixel_reset("not zero 1 ns after prst_n fell", failed);
+      failed = 1'b0;
       while (!prst_n && !failed) begin
         @(negedge pclk or posedge prst_n);
         if (!prst_n)
@@ -716,10 +716,10 @@ module stw_tb;
     if ($realtime > 0) begin
       bit failed;
 
-      failed = 1'b0;
       #1ns;
       if (!rrst_n)
         check_ring_reset("not idle 1 ns after rrst_n fell", failed);
+      failed = 1'b0;
       while (!rrst_n && !failed) begin
         @(negedge rclk or posedge rrst_n);
         if (!rrst_n)
@@ -1123,7 +1123,11 @@ module stw_tb;
       "skew":     run_skew();
       "rows":     run_rows();
       "bist":     run_bist();
-      "bist_channels": run_bist_channels();
+      "bist_channels": begin
+        run_bist();
+        reset_both();
+        run_bist_channels();
+      end
       "offset":   run_offset();
       "seams_offset": begin
         run_seams();
@@ -1136,6 +1140,11 @@ module stw_tb;
       "rreset":   run_rreset();
       "resets":   run_resets();
       "bypass":   run_bypass();
+      "resets_bypass": begin
+        run_resets();
+        reset_both();
+        run_bypass();
+      end
       default:    fail($sformatf("unknown run '%s'", test_name));
     endcase
     finish();
