@@ -118,3 +118,7 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/reset_bypass_inverted.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/faults/reset_bypass_dropped.patch"
+fails = "bench"
