@@ -106,6 +106,39 @@ Both passed 16 of 16 items.
 The inverted bypass is therefore caught only through its functional-mode half and only in the
 ring domain.
 
+With the release 1.3 testbench
+------------------------------
+
+The testbench of release 1.3 (``runs/bench-1.3.rst``) gives the pclk domain a release cycle and
+runs each reset in test mode, in the run ``resets_bypass``. Both weaknesses above are now caught:
+
+- The bypass removed is the sixth fault, ``reset_bypass_dropped``.
+- The pclk synchronizer alone inverted, on a copy of the project at commit 201254f, with
+  ``--only bench -j 4`` (150 s), failed ``resets_bypass`` alone::
+
+     BENCH FAIL resets_bypass: 2 mismatches (0 from the ring host), first: prst_n in functional
+     mode: read of 0x0002 gave 0x0000000000000f00, expected 0x0000000000033c00
+
+  It stays a hand-made case and not a planted fault, since ``reset_bypass_inverted`` covers the
+  same line of the RTL.
+
+``signoff run signoff/stw.toml --only faults -j 4 --out build/signoff/lead_faults`` at commit
+201254f, with the six faults and the release 1.3 testbench::
+
+   PASS  faults       6 of 6 items passed, 562 s
+
+====================  =================================================================
+fault                 first run that fails
+====================  =================================================================
+clamp_removed         ``workload``, line 0 beat 3
+offset_crossed        ``workload``, line 0 beat 1440
+subtract_off_by_one   ``normal``, line 0 beat 0
+offset_write_swapped  ``workload``, line 0 beat 480
+reset_bypass_inverted ``rreset``, a packet answered that must be ignored whole
+reset_bypass_dropped  ``resets_bypass``, ``FLAGS`` after ``prst_n`` in test mode reads
+                      ``0x33C00`` where ``0xF00`` is due
+====================  =================================================================
+
 Not run
 -------
 
