@@ -127,17 +127,17 @@ runs each reset in test mode, in the run ``resets_bypass``. Both weaknesses abov
 
    PASS  faults       6 of 6 items passed, 562 s
 
-====================  =================================================================
-fault                 first run that fails
-====================  =================================================================
-clamp_removed         ``workload``, line 0 beat 3
-offset_crossed        ``workload``, line 0 beat 1440
-subtract_off_by_one   ``normal``, line 0 beat 0
-offset_write_swapped  ``workload``, line 0 beat 480
-reset_bypass_inverted ``rreset``, a packet answered that must be ignored whole
-reset_bypass_dropped  ``resets_bypass``, ``FLAGS`` after ``prst_n`` in test mode reads
-                      ``0x33C00`` where ``0xF00`` is due
-====================  =================================================================
+======================  =================================================================
+fault                   first run that fails
+======================  =================================================================
+clamp_removed           ``workload``, line 0 beat 3
+offset_crossed          ``workload``, line 0 beat 1440
+subtract_off_by_one     ``normal``, line 0 beat 0
+offset_write_swapped    ``workload``, line 0 beat 480
+reset_bypass_inverted   ``rreset``, a packet answered that must be ignored whole
+reset_bypass_dropped    ``resets_bypass``, ``FLAGS`` after ``prst_n`` in test mode reads
+                        ``0x33C00`` where ``0xF00`` is due
+======================  =================================================================
 
 Not run
 -------
