@@ -118,6 +118,7 @@ CI
 Not run
 -------
 
-- The kit's extra DRC rules and density rules on this layout.
+- The kit's extra DRC rules and density rules on this layout, in the release run. Both ran on it
+  later, outside a release run (``decks-1.2.rst``).
 - ``make drc-extra``, the BIST power run's glitch power, electromigration, dynamic drop and IR at
   corners other than typical, as at releases 1.0 and 1.1.
