@@ -503,3 +503,63 @@ testbench change could catch are open items of the run record (Runs, Mutants of 
        response, and the acknowledge falls before the host can send the four bytes that the
        next word needs at least.
      - ``test=ring`` (requests at the host rule's limit) passes with it
+
+Release 1.3 testbench additions
+-------------------------------
+
+The T rows hold the faults that the release 1.2 testbench let through and that the checks added
+for release 1.3 now catch, each with the rule of the interface note that the check follows. The
+draws and bad designs that show them failing are in the run record (Runs, Testbench growth of
+release 1.3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - T1
+     - ``reset_n_in`` stuck at 1 in the test-mode bypass of the pclk reset synchronizer (1/102)
+       or of the ring reset synchronizer (2/15). With ``test_mode`` high the port then resets
+       nothing in its domain.
+     - serious
+     - The note states that test mode changes only the release (Resets, Test mode). The
+       ``bypass`` steps pulse each reset alone in test mode, in a beat, with requests, a passing
+       packet or a response on the ring, and check the outputs, status ``0x02``, the reset
+       state and the block's lines and ring traffic afterwards.
+     - ``test=resets_bypass``
+   * - T2
+     - The bypass of both reset synchronizers inverted, so that functional use releases each
+       domain straight from its port and test mode through the synchronizer.
+     - serious
+     - The note gives the release cycle of either domain in both modes. The release probe
+       starts rows on the first four ``pclk`` edges after ``prst_n`` rises, and ring packets
+       start on the edges around the ring node's release.
+     - ``test=resets_bypass``, and ``test=rreset`` in functional use
+   * - T3
+     - ``test_mode`` stuck at 1 in the pclk reset synchronizer (1/11, row M9), so the pclk
+       domain leaves reset straight from the port, two cycles early, in functional use.
+     - serious
+     - An unsynchronized release can miss the recovery time of the pclk registers. The note now
+       fixes the pclk release cycle, and the release probe sees the starts of line of sensors
+       0 and 1 taken.
+     - ``test=resets_bypass``
+   * - T4
+     - ``out_valid`` without its reset (3/13), so it stays high until the next ``pclk`` edge
+       after ``prst_n`` falls.
+     - serious
+     - The note puts every output at its reset value from the fall of its port. The monitor
+       judges the outputs behind each port from 1 ns after every fall until the rise, in every
+       run, and the ``bypass`` steps let ``prst_n`` fall in a beat in both modes.
+     - every run that resets, ``test=resets_bypass`` in both of its parts
+   * - T5
+     - ``~bist_busy`` stuck at 1 in ``take`` of sensor 0, 2 or 3, the fault of 1/108 in sensor
+       1. Rows that start while BIST runs are stored, and the first line after BIST uses one.
+     - serious
+     - The steps that follow ``bist`` in the ``bist_channels`` run do for each of these sensors
+       what ``bist`` does for sensor 1: rows across a BIST start, then that sensor alone
+       staggered, so a stored BIST-time row would start a line that must not come.
+     - ``test=bist_channels``, with sensor 1 in its first part
