@@ -483,10 +483,9 @@ testbench change could catch are open items of the run record (Runs, Mutants of 
      - ``test_mode`` stuck at 1 in the pclk reset synchronizer, so ``prst_n`` reaches the pclk
        registers directly.
      - none
-     - The pclk domain then leaves reset two cycles earlier. The interface note does not fix
-       that cycle, and a request in the first cycle after ``prst_n`` rises may get either
-       outcome. Metastability does not occur in RTL simulation.
-     - every run passes with it
+     - The pclk domain then leaves reset two cycles earlier. The interface note of release 1.2
+       did not fix that cycle. Release 1.3's note does, and the survivor is now caught (row T3).
+     - ``test=resets_bypass`` from release 1.3, every run of release 1.2 passes with it
    * - M10
      - ``!in_valid`` stuck at 1 in the ring node's ``channel_free``, so a response may start one
        cycle after ``ring_in_valid`` falls.
@@ -563,3 +562,78 @@ release 1.3).
        what ``bist`` does for sensor 1: rows across a BIST start, then that sensor alone
        staggered, so a stored BIST-time row would start a line that must not come.
      - ``test=bist_channels``, with sensor 1 in its first part
+
+Release 1.3 planted faults
+--------------------------
+
+The P rows hold the faults planted by the sign-off configuration in the offset logic, where four
+mutant draws placed no mutant, and in the reset bypass. The RTL is correct in each case, so the
+fix column gives the rule that the RTL follows. Each fault fails the bench in the ``faults`` check
+of every sign-off (run record Planted faults in the offset logic).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - P1
+     - The sensor port register takes the 13-bit difference's low 12 bits
+       with no clamp. A pixel below its sensor's offset wraps to near 4,095,
+       so dark pixels come out white (``0xfff``, ``0xffe`` where 0 is due).
+     - serious
+     - None needed, the RTL clamps. The port register takes zero when the
+       borrow (difference bit 12) is set.
+     - ``test=workload``, ``test=seams_offset`` (pixels at offset - 2 and
+       offset - 1 on each sensor), fault ``clamp_removed`` in the faults check
+   * - P2
+     - Sensor 3's channel is wired to sensor 2's ``OFFSET`` field. Sensor 3's
+       columns are corrected with the wrong black level whenever the two
+       fields differ, and the ``OFFSET`` read-back still shows the written
+       value.
+     - serious
+     - None needed, each channel takes its own field, sensor *s* in
+       [12s+11:12s].
+     - ``test=workload``, ``test=seams_offset`` (segments with one sensor's
+       offset alone non-zero), fault ``offset_crossed``
+   * - P3
+     - The subtraction is built as ``p + ~offset`` with no carry in, which is
+       ``p - offset - 1``. Every pixel above its offset is one too low, with
+       ``OFFSET`` at zero as well, so the release 1.0 pixel path is broken in
+       every line.
+     - fatal
+     - None needed, the RTL subtracts ``{0, offset}`` from ``{0, p}``.
+     - ``test=normal`` first, and ten of the twelve runs of release 1.2,
+       fault ``subtract_off_by_one``
+   * - P4
+     - An ``OFFSET`` write loads the fields of sensors 1 and 2 into each
+       other's place. Both sensors are corrected with the other's level, and
+       the read-back returns the two fields crossed.
+     - serious
+     - None needed, the write and the read-back use the same field order.
+     - ``test=workload``, ``test=seams_offset`` (pixels, and the ``OFFSET``
+       read-back), fault ``offset_write_swapped``
+   * - P5
+     - The reset synchronizer's test bypass is inverted. In functional use
+       each reset port drives its domain directly, so the release is
+       asynchronous to the clock, and the ring node leaves reset at the first
+       ``rclk`` edge and answers a packet that must be ignored whole. In test
+       mode the resets pass through the two flops and scan loses direct
+       control of them.
+     - serious
+     - None needed, the synchronizer output is ``reset_n_in`` in test mode
+       and ``stages[1]`` otherwise.
+     - ``test=rreset`` (first byte on the edge that leaves reset) and
+       ``test=resets_bypass`` (release cycle of each domain in both modes),
+       fault ``reset_bypass_inverted``
+   * - P6
+     - The reset synchronizer has lost its test bypass. In test mode each
+       domain still leaves reset two cycles after its port rises, so scan
+       cannot release the registers from the port.
+     - serious
+     - None needed, the synchronizer output is ``reset_n_in`` in test mode.
+     - ``test=resets_bypass`` (``FLAGS`` after the release in test mode),
+       fault ``reset_bypass_dropped``
