@@ -122,7 +122,7 @@ runs each reset in test mode, in the run ``resets_bypass``. Both weaknesses abov
   It stays a hand-made case and not a planted fault, since ``reset_bypass_inverted`` covers the
   same line of the RTL.
 
-``signoff run signoff/stw.toml --only faults -j 4 --out build/signoff/lead_faults`` at commit
+``signoff run signoff/stw.toml --only faults -j 4 --out build/signoff/faults13b`` at commit
 201254f, with the six faults and the release 1.3 testbench::
 
    PASS  faults       6 of 6 items passed, 562 s
