@@ -230,11 +230,11 @@ sign-off's 40 s.
 Not run
 -------
 
-- Sign-off's ``gatesim`` check was not run, so the new steps have not been seen on a netlist.
-  They observe ports only.
+- Sign-off's ``gatesim`` check was not run here. It ran the new steps on the synthesis and final
+  netlists in the release 1.3 run (Runs, Release 1.3 runs).
 - Seed 4 was not drawn again. Its release 1.2 survivors include none of the three open items.
 - The other survivors of release 1.2's review table (M1 to M8, M10, M11) were not looked at
-  again, and row M9 still says that the note does not fix the pclk release cycle.
+  again. Row M9 now points to row T3.
 - A request sent in the first ``pclk`` cycle after ``prst_n`` rises may still get either
   outcome in both modes, and no run times the ring node's view of the pclk release.
 
