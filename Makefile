@@ -490,8 +490,9 @@ check-liberty:
 	python3 scripts/check_liberty.py --lib-dir $(HANDOFF)/lib --work $(HANDOFF)/check --corners $(HANDOFF_CORNERS) \
 		--tolerance-ps $(LIBERTY_TOLERANCE_PS)
 
-# The testbench's BIST run on the hand-off netlist, with the kit's cell and SRAM models
-BIST_NETLIST = python3 scripts/bench_netlist.py --test bist --expect '^bist: busy for .*' --simulator $(SIM_BATCH) \
+# The testbench's BIST run on the hand-off netlist, with the kit's cell and SRAM models. It is the
+# released run that starts with the bist steps, followed by one BIST for each other sensor.
+BIST_NETLIST = python3 scripts/bench_netlist.py --test bist_channels --expect '^bist: busy for .*' --simulator $(SIM_BATCH) \
 	--design $(DESIGN)
 
 check-bist-netlist:
