@@ -128,6 +128,24 @@ so we have not measured the coverage that either kind of fill reaches.
 guard failed once, as it should, on a configuration from which the ``[decks]`` line had been
 removed (the variant then lacks ``density = true``).
 
+Release 1.3 layout
+------------------
+
+The layout of release 1.3 differs from release 1.2's in the ECO stage alone (run record Hold at
+the fast corner on release 1.2). Both rule sets ran on it too, in a clean clone of e137acd whose
+``final.def`` is release 1.3's (``8985121e…20d1``), with the same two commands and ``-j 3`` and
+``-j 2`` side by side::
+
+   PASS  drc          3 of 3 items passed, 3198 s                  (extra rules)
+   FAIL  drc          3 of 16 items passed, 1814 s                 (density rules)
+
+The extra rules found no marker. The density rules failed the same 13 rules with the same marker
+counts as on release 1.2 (M1Fil.h 2, M2Fil.h 13, M3Fil.h 8, M4Fil.h 10, M5Fil.h 15 windows, and
+each global bar once), for the same cause. ``make drc-extra THREADS=3`` was tried first in that
+clone and stopped at once, because the thread count is part of each stage's command and the
+layout had been built with ``THREADS=4``, so make began to build the layout again. The commands
+were then called directly, as above.
+
 Not run
 -------
 
