@@ -132,7 +132,7 @@ Release 1.3 layout
 ------------------
 
 The layout of release 1.3 differs from release 1.2's in the ECO stage alone (run record Hold at
-the fast corner on release 1.2). Both rule sets ran on it too, in a clean clone of e137acd whose
+the fast corner of release 1.2). Both rule sets ran on it too, in a clean clone of e137acd whose
 ``final.def`` is release 1.3's (``8985121e…20d1``), with the same two commands and ``-j 3`` and
 ``-j 2`` side by side::
 
