@@ -106,6 +106,23 @@ is that of the clock-tree stage. ``t_recover`` gives the routing stage's own tim
 count, and its ECO stage stopped when the extraction refused 304 layout faults. The placed cells
 and power of each run are in ``recovery-1.2.rst``.
 
+Release 1.3
+-----------
+
+``hold13`` is the flow of release 1.2 with the ECO stage keeping 0.05 ns of hold at the fast corner
+on the extracted wires (``hold-1.2.rst``), at 4 threads in the measures of the release 1.2 table.
+Its synthesis, clock-tree and routing stages gave the files of ``t_c10`` byte for byte, so only
+the ECO stage differs. A clean clone of commit e137acd rebuilt its ``final.def`` byte for byte
+(SHA-256 ``8985121e…20d1``) and signed it off whole, which renewed ``signoff.csv`` (setup +0.179 ns,
+hold +0.042 ns in brackets).
+
+==================  ==============  ===============  ========  ===============  ======  ======  =========
+run                 reached         WNS (ns)         TNS (ns)  hold (ns)        overfl  DRC     cell area
+                                                                                                (um2)
+==================  ==============  ===============  ========  ===============  ======  ======  =========
+hold13              GDS             +0.082 (0.179)   0         +0.052 (+0.042)  17,412  0       646,351
+==================  ==============  ===============  ========  ===============  ======  ======  =========
+
 Records
 -------
 
@@ -150,5 +167,13 @@ Records
   settings that the head takes from them
 - ``mutants-1.2.rst``: four mutant draws on the RTL with the offset, their survivors and the new
   cases
+- ``hold-1.2.rst``: why hold repair stopped short of its margin at the fast corner on release 1.2,
+  and the ECO stage that now keeps it
+- ``decks-1.2.rst``: the kit's extra DRC rules and density rules on the release 1.2 layout
+- ``speed-1.2.rst``: release 1.2's routed layout timed at 150 and 160 MHz, by path class
+- ``faults-1.3.rst``: the planted faults of the offset logic and the reset bypass, and the runs
+  that catch them
+- ``bench-1.3.rst``: the testbench additions of release 1.3 and the mutants they catch
+- ``release-1.3.rst``: release 1.3 built and signed off from one clean checkout
 
 ``route-final.png`` is the routed layout of the last run.
