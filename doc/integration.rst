@@ -318,8 +318,13 @@ but ``prst_n`` clears their loaded bits, so both tables must be written again be
 accepted. After
 ``rrst_n`` the node ignores ``ring_in`` and passes nothing through until it has seen
 ``ring_in_valid`` low for one cycle. A request sent in the first cycle after ``prst_n`` rises
-can get either status ``0x02`` or a normal outcome. In ``test_mode`` the synchronizers are
-bypassed and the reset ports drive the flops directly.
+can get either status ``0x02`` or a normal outcome. Every pixel and ring output is at its reset
+value from the fall of its reset port, without a clock edge. The pclk domain samples the sensor
+inputs from the third ``pclk`` edge after ``prst_n`` rises, and the ring node leaves reset two
+``rclk`` cycles after ``rrst_n`` rises. In ``test_mode`` the synchronizers are bypassed and the
+reset ports drive the flops directly, so each domain leaves reset at the first edge of its clock
+after the port rises. Nothing times that release, so the top must raise the port between two
+edges of the clock with the registers' recovery time met.
 
 Register ring
 -------------
