@@ -323,8 +323,9 @@ value from the fall of its reset port, without a clock edge. The pclk domain sam
 inputs from the third ``pclk`` edge after ``prst_n`` rises, and the ring node leaves reset two
 ``rclk`` cycles after ``rrst_n`` rises. In ``test_mode`` the synchronizers are bypassed and the
 reset ports drive the flops directly, so each domain leaves reset at the first edge of its clock
-after the port rises. Nothing times that release, so the top must raise the port between two
-edges of the clock with the registers' recovery time met.
+after the port rises. Inside the block that release is bounded only by the 7.5 ns maximum delay on
+the reset ports, so the top must raise each port clear of the edges of its clock, with the
+registers' recovery and removal times met.
 
 Register ring
 -------------

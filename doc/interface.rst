@@ -508,8 +508,9 @@ leaves reset as its port rises, two cycles earlier than in functional use:
   edge is ignored whole, and one whose first byte comes on the second edge is
   handled normally.
 
-Nothing times the release in test mode, so the port must rise between two
-edges of its clock and meet the recovery time of the domain's registers.
+In test mode the release is bounded only by the 7.5 ns maximum delay on the
+reset ports, so the port must rise between two edges of its clock and meet
+the recovery and removal times of the domain's registers.
 
 Scan and test
 -------------
