@@ -1,6 +1,64 @@
 Arjuno-STW release note
 =======================
 
+Release 1.3
+-----------
+
+Release 1.3 has the RTL and function of release 1.2. It is commit 659f2d0 on main. A clean
+checkout of that commit builds and signs off the layout with ``make signoff`` and writes its views
+for the chip with ``make handoff``. Its ``final.def`` has the SHA-256
+``8985121e421bfe2c3ad8833899db3e80ca234a6720d310af70411ddbad8620d1``. The runs that released it
+are in the Runs record "Release 1.3 runs". Its abstract has the outline, pins, pin layers, supply
+taps and blocked layers of release 1.2's, so the chip takes it without a change at its top level.
+
+Changes against release 1.2:
+
+- The testbench grows and keeps every run and check of release 1.2. The ``resets_bypass`` run
+  pulses each reset in test mode and checks the release cycle of each domain in both modes, the
+  monitor holds the pixel and ring outputs to their reset values from the fall of their reset
+  port in every run, and the ``bist_channels`` run checks rows stored during BIST in the channel
+  of every sensor. The interface note gives the rules they check (Resets, and Resets, Test mode).
+  The three items that release 1.2 left in ``signoff/pending`` are closed.
+- The sign-off configuration plants six faults (``tests/faults``): the offset clamp removed,
+  sensor 3 on sensor 2's offset field, the subtraction one low, the ``OFFSET`` fields of sensors
+  1 and 2 crossed, and the reset bypass inverted or dropped. Each fails the bench.
+- The ECO stage keeps 0.05 ns of hold at the fast corner on the extracted wires, at the ends that
+  miss it only. Hold at the fast corner rises from +0.017 to +0.042 ns.
+- ``make drc-density`` runs the kit's density rules, and ``make speed-study`` times the layout
+  at 150 and 160 MHz, each outside the sign-off configuration.
+
+================================  ==========================================================
+figure                            release run (``make signoff`` on a clean checkout)
+================================  ==========================================================
+sign-off verdict                  SIGNOFF PASS, 31 checks, locked limits compared
+planted faults                    6 of 6 fail the bench
+release goals                     met, 7 of 7 items
+setup, slow corner                +0.179 ns
+hold, fast corner                 +0.042 ns
+pclk skew, slow / typ / fast      0.526 / 0.349 / 0.227 ns (0.6 allowed)
+IR at 1.25 x virus, VDD / VSS     0.366% / 0.364% (2% allowed)
+IR at 1.25 x BIST, worst group    0.359%, on VDD in group 2 (2% allowed)
+power, virus window               54.54 mW (goal 55.0)
+placed cells                      34,865 (goal 35,000, ceiling 62,000)
+cell area                         646,351 um2 (goal 650,000)
+hold buffers                      1.34% of the cell area (under 10%)
+DRC, LVS                          0, clean; extra rules 0
+line period, output, latency      2,080, 2,048 and 2,064 cycles
+released runs on ``final.v``      12 of 12 pass
+================================  ==========================================================
+
+The release sign-off (``signoff run signoff/stw.toml --release``) on the same clean checkout gave
+SIGNOFF PASS with nothing pending.
+
+Open for release 1.3, beside the points of release 1.0 below:
+
+- The kit's density rules fail for want of metal fill in 13 minimum-density rules, which the
+  chip's fill must settle. No maximum is broken.
+- The flow reads hold at the sensor ports about 15 ps above sign-off at the fast corner, so a
+  port end at the flow's margin reaches sign-off with about 0.035 ns.
+- A write of ``OFFSET`` in the middle of a row is not simulated, since the interface note leaves
+  such a line undefined.
+
 Release 1.2
 -----------
 
