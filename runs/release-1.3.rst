@@ -111,7 +111,8 @@ CI
 --
 
 ``bash .ci/run`` in a clean clone with an empty ``HOME`` gave ``ci: 5 passed, 0 failed`` in 9.6
-min at 2c04c36, which holds every build input and the testbench of the release.
+min at 2c04c36, which holds every build input and the testbench of the release, and in 11.0 min at
+036c8d3, which adds the hand-off fix and the release's documents.
 
 Not run
 -------
