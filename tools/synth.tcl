@@ -41,6 +41,15 @@ set_design_rules -same_polarity
 read_rtl -top $::env(SYNTH_TOP) {*}$::env(SYNTH_FILES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# A constraint that fails is only a warning (SDC-002) here. A missing or unknown speed grade leaves
+# pclk undefined, and the run would go on untimed, so it stops unless both clocks exist.
+foreach clock {pclk rclk} {
+    if {![llength [get_clocks -quiet $clock]]} {
+        error "$::env(SYNTH_SDC) defines no clock $clock, see the SDC-002 warnings above"
+    }
+}
+puts [format "synth: pclk period %.3f ns" [get_property [get_clocks pclk] period]]
+
 # Every clock gate of the RTL stays, also one whose enable turns out constant.
 set_dont_touch [get_cells -filter "ref_name == sg13g2_slgcp_1" *]
 
