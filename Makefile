@@ -19,6 +19,22 @@ VIEWS := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg1
 	$(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef) \
 	$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
+# SPEED GRADE
+# The pclk period of func and mbist, and the crossing bound, come from constraints/grades.sdc by the
+# grade's name, which every stage that reads the constraints has in its command. A change of grade
+# therefore rebuilds those stages.
+GRADE ?= 133
+export SPEED_GRADE := $(GRADE)
+GRADE_ENV := SPEED_GRADE=$(GRADE)
+GRADE_PERIOD := $(shell echo 'source constraints/grades.sdc; puts $$grade_period' | SPEED_GRADE=$(GRADE) tclsh 2>/dev/null)
+ifeq ($(GRADE_PERIOD),)
+$(error constraints/grades.sdc gives no pclk period for the speed grade $(GRADE))
+endif
+GRADE_SUFFIX := $(filter-out 133,$(GRADE))
+GRADE_CONFIG := signoff/stw$(GRADE_SUFFIX).toml
+GRADE_SIGNOFF := build/signoff/stw$(GRADE_SUFFIX)
+GRADE_DESIGN := $(if $(GRADE_SUFFIX),build/grades/design$(GRADE).json,design.json)
+
 ifndef RTL
 RTL := $(shell python3 scripts/design_files.py design.json)
 endif
@@ -39,7 +55,7 @@ synth:
 	@$(STAGE) synth --log $(BUILD)/logs/synth.log \
 		--in $(RTL) $(SDC) tools/synth.tcl tools/tools.mk \
 		--out $(BUILD)/synth.v \
-		-- SYNTH_DIR=$(BUILD) SYNTH_THREADS=$(THREADS) SYNTH_TOP=stw SYNTH_SDC=constraints/func.sdc \
+		-- $(GRADE_ENV) SYNTH_DIR=$(BUILD) SYNTH_THREADS=$(THREADS) SYNTH_TOP=stw SYNTH_SDC=constraints/func.sdc \
 		SYNTH_FILES=\"$(RTL)\" SYNTH_OPTIONS=\"$(SYNTH_OPTIONS)\" SYNTH_REGISTERS=$(SYNTH_REGISTERS) $(SYNTH_RUN)
 
 # FLOORPLAN
@@ -68,14 +84,14 @@ global-place: power-grid
 		--in $(BUILD)/power_grid.odb $(BUILD)/floorplan_plan.tcl constraints/func.sdc $(SDC) \
 		flow/global_place.tcl flow/scan_chains.py $(FLOW_TCL) \
 		--out $(BUILD)/global_place.odb $(BUILD)/scan_chains.tsv \
-		-- $(PNR_RUN) flow/global_place.tcl \&\& \
+		-- $(GRADE_ENV) $(PNR_RUN) flow/global_place.tcl \&\& \
 		PYTHONPATH=flow python3 flow/scan_chains.py $(BUILD)/scan_flops.tsv $(BUILD)/scan_chains.tsv
 
 place: global-place
 	@$(STAGE) place --log $(BUILD)/logs/place.log \
 		--in $(BUILD)/global_place.odb $(BUILD)/scan_chains.tsv $(SDC) flow/place.tcl flow/share_ties.tcl $(FLOW_TCL) \
 		--out $(BUILD)/place.odb $(BUILD)/place.def $(BUILD)/place.v \
-		-- $(PNR_RUN) flow/place.tcl
+		-- $(GRADE_ENV) $(PNR_RUN) flow/place.tcl
 	@cat $(BUILD)/reports/place_summary.rpt
 
 # CLOCK TREE
@@ -84,7 +100,7 @@ cts: place
 		--in $(BUILD)/place.odb $(BUILD)/floorplan_plan.tcl $(SDC) flow/cts.tcl flow/clock_regions.tcl \
 		flow/clock_balance.tcl flow/clock_spread.tcl flow/sram_hold.tcl flow/mode_hold.tcl $(FLOW_TCL) \
 		--out $(BUILD)/cts.odb $(BUILD)/cts.def \
-		-- $(PNR_RUN) flow/cts.tcl \&\& \
+		-- $(GRADE_ENV) $(PNR_RUN) flow/cts.tcl \&\& \
 		FLOW_MODE=shift FLOW_CORNER=slow $(PNR_RUN) flow/mode_hold.tcl \&\& \
 		FLOW_MODE=shift FLOW_CORNER=fast $(PNR_RUN) flow/mode_hold.tcl \&\& \
 		FLOW_MODE=func FLOW_CORNER=fast $(PNR_RUN) flow/mode_hold.tcl
@@ -95,7 +111,7 @@ route: cts
 	@$(STAGE) route --log $(BUILD)/logs/route.log \
 		--in $(BUILD)/cts.odb $(BUILD)/floorplan_plan.tcl $(SDC) flow/route.tcl $(FLOW_TCL) \
 		--out $(BUILD)/route.odb $(BUILD)/route.def \
-		-- $(PNR_RUN) flow/route.tcl
+		-- $(GRADE_ENV) $(PNR_RUN) flow/route.tcl
 	@cat $(BUILD)/reports/groute_summary.rpt $(BUILD)/reports/route_summary.rpt
 
 # ECO
@@ -103,7 +119,7 @@ eco: route
 	@$(STAGE) eco --log $(BUILD)/logs/eco.log \
 		--in $(BUILD)/route.odb $(BUILD)/floorplan_plan.tcl $(SDC) flow/eco.tcl flow/eco_views.tcl $(FLOW_TCL) \
 		--out $(BUILD)/eco.odb $(BUILD)/eco.def \
-		-- $(PNR_RUN) flow/eco.tcl
+		-- $(GRADE_ENV) $(PNR_RUN) flow/eco.tcl
 	@grep "^eco:" $(BUILD)/logs/eco.log
 
 # FINISH
@@ -141,15 +157,15 @@ timing-correlation: flow-timing
 
 # The sign-off command and then the project's own checks, which read its parasitics and figures.
 # Both always run, and the target fails if either fails.
-signoff: gds check-power-sources
+signoff: gds check-power-sources $(GRADE_DESIGN)
 	@status=0; \
-	signoff run -j $(THREADS) signoff/stw.toml --out build/signoff/stw || status=1; \
+	signoff run -j $(THREADS) $(GRADE_CONFIG) -D layout=$(BUILD) --out $(GRADE_SIGNOFF) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 
 # The supply pins move with the outline, and the sign-off configuration names them by place.
 check-power-sources: finish
-	python3 scripts/supply_sources.py $(BUILD)/final.def --check signoff/stw.toml
+	python3 scripts/supply_sources.py $(BUILD)/final.def --check $(GRADE_CONFIG)
 
 final-picture: finish
 	@$(STAGE) final_picture --log $(BUILD)/logs/final_picture.log \
@@ -168,7 +184,7 @@ check-modes: place
 	@$(STAGE) check_modes --log $(BUILD)/logs/check_modes.log \
 		--in $(BUILD)/place.odb $(SDC) flow/check_mode.tcl $(FLOW_TCL) \
 		--out $(foreach mode,$(MODES),$(BUILD)/reports/place_$(mode)_summary.rpt) \
-		-- $(foreach mode,$(MODES),FLOW_MODE=$(mode) $(PNR_RUN) flow/check_mode.tcl \&\&) true
+		-- $(GRADE_ENV) $(foreach mode,$(MODES),FLOW_MODE=$(mode) $(PNR_RUN) flow/check_mode.tcl \&\&) true
 
 check-floorplan: place
 	$(ODB_PYTHON) scripts/check_floorplan.py --def $(BUILD)/place.def --plan $(BUILD)/floorplan.json \
@@ -263,8 +279,8 @@ ci-flow: check-modes check-flow-fails picture
 
 ci-floorplan: check-floorplan
 
-ci-early: place
-	signoff run signoff/stw.toml --early $(BUILD)/place.def
+ci-early: place $(GRADE_DESIGN)
+	signoff run $(GRADE_CONFIG) --early $(BUILD)/place.def
 
 # FUNCTION
 # The testbench, coverage and mutants on the RTL, and the cases against the model.
@@ -276,8 +292,9 @@ cases:
 check-cases:
 	python3 model/generate.py --taps $(TAPS) --check
 
-ci-function: check-cases
-	signoff run signoff/stw.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(THREADS)
+ci-function: check-cases $(GRADE_DESIGN)
+	signoff run $(GRADE_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function$(GRADE_SUFFIX) \
+		-j $(THREADS)
 
 # OWN CHECKS
 # Each runs on the layout that CHECK_DEF, CHECK_NETLIST and CHECK_LAYOUT name (the final one by
@@ -287,8 +304,8 @@ CHECK_DEF ?= $(BUILD)/final.def
 CHECK_NETLIST ?= $(BUILD)/final.v
 CHECK_LAYOUT ?= $(BUILD)/final.gds
 CHECK_CHAINS ?= $(BUILD)/scan_chains.tsv
-CHECK_REPORT ?= build/signoff/stw/report.json
-CHECK_SPEF_DIR ?= build/signoff/stw/parasitics
+CHECK_REPORT ?= $(GRADE_SIGNOFF)/report.json
+CHECK_SPEF_DIR ?= $(GRADE_SIGNOFF)/parasitics
 CHECK_SDC ?= $(SDC)
 DESIGN ?= design.json
 HOLD_PREFIX ?= hold
@@ -403,7 +420,7 @@ own-checks-fail:
 HANDOFF := build/handoff
 HANDOFF_STAGE = $(STAGE) $(1) --stamp-dir $(HANDOFF)/stamps --log $(HANDOFF)/logs/$(1).log
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-SIGNOFF_RUN ?= build/signoff/stw
+SIGNOFF_RUN ?= $(GRADE_SIGNOFF)
 SIGNOFF_MATCH = python3 scripts/signoff_layout.py $(SIGNOFF_RUN)/report.json $(BUILD)/final.def
 LIBERTY_TOLERANCE_PS := 20
 
@@ -442,7 +459,7 @@ handoff-sdc: handoff-layout
 	@$(call HANDOFF_STAGE,sdc) \
 		--in $(BUILD)/final.odb $(SDC) flow/handoff_sdc.tcl $(FLOW_TCL) \
 		--out $(foreach mode,$(MODES),$(HANDOFF)/sdc/stw_$(mode).sdc) \
-		-- $(foreach mode,$(MODES),HANDOFF_MODE=$(mode) HANDOFF_DIR=$(HANDOFF) $(PNR_RUN) flow/handoff_sdc.tcl \&\&) true
+		-- $(GRADE_ENV) $(foreach mode,$(MODES),HANDOFF_MODE=$(mode) HANDOFF_DIR=$(HANDOFF) $(PNR_RUN) flow/handoff_sdc.tcl \&\&) true
 
 handoff-timing: handoff-layout
 	@mkdir -p $(HANDOFF)/lib $(HANDOFF)/spef $(HANDOFF)/logs
@@ -453,7 +470,7 @@ handoff-timing: handoff-layout
 		$${spef_dir:+$(foreach corner,$(HANDOFF_CORNERS),$$spef_dir/$(corner).spef)} \
 		--out $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lib/stw_$(corner).lib $(HANDOFF)/spef/stw_$(corner).spef) \
 		$(HANDOFF)/lib/stw_func_model.sdc \
-		-- $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_CORNER=$(corner) HANDOFF_SPEF_DIR=$$spef_dir \
+		-- $(GRADE_ENV) $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_CORNER=$(corner) HANDOFF_SPEF_DIR=$$spef_dir \
 		HANDOFF_DIR=$(HANDOFF) $(PNR_RUN) flow/handoff_timing.tcl \&\&) true
 
 handoff-ir:
@@ -462,9 +479,9 @@ handoff-ir:
 	@mkdir -p $(HANDOFF)/ir
 	cp $(SIGNOFF_RUN)/ir/*.csv $(HANDOFF)/ir/
 	python3 scripts/ir_map.py $(HANDOFF)/ir/VDD.voltage.csv $(HANDOFF)/ir/vdd_drop.png --supply 1.2 \
-		--net VDD --taps signoff/stw.toml --plan $(BUILD)/floorplan.json --scale 3
+		--net VDD --taps $(GRADE_CONFIG) --plan $(BUILD)/floorplan.json --scale 3
 	python3 scripts/ir_map.py $(HANDOFF)/ir/VSS.voltage.csv $(HANDOFF)/ir/vss_drop.png --supply 0 \
-		--net VSS --taps signoff/stw.toml --plan $(BUILD)/floorplan.json --scale 3
+		--net VSS --taps $(GRADE_CONFIG) --plan $(BUILD)/floorplan.json --scale 3
 
 check-handoff:
 	python3 scripts/check_handoff.py --def $(BUILD)/final.def --plan $(BUILD)/floorplan.json --lef $(LEFS) \
@@ -493,7 +510,7 @@ check-liberty:
 # The testbench's BIST run on the hand-off netlist, with the kit's cell and SRAM models. It is the
 # released run that starts with the bist steps, followed by one BIST for each other sensor.
 BIST_NETLIST = python3 scripts/bench_netlist.py --test bist_channels --expect '^bist: busy for .*' --simulator $(SIM_BATCH) \
-	--design $(DESIGN)
+	--design $(DESIGN) --period $(GRADE_PERIOD)
 
 check-bist-netlist:
 	SIM_THREADS=$(THREADS) $(BIST_NETLIST) --netlist $(HANDOFF)/stw.v --work $(HANDOFF)/bist
@@ -553,8 +570,8 @@ clean-flow:
 # CHECK_DEF must be the layout that CHECK_REPORT signed, with CHECK_SPEF_DIR its parasitics.
 BIST_THREADS := $(shell t=$(THREADS); echo $$(( t > 4 ? 4 : t )))
 BIST_POWER = SIM_THREADS=$(BIST_THREADS) python3 scripts/bist_power.py --simulator $(SIM_BATCH) --design $(DESIGN) \
-	--pnr "$(PNR_RUN)" --threads $(BIST_THREADS) --spef $(CHECK_SPEF_DIR)/typ_1p20V_25C.spef
-BIST_ENERGY = python3 scripts/bist_energy.py --def $(CHECK_DEF) \
+	--pnr "$(PNR_RUN)" --threads $(BIST_THREADS) --spef $(CHECK_SPEF_DIR)/typ_1p20V_25C.spef --period $(GRADE_PERIOD)
+BIST_ENERGY = python3 scripts/bist_energy.py --def $(CHECK_DEF) --period $(GRADE_PERIOD) \
 	$(foreach macro,$(MACROS),--liberty $(macro)=$(KIT)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
 
 .PHONY: check-bist-power check-bist-energy check-bist-power-fails
@@ -592,9 +609,9 @@ check-bist-power-fails:
 DRC_EXTRA := build/drc_extra
 .PHONY: drc-extra
 
-drc-extra: gds
+drc-extra: gds $(GRADE_DESIGN)
 	@mkdir -p $(DRC_EXTRA)
-	sed -e 's/^extra_rules = false$$/extra_rules = true/' signoff/stw.toml > $(DRC_EXTRA)/stw_extra.toml
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' $(GRADE_CONFIG) > $(DRC_EXTRA)/stw_extra.toml
 	grep -q "^extra_rules = true$$" $(DRC_EXTRA)/stw_extra.toml
 	signoff run $(DRC_EXTRA)/stw_extra.toml -D layout=$(BUILD) --only drc -j $(THREADS) --out build/signoff/extra
 
@@ -604,9 +621,9 @@ drc-extra: gds
 DRC_DENSITY := build/drc_density
 .PHONY: drc-density
 
-drc-density: gds
+drc-density: gds $(GRADE_DESIGN)
 	@mkdir -p $(DRC_DENSITY)
-	sed -e '/^\[decks\]$$/a density = true' signoff/stw.toml > $(DRC_DENSITY)/stw_density.toml
+	sed -e '/^\[decks\]$$/a density = true' $(GRADE_CONFIG) > $(DRC_DENSITY)/stw_density.toml
 	grep -q "^density = true$$" $(DRC_DENSITY)/stw_density.toml
 	signoff run $(DRC_DENSITY)/stw_density.toml -D layout=$(BUILD) --only drc -j $(THREADS) --out build/signoff/density
 
@@ -636,6 +653,7 @@ ECO_START := $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/fin
 	eco-repair eco-finish eco-gds eco-signoff eco-own-checks eco-handoff eco-picture
 
 eco-given:
+	@test -z "$(GRADE_SUFFIX)" || { echo "FAIL eco: eco/stw_eco.toml signs off the 133 grade only, not GRADE=$(GRADE)"; exit 1; }
 	@test -n "$(ECO_PATCH)" || { echo "FAIL eco: no change given, run make $(or $(filter eco-%,$(MAKECMDGOALS)),eco-gds) ECO_PATCH=eco/NAME.patch"; exit 1; }
 	@test -f "$(ECO_PATCH)" || { echo "FAIL eco: $(ECO_PATCH) is missing"; exit 1; }
 
@@ -672,7 +690,7 @@ eco-synth: eco-design
 	@$(call ECO_STAGE,synth) \
 		--in $(ECO_DESIGN)/design.json $(ECO_PATCH) $(RTL) $(SDC) $(ECO_SYNTH_SDC) tools/synth.tcl tools/tools.mk \
 		--out $(ECO)/synth.v \
-		-- SYNTH_DIR=$(ECO) SYNTH_THREADS=$(THREADS) SYNTH_TOP=stw SYNTH_SDC=$(ECO_SYNTH_SDC) \
+		-- $(GRADE_ENV) SYNTH_DIR=$(ECO) SYNTH_THREADS=$(THREADS) SYNTH_TOP=stw SYNTH_SDC=$(ECO_SYNTH_SDC) \
 		SYNTH_FILES=\"$(ECO_RTL_FILES)\" $(SYNTH_RUN)
 
 # The netlist comparison finds the changed registers and their cones, and the patch is written
@@ -697,7 +715,7 @@ eco-apply: eco-patch
 		-- rm -f $(ECO_FLOW)/eco_placed.odb \&\& cp $(BUILD)/final.odb $(ECO_FLOW)/start.odb \&\& \
 		cp $(BUILD)/scan_chains.tsv $(ECO_FLOW)/start_chains.tsv \&\& \
 		cp $(BUILD)/floorplan_plan.tcl $(BUILD)/floorplan.json $(BUILD)/scan.def $(ECO_FLOW)/ \&\& \
-		$(ECO_PNR) flow/eco_apply.tcl \&\& \
+		$(GRADE_ENV) $(ECO_PNR) flow/eco_apply.tcl \&\& \
 		$(EQUIV_RUN) $(ECO)/equiv_placed $(ECO_FLOW)/eco_applied.v $(ECO)/synth.v $(ECO)/stages $(ECO_RTL_FILES) \&\& \
 		mv $(ECO_FLOW)/eco_applied.odb $(ECO_FLOW)/eco_placed.odb \&\& \
 		mv $(ECO_FLOW)/eco_applied.def $(ECO_FLOW)/eco_placed.def \&\& \
@@ -708,7 +726,7 @@ eco-route: eco-apply
 		--in $(ECO_FLOW)/eco_placed.odb $(ECO_FLOW)/eco_touched.tcl $(ECO_FLOW)/start_cells.txt $(SDC) \
 		flow/eco_route.tcl flow/eco_views.tcl $(FLOW_TCL) \
 		--out $(ECO_FLOW)/route.odb $(ECO_FLOW)/route.def \
-		-- $(ECO_PNR) flow/eco_route.tcl
+		-- $(GRADE_ENV) $(ECO_PNR) flow/eco_route.tcl
 
 # The release's own ECO stage, with the start cells held, then finish and GDS, on the ECO build folder
 eco-repair: eco-route
@@ -716,7 +734,7 @@ eco-repair: eco-route
 		--in $(ECO_FLOW)/route.odb $(ECO_FLOW)/start_cells.txt $(SDC) flow/eco_repair.tcl flow/eco.tcl \
 		flow/eco_views.tcl $(FLOW_TCL) \
 		--out $(ECO_FLOW)/eco.odb $(ECO_FLOW)/eco.def \
-		-- $(ECO_PNR) flow/eco_repair.tcl
+		-- $(GRADE_ENV) $(ECO_PNR) flow/eco_repair.tcl
 	@grep "^eco:" $(ECO)/logs/repair.log
 
 eco-finish: eco-repair
@@ -824,7 +842,7 @@ RELEASED_WORK ?= $(CHECKS)/released_runs
 RELEASED_EXPECT ?=
 RELEASED_FAILS := $(CHECKS)/released_fails
 RELEASED_RUNS = SIM_THREADS=1 python3 scripts/released_runs.py --design design.json --simulator $(SIM_BATCH) \
-	--jobs $(THREADS)
+	--jobs $(THREADS) --period $(GRADE_PERIOD)
 .PHONY: check-released-runs check-released-runs-fails
 
 check-released-runs:
@@ -847,12 +865,13 @@ check-released-runs-fails:
 
 # SPEED STUDY
 # The layout under BUILD timed at faster pclk periods with the parasitics of its sign-off run, in
-# func and mbist, setup at the slow corner and hold at the fast one. The 7.5 ns period is the
+# func and mbist, setup at the slow corner and hold at the fast one. The period of the grade is the
 # control, which must meet sign-off's figures. The layout is read as it stands and nothing is built.
 SPEED ?= build/speed
 SPEED_SIGNOFF ?= $(SIGNOFF_RUN)
 SPEED_SPEF_DIR ?= $(SPEED_SIGNOFF)/parasitics
-SPEED_PERIODS := 7.5 6.667 6.25
+SPEED_PERIODS ?= 7.5 6.667 6.25
+SPEED_CONTROL ?= $(GRADE_PERIOD)
 SPEED_MODES := func mbist
 SPEED_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 .PHONY: speed-study
@@ -872,4 +891,4 @@ speed-study:
 		grep "^speed_study:" $(SPEED)/logs/$${mode}_$$corner.log; \
 	done; done
 	python3 scripts/speed_study.py --work $(SPEED) --netlist $(BUILD)/final.v --layout $(BUILD)/final.def \
-		--signoff $(SPEED_SIGNOFF)/report.json --modes $(SPEED_MODES) --periods $(SPEED_PERIODS) --control 7.5
+		--signoff $(SPEED_SIGNOFF)/report.json --modes $(SPEED_MODES) --periods $(SPEED_PERIODS) --control $(SPEED_CONTROL)

@@ -1,4 +1,5 @@
-set pclk_period 7.5
+source constraints/grades.sdc
+set pclk_period $grade_period
 source constraints/clocks.sdc
 
 # MODE

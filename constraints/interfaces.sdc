@@ -24,8 +24,8 @@ set_output_delay {*}$rclk_edge -min 0.0 $ring_outputs
 set_input_delay 0.0 -clock pclk [get_ports prst_n]
 set_input_delay 0.0 -clock rclk [get_ports rrst_n]
 # Both resets are asserted asynchronously and released through reset synchronizers, or straight to
-# the flops in test mode. Bound the release path to one pclk period and drop hold, which the
-# synchronizers make moot.
+# the flops in test mode. Bound the release path to one pclk period of the speed grade and drop
+# hold, which the synchronizers make moot.
 set reset_inputs [get_ports {prst_n rrst_n}]
-set_max_delay 7.5 -ignore_clock_latency -from $reset_inputs
+set_max_delay $grade_period -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs

@@ -1,3 +1,4 @@
+source constraints/grades.sdc
 set pclk_period 40.0
 source constraints/clocks.sdc
 

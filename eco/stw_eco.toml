@@ -17,14 +17,17 @@ gds = "$eco/flow/final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { SPEED_GRADE = "133" }
 
 [[mode]]
 name = "mbist"
 sdc = ["constraints/mbist.sdc"]
+vars = { SPEED_GRADE = "133" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { SPEED_GRADE = "133" }
 
 # MACROS
 [[macro]]

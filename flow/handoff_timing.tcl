@@ -55,6 +55,8 @@ proc without_drivers {path} {
 }
 set model_sdc $out/lib/stw_func_model.sdc
 set written [open $model_sdc w]
+puts $written "# The speed grade is written in, so that the file reads without SPEED_GRADE in the environment."
+puts $written "set ::SPEED_GRADE $::env(SPEED_GRADE)"
 puts -nonewline $written [without_drivers constraints/func.sdc]
 close $written
 set ::clock_tree_built 1

@@ -15,6 +15,7 @@ def main():
     parser.add_argument("--simulator", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--design", default="design.json")
+    parser.add_argument("--period", required=True, help="pclk period in ns, passed last as +period_ns")
     args = parser.parse_args()
 
     with open(args.design) as text:
@@ -23,8 +24,8 @@ def main():
         print(f"FAIL bench_netlist: the testbench has no run +test={args.test}")
         return 1
     files = model_files(args.design) + [args.netlist] + bench["files"]
-    status, output = simulate(args.simulator, bench["top"], files, args.work, [f"+test={args.test}"],
-                              timeout=1800)
+    status, output = simulate(args.simulator, bench["top"], files, args.work,
+                              [f"+test={args.test}", f"+period_ns={args.period}"], timeout=1800)
     log = os.path.join(args.work, f"{bench['top']}.log")
     if status is None:
         print(f"FAIL bench_netlist: {output} ({args.test} on {args.netlist})")

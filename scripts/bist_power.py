@@ -13,7 +13,6 @@ from simulation import design_files, model_files, simulate
 WINDOW = "scripts/bist_window.sv"
 MACROS = ["RM_IHPSG13_1P_256x48_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist"]
 CORNER = "typ_1p20V_25C"
-PERIOD_NS = 7.5
 SUPPLY = 1.2
 GROUPS = ["sensor 0 line stores", "sensor 1 line stores", "sensor 2 line stores", "sensor 3 line stores",
           "both phase tables"]
@@ -175,7 +174,8 @@ def run_simulation(args, name, plusargs):
         bench = json.load(text)["bench"]
     files = model_files(args.design) + design_files(args.design) + bench["files"] + [WINDOW]
     folders = [f"+incdir+{folder}" for folder in bench["inc"]]
-    status, output = simulate(args.simulator, "stw_tb", files, work, folders + ["--top", "stw_bist_window"] + plusargs)
+    status, output = simulate(args.simulator, "stw_tb", files, work,
+                              folders + ["--top", "stw_bist_window"] + plusargs + [f"+period_ns={args.period:g}"])
     if status is None:
         raise CheckError(output)
     if status != 0 or "BENCH PASS" not in output:
@@ -197,6 +197,7 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--period", type=float, required=True, help="pclk period in ns, passed last as +period_ns")
     parser.add_argument("--scale", type=float, default=1.25)
     parser.add_argument("--limit-pct", type=float, default=2.0)
     parser.add_argument("--source-size", type=float, default=10.0)
@@ -249,14 +250,14 @@ def check(args):
     # MACRO ENERGY
     try:
         priced = bist_energy.price_windows(bist_log.splitlines(), masters, liberty,
-                                           {name: span[2] for name, span in windows.items()}, PERIOD_NS)
-        virus = bist_energy.price_windows(virus_log.splitlines(), masters, liberty, {"virus": [0]}, PERIOD_NS)["virus"]
+                                           {name: span[2] for name, span in windows.items()}, args.period)
+        virus = bist_energy.price_windows(virus_log.splitlines(), masters, liberty, {"virus": [0]}, args.period)["virus"]
     except (ValueError, bist_energy.LibertyError, OSError) as error:
         raise CheckError(f"macro pricing: {error}")
     spans = {name: span[:2] for name, span in windows.items()}
     spans["virus"] = virus_window
     for name, (start, end) in spans.items():
-        expected = round((end - start) / PERIOD_NS)
+        expected = round((end - start) / args.period)
         counted = {item["cycles"] for item in (virus if name == "virus" else priced[name]).values()}
         if counted != {expected}:
             raise CheckError(f"window {name}: macros counted {sorted(counted)} cycles, the window holds {expected}")

@@ -14,7 +14,8 @@ def run(args, bench, plusarg):
     name = plusarg.lstrip("+").replace("=", "_")
     work = os.path.join(args.work, name)
     files = model_files(args.design) + [args.netlist] + bench["files"]
-    status, output = simulate(args.simulator, bench["top"], files, work, [plusarg], timeout=args.timeout)
+    status, output = simulate(args.simulator, bench["top"], files, work, [plusarg, f"+period_ns={args.period}"],
+                              timeout=args.timeout)
     if status is None:
         return plusarg, f"did not run: {output}"
     verdicts = re.findall(r"^BENCH (PASS|FAIL.*)$", output, re.M)
@@ -36,6 +37,7 @@ def main():
     parser.add_argument("--expect-file", help="lines of TEST=VERDICT, as --expect gives them")
     parser.add_argument("--only", nargs="*")
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--period", required=True, help="pclk period in ns, passed last as +period_ns")
     parser.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()
 
