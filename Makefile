@@ -292,7 +292,55 @@ cases:
 check-cases:
 	python3 model/generate.py --taps $(TAPS) --check
 
-ci-function: check-cases $(GRADE_DESIGN)
+# SPEED GRADES
+# A grade's design file is design.json with the grade's pclk period, written into the build folder
+# so that it follows every change of design.json. Its sign-off configuration must equal
+# signoff/stw.toml but for the limits, the design file and the grade of each mode.
+GRADES_FAILS := build/grades/fails
+.PHONY: grade-design check-grades check-grades-fails
+
+grade-design: $(GRADE_DESIGN)
+
+build/grades/design%.json: design.json constraints/grades.sdc scripts/grade_design.py
+	@mkdir -p $(dir $@)
+	python3 scripts/grade_design.py design.json --out $@ \
+		--period $$(echo 'source constraints/grades.sdc; puts $$grade_period' | SPEED_GRADE=$* tclsh)
+
+check-grades: build/grades/design150.json
+	python3 scripts/compare_grades.py --config signoff/stw150.toml --grade 150 --design build/grades/design150.json
+	signoff validate signoff/stw150.toml
+
+# A design without pclk, a configuration with one goal changed or one mode at another grade, a grade
+# that constraints/grades.sdc does not know and constraints read without a grade
+check-grades-fails:
+	@mkdir -p $(GRADES_FAILS)
+	python3 -c "import json; d = json.load(open('design.json')); d['clocks'] = d['clocks'][1:]; \
+		json.dump(d, open('$(GRADES_FAILS)/no_pclk.json', 'w'))"
+	! python3 scripts/grade_design.py $(GRADES_FAILS)/no_pclk.json --period 6.667 --out $(GRADES_FAILS)/no_pclk_150.json \
+		> $(GRADES_FAILS)/no_pclk.log
+	grep "^FAIL grade_design: .* has 0 pclk clocks" $(GRADES_FAILS)/no_pclk.log
+	test ! -e $(GRADES_FAILS)/no_pclk_150.json
+	sed -e 's/^max = 35000$$/max = 36000/' signoff/stw150.toml > $(GRADES_FAILS)/goal.toml
+	! python3 scripts/compare_grades.py --config $(GRADES_FAILS)/goal.toml --grade 150 \
+		--design build/grades/design150.json > $(GRADES_FAILS)/goal.log
+	grep "^FAIL compare_grades: .*goal\[0\].max is 36000, not 35000" $(GRADES_FAILS)/goal.log
+	sed -e '0,/SPEED_GRADE = "150"/s//SPEED_GRADE = "133"/' signoff/stw150.toml > $(GRADES_FAILS)/mode.toml
+	! python3 scripts/compare_grades.py --config $(GRADES_FAILS)/mode.toml --grade 150 \
+		--design build/grades/design150.json > $(GRADES_FAILS)/mode.log
+	grep "^FAIL compare_grades: .*mode func does not set SPEED_GRADE = \"150\"" $(GRADES_FAILS)/mode.log
+	! $(MAKE) --no-print-directory -n synth GRADE=140 > $(GRADES_FAILS)/unknown.log 2>&1
+	grep "gives no pclk period for the speed grade 140" $(GRADES_FAILS)/unknown.log
+	echo 'source constraints/func.sdc' > $(GRADES_FAILS)/no_grade.tcl
+	! env -u SPEED_GRADE tclsh $(GRADES_FAILS)/no_grade.tcl > $(GRADES_FAILS)/no_grade.log 2>&1
+	grep "^no speed grade: set SPEED_GRADE" $(GRADES_FAILS)/no_grade.log
+	! env -u SPEED_GRADE SYNTH_DIR=$(GRADES_FAILS) SYNTH_THREADS=1 SYNTH_TOP=stw SYNTH_SDC=constraints/func.sdc \
+		SYNTH_FILES="$(RTL)" $(SYNTH_RUN) > $(GRADES_FAILS)/no_grade_synth.log 2>&1
+	grep "constraints/func.sdc defines no clock pclk" $(GRADES_FAILS)/no_grade_synth.log
+	test ! -e $(GRADES_FAILS)/synth.v
+	@echo "check-grades-fails: the checks reject a design without pclk, a changed goal, a mode at another grade,"
+	@echo "check-grades-fails: an unknown grade, and constraints read without a grade, alone and in synthesis"
+
+ci-function: check-cases check-grades $(GRADE_DESIGN)
 	signoff run $(GRADE_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function$(GRADE_SUFFIX) \
 		-j $(THREADS)
 
