@@ -940,3 +940,17 @@ speed-study:
 	done; done
 	python3 scripts/speed_study.py --work $(SPEED) --netlist $(BUILD)/final.v --layout $(BUILD)/final.def \
 		--signoff $(SPEED_SIGNOFF)/report.json --modes $(SPEED_MODES) --periods $(SPEED_PERIODS) --control $(SPEED_CONTROL)
+
+# The worst path of every class in func at the slow corner and the control period, after
+# speed-study and with its reads, written out in full
+.PHONY: speed-paths
+
+speed-paths:
+	@test -s $(SPEED)/worst_paths.tsv || { echo "FAIL speed-paths: no $(SPEED)/worst_paths.tsv, run make speed-study first"; exit 1; }
+	awk -F '\t' '$$1 == "func" && $$2 == "max" && $$3 == "$(SPEED_CONTROL)" { print $$4 "\t" $$5 "\t" $$6 "\t" $$7 }' \
+		$(SPEED)/worst_paths.tsv > $(SPEED)/class_list.tsv
+	@test -s $(SPEED)/class_list.tsv || { echo "FAIL speed-paths: no path at $(SPEED_CONTROL) ns in $(SPEED)/worst_paths.tsv"; exit 1; }
+	FLOW_BUILD=$(SPEED) SPEED_MODE=func SPEED_CORNER=slow_1p08V_125C SPEED_LAYOUT=$(BUILD)/final.def \
+		SPEED_SPEF=$(SPEED_SPEF_DIR)/slow_1p08V_125C.spef PATHS_LIST=$(SPEED)/class_list.tsv \
+		PATHS_OUT=$(SPEED)/class_paths.rpt openroad -exit scripts/class_paths.tcl > $(SPEED)/logs/class_paths.log 2>&1
+	@grep "^class_paths:" $(SPEED)/logs/class_paths.log

@@ -195,7 +195,7 @@ def read_endpoints(work, mode, corner, periods, macros, session):
 
 
 def class_table(worst, period, check):
-    table = {kind: [None, 0, 0, ""] for kind in CLASSES}
+    table = {kind: [None, 0, 0, "", "", ""] for kind in CLASSES}
     for (at, side, end, kind), (slack, start) in worst.items():
         if at != period or side != check:
             continue
@@ -203,6 +203,7 @@ def class_table(worst, period, check):
         if entry[0] is None or slack < entry[0]:
             entry[0] = slack
             entry[3] = f"{start} to {end}"
+            entry[4:] = [start, end]
         entry[1] += slack < 0
         entry[2] += 1
     return table
@@ -319,6 +320,8 @@ def main():
             out.append(f"      worst read to capture in {mode}: {'  '.join(reads)}")
 
     # CLASS TABLES
+    # The worst path of every class also goes to worst_paths.tsv, for make speed-paths.
+    worst_rows = ["mode\tcheck\tperiod\tclass\tslack\tstart\tend"]
     for mode in args.modes:
         for check, corner, name in (("max", SETUP_CORNER, "setup"), ("min", HOLD_CORNER, "hold")):
             tables = {period: class_table(worst[(mode, corner)], period, check) for period in args.periods}
@@ -328,8 +331,10 @@ def main():
             for kind in CLASSES:
                 cells = []
                 for period in args.periods:
-                    slack, failing, timed, _ = tables[period][kind]
+                    slack, failing, timed, _, start, end = tables[period][kind]
                     cells.append("no path" if slack is None else f"{slack:+.3f} {failing:5}/{timed:<5}")
+                    if slack is not None:
+                        worst_rows.append(f"{mode}\t{check}\t{period}\t{kind}\t{slack:.4f}\t{start}\t{end}")
                 out.append(f"  {kind:26}" + "".join(f"{cell:>24}" for cell in cells))
             session = sessions[(mode, corner)]
             out.append(f"  {'worst, total':26}" + "".join(
@@ -346,6 +351,8 @@ def main():
     print(text)
     with open(os.path.join(args.work, "summary.txt"), "w") as summary:
         summary.write(text + "\n")
+    with open(os.path.join(args.work, "worst_paths.tsv"), "w") as table:
+        table.write("\n".join(worst_rows) + "\n")
     print(f"speed_study: {len(sessions)} sessions at {' '.join(args.periods)} ns, summary in "
           f"{os.path.join(args.work, 'summary.txt')}")
 
