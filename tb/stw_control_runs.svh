@@ -699,11 +699,29 @@
   // cycle.
   localparam int CARRY_STAGES = 2;
 
-  function automatic int carry_cycle(input realtime start);
-    realtime request_time;
+  // An aimed request keeps this far from every rising pclk edge. Nearer, the
+  // cycle that carries it out depends on which clock the simulator takes first,
+  // as at 6.667 ns, where the two clocks' edges pass each other slowly.
+  localparam realtime EDGE_CLEARANCE = 0.1;
 
-    request_time = start + rclk_period / 2.0 + 13 * rclk_period;
-    return int'($floor(request_time / pclk_period + 0.5)) + 1 + CARRY_STAGES;
+  function automatic realtime request_time(input realtime start);
+    return start + rclk_period / 2.0 + 13 * rclk_period;
+  endfunction
+
+  function automatic int carry_cycle(input realtime start);
+    return int'($floor(request_time(start) / pclk_period + 0.5)) + 1 + CARRY_STAGES;
+  endfunction
+
+  // Time from the nearest rising pclk edge, at (k + 0.5) periods, to the request.
+  function automatic realtime edge_offset(input realtime start);
+    real phase;
+
+    phase = request_time(start) / pclk_period - 0.5;
+    return (phase - $floor(phase + 0.5)) * pclk_period;
+  endfunction
+
+  function automatic bit clear_of_edges(input realtime start);
+    return edge_offset(start) >= EDGE_CLEARANCE || edge_offset(start) <= -EDGE_CLEARANCE;
   endfunction
 
   // Latest falling rclk edge from which a write shows in or after the target cycle.
@@ -719,12 +737,15 @@
     return start;
   endfunction
 
+  // The write is carried out in cycle landing. A request just ahead of a pclk
+  // edge may miss it, so landing_late is one cycle later there.
   task automatic write_at(input int target, input logic [15:0] address, input logic [63:0] word,
-                          output logic [7:0] status, output int landing);
+                          output logic [7:0] status, output int landing, output int landing_late);
     realtime start;
 
     start = aim(target);
     landing = carry_cycle(start);
+    landing_late = landing + (edge_offset(start) < 0.0 && !clear_of_edges(start));
     host.align();
     while (host.sample_time < start - 1.0)
       host.step();
@@ -732,20 +753,28 @@
   endtask
 
   // Starts segment 0 at a phase that lets a write land exactly on the given
-  // cycle of its first line.
+  // cycle of its first line, with its request clear of pclk edges. While the
+  // clocks' edges pass each other that takes a later start.
+  localparam int AIM_DELAY_MAX = 4000;
+
   task automatic start_play_aimed(input int line_cycle);
     int base;
     int target;
-    int delay = 0;
+    int delay = -1;
 
     @(negedge pclk);
-    for (int k = 0; k < 16; k++) begin
+    for (int k = 0; k < AIM_DELAY_MAX; k++) begin
       base = cycle + k + 5;
       target = base + int'(case_lines[0][31:0]) + 1 + line_cycle;
-      if (carry_cycle(aim(target)) == target) begin
+      if (carry_cycle(aim(target)) == target && clear_of_edges(aim(target))) begin
         delay = k;
         break;
       end
+    end
+    if (delay < 0) begin
+      fail($sformatf("line cycle %0d: no write lands on it clear of pclk edges within %0d cycles",
+                     line_cycle, AIM_DELAY_MAX));
+      delay = 0;
     end
     repeat (delay)
       @(negedge pclk);
@@ -783,6 +812,7 @@
     logic [7:0] drain_status;
     int start;
     int landing;
+    int landing_late;
     string label;
 
     label = $sformatf("disable at line cycle %0d", line_cycle);
@@ -796,9 +826,14 @@
     line_queue.push_back(0);
 
     start = line_start(0);
-    write_at(start + line_cycle, CONTROL, 64'h0, status, landing);
+    write_at(start + line_cycle, CONTROL, 64'h0, status, landing, landing_late);
     $display("%s: line starts in cycle %0d, the write is timed to clear enable from line cycle %0d",
              label, start, landing - start);
+    $display("%s: its request comes %0.3f ns from a pclk edge", label,
+             edge_offset(aim(start + line_cycle)));
+    if (landing != start + line_cycle || landing_late != landing)
+      fail($sformatf("%s: the write lands in line cycle %0d to %0d", label, landing - start,
+                     landing_late - start));
     if (status !== DONE)
       fail($sformatf("%s: status 0x%02h", label, status));
 
@@ -836,14 +871,15 @@
     // next one, after it, is done. At the case's seams out_eol follows out_sol
     // by (3904 + 3 * 64) / 2 - 1 cycles.
     if (expected === REFUSED) begin
-      write_at(last_sol + 2047 - 6 + 1, write_address, ~table_word, drain_status, landing);
+      write_at(last_sol + 2047 - 6 + 1, write_address, ~table_word, drain_status, landing,
+               landing_late);
       host.write_word(write_address, table_word, status);
       wait_until(last_sol + 2048);
-      $display("%s: table write timed for cycle %0d, out_eol in cycle %0d", label, landing - 1,
-               last_eol);
-      if (landing - 1 >= last_eol)
-        fail($sformatf("%s: the write meant for the drain was carried out in cycle %0d, out_eol in %0d",
-                       label, landing - 1, last_eol));
+      $display("%s: table write timed for cycle %0d to %0d, out_eol in cycle %0d", label,
+               landing - 1, landing_late - 1, last_eol);
+      if (landing_late - 1 >= last_eol)
+        fail($sformatf("%s: the write meant for the drain was carried out by cycle %0d, out_eol in %0d",
+                       label, landing_late - 1, last_eol));
       if (drain_status !== REFUSED || status !== DONE)
         fail($sformatf("%s: table writes before and after out_eol answered 0x%02h and 0x%02h",
                        label, drain_status, status));

@@ -79,10 +79,16 @@ module stw_tb;
   logic pclk = 1'b0;
   logic rclk = 1'b0;
 
+  // Each edge is placed at its own multiple of the half period. A repeated half-period
+  // delay is rounded to the 1 ps precision every time, so at 6.667 ns the clock would
+  // run at 6.668 ns and drift from the cycle arithmetic of the aimed ring writes.
   initial begin
     if (!$value$plusargs("period_ns=%f", pclk_period))
       pclk_period = 7.5;
-    forever #(pclk_period / 2.0) pclk = ~pclk;
+    for (longint half = 1; ; half++) begin
+      #(half * pclk_period / 2.0 - $realtime);
+      pclk = ~pclk;
+    end
   end
 
   // The ring clock starts off the pixel clock's edges so that the two never
