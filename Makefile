@@ -344,6 +344,32 @@ ci-function: check-cases check-grades $(GRADE_DESIGN)
 	signoff run $(GRADE_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function$(GRADE_SUFFIX) \
 		-j $(THREADS)
 
+ci-function-150:
+	$(MAKE) --no-print-directory ci-function GRADE=150
+
+# BENCH PERIODS
+# Every run of the bench at both grades' periods, at the periods whose ratio to the 40 ns rclk is a
+# simple fraction (40/6 and 40/5.5 ns) and at periods between, through sign-off's design and bench
+# checks, two periods at a time. The failing case is release 1.3's bench at 6.667 ns, which aimed
+# its ring writes with a pclk that ran at 6.668 ns.
+BENCH_PERIODS := 7.5 6.667 7.273 6.25 6.5 7.0
+BENCH_PERIODS_THREADS := $(shell t=$(THREADS); echo $$(( t > 1 ? t / 2 : 1 )))
+BENCH_PERIODS_FAILS := build/periods_fails
+BENCH_PERIODS_FAILING := 659f2d0
+.PHONY: ci-function-150 bench-periods check-bench-periods-fails
+
+bench-periods:
+	python3 scripts/bench_periods.py --config signoff/stw.toml --periods $(BENCH_PERIODS) --work build/periods \
+		--jobs 2 --threads $(BENCH_PERIODS_THREADS)
+
+check-bench-periods-fails:
+	rm -rf $(BENCH_PERIODS_FAILS) && mkdir -p $(BENCH_PERIODS_FAILS)
+	git archive $(BENCH_PERIODS_FAILING) | tar -x -C $(BENCH_PERIODS_FAILS)
+	! (cd $(BENCH_PERIODS_FAILS) && python3 $(CURDIR)/scripts/bench_periods.py --config signoff/stw.toml \
+		--periods 6.667 --work build/periods --jobs 1 --threads $(THREADS)) > build/periods_fails.log
+	grep "^FAIL 6.667 ns: .* 11 of 12 runs pass" build/periods_fails.log
+	grep "^     failed: run/test=disable" build/periods_fails.log
+
 # OWN CHECKS
 # Each runs on the layout that CHECK_DEF, CHECK_NETLIST and CHECK_LAYOUT name (the final one by
 # default). Run with make -k to see every result. Parasitics come from the last whole sign-off run.
