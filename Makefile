@@ -356,6 +356,8 @@ BENCH_PERIODS := 7.5 6.667 7.273 6.25 6.5 7.0
 BENCH_PERIODS_THREADS := $(shell t=$(THREADS); echo $$(( t > 1 ? t / 2 : 1 )))
 BENCH_PERIODS_FAILS := build/periods_fails
 BENCH_PERIODS_FAILING := 659f2d0
+# The second failing case asks the aimed writes for more clearance than half a period allows.
+BENCH_AIM_FAILS := build/aim_fails
 .PHONY: ci-function-150 bench-periods check-bench-periods-fails
 
 bench-periods:
@@ -369,6 +371,15 @@ check-bench-periods-fails:
 		--periods 6.667 --work build/periods --jobs 1 --threads $(THREADS)) > build/periods_fails.log
 	grep "^FAIL 6.667 ns: .* 11 of 12 runs pass" build/periods_fails.log
 	grep "^     failed: run/test=disable" build/periods_fails.log
+	rm -rf $(BENCH_AIM_FAILS) && mkdir -p $(BENCH_AIM_FAILS)
+	git archive HEAD | tar -x -C $(BENCH_AIM_FAILS)
+	sed -i 's/EDGE_CLEARANCE = 0.1;/EDGE_CLEARANCE = 3.4;/' $(BENCH_AIM_FAILS)/tb/stw_control_runs.svh
+	grep -q "EDGE_CLEARANCE = 3.4;" $(BENCH_AIM_FAILS)/tb/stw_control_runs.svh
+	! (cd $(BENCH_AIM_FAILS) && python3 $(CURDIR)/scripts/bench_periods.py --config signoff/stw.toml \
+		--periods 6.667 --work build/periods --jobs 1 --threads $(THREADS)) > build/aim_fails.log
+	grep "^     failed: run/test=disable" build/aim_fails.log
+	grep -q "no write lands on it clear of pclk edges" $(BENCH_AIM_FAILS)/build/periods/6.667/signoff/bench/run.test=disable.log
+	grep -q "the write lands in line cycle" $(BENCH_AIM_FAILS)/build/periods/6.667/signoff/bench/run.test=disable.log
 
 # OWN CHECKS
 # Each runs on the layout that CHECK_DEF, CHECK_NETLIST and CHECK_LAYOUT name (the final one by

@@ -23,7 +23,7 @@ outputs change only after it. Ring ports belong to ``rclk`` in the same way.
    * - ``pclk``
      - in
      - 1
-     - pixel clock, 7.5 ns
+     - pixel clock, 7.5 ns (6.667 ns in the 150 MHz grade)
    * - ``prst_n``
      - in
      - 1
@@ -508,9 +508,10 @@ leaves reset as its port rises, two cycles earlier than in functional use:
   edge is ignored whole, and one whose first byte comes on the second edge is
   handled normally.
 
-In test mode the release is bounded only by the 7.5 ns maximum delay on the
-reset ports, so the port must rise between two edges of its clock and meet
-the recovery and removal times of the domain's registers.
+In test mode the release is bounded only by the maximum delay of one
+``pclk`` period on the reset ports (7.5 ns, or 6.667 ns in the 150 MHz
+grade), so the port must rise between two edges of its clock and meet the
+recovery and removal times of the domain's registers.
 
 Scan and test
 -------------

@@ -591,6 +591,17 @@ Clocks, resets and modes
 In ``func`` the BIST select is left free, and both sets of macro pins are
 timed there.
 
+Speed grades
+^^^^^^^^^^^^
+
+The block has a second speed grade, with ``pclk`` at 6.667 ns (150 MHz) in
+``func`` and ``mbist``. Every other bar is that of the 133 MHz grade, and the
+crossing and reset bounds below are one period of the grade, 6.667 ns in
+every mode. The constraints read the period of each grade from one file
+(``constraints/grades.sdc``) by the grade's name, and each grade has its own
+sign-off configuration. The function, latency and cycle counts do not depend
+on the grade. The 150 MHz grade has a trial layout and is not yet released.
+
 Crossings
 ^^^^^^^^^
 
