@@ -125,3 +125,7 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/reset_bypass_dropped.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/faults/idle_in_line.patch"
+fails = "bench"
