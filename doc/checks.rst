@@ -140,6 +140,18 @@ These checks run beside the ones above, on a final netlist or on the project's o
        unit. It fails on a cell whose origin it cannot tell.
      - a cell of unknown origin, a garbled component line and a missing DEF
        (``make check-breakdown-fails``)
+   * - ``bench_periods.py`` (``make bench-periods``)
+     - sign-off's design and bench checks at 7.5, 6.667, 7.273, 6.25, 6.5 and 7.0 ns, from design
+       files that differ from ``design.json`` only in the ``pclk`` period. Every run must pass and
+       be reported at every period.
+     - release 1.3's testbench, and the testbench with an aim clearance that no request can keep
+       (``make check-bench-periods-fails``)
+   * - ``compare_grades.py`` (``make check-grades``)
+     - the 150 MHz sign-off configuration against the 133 MHz one. Only the limits file, the
+       design file and each mode's grade may differ, and the grade's design file must be
+       ``design.json`` with the grade's period.
+     - a design without ``pclk``, a goal changed, a mode at the other grade, an unknown grade and
+       constraints read without a grade (``make check-grades-fails``)
 
 The scripts of a functional ECO (netlist comparison, patch, ``[frozen]`` exceptions) and their
 checks on bad inputs are given in the functional ECO note, section Checks.
