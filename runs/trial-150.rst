@@ -355,3 +355,7 @@ What failed and what was not run
   the faults, the own checks other than the skew, the hold share and the IR margin, and the
   hand-off.
 - The IR drop at 1.25 times the BIST power was not run at 150 MHz.
+- The power and drop runs at 150 MHz took their activity from the testbench of release 1.3,
+  whose ``pclk`` ran at 6.668 ns when asked for 6.667 ns (record Testbench at any pclk period).
+  The virus window is 20,000 cycles either way, so the power reads about 0.015% low. They were
+  not repeated with the corrected testbench.
