@@ -396,7 +396,9 @@ Release 1.2 mutant survivors
 
 The M rows hold the survivors of the mutant draws on the release 1.2 RTL (seeds 1 to 4) and of
 the release 1.1 draw that no port or register of the interface note can show, each with the
-reason. Severity none means that no legal use of the block sees the change. Survivors that a
+reason. Seed 4 at 133 MHz and seeds 1 to 3 at the 150 MHz grade, drawn on the testbench that runs
+at any ``pclk`` period, left the same survivors and no others (Runs, Mutants at both speed
+grades). Severity none means that no legal use of the block sees the change. Survivors that a
 testbench change could catch are open items of the run record (Runs, Mutants of release 1.2).
 
 .. list-table::
