@@ -175,5 +175,12 @@ Records
   that catch them
 - ``bench-1.3.rst``: the testbench additions of release 1.3 and the mutants they catch
 - ``release-1.3.rst``: release 1.3 built and signed off from one clean checkout
+- ``bench-periods.rst``: why the testbench failed at 6.667 ns, its fix, and the bench at six
+  ``pclk`` periods
+- ``mutants-150.rst``: mutant draws on that testbench at both speed grades, and the answers to
+  their survivors
+- ``trial-150.rst``: release 1.3's RTL laid out and timed at 150 MHz, by path class, with the
+  133 MHz grade shown unchanged, and ``trial-150-congestion.png``
+- ``plan-150.rst``: the plan of the 150 MHz release drawn from that trial
 
 ``route-final.png`` is the routed layout of the last run.
