@@ -48,10 +48,11 @@ defines no clock ``pclk``, and wrote no netlist (log excerpt in ``tools/logs/tri
 The 133 MHz grade is unchanged
 ------------------------------
 
-We timed release 1.3's layout (``/var/cache/stw13/c13_build/flow``) with the new constraints,
-from the working tree that became commits 33cab1d and 082479d::
+We timed release 1.3's layout (``$R13/flow``, where ``$R13`` is the build folder of release 1.3's
+release run) with the new constraints, from the working tree that became commits 33cab1d and
+082479d::
 
-   signoff run signoff/stw.toml -D layout=/var/cache/stw13/c13_build/flow \
+   signoff run signoff/stw.toml -D layout=$R13/flow \
       --only lock,design,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions \
       --out build/signoff/grade133 -j 4
 
