@@ -102,7 +102,9 @@ scratch run and is not a project target.
 
 CI runs sign-off's function checks (lock, design, bench, coverage and mutants) at both grades,
 ``make ci-function`` with ``signoff/stw.toml`` and ``make ci-function-150`` with
-``signoff/stw150.toml``.
+``signoff/stw150.toml``. In a clean clone with an empty ``HOME``, ``bash .ci/run`` passed all six
+steps at commits b980ff1 (20 min) and c679efa (23 min). Both grades gave bench 16 of 16,
+coverage 3 of 3 and mutants 29 of 30 (all) and 18 of 20 (control).
 
 Seen failing
 ------------
@@ -123,7 +125,12 @@ check that release 1.3's bench failed wrongly at 6.667 ns, now on a design that 
    ERROR at 117321.3 ns, cycle 17597: disable at line cycle 1: table writes before and after out_eol answered 0x01 and 0x01
 
 The patch is a planted fault of both sign-off configurations from now on (``[[fault]]``), so
-the whole sign-off runs it at each grade. No whole sign-off has run it yet.
+the whole sign-off runs it at each grade. Sign-off's faults check alone, on the head at commit
+c679efa, caught all seven planted faults at both grades (``signoff run CONFIG --only faults -j 4``,
+7 of 7 in 606 s with ``signoff/stw.toml`` and 714 s with ``signoff/stw150.toml``), this one in
+run ``test=seams_offset``::
+
+   caught by bench:run/test=seams_offset: BENCH FAIL seams_offset: 2985 mismatches (0 from the ring host), first: write of 0x0000000000000000 to 0x000b: status 0x0...
 
 What was not run
 ----------------
