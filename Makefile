@@ -306,8 +306,12 @@ build/grades/design%.json: design.json constraints/grades.sdc scripts/grade_desi
 	python3 scripts/grade_design.py design.json --out $@ \
 		--period $$(echo 'source constraints/grades.sdc; puts $$grade_period' | SPEED_GRADE=$* tclsh)
 
+grade_period = $(shell echo 'source constraints/grades.sdc; puts $$grade_period' | SPEED_GRADE=$(1) tclsh)
+COMPARE_GRADES = python3 scripts/compare_grades.py --grade 150 --design build/grades/design150.json \
+	--base-period $(call grade_period,133) --period $(call grade_period,150)
+
 check-grades: build/grades/design150.json
-	python3 scripts/compare_grades.py --config signoff/stw150.toml --grade 150 --design build/grades/design150.json
+	$(COMPARE_GRADES) --config signoff/stw150.toml
 	signoff validate signoff/stw150.toml
 
 # A design without pclk, a configuration with one goal changed or one mode at another grade, a grade
@@ -321,13 +325,17 @@ check-grades-fails:
 	grep "^FAIL grade_design: .* has 0 pclk clocks" $(GRADES_FAILS)/no_pclk.log
 	test ! -e $(GRADES_FAILS)/no_pclk_150.json
 	sed -e 's/^max = 35000$$/max = 36000/' signoff/stw150.toml > $(GRADES_FAILS)/goal.toml
-	! python3 scripts/compare_grades.py --config $(GRADES_FAILS)/goal.toml --grade 150 \
-		--design build/grades/design150.json > $(GRADES_FAILS)/goal.log
+	! $(COMPARE_GRADES) --config $(GRADES_FAILS)/goal.toml > $(GRADES_FAILS)/goal.log
 	grep "^FAIL compare_grades: .*goal\[0\].max is 36000, not 35000" $(GRADES_FAILS)/goal.log
 	sed -e '0,/SPEED_GRADE = "150"/s//SPEED_GRADE = "133"/' signoff/stw150.toml > $(GRADES_FAILS)/mode.toml
-	! python3 scripts/compare_grades.py --config $(GRADES_FAILS)/mode.toml --grade 150 \
-		--design build/grades/design150.json > $(GRADES_FAILS)/mode.log
+	! $(COMPARE_GRADES) --config $(GRADES_FAILS)/mode.toml > $(GRADES_FAILS)/mode.log
 	grep "^FAIL compare_grades: .*mode func does not set SPEED_GRADE = \"150\"" $(GRADES_FAILS)/mode.log
+	sed -e 's/^max = 61.9$$/max = 62.0/' signoff/stw150.toml > $(GRADES_FAILS)/power.toml
+	! $(COMPARE_GRADES) --config $(GRADES_FAILS)/power.toml > $(GRADES_FAILS)/power.log
+	grep "^FAIL compare_grades: .*power_mw goal is 62.0, not 61.9" $(GRADES_FAILS)/power.log
+	sed -e 's/^max = 61.9$$/max = 55.0/' signoff/stw150.toml > $(GRADES_FAILS)/power133.toml
+	! $(COMPARE_GRADES) --config $(GRADES_FAILS)/power133.toml > $(GRADES_FAILS)/power133.log
+	grep "^FAIL compare_grades: .*power_mw goal is 55.0, not 61.9" $(GRADES_FAILS)/power133.log
 	! $(MAKE) --no-print-directory -n synth GRADE=140 > $(GRADES_FAILS)/unknown.log 2>&1
 	grep "gives no pclk period for the speed grade 140" $(GRADES_FAILS)/unknown.log
 	echo 'source constraints/func.sdc' > $(GRADES_FAILS)/no_grade.tcl
@@ -338,6 +346,7 @@ check-grades-fails:
 	grep "constraints/func.sdc defines no clock pclk" $(GRADES_FAILS)/no_grade_synth.log
 	test ! -e $(GRADES_FAILS)/synth.v
 	@echo "check-grades-fails: the checks reject a design without pclk, a changed goal, a mode at another grade,"
+	@echo "check-grades-fails: a power goal not scaled by the clock rate or not scaled at all,"
 	@echo "check-grades-fails: an unknown grade, and constraints read without a grade, alone and in synthesis"
 
 ci-function: check-cases check-grades $(GRADE_DESIGN)
