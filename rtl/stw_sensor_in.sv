@@ -38,15 +38,12 @@ module stw_sensor_in (
 );
 
   // PORT REGISTERS
-  logic [11:0] pixel;
+  logic [11:0] pixel_port;
   logic        valid;
   logic        sol;
-  logic [12:0] difference;        // borrow in bit 12
-
-  assign difference = {1'b0, pixel_in} - {1'b0, offset};
 
   always_ff @(posedge clock) begin
-    pixel <= difference[12] ? 12'd0 : difference[11:0];
+    pixel_port <= pixel_in;
   end
 
   always_ff @(posedge clock or negedge reset_n) begin
@@ -60,6 +57,15 @@ module stw_sensor_in (
   end
 
   assign sol_event = sol;
+
+  // DARK LEVEL
+  // Subtraction and clamp sit behind the port register, in the packer's cycle, so that the sensor
+  // inputs see a register and nothing else. A pixel takes the offset of the cycle after its edge.
+  logic [11:0] pixel;
+  logic [12:0] difference;        // borrow in bit 12
+
+  assign difference = {1'b0, pixel_port} - {1'b0, offset};
+  assign pixel = difference[12] ? 12'd0 : difference[11:0];
 
   // ROW TRACKING
   logic        in_row;
