@@ -30,3 +30,9 @@ proc optimizer_settings {} {
         set_opt_config -area_per_power $::area_per_power
     }
 }
+
+# ESTIMATES FORETOLD FROM EXTRACTION RULES
+# Until the platform's wire values are read again
+proc estimate_from_rules {rules} {
+    set_extraction_rules_file $rules
+}
