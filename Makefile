@@ -210,6 +210,9 @@ check-flow-fails: place
 	grep -q "illegal macro placement" $(BUILD)/logs/bad_macro.log
 	! $(PNR_RUN) tests/cases/bad_supply.tcl > $(BUILD)/logs/bad_supply.log 2>&1
 	grep -q "supply pins unconnected" $(BUILD)/logs/bad_supply.log
+	! $(PNR_RUN) tests/cases/bad_sram_read.tcl > $(BUILD)/logs/bad_sram_read.log 2>&1
+	grep -q "u_phase0.u_macro.u_macro/A_DOUT\[0\] is 10[0-9].[0-9] um from" $(BUILD)/logs/bad_sram_read.log
+	grep -q "u_phase0.u_macro.u_macro/A_DOUT\[1\] drives bad_read_buffer (sg13g2_buf_2)" $(BUILD)/logs/bad_sram_read.log
 	@echo "check-flow-fails: every flow check rejects its broken input"
 
 check-eco-fails: eco

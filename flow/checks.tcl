@@ -98,3 +98,48 @@ proc check_limits {report} {
     }
     puts "check_limits: no pin over a limit"
 }
+
+# Each read data pin of every SRAM drives one scan flop and nothing else, within reach microns.
+proc check_sram_reads {reach} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set faults {}
+    set pins 0
+    foreach macro [$block getInsts] {
+        if {![[$macro getMaster] isBlock]} continue
+        foreach iterm [$macro getITerms] {
+            if {![string match A_DOUT* [[$iterm getMTerm] getName]]} continue
+            incr pins
+            set name "[$macro getName]/[[$iterm getMTerm] getName]"
+            set net [$iterm getNet]
+            if {$net eq "NULL"} {
+                lappend faults "$name is unconnected"
+                continue
+            }
+            set loads [lmap term [$net getITerms] { if {$term eq $iterm} continue; set term }]
+            if {[llength $loads] != 1} {
+                lappend faults "$name drives [llength $loads] pins"
+                continue
+            }
+            set flop [[lindex $loads 0] getInst]
+            if {![string match sg13g2_sdf* [[$flop getMaster] getName]]} {
+                lappend faults "$name drives [$flop getName] ([[$flop getMaster] getName])"
+                continue
+            }
+            set pin [$iterm getBBox]
+            set box [$flop getBBox]
+            set distance [expr {(abs(([$pin xMin] + [$pin xMax]) - ([$box xMin] + [$box xMax])) / 2.0
+                + abs(([$pin yMin] + [$pin yMax]) - ([$box yMin] + [$box yMax])) / 2.0) / $dbu}]
+            if {$distance > $reach} {
+                lappend faults [format "%s is %.1f um from %s" $name $distance [$flop getName]]
+            }
+        }
+    }
+    if {$pins == 0} {
+        lappend faults "no SRAM read data pin found"
+    }
+    if {[llength $faults]} {
+        error "[llength $faults] SRAM reads not at their register:\n  [join [lrange $faults 0 9] "\n  "]"
+    }
+    puts "check_sram_reads: $pins read data pins, each on one register within $reach um"
+}

@@ -9,6 +9,7 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 check_supplies
+check_sram_reads $sram_read_reach
 
 save_stage final
 write_verilog $build/final.v

@@ -71,6 +71,44 @@ foreach inst [concat [$block getInsts] [$block getInsts]] {
 }
 global_connect
 
+# SRAM CAPTURE
+# Global placement drew some capture registers up to 240 um from their A_DOUT pins towards their
+# loads, those of the phase tables most, and load repair then put a buffer on the read. Each
+# register is set under or over its pin, alternate bits a row further out since the pins are
+# closer than a register is wide. Legalisation moves them little.
+set dbu [$block getDbUnitsPerMicron]
+set first_row [lindex [$block getRows] 0]
+lassign [$first_row getOrigin] row_x row_y
+set row_height [[$first_row getSite] getHeight]
+set site_width [[$first_row getSite] getWidth]
+set halo [expr {round($macro_halo * $dbu)}]
+set moved 0
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    set box [$macro getBBox]
+    foreach iterm [$macro getITerms] {
+        if {![regexp {^A_DOUT\[(\d+)\]$} [[$iterm getMTerm] getName] - bit]} continue
+        set loads [lmap term [[$iterm getNet] getITerms] { if {$term eq $iterm} continue; set term }]
+        set flop [[lindex $loads 0] getInst]
+        if {[llength $loads] != 1 || ![string match sg13g2_sdf* [[$flop getMaster] getName]]} {
+            error "[$macro getName]/A_DOUT\[$bit\] does not drive a single scan flop"
+        }
+        set pin [$iterm getBBox]
+        set x [expr {([$pin xMin] + [$pin xMax]) / 2 - [[$flop getMaster] getWidth] / 2}]
+        set x [expr {$row_x + round(double($x - $row_x) / $site_width) * $site_width}]
+        set rows_out [expr {1 + $bit % 2}]
+        if {[$pin yMin] - [$box yMin] < [$box yMax] - [$pin yMax]} {
+            set row [expr {int(floor(double([$box yMin] - $halo - $row_y) / $row_height)) - $rows_out}]
+        } else {
+            set row [expr {int(ceil(double([$box yMax] + $halo - $row_y) / $row_height)) + $rows_out - 1}]
+        }
+        $flop setLocation $x [expr {$row_y + $row * $row_height}]
+        $flop setPlacementStatus PLACED
+        incr moved
+    }
+}
+puts "sram capture: $moved registers set at their read pins"
+
 # REPAIR AND LEGALISATION
 # The scan enable and test mode nets are held by case analysis in this mode, and repair passes over
 # held nets. Lift the case analysis while repairing so both get a buffer tree, then set it again.
@@ -87,6 +125,7 @@ detailed_placement
 check_placement -verbose
 check_macros $keepout
 check_supplies
+check_sram_reads $sram_read_reach
 
 # PLACED TIMING
 estimate_parasitics -placement

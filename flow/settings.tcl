@@ -13,6 +13,8 @@ set north_gap 7.56
 set macro_gap 4.8
 set table_gap 10.08
 set macro_halo 2.4
+# Most distance from an SRAM read pin to the middle of its capture register
+set sram_read_reach 40.0
 set row_min_width 20.0
 set pin_pitch 4.0
 set pin_layer_horizontal Metal3
