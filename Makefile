@@ -9,7 +9,11 @@ STAGE = python3 scripts/stage.py --stamp-dir $(BUILD)/stamps
 ODB_PYTHON := PYTHONPATH=flow openroad -python -exit
 PICTURE := QT_QPA_PLATFORM=offscreen openroad -exit
 
-export FLOW_THREADS := $(THREADS)
+# The layout depends on the thread count of synthesis and the router, so every stage runs with
+# four threads whatever THREADS says, and a rebuild gives the released final.def. THREADS sets the
+# sign-off, simulation and check runs.
+LAYOUT_THREADS := 4
+export FLOW_THREADS := $(LAYOUT_THREADS)
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 
@@ -23,7 +27,9 @@ VIEWS := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg1
 # The pclk period of func and mbist, and the crossing bound, come from constraints/grades.sdc by the
 # grade's name, which every stage that reads the constraints has in its command. A change of grade
 # therefore rebuilds those stages.
-GRADE ?= 133
+# The released layout is built at the 150 MHz grade and signed off at both. A layout built with
+# GRADE=133 is a trial.
+GRADE ?= 150
 export SPEED_GRADE := $(GRADE)
 GRADE_ENV := SPEED_GRADE=$(GRADE)
 GRADE_PERIOD := $(shell echo 'source constraints/grades.sdc; puts $$grade_period' | SPEED_GRADE=$(GRADE) tclsh 2>/dev/null)
@@ -46,7 +52,7 @@ export FLOW_TRIAL := $(TRIAL)
 FLOW_TCL += $(TRIAL)
 MODES := func mbist shift
 
-.PHONY: cases check-cases ci-function synth floorplan scan power-grid global-place place cts route eco finish gds signoff check-power-sources \
+.PHONY: cases check-cases ci-function signoff-grade synth floorplan scan power-grid global-place place cts route eco finish gds signoff check-power-sources \
 	final-picture picture check-modes check-floorplan \
 	check-flow-fails check-eco-fails ci-flow ci-equiv check-equiv-fails ci-floorplan ci-early clean-flow
 
@@ -55,7 +61,7 @@ synth:
 	@$(STAGE) synth --log $(BUILD)/logs/synth.log \
 		--in $(RTL) $(SDC) tools/synth.tcl tools/tools.mk \
 		--out $(BUILD)/synth.v \
-		-- $(GRADE_ENV) SYNTH_DIR=$(BUILD) SYNTH_THREADS=$(THREADS) SYNTH_TOP=stw SYNTH_SDC=constraints/func.sdc \
+		-- $(GRADE_ENV) SYNTH_DIR=$(BUILD) SYNTH_THREADS=$(LAYOUT_THREADS) SYNTH_TOP=stw SYNTH_SDC=constraints/func.sdc \
 		SYNTH_FILES=\"$(RTL)\" SYNTH_OPTIONS=\"$(SYNTH_OPTIONS)\" SYNTH_REGISTERS=$(SYNTH_REGISTERS) $(SYNTH_RUN)
 
 # FLOORPLAN
@@ -155,13 +161,23 @@ timing-correlation: flow-timing
 	python3 scripts/timing_correlation.py --flow $(BUILD)/reports --signoff $(SIGNOFF_RUN)/timing \
 		| tee $(BUILD)/reports/timing_correlation.txt
 
-# The sign-off command and then the project's own checks, which read its parasitics and figures.
-# Both always run, and the target fails if either fails.
-signoff: gds check-power-sources $(GRADE_DESIGN)
+# The sign-off command at each grade on the one layout, and then the project's own checks at each
+# grade, which read that grade's parasitics and figures. All always run, and the target fails if
+# any fails.
+SIGNOFF_GRADES := 150 133
+
+signoff: gds check-power-sources build/grades/design150.json
 	@status=0; \
-	signoff run -j $(THREADS) $(GRADE_CONFIG) -D layout=$(BUILD) --out $(GRADE_SIGNOFF) || status=1; \
-	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	for grade in $(SIGNOFF_GRADES); do \
+		$(MAKE) --no-print-directory signoff-grade GRADE=$$grade || status=1; \
+	done; \
+	for grade in $(SIGNOFF_GRADES); do \
+		$(MAKE) --no-print-directory -k own-checks GRADE=$$grade CHECKS=build/checks/$$grade || status=1; \
+	done; \
 	exit $$status
+
+signoff-grade: $(GRADE_DESIGN)
+	signoff run -j $(THREADS) $(GRADE_CONFIG) -D layout=$(BUILD) --out $(GRADE_SIGNOFF)
 
 # The supply pins move with the outline, and the sign-off configuration names them by place.
 check-power-sources: finish
@@ -356,8 +372,8 @@ ci-function: check-cases check-grades $(GRADE_DESIGN)
 	signoff run $(GRADE_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function$(GRADE_SUFFIX) \
 		-j $(THREADS)
 
-ci-function-150:
-	$(MAKE) --no-print-directory ci-function GRADE=150
+ci-function-133:
+	$(MAKE) --no-print-directory ci-function GRADE=133
 
 # BENCH PERIODS
 # Every run of the bench at both grades' periods, at the periods whose ratio to the 40 ns rclk is a
@@ -370,7 +386,7 @@ BENCH_PERIODS_FAILS := build/periods_fails
 BENCH_PERIODS_FAILING := 659f2d0
 # The second failing case asks the aimed writes for more clearance than half a period allows.
 BENCH_AIM_FAILS := build/aim_fails
-.PHONY: ci-function-150 bench-periods check-bench-periods-fails
+.PHONY: ci-function-133 bench-periods check-bench-periods-fails
 
 bench-periods:
 	python3 scripts/bench_periods.py --config signoff/stw.toml --periods $(BENCH_PERIODS) --work build/periods \
