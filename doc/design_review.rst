@@ -639,3 +639,37 @@ of every sign-off (run record Planted faults in the offset logic).
      - None needed, the synchronizer output is ``reset_n_in`` in test mode.
      - ``test=resets_bypass`` (``FLAGS`` after the release in test mode),
        fault ``reset_bypass_dropped``
+
+Release 2.0 path changes
+------------------------
+
+The G rows hold the thin paths of the 150 MHz trial layout of release 1.3's RTL that release 2.0
+mends, so that one layout built at 150 MHz signs off both speed grades. The trial's figures are in
+the run record Plan for the 150 MHz speed grade, section The thinnest paths. The release layout's
+figures are entered from the release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - G1
+     - The sensor inputs keep the least margin of the input paths on the trial layout, +0.158 ns
+       at 6.667 ns, and fail at 6.25 ns (-0.259 ns, 29 endpoints). Between each ``sensor_pixel``
+       port and its register sit 18 cells of offset subtraction and clamp, 13 of them remapped by
+       repair, so a fix of the skew or of the cell count can take the margin.
+     - minor
+     - Each channel registers its pixel at the port (``pixel_port``), and the subtraction and
+       clamp sit behind that register, in the packer's cycle. No cycle is added. A pixel is now
+       corrected with the value that ``OFFSET`` holds just after its sample edge, so a write
+       applies from the pixel sampled at its own edge, one pixel earlier than row O2 gives. Rows
+       in progress at a write were already undefined and the host waits 4,160 cycles before
+       ``enable``, so the host sees no change (interface note, Dark-level offset).
+     - locked testbench at 7.5 and 6.667 ns, 16 of 16 (sign-off bench check, commit ea1bf79),
+       latency 2,064 cycles at both. Sensor input class on the release layout at 6.667 ns:
+       RELEASE-FIGURE. The planted faults of rows P1 and P3 were written against the old RTL and
+       do not apply at commit ea1bf79, so the faults check does not yet cover the moved logic.

@@ -124,13 +124,13 @@ Dark-level offset
 
 Release 1.1 removes each sensor's dark level as its pixels arrive. Every pixel
 *p* of sensor *s* that the block uses is ``max(p - offset_s, 0)``, where
-``offset_s`` is the field of sensor *s* in ``OFFSET``. The subtraction sits
-ahead of the sensor port register, so it adds no cycle to the latency and
-leaves the throughput as it is.
+``offset_s`` is the field of sensor *s* in ``OFFSET``. The subtraction is
+made in the cycle after the pixel is sampled, as the word packer takes it, so
+it adds no cycle to the latency and leaves the throughput as it is.
 
 - A pixel that is sampled at a ``pclk`` edge is corrected with the value that
-  ``OFFSET`` holds just before that edge. A write is carried out at one edge,
-  so the pixels sampled from the next edge on take the new value.
+  ``OFFSET`` holds just after that edge. A write is carried out at one edge,
+  so the pixels sampled from that edge on take the new value.
 - A row in progress at the write holds pixels corrected with both values. A
   line built from such a row keeps its framing, and its pixel values are not
   defined.
@@ -147,6 +147,9 @@ leaves the throughput as it is.
 - With ``OFFSET`` at zero the pixel path behaves exactly as in release 1.0.
   The register map differs at ``0x000B``, which release 1.0 answers with
   status ``0x03``.
+- Releases 1.1 to 1.3 corrected a pixel with the value held just before its
+  edge, and a write took effect one pixel later. The host rule above keeps
+  every row of a line clear of the write, and the host sees no difference.
 
 Row periods and alignment
 -------------------------

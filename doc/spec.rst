@@ -37,7 +37,7 @@ merges the two into one pixel.
    * - sensor input
      - ``stw_sensor_in``
      - 4
-     - dark-level offset (release 1.1), input registers, 4-pixel packer,
+     - input registers, dark-level offset (release 1.1), 4-pixel packer,
        pixel count, row periods and stagger
    * - line store
      - ``stw_line_store``
@@ -163,17 +163,28 @@ that both sides of a seam share one black. The ``OFFSET`` register holds a
 12-bit level per sensor, and each pixel becomes ``max(p - offset_s, 0)``.
 The interface note, section Dark-level offset, gives the exact rules.
 
-The subtraction and clamp sit between the ``sensor_pixel`` pins and the port
-register of ``stw_sensor_in``. This adds no pipeline stage, so latency and
-throughput stay as they are, and the only registers whose next state changes
-are the 48 port registers, the register file's read and status logic and the
-new 48-bit ``OFFSET``. The subtractor sits behind the input buffers of the
-``sensor_pixel`` ports. A 12-bit subtraction and clamp takes about 1.0 to
-1.2 ns at the slow corner, and release 1.0 left 3.1 ns of setup slack on
-these inputs, so it fits the 4.275 ns that the port budget leaves to the port
-register (Timing budget). ``OFFSET`` may change while sensors are sampled, so
-its path to the port registers is timed as a normal single-cycle path, with no
-exception.
+The ``sensor_pixel`` pins go straight to the port register (``pixel_port``)
+of ``stw_sensor_in``. The subtraction and clamp sit behind it, in the cycle in
+which the packer takes the pixel, and feed the packer's word and write data
+registers. This adds no pipeline stage, so latency and throughput stay as
+they are. A pixel is corrected with the value that ``OFFSET`` holds in the
+cycle after its sample edge. ``OFFSET`` may change while sensors are sampled,
+so its path through the subtractor is timed as a normal single-cycle path,
+with no exception.
+
+Releases 1.1 to 1.3 placed the subtraction and clamp between the pins and the
+port register. A 12-bit subtraction and clamp takes about 1.0 to 1.2 ns at
+the slow corner, and release 1.0 left 3.1 ns of setup slack on these inputs,
+so it fitted the 4.275 ns that the port budget leaves to the port register
+(Timing budget). On the 150 MHz trial layout of release 1.3's RTL, however,
+the sensor inputs kept the least margin of the input paths, +0.158 ns at
+6.667 ns, with 18 cells of subtraction between the port and its register and
+13 of them remapped by repair (run record Plan for the 150 MHz speed grade,
+section The thinnest paths). Release 2.0 therefore moves the logic behind the
+register, into the packer's cycle, whose paths kept +3.883 ns at 6.25 ns on
+release 1.2's layout (run record Speed study of release 1.2). A write of
+``OFFSET`` now applies from the pixel sampled at its own edge, one pixel
+earlier than before, which the host rule of the interface note hides.
 
 Release 1.1 is built as a functional ECO on the routed database of release
 1.0 (Release 1.1 change plan).
@@ -1142,8 +1153,9 @@ first full pass.
      - left inside
    * - ``sensor_*``
      - 3.0 ns input delay
-     - 7.5 - 3.0 - 0.225 = 4.275 ns to the port register, through the
-       offset subtraction from release 1.1
+     - 7.5 - 3.0 - 0.225 = 4.275 ns to the port register, with no logic
+       between from release 2.0 (through the offset subtraction in releases
+       1.1 to 1.3)
    * - ``out_*``
      - 3.75 ns output delay
      - 7.5 - 3.75 - 0.225 = 3.525 ns from the port register

@@ -166,7 +166,8 @@ Control to the pclk units
    * - ``offset[47:0]``
      - regs
      - ``OFFSET`` field of sensor *s* in [12s+11:12s] (release 1.1), to
-       ``stw_sensor_in`` *s*, which subtracts it ahead of its port register
+       ``stw_sensor_in`` *s*, which subtracts it from the pixel held in its
+       port register (``pixel_port``)
    * - ``bist_start``
      - regs
      - one-cycle pulse, only when the start is accepted
