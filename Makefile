@@ -530,7 +530,10 @@ own-checks-fail:
 # Views of the final layout for the chip top. Parasitics and the IR map are taken from the sign-off
 # run only when its report names the same final DEF, because a later stage may have changed the
 # layout since. Otherwise the parasitics are extracted here, and the IR step fails.
+# One layout serves every speed grade, so the mode constraints and the model constraints are
+# written for each grade. The timing models are written at GRADE, the grade of the build.
 HANDOFF := build/handoff
+HANDOFF_GRADES ?= 150 133
 HANDOFF_STAGE = $(STAGE) $(1) --stamp-dir $(HANDOFF)/stamps --log $(HANDOFF)/logs/$(1).log
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 SIGNOFF_RUN ?= $(GRADE_SIGNOFF)
@@ -571,8 +574,9 @@ handoff-sdc: handoff-layout
 	@mkdir -p $(HANDOFF)/sdc
 	@$(call HANDOFF_STAGE,sdc) \
 		--in $(BUILD)/final.odb $(SDC) flow/handoff_sdc.tcl $(FLOW_TCL) \
-		--out $(foreach mode,$(MODES),$(HANDOFF)/sdc/stw_$(mode).sdc) \
-		-- $(GRADE_ENV) $(foreach mode,$(MODES),HANDOFF_MODE=$(mode) HANDOFF_DIR=$(HANDOFF) $(PNR_RUN) flow/handoff_sdc.tcl \&\&) true
+		--out $(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(MODES),$(HANDOFF)/sdc/stw_$(mode)_$(grade).sdc)) \
+		-- $(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(MODES),SPEED_GRADE=$(grade) HANDOFF_MODE=$(mode) \
+		HANDOFF_DIR=$(HANDOFF) $(PNR_RUN) flow/handoff_sdc.tcl \&\&)) true
 
 handoff-timing: handoff-layout
 	@mkdir -p $(HANDOFF)/lib $(HANDOFF)/spef $(HANDOFF)/logs
@@ -582,9 +586,9 @@ handoff-timing: handoff-layout
 		--in $(BUILD)/final.odb $(SDC) flow/handoff_timing.tcl $(FLOW_TCL) \
 		$${spef_dir:+$(foreach corner,$(HANDOFF_CORNERS),$$spef_dir/$(corner).spef)} \
 		--out $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lib/stw_$(corner).lib $(HANDOFF)/spef/stw_$(corner).spef) \
-		$(HANDOFF)/lib/stw_func_model.sdc \
+		$(foreach grade,$(HANDOFF_GRADES),$(HANDOFF)/lib/stw_func_model_$(grade).sdc) \
 		-- $(GRADE_ENV) $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_CORNER=$(corner) HANDOFF_SPEF_DIR=$$spef_dir \
-		HANDOFF_DIR=$(HANDOFF) $(PNR_RUN) flow/handoff_timing.tcl \&\&) true
+		HANDOFF_GRADES=\"$(HANDOFF_GRADES)\" HANDOFF_DIR=$(HANDOFF) $(PNR_RUN) flow/handoff_timing.tcl \&\&) true
 
 handoff-ir:
 	@$(SIGNOFF_MATCH) || { echo "FAIL handoff: no IR map without a whole sign-off of $(BUILD)/final.def, run make signoff first"; exit 1; }
@@ -596,14 +600,16 @@ handoff-ir:
 	python3 scripts/ir_map.py $(HANDOFF)/ir/VSS.voltage.csv $(HANDOFF)/ir/vss_drop.png --supply 0 \
 		--net VSS --taps $(GRADE_CONFIG) --plan $(BUILD)/floorplan.json --scale 3
 
+HANDOFF_CHECK = python3 scripts/check_handoff.py --def $(BUILD)/final.def --lef $(LEFS) --corners $(HANDOFF_CORNERS) \
+	--modes $(MODES) --grades $(foreach grade,$(HANDOFF_GRADES),$(grade)=$(call grade_period,$(grade)))
+
 check-handoff:
-	python3 scripts/check_handoff.py --def $(BUILD)/final.def --plan $(BUILD)/floorplan.json --lef $(LEFS) \
-		--dir $(HANDOFF) --corners $(HANDOFF_CORNERS) --modes $(MODES)
+	$(HANDOFF_CHECK) --plan $(BUILD)/floorplan.json --dir $(HANDOFF)
 	@$(MAKE) --no-print-directory check-liberty
 	@$(MAKE) --no-print-directory check-bist-netlist
 
 # Each corner's model is timed in a wrapper and compared port by port with the flat block, both on
-# sign-off's SPEF and with the constraints that the model was written from.
+# sign-off's SPEF and with the constraints of the grade that the model was written at.
 PORT_TIMING = PORT_WORK=$(HANDOFF)/check $(PNR_RUN) scripts/port_timing.tcl
 
 check-liberty:
@@ -611,7 +617,7 @@ check-liberty:
 	@mkdir -p $(HANDOFF)/check $(HANDOFF)/logs
 	@rm -f $(HANDOFF)/check/*
 	@for corner in $(HANDOFF_CORNERS); do \
-		PORT_CORNER=$$corner PORT_SPEF=$(SIGNOFF_RUN)/parasitics/$$corner.spef PORT_SDC=$(HANDOFF)/lib/stw_func_model.sdc \
+		PORT_CORNER=$$corner PORT_SPEF=$(SIGNOFF_RUN)/parasitics/$$corner.spef PORT_SDC=$(HANDOFF)/lib/stw_func_model_$(GRADE).sdc \
 		$(PORT_TIMING) > $(HANDOFF)/logs/block_$$corner.log 2>&1 && \
 		PORT_CORNER=$$corner PORT_MODEL=$(HANDOFF)/lib/stw_$$corner.lib \
 		$(PORT_TIMING) > $(HANDOFF)/logs/model_$$corner.log 2>&1 || \
@@ -643,8 +649,11 @@ check-abstract-fails:
 check-handoff-fails:
 	@mkdir -p $(HANDOFF)/logs
 	python3 tests/cases/bad_handoff.py $(HANDOFF) $(HANDOFF)/bad $(BUILD)/floorplan.json
-	! python3 scripts/check_handoff.py --def $(BUILD)/final.def --plan $(BUILD)/floorplan.json --lef $(LEFS) \
-		--dir $(HANDOFF)/bad --corners $(HANDOFF_CORNERS) --modes $(MODES) > $(HANDOFF)/logs/bad_views.log 2>&1
+	rm $(HANDOFF)/bad/sdc/stw_shift_133.sdc $(HANDOFF)/bad/sdc/stw_func_133.sdc $(HANDOFF)/bad/lib/stw_func_model_133.sdc
+	cp $(HANDOFF)/sdc/stw_func_150.sdc $(HANDOFF)/bad/sdc/stw_func_133.sdc
+	sed 's/^set ::SPEED_GRADE 133$$/set ::SPEED_GRADE 150/' $(HANDOFF)/lib/stw_func_model_133.sdc \
+		> $(HANDOFF)/bad/lib/stw_func_model_133.sdc
+	! $(HANDOFF_CHECK) --plan $(BUILD)/floorplan.json --dir $(HANDOFF)/bad > $(HANDOFF)/logs/bad_views.log 2>&1
 	grep "FAIL stw.lef pins: .*out_eol on the west side, wanted east.*no pin for pclk" $(HANDOFF)/logs/bad_views.log
 	grep "FAIL stw.lef supply: VSS off TopMetal2" $(HANDOFF)/logs/bad_views.log
 	grep "FAIL stw.lef antenna: sensor_pixel\[0\] has no ANTENNAGATEAREA" $(HANDOFF)/logs/bad_views.log
@@ -653,8 +662,10 @@ check-handoff-fails:
 	grep "FAIL spef/stw_fast_1p32V_m40C.spef: empty" $(HANDOFF)/logs/bad_views.log
 	grep "FAIL ir/vdd_drop.png: missing" $(HANDOFF)/logs/bad_views.log
 	grep "FAIL layout.sha256: .*final.odb changed" $(HANDOFF)/logs/bad_views.log
-	! python3 scripts/check_handoff.py --def $(BUILD)/final.def --plan $(HANDOFF)/bad/floorplan.json --lef $(LEFS) \
-		--dir $(HANDOFF) --corners $(HANDOFF_CORNERS) --modes $(MODES) > $(HANDOFF)/logs/bad_keepout.log 2>&1
+	grep "FAIL sdc/stw_shift_133.sdc: missing" $(HANDOFF)/logs/bad_views.log
+	grep "FAIL sdc/stw_func_133.sdc grade: pclk period 6.667 ns, grade 133 wants 7.5 ns" $(HANDOFF)/logs/bad_views.log
+	grep "FAIL lib/stw_func_model_133.sdc grade: sets speed grade 150, not 133" $(HANDOFF)/logs/bad_views.log
+	! $(HANDOFF_CHECK) --plan $(HANDOFF)/bad/floorplan.json --dir $(HANDOFF) > $(HANDOFF)/logs/bad_keepout.log 2>&1
 	grep "FAIL final.def keep-out: [1-9][0-9]* shapes below TopMetal1" $(HANDOFF)/logs/bad_keepout.log
 	PORT_CORNER=slow_1p08V_125C PORT_MODEL=$(HANDOFF)/bad/lib/stw_slow_1p08V_125C.lib PORT_WORK=$(HANDOFF)/bad/check \
 		$(PNR_RUN) scripts/port_timing.tcl > $(HANDOFF)/logs/bad_model.log 2>&1
@@ -672,7 +683,8 @@ check-handoff-fails:
 	! $(MAKE) --no-print-directory handoff-layout BUILD=$(HANDOFF)/bad/flow HANDOFF=$(HANDOFF)/bad/session \
 		> $(HANDOFF)/logs/bad_stamps.log 2>&1
 	grep "FAIL handoff: the finish or GDS stage is running or failed" $(HANDOFF)/logs/bad_stamps.log
-	@echo "check-handoff-fails: the checks reject broken views, a shifted model arc, a BIST fault, cut parasitics, a running stage and a missing sign-off"
+	@echo "check-handoff-fails: the checks reject broken views, a grade's SDC missing or of another grade, a shifted"
+	@echo "check-handoff-fails: model arc, a BIST fault, cut parasitics, a running stage and a missing sign-off"
 
 clean-flow:
 	rm -rf $(BUILD)

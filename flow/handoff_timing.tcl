@@ -53,14 +53,23 @@ proc without_drivers {path} {
     close $in
     return $kept
 }
-set model_sdc $out/lib/stw_func_model.sdc
-set written [open $model_sdc w]
-puts $written "# The speed grade is written in, so that the file reads without SPEED_GRADE in the environment."
-puts $written "set ::SPEED_GRADE $::env(SPEED_GRADE)"
-puts -nonewline $written [without_drivers constraints/func.sdc]
-close $written
+
+# One file per speed grade, with the grade written in so that it reads without SPEED_GRADE in the
+# environment. The model itself is timed with the grade of this session.
+set model_grade $::env(SPEED_GRADE)
+set grades [expr {[info exists ::env(HANDOFF_GRADES)] ? $::env(HANDOFF_GRADES) : $model_grade}]
+if {$model_grade ni $grades} {
+    error "the model's grade $model_grade is not among the written grades $grades"
+}
+foreach grade $grades {
+    set written [open $out/lib/stw_func_model_$grade.sdc w]
+    puts $written "# The speed grade is written in, so that the file reads without SPEED_GRADE in the environment."
+    puts $written "set ::SPEED_GRADE $grade"
+    puts -nonewline $written [without_drivers constraints/func.sdc]
+    close $written
+}
 set ::clock_tree_built 1
-read_constraints $model_sdc
+read_constraints $out/lib/stw_func_model_$model_grade.sdc
 
 with_output_to_variable annotation { report_parasitic_annotation }
 if {![regexp {Found 0 unannotated drivers.*Found 0 partially unannotated drivers} $annotation]} {

@@ -15,6 +15,8 @@ CLOSED_LAYERS = ["TopMetal1", "TopMetal2"]
 SUPPLY_TAPS = 5
 AREA_TOLERANCE = 0.001    # um2, the LEF prints six decimals
 EDGE_TOLERANCE = 0.005    # um
+GRADED_CLOCK_MODES = ("func", "mbist")
+PERIOD_TOLERANCE = 0.0005    # ns, write_sdc prints four decimals
 
 
 # LAYOUT
@@ -349,6 +351,42 @@ def liberty_checks(path, context):
     return [(True, "ports", f"{len(ports)} of {len(ports)} ports")]
 
 
+# CONSTRAINTS
+# In every mode the crossings and reset releases are bounded to one period of the grade, and in
+# func and mbist pclk runs at that period.
+def sdc_checks(mode, period):
+    def check(path, context):
+        with open(path) as text:
+            content = text.read().replace("\\\n", " ")
+        faults = []
+        clocks = [line for line in content.splitlines() if line.startswith("create_clock ")
+                  and re.search(r"-name pclk\b", line)]
+        found = [re.search(r"-period\s+([\d.]+)", line) for line in clocks]
+        if len(clocks) != 1 or not found[0]:
+            faults.append(f"{len(clocks)} pclk clocks with a period")
+        elif mode in GRADED_CLOCK_MODES and abs(float(found[0].group(1)) - period) > PERIOD_TOLERANCE:
+            faults.append(f"pclk period {float(found[0].group(1)):g} ns, grade {context['grade']} wants {period:g} ns")
+        bounds = [float(value) for value in re.findall(r"^set_max_delay\b.*?\s([\d.]+)\s*$", content, re.M)]
+        if not bounds:
+            faults.append("no set_max_delay bound")
+        elif any(abs(bound - period) > PERIOD_TOLERANCE for bound in bounds):
+            faults.append(f"max delay bounds {' '.join(f'{bound:g}' for bound in sorted(set(bounds)))} ns, "
+                          f"grade {context['grade']} wants {period:g} ns")
+        if faults:
+            return [(False, "grade", "; ".join(faults))]
+        clock = f"pclk {float(found[0].group(1)):g} ns, " if mode in GRADED_CLOCK_MODES else ""
+        return [(True, "grade", f"{clock}{len(bounds)} max delay bounds of {period:g} ns")]
+    return check
+
+
+def model_sdc_check(path, context):
+    with open(path) as text:
+        grades = re.findall(r"^set ::SPEED_GRADE (\S+)\s*$", text.read(), re.M)
+    if grades != [context["grade"]]:
+        return [(False, "grade", f"sets speed grade {' '.join(grades) or 'none'}, not {context['grade']}")]
+    return [(True, "grade", f"sets speed grade {context['grade']}")]
+
+
 def unchanged(manifest):
     changed = []
     with open(manifest) as text:
@@ -376,6 +414,7 @@ def main():
     parser.add_argument("--dir", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--modes", nargs="+", required=True)
+    parser.add_argument("--grades", nargs="+", required=True, help="speed grades as GRADE=PERIOD, in ns")
     parser.add_argument("--ir-nets", nargs="+", default=["VDD", "VSS"])
     args = parser.parse_args()
 
@@ -393,6 +432,11 @@ def main():
     if not layers or not cells:
         print(f"FAIL handoff: no routing layers or cells in {' '.join(args.lef)}")
         return 1
+    try:
+        grades = {grade: float(period) for grade, period in (pair.split("=") for pair in args.grades)}
+    except ValueError:
+        print(f"FAIL handoff: speed grades {' '.join(args.grades)} are not GRADE=PERIOD")
+        return 1
     context = {"layout": layout, "cells": cells, "layers": layers, "keepout": keepout}
 
     failed = 0
@@ -404,12 +448,15 @@ def main():
     views = [("stw.gds", None), ("stw.v", None), ("stw.lef", lef_checks)]
     views += [(f"lib/stw_{corner}.lib", liberty_checks) for corner in args.corners]
     views += [(f"spef/stw_{corner}.spef", None) for corner in args.corners]
-    views += [(f"sdc/stw_{mode}.sdc", None) for mode in args.modes]
+    views += [(f"lib/stw_func_model_{grade}.sdc", model_sdc_check, grade) for grade in grades]
+    views += [(f"sdc/stw_{mode}_{grade}.sdc", sdc_checks(mode, period), grade)
+              for grade, period in grades.items() for mode in args.modes]
     views += [(f"ir/{net}.{kind}.csv", None) for net in args.ir_nets for kind in ("voltage", "current")]
     views += [("ir/vdd_drop.png", None), ("ir/vss_drop.png", None)]
 
-    for name, check in views:
+    for name, check, *grade in views:
         path = os.path.join(args.dir, name)
+        context["grade"] = grade[0] if grade else None
         size = os.path.getsize(path) if os.path.isfile(path) else -1
         if size < 0:
             results = [(False, None, "missing")]
