@@ -2,26 +2,184 @@ Arjuno-STW integration notes
 ============================
 
 Arjuno-STW stitches the rows of four staggered contact sensors into one corrected line of 3,904
-pixels every 2,080 cycles of ``pclk`` (7.5 ns). It is one flat block in IHP SG13G2, 2,132.16 x
-1,421.28 um with 14 SRAM macros, and it is configured, and its memory BIST started, over an 8-bit
-register ring on its own clock ``rclk``. The chip feeds it at ten TopMetal2 supply taps and
-reserves its north-east corner for the chip's fuse bank.
+pixels every 2,080 cycles of ``pclk``. It is one flat block in IHP SG13G2, 2,132.16 x 1,421.28 um
+with 14 SRAM macros, and it is configured, and its memory BIST started, over an 8-bit register
+ring on its own clock ``rclk``. The chip feeds it at ten TopMetal2 supply taps and reserves its
+north-east corner for the chip's fuse bank.
 
 The ports, the registers and every outcome at them are defined in the Arjuno-STW interface
 note, and the sizes and budgets are derived in the Arjuno-STW specification.
 
-Release 1.1 adds a dark-level offset per sensor (``OFFSET``), made as an ECO on the routed
-database of release 1.0, and is signed off in the same way (Runs, Release 1.1 ECO). Its views come
-from ``make eco-handoff``. Release 1.2 has the function of release 1.1, built full-layer from the
-RTL with the offset, and its views come from ``make handoff`` on the release layout. Where a
-release differs from release 1.0 below, the text says so. Figures without a release are those of
-release 1.0, and the sign-off figures of release 1.2 are in the Arjuno-STW release note.
+Release 2.0 has the function of release 1.3 with one change at the sensor ports. Each sensor
+pixel is now registered at its port, and the dark-level offset (``OFFSET``, from release 1.1) is
+subtracted behind that register in the same cycle, which keeps the latency at 2,064 cycles. The
+release has one layout, built with the constraints of the 150 MHz grade and signed off at both
+speed grades. Its views come from ``make handoff`` on that layout.
 
-The block is signed off. The whole sign-off of the closed layout (run ``closure-d``) gives
-SIGNOFF PASS in every mode and corner, every project check passes on that layout, and nothing is
-pending (Runs, Closure: skew in the flow, the new ECO and the whole sign-off). The release commit
-is named in the Arjuno-STW release note. Unless a figure below names another run, it comes from
-that sign-off or from the project checks on the same layout and its parasitics.
+Speed grades
+------------
+
+The block comes in two speed grades, 150 MHz and 133 MHz. They differ only in the ``pclk``
+period of ``func`` and ``mbist`` and in the bound on the crossings and reset ports, which is one
+such period in every mode. Both grades are the same layout, with one GDS, netlist, abstract, set
+of timing models and set of parasitics. The grade is the chip's choice of clock. The chip runs
+``pclk`` at the period of its grade and times the block with that grade's constraints. Function,
+latency and cycle counts do not depend on the grade.
+
+The release run signs the layout off twice, once against the specification's limits of each grade.
+The budgets below are left inside the block after the external delay and the 0.225 ns setup
+uncertainty of ``pclk``. The cycle counts are those of the testbench's ``workload`` run.
+
+.. list-table:: Speed grades
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - figure
+     - 150 MHz
+     - 133 MHz
+   * - ``pclk`` period in ``func`` and ``mbist``
+     - 6.667 ns
+     - 7.5 ns
+   * - ``pclk`` period in ``shift``
+     - 40 ns
+     - 40 ns
+   * - bound on the crossings and reset ports, every mode
+     - 6.667 ns
+     - 7.5 ns
+   * - sensor inputs, 3.0 ns input delay, left to the port register
+     - 3.442 ns
+     - 4.275 ns
+   * - pixel outputs, 3.75 ns output delay, left from the port register
+     - 2.692 ns
+     - 3.525 ns
+   * - line period, 2,080 cycles
+     - 13,867.36 ns
+     - 15,600 ns
+   * - output of a line, 2,048 cycles
+     - 13,654.02 ns
+     - 15,360 ns
+   * - latency, 2,064 cycles (limit 2,072)
+     - 13,760.69 ns (limit 13,814.02 ns)
+     - 15,480 ns (limit 15,540 ns)
+
+Release figures
+---------------
+
+The figures of the release layout come from the release run, ``make signoff`` on the release
+commit, which runs the whole sign-off and the project checks at each grade on the one layout.
+Timing slacks are the worst over the three modes and corners. The ``pclk`` skew, the IR drop at
+1.25 times and the BIST figures come from the project checks, and the model comparison from
+``make check-liberty`` in the hand-off. Pairs are VDD / VSS for the supply figures.
+
+.. list-table:: Release figures
+   :header-rows: 1
+   :widths: 34 22 15 15 14
+
+   * - figure
+     - limit or goal
+     - 150 MHz
+     - 133 MHz
+     - from
+   * - ``pclk`` setup, slow corner
+     - 0.225 ns uncertainty
+     - RELEASE-FIGURE
+     - RELEASE-FIGURE
+     - sign-off
+   * - ``pclk`` hold, fast corner
+     - 0.05 ns uncertainty
+     - RELEASE-FIGURE
+     - RELEASE-FIGURE
+     - sign-off
+   * - sensor inputs, setup / hold
+     - 3.0 ns input delay
+     - RELEASE-FIGURE
+     - RELEASE-FIGURE
+     - sign-off
+   * - pixel outputs, setup / hold
+     - 3.75 ns output delay
+     - RELEASE-FIGURE
+     - RELEASE-FIGURE
+     - sign-off
+   * - ring inputs and outputs, setup / hold
+     - 16 ns each way
+     - RELEASE-FIGURE
+     - RELEASE-FIGURE
+     - sign-off
+   * - crossings and reset ports, setup
+     - one ``pclk`` period
+     - RELEASE-FIGURE
+     - RELEASE-FIGURE
+     - sign-off
+   * - ``pclk`` skew, slow / typical / fast
+     - 0.6 ns at each corner
+     - RELEASE-FIGURE
+     - RELEASE-FIGURE
+     - clock skew check
+   * - skew of the port registers, slow corner, ``pclk`` / ``rclk``
+     - 0.5 ns on ``pclk``
+     - RELEASE-FIGURE
+     - RELEASE-FIGURE
+     - sign-off
+   * - mean ``pclk`` arrival at the registers, slow / typical / fast
+     -
+     - RELEASE-FIGURE
+     - RELEASE-FIGURE
+     - sign-off
+   * - mean ``rclk`` arrival at the registers, slow / typical / fast
+     -
+     - RELEASE-FIGURE
+     - RELEASE-FIGURE
+     - sign-off
+   * - power at the virus load
+     - 61.9 mW at 150 MHz, 55.0 mW at 133 MHz
+     - RELEASE-FIGURE
+     - RELEASE-FIGURE
+     - sign-off
+   * - static drop at the virus power
+     - 1.6%
+     - RELEASE-FIGURE
+     - RELEASE-FIGURE
+     - sign-off
+   * - static drop at 1.25 x the virus power
+     - 2%
+     - RELEASE-FIGURE
+     - RELEASE-FIGURE
+     - IR margin check
+   * - place of the worst drop and rise
+     -
+     - RELEASE-FIGURE
+     - RELEASE-FIGURE
+     - sign-off
+   * - power of the BIST run
+     -
+     - RELEASE-FIGURE
+     - RELEASE-FIGURE
+     - BIST drop check
+   * - static drop at 1.25 x the BIST power, worst group
+     - 2%
+     - RELEASE-FIGURE
+     - RELEASE-FIGURE
+     - BIST drop check
+   * - static drop at 1.25 x the BIST power, whole run
+     - 2%
+     - RELEASE-FIGURE
+     - RELEASE-FIGURE
+     - BIST drop check
+   * - model against the block, worst port arc, slow / typical / fast
+     - 20 ps
+     - RELEASE-FIGURE
+     - not compared
+     - ``make check-liberty``
+   * - scan chain lengths, chains 0 to 6 and chain 7
+     -
+     - RELEASE-FIGURE
+     - the same layout
+     - scan-shift check
+   * - BIST busy time on ``stw.v`` between the test's polls
+     -
+     - RELEASE-FIGURE
+     - not run
+     - ``make check-bist-netlist``
 
 Hand-off views
 --------------
@@ -31,9 +189,12 @@ stands, so the layout is built first with ``make gds``, and its IR step needs a 
 the same layout (``make signoff``). It ends with ``make check-handoff``, which fails unless every
 view is present and not empty, the abstract matches the final layout (pin sides and layers, five
 TopMetal2 taps per rail, antenna areas, obstructions and a free keep-out), each timing model
-names every port, and the layout still matches the hashes taken when the views were written.
-The same target then compares the models with the block (see Model against the block) and runs
-the BIST test on the hand-off netlist (see Memory BIST).
+names every port, the constraints of each grade hold that grade's ``pclk`` period and bound, and
+the layout still matches the hashes taken when the views were written. The same target then
+compares the models with the block (see Model against the block) and runs the BIST test on the
+hand-off netlist (see Memory BIST). ``make check-handoff-fails`` shows the grade check failing on
+a hand-off with the 133 MHz ``shift`` constraints missing, with the 150 MHz ``func`` constraints
+in place of the 133 MHz ones, and with model constraints that name the wrong grade.
 
 The timing models, and the timing of the flat block that they are compared with, read the
 platform's cell Liberty, which sign-off reads, and the kit's SRAM Liberty. The two SRAM copies
@@ -42,6 +203,9 @@ tools read as zero. The views of releases 1.0 and 1.1 were written with the kit'
 Liberty, which differs from the platform's in 11 cells by up to 4 ps of delay at the slow corner
 (run record Cells and power of release 1.1, Liberty). From release 1.2 on, the models and the
 sign-off of the block read the same cell views.
+
+In the file names below ``GRADE`` is ``150`` or ``133``, ``MODE`` is ``func``, ``mbist`` or
+``shift``, and ``CORNER`` is one of the corners in the next table.
 
 .. list-table::
    :header-rows: 1
@@ -61,30 +225,34 @@ sign-off of the block read the same cell views.
      - outline, signal pins with antenna areas, five TopMetal2 pins per supply, obstructions
    * - timing model, per corner
      - ``lib/stw_CORNER.lib``
-     - the block as a cell ``stw``, one library per corner
-   * - model constraints
-     - ``lib/stw_func_model.sdc``
-     - the ``func`` constraints from which the models were written
+     - the block as a cell ``stw``, one library per corner, written at the 150 MHz grade and
+       used at both
+   * - model constraints, per grade
+     - ``lib/stw_func_model_GRADE.sdc``
+     - the grade's ``func`` constraints in the form that the models are written from
    * - parasitics, per corner
      - ``spef/stw_CORNER.spef``
      - extraction of the final layout
-   * - constraints, per mode
-     - ``sdc/stw_MODE.sdc``
-     - ``func``, ``mbist`` and ``shift`` as signed off, with propagated clocks
+   * - constraints, per mode and grade
+     - ``sdc/stw_MODE_GRADE.sdc``
+     - ``func``, ``mbist`` and ``shift`` of each grade as signed off, with propagated clocks
    * - IR results
      - ``ir/VDD.voltage.csv``, ``ir/VDD.current.csv``, ``ir/VSS.voltage.csv``,
        ``ir/VSS.current.csv``
-     - the sign-off's static analysis of both rails at the virus power
+     - the sign-off's static analysis of both rails at the virus power of the 150 MHz grade
    * - drop maps
      - ``ir/vdd_drop.png``, ``ir/vss_drop.png``
-     - worst VDD drop and VSS rise in each 10 um square, typical corner
+     - worst VDD drop and VSS rise in each 10 um square, typical corner, 150 MHz grade
    * - layout hashes
      - ``layout.sha256``
      - hashes of the final database, DEF, netlist and GDS
 
 The parasitics are the sign-off's own SPEF when the sign-off judged the same final DEF. Otherwise
 they are extracted with the nominal rules, and the capacitance of the slow and fast copies is
-scaled by 1.12 and 0.88 as the sign-off scales its own.
+scaled by 1.12 and 0.88 as the sign-off scales its own. The IR results and maps are those of the
+150 MHz sign-off. The virus takes the same energy per cycle at both grades, so its power is the
+higher at 150 MHz (61.49 against 54.69 mW on the trial layout of the run record Plan for the
+150 MHz speed grade). The drop at 133 MHz is in the release figures.
 
 .. list-table:: Corners
    :header-rows: 1
@@ -108,23 +276,42 @@ scaled by 1.12 and 0.88 as the sign-off scales its own.
      - hold, minimum RC. The SRAM views are the kit's -55 C ones, the only fast SRAM view it
        ships.
 
-The whole sign-off of the closed layout timed every mode at all three corners.
+The sign-off of each grade times every mode at all three corners.
+
+One set of models for both grades
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The timing models do not depend on the ``pclk`` period, so they are written once, at the 150 MHz
+grade, and serve both. Each arc is a setup, hold or clock-to-output time counted from the edge at
+the clock pin, and the period does not enter it. The model constraints do depend on the grade,
+because they hold the ``pclk`` period and the bound on the crossings and reset ports, so they are
+written for each grade.
+
+We checked this on the trial layout of the 150 MHz grade (build ``r20``), with ``make
+handoff-timing`` from extraction once at each grade on the same layout. The SPEF of every corner
+and the models of the slow and typical corners came out the same, byte for byte. At the fast
+corner one value differs, an entry of the falling ``min_pulse_width`` table of ``pclk``, 0.259 ns
+at 150 MHz against 0.25899 ns at 133 MHz. A second run at each grade gave the same files again,
+so the 0.01 ps is a rounding that follows the period and not noise. The two model constraint files
+differ only in the grade that they set, and each mode's constraints differ between the grades
+only in the ``pclk`` period (``func`` and ``mbist``) and in the four bounds.
 
 Timing at the top
 -----------------
 
-We time the block at the top with its models, one corner per timing view. Each model is written
-in a session that loads only its own corner's libraries, because with several corners loaded
-every model takes the slow clock-to-output. Each timing view of the top must therefore load
-only the model of its own corner. The model is written on the final database with propagated
-clocks and the parasitics of its corner, from ``lib/stw_func_model.sdc``, which is the ``func``
-constraint set with its sourced files merged and without ``set_driving_cell``. It has no arcs for
-the scan ports, ``scan_en`` and ``test_mode``, which are constants in ``func``, and it does not
-cover the macros' BIST pins, which only ``mbist`` times inside the block. Timing in ``shift`` and
-``mbist`` rests on the block's own sign-off.
+We time the block at the top with its models, one corner per timing view, at either grade. Each
+model is written in a session that loads only its own corner's libraries, because with several
+corners loaded every model takes the slow clock-to-output. Each timing view of the top must
+therefore load only the model of its own corner. The model is written on the final database
+with propagated clocks and the parasitics of its corner, from ``lib/stw_func_model_150.sdc``,
+which is the ``func`` constraint set of the 150 MHz grade with its sourced files merged and
+without ``set_driving_cell``. It has no arcs for the scan ports, ``scan_en`` and ``test_mode``,
+which are constants in ``func``, and it does not cover the macros' BIST pins, which only
+``mbist`` times inside the block. Timing in ``shift`` and ``mbist`` rests on the block's own
+sign-off.
 
-The block was closed and signed off against the port budgets below, and the models hold the
-arcs of that closed block. Every delay counts from the mean arrival of the port's clock at the
+The release sign-off checks the layout against the port budgets below at both grades, and the models
+hold the arcs of that layout. Every delay counts from the mean arrival of the port's clock at the
 block's registers, and the skew of the port registers counts against it.
 
 .. list-table:: Port budgets
@@ -138,12 +325,12 @@ block's registers, and the skew of the port registers counts against it.
    * - ``sensor_*``
      - ``pclk``
      - 3.0 ns input, 0 ns minimum
-     - 4.275 ns to the port register, through the offset subtractor from release 1.1 on. The
-       worst ``sensor_pixel`` path of release 1.1 keeps +0.312 ns
+     - the period less 3.225 ns (see Speed grades) to the port register, with no logic before
+       it
    * - ``out_*``
      - ``pclk``
      - 3.75 ns output, 0 ns minimum
-     - 3.525 ns from the port register
+     - the period less 3.975 ns (see Speed grades) from the port register
    * - ``ring_*``
      - ``rclk``
      - 16 ns each way, 0 ns minimum
@@ -154,31 +341,13 @@ block's registers, and the skew of the port registers counts against it.
      - 23.775 ns
    * - ``prst_n``, ``rrst_n``
      -
-     - 7.5 ns maximum delay, no hold check
+     - one ``pclk`` period of the grade as maximum delay, no hold check
      -
 
 The model contains the block's own clock trees from the ``pclk`` and ``rclk`` pins as clock-tree
-path arcs, so the top adds no latency for the block's registers. The mean arrivals below were
-read from the whole sign-off of the closed layout. A sensor input may thus reach its pin up to
-3.0 ns after the ``pclk`` edge reaches the block's registers, which at the slow corner is
-1.848 ns after the edge reaches the ``pclk`` pin. In the same sign-off the skew of the port
-registers is 0.104 ns on ``pclk`` (limit 0.5 ns) and 0.037 ns on ``rclk`` at the slow corner.
-
-.. list-table:: Mean clock arrival at the registers (ns)
-   :header-rows: 1
-
-   * - clock
-     - slow
-     - typical
-     - fast
-   * - ``pclk``
-     - 1.848
-     - 1.211
-     - 0.840
-   * - ``rclk``
-     - 1.220
-     - 0.808
-     - 0.567
+path arcs, so the top adds no latency for the block's registers. A sensor input may thus reach
+its pin up to 3.0 ns after the ``pclk`` edge reaches the block's registers, which is the mean
+``pclk`` arrival of the release figures after the edge reaches the ``pclk`` pin.
 
 The inputs of the model carry no driving cell, because the model constraints leave out
 ``set_driving_cell``. The top puts its own driver in front of each input, and that driver sets
@@ -191,36 +360,28 @@ written without derate, and the top's cell-delay derate (0.95 early, 1.05 late) 
 them. No check derate may be set on the block's instance, because it would count the block's
 derate twice.
 
-``prst_n`` and ``rrst_n`` are bounded inside the block by a 7.5 ns maximum delay with no hold
-check, which a Liberty arc cannot carry. The top must keep its own 7.5 ns bound on both resets.
-Exceptions given with ``-through`` or ``-to``, such as the bounds on the ring crossings, do not
-reach the model, so its arcs can be tighter than the block.
+``prst_n`` and ``rrst_n`` are bounded inside the block by a maximum delay of one ``pclk`` period
+of the grade (6.667 or 7.5 ns) with no hold check, which a Liberty arc cannot carry. The top must
+keep its own bound of that period on both resets. Exceptions given with ``-through`` or ``-to``,
+such as the bounds on the ring crossings, do not reach the model, so its arcs can be tighter
+than the block.
 
 Model against the block
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make check-liberty`` times each corner's model in a small wrapper and the flat block in a
-separate session, both on sign-off's SPEF of the same final layout and with
-``lib/stw_func_model.sdc``. The wrapper takes the block session's clocks, derates, loads and case
-analysis, and both sides run without clock uncertainty. Every port arc is compared, which is the
-setup and hold of each input and the late and early clock-to-output of each output. The check
-fails at a corner where any arc differs by more than 20 ps, where a port has an arc on one side
-only or a different clock, or where the comparison cannot run. The reset ports are not compared,
-because their bound is a maximum delay. We compare with our own timing of the flat block and not
-with sign-off's port slacks, because the two timers read the reference pin of a port budget
-differently. ``make check-handoff-fails`` shows the check failing on a slow model whose hold arc
-on ``sensor_valid[1]`` was moved by 50 ps.
-
-On the closed layout every one of the 202 port arcs at each corner was within 1.5 ps of the
-block (``make handoff`` on the ``closure-d`` layout and its sign-off):
-
-=================  ========  ========  ===================  ===================
-corner             setup     hold      clock-to-output max  clock-to-output min
-=================  ========  ========  ===================  ===================
-slow_1p08V_125C    +0.1 ps   -0.0 ps   +1.5 ps              -1.4 ps
-typ_1p20V_25C      +0.2 ps   -0.0 ps   +1.2 ps              -0.6 ps
-fast_1p32V_m40C    +0.1 ps   -0.0 ps   +0.9 ps              -0.3 ps
-=================  ========  ========  ===================  ===================
+separate session, both on sign-off's SPEF of the same final layout and with the model
+constraints of the grade that the models were written at (``lib/stw_func_model_150.sdc``). The
+wrapper takes the block session's clocks, derates, loads and case analysis, and both sides run
+without clock uncertainty. Every port arc is compared, which is the setup and hold of each input
+and the late and early clock-to-output of each output. The check fails at a corner where any arc
+differs by more than 20 ps, where a port has an arc on one side only or a different clock, or
+where the comparison cannot run. The reset ports are not compared, because their bound is a
+maximum delay. We compare with our own timing of the flat block and not with sign-off's port
+slacks, because the two timers read the reference pin of a port budget differently. ``make
+check-handoff-fails`` shows the check failing on a slow model whose hold arc on
+``sensor_valid[1]`` was moved by 50 ps. The worst difference at each corner is in the release
+figures.
 
 Clocks and modes
 ----------------
@@ -235,7 +396,7 @@ Clocks and modes
      - pin
      - contents
    * - ``pclk``
-     - 7.5 ns (133 MHz), 40 ns in ``shift``
+     - 6.667 ns (150 MHz) or 7.5 ns (133 MHz) by grade, 40 ns in ``shift``
      - 0.225 ns, 0.05 ns
      - west, Metal3, y 710.64 um
      - datapath, line stores, register file, BIST
@@ -262,14 +423,14 @@ ring node, each pass a two-flop synchronizer, and the words that they guard are 
      - other case values
      - use
    * - ``func``
-     - 7.5 ns
+     - 6.667 or 7.5 ns
      - 40 ns
      - 0
      - 0
      - ``scan_in[7:0]`` at 0
      - functional paths and scan capture
    * - ``mbist``
-     - 7.5 ns
+     - 6.667 or 7.5 ns
      - 40 ns
      - 0
      - 0
@@ -303,29 +464,28 @@ every synchronizer into the other domain is cleared.
      - effect
    * - ``prst_n``
      - ``pclk``
-     - 160 ns, 22 ``pclk`` cycles at 7.5 ns, 4 ``rclk`` cycles
+     - 160 ns, 4 ``rclk`` cycles, 24 ``pclk`` cycles at 6.667 ns, 22 at 7.5 ns
      - returns every ``pclk`` register to its reset value, stops the line in progress at once
        without its end of line, and invalidates every stored row and both ``tableN_loaded``
        bits. A ring request that meets it is answered with status ``0x02``.
    * - ``rrst_n``
      - ``rclk``
-     - 160 ns, 4 ``rclk`` cycles, 22 ``pclk`` cycles at 7.5 ns
+     - 160 ns, 4 ``rclk`` cycles, 24 ``pclk`` cycles at 6.667 ns, 22 at 7.5 ns
      - returns the ring node to idle and sends nothing. A word already handed to ``pclk`` may
        still be carried out, and its response is not sent.
 
 Both together return the block to its reset state. The phase tables themselves are not reset,
 but ``prst_n`` clears their loaded bits, so both tables must be written again before enable is
-accepted. After
-``rrst_n`` the node ignores ``ring_in`` and passes nothing through until it has seen
-``ring_in_valid`` low for one cycle. A request sent in the first cycle after ``prst_n`` rises
-can get either status ``0x02`` or a normal outcome. Every pixel and ring output is at its reset
-value from the fall of its reset port, without a clock edge. The pclk domain samples the sensor
-inputs from the third ``pclk`` edge after ``prst_n`` rises, and the ring node leaves reset two
-``rclk`` cycles after ``rrst_n`` rises. In ``test_mode`` the synchronizers are bypassed and the
-reset ports drive the flops directly, so each domain leaves reset at the first edge of its clock
-after the port rises. Inside the block that release is bounded only by the 7.5 ns maximum delay on
-the reset ports, so the top must raise each port clear of the edges of its clock, with the
-registers' recovery and removal times met.
+accepted. After ``rrst_n`` the node ignores ``ring_in`` and passes nothing through until it has
+seen ``ring_in_valid`` low for one cycle. A request sent in the first cycle after ``prst_n``
+rises can get either status ``0x02`` or a normal outcome. Every pixel and ring output is at its
+reset value from the fall of its reset port, without a clock edge. The pclk domain samples the
+sensor inputs from the third ``pclk`` edge after ``prst_n`` rises, and the ring node leaves reset
+two ``rclk`` cycles after ``rrst_n`` rises. In ``test_mode`` the synchronizers are bypassed and
+the reset ports drive the flops directly, so each domain leaves reset at the first edge of its
+clock after the port rises. Inside the block that release is bounded only by the maximum delay
+of one ``pclk`` period of the grade on the reset ports, so the top must raise each port clear of
+the edges of its clock, with the registers' recovery and removal times met.
 
 Register ring
 -------------
@@ -379,19 +539,21 @@ words. In normal operation the host releases both resets, writes the configurati
 and then sets ``CONTROL.enable``. The first line starts at the next period whose rows are
 complete.
 
-Release 1.1 adds ``OFFSET`` at ``0x000B``, the dark level of each sensor, which is written with the
-configuration, and release 1.2 keeps it. A host lets at least 4,160 ``pclk`` cycles (31.2 us) pass between the response to
-its ``OFFSET`` write and the first byte of its ``enable`` write, because the first line may use a
-staggered sensor's row from one period earlier, and writes ``OFFSET`` again after any reset. In
-release 1.0 the address answers status ``0x03``.
+``OFFSET`` at ``0x000B``, from release 1.1 on, holds the dark level of each sensor and is
+written with the configuration. A host lets at least 4,160 ``pclk`` cycles (27.7 us at 6.667 ns,
+31.2 us at 7.5 ns) pass between the response to its ``OFFSET`` write and the first byte of its
+``enable`` write, because the first line may use a staggered sensor's row from one period
+earlier, and writes ``OFFSET`` again after any reset. In release 1.0 the address answers status
+``0x03``.
 
 Memory BIST
 -----------
 
 BIST runs March C- on the 14 macros in five groups, the three line-store macros of each sensor
-and then both phase tables. It takes 10,880 test cycles plus a few per group, about 82 us at
-7.5 ns, and the BIST drop check on the closed layout measured 10,884 ``pclk`` cycles from the
-first group to ``done`` (Runs, BIST power beside the virus run). The host runs it as follows:
+and then both phase tables. It takes 10,880 test cycles plus a few per group, about 73 us at
+6.667 ns and 82 us at 7.5 ns. The BIST drop check on release 1.0's closed layout measured 10,884
+``pclk`` cycles from the first group to ``done`` (Runs, BIST power beside the virus run). The host
+runs it as follows:
 
 #. Make the engine idle. ``CONTROL.enable`` is written 0, and ``STATUS.idle`` reads 1 once a
    line in progress has ended.
@@ -459,14 +621,12 @@ first group to ``done`` (Runs, BIST power beside the virus run). The host runs i
      - 29
      - phase table 1
 
-BIST passes on the final netlist. Sign-off's gate-level runs of the ``bist`` test pass on the
-netlist of the closed layout from four initial states (three seeds and all ones).
-``make check-bist-netlist`` runs the same test on the hand-off netlist ``stw.v`` with the kit's
-cell and SRAM models and fails unless the test passes. The test itself checks that
-``BIST_STATUS`` reads ``done`` with no ``fail`` bit after the run. ``make check-handoff-fails``
-shows the check failing on a netlist with one BIST write-data bit tied low. On the closed
-layout's hand-off netlist it passed, and the test's polls bound the busy time between 10,779 and
-11,162 cycles.
+Sign-off runs the ``bist`` test on the final netlist from four initial states (three seeds and
+all ones) at each grade. ``make check-bist-netlist`` runs the same test on the hand-off netlist
+``stw.v`` with the kit's cell and SRAM models, at the 150 MHz grade's period, and fails unless
+the test passes. The test itself checks that ``BIST_STATUS`` reads ``done`` with no ``fail`` bit
+after the run. ``make check-handoff-fails`` shows the check failing on a netlist with one BIST
+write-data bit tied low. The busy time that the test's polls bound is in the release figures.
 
 Supply taps
 -----------
@@ -553,59 +713,10 @@ the virus power itself against 1.6%. We hold the BIST run to the same 2% at 1.25
 power, over the whole run and over each of its five groups (Runs, BIST power beside the virus
 run).
 
-.. list-table:: Supply figures, typical corner
-   :header-rows: 1
-   :widths: 34 14 14 12 26
-
-   * - figure
-     - VDD
-     - VSS
-     - limit
-     - run
-   * - static drop at the virus power
-     - 3.61 mV, 0.301%
-     - 3.48 mV, 0.290%
-     - 1.6%
-     - whole sign-off, ``closure-d``
-   * - static drop at 1.25 x the virus power
-     - 0.376%
-     - 0.363%
-     - 2%
-     - IR margin check on that sign-off
-   * - share of the 2% budget used
-     - 19%
-     - 18%
-     -
-     - IR margin check on that sign-off
-   * - static drop at 1.25 x the BIST power, worst group
-     - 3.93 mV, 0.327%
-     - 3.84 mV, 0.320%
-     - 2%
-     - BIST drop check on ``closure-d``
-   * - static drop at 1.25 x the BIST power, whole run
-     - 3.55 mV, 0.296%
-     - 3.52 mV, 0.293%
-     - 2%
-     - BIST drop check on ``closure-d``
-   * - power at the virus load
-     - 55.61 mW
-     -
-     -
-     - whole sign-off, ``closure-d``
-   * - power of the BIST run
-     - 39.14 mW
-     -
-     -
-     - BIST drop check on ``closure-d``
-
-The virus is the testbench run ``workload`` over its window of full activity. In the whole
-sign-off of the closed layout the worst VDD drop lies near (1,594, 1,021) um and the worst VSS
-rise near (1,200, 918) um. The worst BIST group on VDD is that of sensor 2.
-
-BIST draws 1.59 times the virus's power in the macros (28.17 against 17.72 mW), but the block
-under BIST draws less in all than under the virus, so its drop stays lower. The macro figures
-are an estimate, priced from the macros' pin states with the typical Liberty, and the cell power
-of the BIST run comes from RTL activity.
+The figures of each grade, for the virus and for the BIST run, are in the release figures. The
+virus is the testbench run ``workload`` over its window of full activity. The macro power of the
+BIST run is an estimate, priced from the macros' pin states with the typical Liberty, and its
+cell power comes from RTL activity.
 
 Keep-out
 --------
@@ -613,8 +724,8 @@ Keep-out
 The keep-out at the north-east corner is reserved for the chip's fuse bank. It is 426.72 x 287.28
 um and runs from (1,705.44, 1,134.00) to the die corner at (2,132.16, 1,421.28) um. The block
 puts nothing below TopMetal1 into it, with no cell, row, rail, pin, wire or via on Metal1 to
-Metal5. The floorplan check on the final DEF of the closed layout found no cell, row, pin, rail,
-strap or wire below TopMetal1 in it.
+Metal5. ``make check-handoff`` fails if the final DEF has a cell, pin or wire below TopMetal1
+inside it.
 
 - Metal1 to Metal5 are free for the chip over the keep-out, for the fuse bank and its wiring. The
   abstract closes these layers over the rest of the outline, so the fuse bank is reached across
@@ -693,82 +804,16 @@ Scan
 ----
 
 The block has full scan in 8 chains, and each chain shifts from ``scan_in[n]`` to
-``scan_out[n]``. No chain mixes clocks, so no lockup latch is needed. The lengths below are those
-of the chain order of the closed layout, and on its final netlist the scan-shift check returned
-every bit after exactly these lengths on all 8 chains (Project checks).
-
-.. list-table::
-   :header-rows: 1
-
-   * - chain
-     - clock
-     - flops
-   * - 0, 1
-     - ``pclk``
-     - 774 each
-   * - 2 to 6
-     - ``pclk``
-     - 773 each
-   * - 7
-     - ``rclk``
-     - 207
-   * - all
-     -
-     - 5,620
-
-The ECO of release 1.1 adds the 48 ``OFFSET`` flops to the ``pclk`` chains, each ahead of a nearby
-flop, so no chain ends elsewhere. On its final netlist the scan-shift check returned every bit after
-exactly these lengths.
-
-.. list-table:: Release 1.1
-   :header-rows: 1
-
-   * - chain
-     - clock
-     - flops
-   * - 0 to 5
-     - ``pclk``
-     - 781 each
-   * - 6
-     - ``pclk``
-     - 775
-   * - 7
-     - ``rclk``
-     - 207
-   * - all
-     -
-     - 5,668
-
-Release 1.2 synthesizes the RTL with the offset afresh, and synthesis may drop a register that is
-constant from reset on, or join registers that stay equal or complementary, so the netlist has
-5,647 flops, 21 fewer than release 1.1. The chains are stitched by location as in release 1.0.
-The lengths below are those of the release layout, whose scan-shift check passed on its final
-netlist (run record Release 1.2 runs).
-
-.. list-table:: Release 1.2
-   :header-rows: 1
-
-   * - chain
-     - clock
-     - flops
-   * - 0
-     - ``pclk``
-     - 778
-   * - 1 to 6
-     - ``pclk``
-     - 777 each
-   * - 7
-     - ``rclk``
-     - 207
-   * - all
-     -
-     - 5,647
+``scan_out[n]``. Chains 0 to 6 hold the ``pclk`` flops and chain 7 the ``rclk`` flops, so no
+chain mixes clocks and no lockup latch is needed. The chains are stitched by location during
+layout, and their lengths on the release layout, which the scan-shift check confirms on its final
+netlist, are in the release figures.
 
 The rules for ``scan_en`` and ``test_mode`` are:
 
 - Both are low in functional use and during BIST.
-- Both are high for shift, with ``pclk`` and ``rclk`` at 40 ns. One load takes 774 shift cycles
-  (781 in release 1.1, 778 in release 1.2), about 31 us.
+- Both are high for shift, with ``pclk`` and ``rclk`` at 40 ns at either grade. One load takes as
+  many shift cycles as the longest chain holds flops.
 - ``scan_out`` is low whenever ``scan_en`` is low.
 - ``test_mode`` bypasses the reset synchronizers, so the reset ports reach the flops directly.
 - Capture is timed in ``func``, with ``scan_en`` and ``test_mode`` low.
@@ -776,10 +821,10 @@ The rules for ``scan_en`` and ``test_mode`` are:
 What was not checked
 --------------------
 
-These were not run or not checked on the closed layout:
+These are not run or not checked on the release layout:
 
 - the kit's extra DRC rules in the sign-off itself, which leaves them out for a block of over
-  10,000 cells. They ran once on the release layout, with no marker (Arjuno-STW release note),
+  10,000 cells. They run apart from it with ``make drc-extra``,
 - metal density, and the inside of the SRAM macros in DRC and LVS, which are black boxes,
 - glitch power, because the activity comes from a run without cell delays,
 - electromigration and dynamic drop, on either load,
@@ -794,6 +839,12 @@ These were not run or not checked on the closed layout:
   mode times,
 - a late resolution in the ring's acknowledge synchronizer, which does not occur in RTL
   simulation (Arjuno-STW design review, row F2),
-- two mutants of the control draw that survive the testbench (an extra read of an idle line-store
-  macro, an extra BIST write of zero), which change nothing at the ports that the interface note
-  fixes.
+- the mutants that survive the testbench, each of which changes nothing at the ports that the
+  interface note fixes (Arjuno-STW design review, Release 1.2 mutant survivors),
+- the models at 133 MHz against the block. ``make check-liberty`` compares them at the 150 MHz
+  grade only, and their use at 133 MHz rests on the comparison of models written at both grades
+  (One set of models for both grades),
+- the IR maps at 133 MHz. The hand-off carries the maps of the 150 MHz sign-off, and the drop at
+  133 MHz is given as figures only,
+- the BIST test on the hand-off netlist at 7.5 ns, which ``make check-bist-netlist`` runs at
+  6.667 ns only.
