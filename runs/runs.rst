@@ -182,5 +182,7 @@ Records
 - ``trial-150.rst``: release 1.3's RTL laid out and timed at 150 MHz, by path class, with the
   133 MHz grade shown unchanged, and ``trial-150-congestion.png``
 - ``plan-150.rst``: the plan of the 150 MHz release drawn from that trial
+- ``mutants-2.0.rst``: mutant draws of seeds 1 to 4 on the release 2.0 RTL at the 150 MHz grade,
+  and the review rows of their survivors
 
 ``route-final.png`` is the routed layout of the last run.
