@@ -287,8 +287,9 @@ after a reset of both domains.
      - The cycle from which a write takes effect, and the output of a line
        built from a row that straddles the write, were not stated.
      - minor
-     - Pixels sampled from the edge after the write take the new value. Such
-       a line keeps its framing and its values are not defined.
+     - Pixels sampled from the edge after the write take the new value (from
+       the write's own edge in release 2.0, row G1). Such a line keeps its
+       framing and its values are not defined.
      - not tested: the cases keep writes away from rows in progress
    * - O3
      - "At zero the block behaves exactly as release 1.0" is false for the
@@ -588,7 +589,8 @@ of every sign-off (run record Planted faults in the offset logic).
        so dark pixels come out white (``0xfff``, ``0xffe`` where 0 is due).
      - serious
      - None needed, the RTL clamps. The port register takes zero when the
-       borrow (difference bit 12) is set.
+       borrow (difference bit 12) is set. From release 2.0 the packer takes
+       zero, and the fault patch follows the clamp there.
      - ``test=workload``, ``test=seams_offset`` (pixels at offset - 2 and
        offset - 1 on each sensor), fault ``clamp_removed`` in the faults check
    * - P2
@@ -671,5 +673,7 @@ figures are entered from the release run.
        ``enable``, so the host sees no change (interface note, Dark-level offset).
      - locked testbench at 7.5 and 6.667 ns, 16 of 16 (sign-off bench check, commit ea1bf79),
        latency 2,064 cycles at both. Sensor input class on the release layout at 6.667 ns:
-       RELEASE-FIGURE. The planted faults of rows P1 and P3 were written against the old RTL and
-       do not apply at commit ea1bf79, so the faults check does not yet cover the moved logic.
+       RELEASE-FIGURE. The planted faults of rows P1 and P3 follow the subtraction and clamp to
+       their new lines (commit 9b5e0a8), and sign-off's faults check with the 150 MHz
+       configuration caught all seven planted faults there (770 s). No mutant draw of seeds 1 to
+       4 fell in the moved logic (record Mutant draws of release 2.0).
