@@ -161,23 +161,24 @@ timing-correlation: flow-timing
 	python3 scripts/timing_correlation.py --flow $(BUILD)/reports --signoff $(SIGNOFF_RUN)/timing \
 		| tee $(BUILD)/reports/timing_correlation.txt
 
-# The sign-off command at each grade on the one layout, and then the project's own checks at each
-# grade, which read that grade's parasitics and figures. All always run, and the target fails if
-# any fails.
-SIGNOFF_GRADES := 150 133
+# The sign-off command at both grades on the one layout, side by side with half the threads each,
+# and then the project's own checks at each grade, which read that grade's parasitics and figures.
+# All always run, and the target fails if any fails.
+SIGNOFF_JOBS := $(shell t=$(THREADS); echo $$(( t > 1 ? t / 2 : 1 )))
 
 signoff: gds check-power-sources build/grades/design150.json
-	@status=0; \
-	for grade in $(SIGNOFF_GRADES); do \
-		$(MAKE) --no-print-directory signoff-grade GRADE=$$grade || status=1; \
-	done; \
-	for grade in $(SIGNOFF_GRADES); do \
+	@status=0; mkdir -p build/signoff; \
+	$(MAKE) --no-print-directory signoff-grade GRADE=150 > build/signoff/stw150.log 2>&1 & first=$$!; \
+	$(MAKE) --no-print-directory signoff-grade GRADE=133 > build/signoff/stw.log 2>&1 & second=$$!; \
+	wait $$first || status=1; wait $$second || status=1; \
+	cat build/signoff/stw150.log build/signoff/stw.log; \
+	for grade in 150 133; do \
 		$(MAKE) --no-print-directory -k own-checks GRADE=$$grade CHECKS=build/checks/$$grade || status=1; \
 	done; \
 	exit $$status
 
 signoff-grade: $(GRADE_DESIGN)
-	signoff run -j $(THREADS) $(GRADE_CONFIG) -D layout=$(BUILD) --out $(GRADE_SIGNOFF)
+	signoff run -j $(SIGNOFF_JOBS) $(GRADE_CONFIG) -D layout=$(BUILD) --out $(GRADE_SIGNOFF)
 
 # The supply pins move with the outline, and the sign-off configuration names them by place.
 check-power-sources: finish
