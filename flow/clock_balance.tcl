@@ -68,14 +68,6 @@ proc balance_buffer {cell args} {
     [ord::get_db_block] findInst [get_full_name $inst]
 }
 
-proc stage_delay {inst} {
-    set input [$inst findITerm A]
-    if {$input eq "NULL"} {
-        return 0.0
-    }
-    expr {[get_property [timer_pin [$inst getFirstOutput]] arrival_max_rise] - [get_property [timer_pin $input] arrival_max_rise]}
-}
-
 # TRIAL ROUTE
 # Timed with the estimates that the kit's extraction rules foretell. On the platform's wire values
 # the band behind the line store channel read up to 0.29 ns earlier than sign-off's extraction.
@@ -141,48 +133,18 @@ foreach buffer $balance_buffers {
     $buffer setDoNotTouch 1
 }
 
-# SPREAD ROUNDS
-# The latest sinks over the spread from the earliest get their branch shortened: on each path, the
-# tree buffer with the longest stage delay goes one size up. No sink is made later.
-set upsized 0
-for {set round 1} {$round <= $clock_balance_spread_rounds} {incr round} {
-    set sinks [lsort -real -index 1 [concat {*}[dict values [pclk_groups]]]]
-    set earliest [lindex $sinks 0 1]
-    set latest [lindex $sinks end 1]
-    set late [lmap sink $sinks { if {[lindex $sink 1] - $earliest <= $clock_balance_spread} continue; lindex $sink 2 }]
-    puts [format "clock_balance: spread round %d, pclk arrivals %.3f to %.3f ns, %d sinks over %.3f ns" \
-        $round $earliest $latest [llength $late] $clock_balance_spread]
-    set chosen {}
-    foreach iterm $late {
-        set best ""
-        set best_delay 0.0
-        foreach inst [clock_path_insts $iterm] {
-            set master [[$inst getMaster] getName]
-            if {![dict exists $clock_balance_sizes $master] || [$inst isDoNotTouch]} continue
-            set delay [stage_delay $inst]
-            if {$delay > $best_delay} {
-                set best $inst
-                set best_delay $delay
-            }
-        }
-        if {$best ne ""} {
-            dict set chosen [$best getName] $best
-        }
-    }
-    if {![dict size $chosen]} break
-
-    global_route -start_incremental
-    dict for {name inst} $chosen {
-        replace_cell [get_cells [string map {[ \\[ ] \\]} $name]] [dict get $clock_balance_sizes [[$inst getMaster] getName]]
-    }
-    detailed_placement
-    global_route -end_incremental
-    estimate_parasitics -global_routing
-    incr upsized [dict size $chosen]
-    puts "clock_balance: spread round $round, [dict size $chosen] tree buffers one size up"
-}
+# SPREAD
+# The balance is judged by the spread over every pclk sink, SRAM clock pins included, on the trial
+# route. Taking tree buffers on the latest paths one size up widened it in trials, because the
+# latest band shares its upper tree with the earliest sinks, so the stage stops instead.
 set sinks [lsort -real -index 1 [concat {*}[dict values [pclk_groups]]]]
-puts [format "clock_balance: %d tree buffers upsized, pclk arrivals %.3f to %.3f ns, spread %.3f ns" \
-    $upsized [lindex $sinks 0 1] [lindex $sinks end 1] [expr {[lindex $sinks end 1] - [lindex $sinks 0 1]}]]
+set spread [expr {[lindex $sinks end 1] - [lindex $sinks 0 1]}]
+puts [format "clock_balance: pclk arrivals %.3f to %.3f ns, spread %.3f ns (at most %.3f)" \
+    [lindex $sinks 0 1] [lindex $sinks end 1] $spread $clock_balance_spread]
+if {$spread > $clock_balance_spread} {
+    set last [lindex $sinks end 2]
+    error [format "clock_balance: pclk spread %.3f ns over %.3f ns, latest at %s/%s" $spread $clock_balance_spread \
+        [[$last getInst] getName] [[$last getMTerm] getName]]
+}
 report_clock_skew -digits 3 > $build/reports/cts_balance_skew.rpt
 set_wire_values
