@@ -148,10 +148,18 @@ These checks run beside the ones above, on a final netlist or on the project's o
        (``make check-bench-periods-fails``)
    * - ``compare_grades.py`` (``make check-grades``)
      - the 150 MHz sign-off configuration against the 133 MHz one. Only the limits file, the
-       design file and each mode's grade may differ, and the grade's design file must be
-       ``design.json`` with the grade's period.
-     - a design without ``pclk``, a goal changed, a mode at the other grade, an unknown grade and
-       constraints read without a grade (``make check-grades-fails``)
+       design file, each mode's grade and the power goal may differ. The power goal must be the
+       133 MHz goal scaled by the two periods and rounded to 0.1 mW (55.0 mW at 7.5 ns gives
+       61.9 mW at 6.667 ns), and the grade's design file must be ``design.json`` with the grade's
+       period.
+     - a design without ``pclk``, a goal changed, a mode at the other grade, a power goal not
+       scaled or scaled wrongly, an unknown grade and constraints read without a grade (``make
+       check-grades-fails``)
+   * - ``check_sram_reads`` (flow checks, placement and finish stages)
+     - each SRAM ``A_DOUT`` pin drives one scan flop and no other cell, within 40 um of the
+       flop's middle
+     - a capture register moved 100 um off its pin and a buffer put on a read (``make
+       check-flow-fails``)
 
 The scripts of a functional ECO (netlist comparison, patch, ``[frozen]`` exceptions) and their
 checks on bad inputs are given in the functional ECO note, section Checks.
@@ -170,7 +178,9 @@ flow and the causes of the differences are in the run record Flow timing against
 Running
 -------
 
-``make -k own-checks`` runs every check on the final layout. For an earlier layout we set
+``make signoff`` runs every check on the final layout once for each grade, into
+``build/checks/150`` and ``build/checks/133``, each with its grade's sign-off parasitics,
+figures and period. ``make -k own-checks`` runs them at the grade that ``GRADE`` names. For an earlier layout we set
 ``CHECK_DEF``, ``CHECK_NETLIST``, ``CHECK_LAYOUT`` (GDS, or a DEF) and ``CHECK_CHAINS``, and
 clear ``CHECK_SPEF_DIR`` to time the clock on estimated wires, as for the status above. After
 the clock tree, for example:
