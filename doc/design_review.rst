@@ -645,10 +645,11 @@ of every sign-off (run record Planted faults in the offset logic).
 Release 2.0 path changes
 ------------------------
 
-The G rows hold the thin paths of the 150 MHz trial layout of release 1.3's RTL that release 2.0
-mends, so that one layout built at 150 MHz signs off both speed grades. The trial's figures are in
-the run record Plan for the 150 MHz speed grade, section The thinnest paths. The release layout's
-figures are entered from the release run.
+The G rows hold what the 150 MHz trial layout of release 1.3's RTL left open, and what release
+2.0 does about it, so that one layout built at 150 MHz signs off both speed grades. The trial's
+figures are in the run records Trial layout at 150 MHz and Plan for the 150 MHz speed grade. The
+release layout's figures come from the release run on commit b03a849 (run records Release 2.0
+runs and Closure of release 2.0).
 
 .. list-table::
    :header-rows: 1
@@ -673,7 +674,40 @@ figures are entered from the release run.
        ``enable``, so the host sees no change (interface note, Dark-level offset).
      - locked testbench at 7.5 and 6.667 ns, 16 of 16 (sign-off bench check, commit ea1bf79),
        latency 2,064 cycles at both. Sensor input class on the release layout at 6.667 ns:
-       RELEASE-FIGURE. The planted faults of rows P1 and P3 follow the subtraction and clamp to
-       their new lines (commit 9b5e0a8), and sign-off's faults check with the 150 MHz
-       configuration caught all seven planted faults there (770 s). No mutant draw of seeds 1 to
+       +1.641 ns setup (trial +0.158 ns), +0.047 ns hold. The planted faults of rows P1 and P3
+       follow the subtraction and clamp to their new lines (commit 9b5e0a8), and sign-off's
+       faults check caught all seven planted faults at both grades in the release run. No mutant draw of seeds 1 to
        4 fell in the moved logic (record Mutant draws of release 2.0).
+   * - G2
+     - The phase table reads keep the least margin of the trial, +0.134 ns: placement drew the
+       capture registers up to 240 um from their ``A_DOUT`` pins, and load repair put a buffer
+       between pin and register.
+     - minor
+     - Every SRAM capture register is placed at its read pin after global placement, and the
+       flow stops if a read pin drives any other cell or lies over 40 um from its register.
+     - release layout: phase table read +0.646 ns, SRAM reads +0.585 ns, with no cell between;
+       ``make check-flow-fails`` (moved register, buffered read)
+   * - G3
+     - ``pclk`` skew 0.620 ns at the slow corner on the trial, over the specification's 0.6 ns.
+       The balance step's trial route read the band behind the line store channel up to
+       0.29 ns earlier than sign-off.
+     - serious
+     - The trial route is timed with estimates foretold from the kit's extraction rules, and the
+       step stops if the spread over every ``pclk`` sink is over 0.35 ns there. Shortening the
+       latest branches by upsizing widened the spread in two trials and is not in the flow.
+     - skew check at three corners on the release layout: 0.274 / 0.190 / 0.143 ns
+   * - G4
+     - The trial placed 35,179 cells against the goal of 35,000.
+     - minor
+     - Open. The release layout places 35,704 cells of 652,690 um2, over both goals, mostly from
+       synthesis of the 2.0 RTL (575 cells more than release 1.3's); three recoveries in the
+       layout fell short or broke timing.
+     - sign-off ``goals``, open in ``signoff/pending`` at both grades
+   * - G5
+     - The power goal of 55.0 mW was set for 133 MHz; the trial drew 61.49 mW at 150 MHz with
+       the energy per cycle of release 1.3.
+     - minor
+     - The 150 MHz goal is 61.9 mW, the same energy per cycle, and ``make check-grades`` allows
+       that difference alone. At 133 MHz the release draws 55.005 mW, over its goal, 0.42 mW of
+       clock power above release 1.3's.
+     - sign-off ``goals``: 61.857 mW met at 150 MHz; 55.005 mW open at 133 MHz

@@ -65,8 +65,11 @@ uncertainty of ``pclk``. The cycle counts are those of the testbench's ``workloa
 Release figures
 ---------------
 
-The figures of the release layout come from the release run, ``make signoff`` on the release
-commit, which runs the whole sign-off and the project checks at each grade on the one layout.
+The figures of the release layout come from the release run, ``make signoff`` on a clean
+checkout of commit b03a849, which runs the whole sign-off and the project checks at each grade on
+the one layout (Runs record "Release 2.0 runs"). Sign-off gave SIGNOFF OPEN at both grades: every
+check passes but the release goals, of which the placed cells and the cell area are missed at
+both grades and the power at 133 MHz.
 Timing slacks are the worst over the three modes and corners. The ``pclk`` skew, the IR drop at
 1.25 times and the BIST figures come from the project checks, and the model comparison from
 ``make check-liberty`` in the hand-off. Pairs are VDD / VSS for the supply figures.
@@ -82,102 +85,102 @@ Timing slacks are the worst over the three modes and corners. The ``pclk`` skew,
      - from
    * - ``pclk`` setup, slow corner
      - 0.225 ns uncertainty
-     - RELEASE-FIGURE
-     - RELEASE-FIGURE
+     - +0.080 ns
+     - +0.913 ns
      - sign-off
    * - ``pclk`` hold, fast corner
      - 0.05 ns uncertainty
-     - RELEASE-FIGURE
-     - RELEASE-FIGURE
+     - +0.047 ns
+     - +0.047 ns
      - sign-off
    * - sensor inputs, setup / hold
      - 3.0 ns input delay
-     - RELEASE-FIGURE
-     - RELEASE-FIGURE
+     - +1.641 / +0.047 ns
+     - +2.474 / +0.047 ns
      - sign-off
    * - pixel outputs, setup / hold
      - 3.75 ns output delay
-     - RELEASE-FIGURE
-     - RELEASE-FIGURE
+     - +1.906 / +0.170 ns
+     - +2.739 / +0.170 ns
      - sign-off
    * - ring inputs and outputs, setup / hold
      - 16 ns each way
-     - RELEASE-FIGURE
-     - RELEASE-FIGURE
+     - in +19.177 / +0.325 ns, out +20.169 / +0.437 ns
+     - the same
      - sign-off
-   * - crossings and reset ports, setup
+   * - reset ports, recovery, slow corner
      - one ``pclk`` period
-     - RELEASE-FIGURE
-     - RELEASE-FIGURE
+     - +0.980 ns
+     - +1.813 ns
      - sign-off
    * - ``pclk`` skew, slow / typical / fast
      - 0.6 ns at each corner
-     - RELEASE-FIGURE
-     - RELEASE-FIGURE
+     - 0.274 / 0.190 / 0.143 ns
+     - the same
      - clock skew check
-   * - skew of the port registers, slow corner, ``pclk`` / ``rclk``
-     - 0.5 ns on ``pclk``
-     - RELEASE-FIGURE
-     - RELEASE-FIGURE
+   * - skew of the port registers in ``func``, slow corner, ``pclk`` / ``rclk``
+     - 0.5 / 1.2 ns
+     - 0.106 / 0.037 ns
+     - the same
      - sign-off
    * - mean ``pclk`` arrival at the registers, slow / typical / fast
      -
-     - RELEASE-FIGURE
-     - RELEASE-FIGURE
+     - 2.036 / 1.324 / 0.911 ns
+     - the same
      - sign-off
    * - mean ``rclk`` arrival at the registers, slow / typical / fast
      -
-     - RELEASE-FIGURE
-     - RELEASE-FIGURE
+     - 1.262 / 0.830 / 0.577 ns
+     - the same
      - sign-off
    * - power at the virus load
      - 61.9 mW at 150 MHz, 55.0 mW at 133 MHz
-     - RELEASE-FIGURE
-     - RELEASE-FIGURE
+     - 61.857 mW
+     - 55.005 mW, over the goal (pending)
      - sign-off
    * - static drop at the virus power
      - 1.6%
-     - RELEASE-FIGURE
-     - RELEASE-FIGURE
+     - 0.327% / 0.322%
+     - 0.291% / 0.286%
      - sign-off
    * - static drop at 1.25 x the virus power
      - 2%
-     - RELEASE-FIGURE
-     - RELEASE-FIGURE
+     - 0.409% / 0.402%
+     - 0.364% / 0.357%
      - IR margin check
    * - place of the worst drop and rise
      -
-     - RELEASE-FIGURE
-     - RELEASE-FIGURE
+     - ``clkbuf_2_1__f__00763_``, (1324.3, 1042.8) um on VDD and (1324.3, 1039.8) um on VSS
+     - the same
      - sign-off
    * - power of the BIST run
      -
-     - RELEASE-FIGURE
-     - RELEASE-FIGURE
+     - 42.44 mW over the run, 47.43 mW in group 0
+     - 37.74 mW over the run, 42.17 mW in group 0
      - BIST drop check
    * - static drop at 1.25 x the BIST power, worst group
      - 2%
-     - RELEASE-FIGURE
-     - RELEASE-FIGURE
+     - 0.409%, on VDD in group 2
+     - 0.364%, on VDD in group 2
      - BIST drop check
    * - static drop at 1.25 x the BIST power, whole run
      - 2%
-     - RELEASE-FIGURE
-     - RELEASE-FIGURE
+     - 0.368% / 0.357%
+     - 0.328% / 0.317%
      - BIST drop check
    * - model against the block, worst port arc, slow / typical / fast
      - 20 ps
-     - RELEASE-FIGURE
+     - +1.7 / +1.3 / +0.7 ps
      - not compared
      - ``make check-liberty``
    * - scan chain lengths, chains 0 to 6 and chain 7
      -
-     - RELEASE-FIGURE
+     - 778, 777 each, 207
      - the same layout
      - scan-shift check
    * - BIST busy time on ``stw.v`` between the test's polls
      -
-     - RELEASE-FIGURE
+     - 10,745 to 11,172 cycles
      - not run
      - ``make check-bist-netlist``
 

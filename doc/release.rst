@@ -1,6 +1,72 @@
 Arjuno-STW release note
 =======================
 
+Release 2.0
+-----------
+
+Release 2.0 is one layout built with the 150 MHz constraints that signs off both speed grades,
+150 MHz with ``signoff/stw150.toml`` and 133 MHz with ``signoff/stw.toml``. It is commit
+b03a849 on main, and it replaces release 1.3's layout. A clean checkout of that commit builds the
+layout and signs it off at both grades with ``make signoff``, and writes its views for the chip
+with ``make handoff``. Its ``final.def`` has the SHA-256
+``031964b69c7e1f457292dfcc24ebee52e93b3466d6b9df66016c588e973ae452``. The runs that released it
+are in the Runs record "Release 2.0 runs", and the closure of its layout in "Closure of release
+2.0". The grade is the chip's choice of clock (integration note, Speed grades).
+
+Changes against release 1.3:
+
+- Each sensor channel registers its pixel at the port, and the dark-level offset is subtracted
+  and clamped behind that register, in the packer's cycle. No cycle is added, and the latency
+  stays at 2,064 cycles. A write of ``OFFSET`` now applies from the pixel sampled at its own edge,
+  one pixel earlier, which the host's wait before ``enable`` hides (interface note, Dark-level
+  offset). The two planted faults of the subtraction follow it.
+- Every SRAM capture register is placed at its read pin, and the flow stops if a read pin drives
+  any cell but its register or lies over 40 um from it.
+- The clock balance step times its trial route with estimates foretold from the kit's extraction
+  rules, and stops if the spread over every ``pclk`` sink there is over 0.35 ns. ``pclk`` skew at
+  the slow corner falls from the trial's 0.620 ns to 0.274 ns.
+- ``make signoff`` builds the layout at 150 MHz, runs sign-off at both grades side by side and
+  the project's own checks at each, and every layout stage runs on four threads. ``GRADE=133``
+  builds a trial at that period, not the released layout.
+- The 150 MHz grade's power goal is 61.9 mW, the 133 MHz goal of 55.0 mW at the same energy per
+  cycle, because the virus's power rises with the clock rate. ``make check-grades`` allows this
+  one difference between the two configurations.
+- The hand-off writes the constraints of each mode at each grade (``sdc/stw_MODE_GRADE.sdc``)
+  and the model constraints of each grade. One set of timing models, written at 150 MHz, serves
+  both.
+
+================================  ==========================================================
+figure                            release run (``make signoff`` on a clean checkout)
+================================  ==========================================================
+sign-off verdict, 150 MHz         SIGNOFF OPEN, 30 checks pass, goals open
+sign-off verdict, 133 MHz         SIGNOFF OPEN, 30 checks pass, goals open
+planted faults                    7 of 7 fail the bench at each grade
+setup, slow corner                +0.080 ns at 150 MHz, +0.913 ns at 133 MHz
+hold, fast corner                 +0.047 ns
+pclk skew, slow / typ / fast      0.274 / 0.190 / 0.143 ns (0.6 allowed)
+IR at 1.25 x virus, VDD / VSS     0.409% / 0.402% at 150 MHz, 0.364% / 0.357% at 133 MHz
+IR at 1.25 x BIST, worst group    0.409% at 150 MHz, 0.364% at 133 MHz, VDD, group 2
+power, virus window               61.857 mW at 150 MHz (goal 61.9), 55.005 mW at 133 MHz
+                                  (goal 55.0, open)
+placed cells                      35,704 (goal 35,000, open; ceiling 62,000)
+cell area                         652,690 um2 (goal 650,000, open)
+hold buffers                      1.31% of the cell area (under 10%)
+DRC, LVS                          0, clean
+line period, output, latency      2,080, 2,048 and 2,064 cycles
+================================  ==========================================================
+
+Open for release 2.0, beside the points of release 1.3 below:
+
+- ``signoff/pending`` holds the placed cells (35,704 against 35,000) and the cell area
+  (652,690 um2 against 650,000 um2) at both grades, and the power at 133 MHz (55.005 mW against
+  55.0 mW). Synthesis of the 2.0 RTL gives 575 cells more than release 1.3's, spread over units
+  that the change does not touch, and three recoveries in the layout fell short or broke timing.
+  The power at 133 MHz is 0.42 mW of clock power over release 1.3's.
+- The line store channel's tightest global-route area reads 130% of what fits, over the trial's
+  119%.
+- The thinnest path is the word gate enable of sensor 3, +0.080 ns at 6.667 ns.
+- The release sign-off (``--release``) was not run, because the pending list is not empty.
+
 Release 1.3
 -----------
 

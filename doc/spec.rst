@@ -611,7 +611,10 @@ crossing and reset bounds below are one period of the grade, 6.667 ns in
 every mode. The constraints read the period of each grade from one file
 (``constraints/grades.sdc``) by the grade's name, and each grade has its own
 sign-off configuration. The function, latency and cycle counts do not depend
-on the grade. The 150 MHz grade has a trial layout and is not yet released.
+on the grade. From release 2.0 one layout, built with the 150 MHz constraints,
+serves both grades, and the grade is the chip's choice of clock. The power
+goal of the 150 MHz grade is 61.9 mW, the 133 MHz goal of 55.0 mW at the same
+energy per cycle; every other goal is equal.
 
 Crossings
 ^^^^^^^^^

@@ -184,5 +184,9 @@ Records
 - ``plan-150.rst``: the plan of the 150 MHz release drawn from that trial
 - ``mutants-2.0.rst``: mutant draws of seeds 1 to 4 on the release 2.0 RTL at the 150 MHz grade,
   and the review rows of their survivors
+- ``closure-2.0.rst``: the skew, SRAM read, sensor input and cell count of the 150 MHz layout,
+  each with its cause and fix or the attempts that failed, and ``closure-2.0-congestion.png``
+- ``release-2.0.rst``: release 2.0 built at 150 MHz and signed off at both grades from one clean
+  checkout
 
-``route-final.png`` is the routed layout of the last run.
+``route-final.png`` is the routed layout of release 2.0.
