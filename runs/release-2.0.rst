@@ -114,8 +114,9 @@ releases 1.2 and 1.3, and no maximum is broken. ``make drc-extra`` on the same
 
    Number of DRC errors for maximum rule set: 0
 
-The check's other decks, run with the extra rules turned on, had not ended when this record was
-written, so its verdict is not given here.
+The whole drc check with the extra rules turned on then passed::
+
+   PASS  drc          3 of 3 items passed, 7213 s
 
 CI
 --
@@ -123,7 +124,8 @@ CI
 ``bash .ci/run`` in a clean clone of b03a849 with an empty ``HOME`` and ``THREADS=4`` gave ``ci:
 6 passed, 0 failed`` in 28 min, beside the release run: the function checks at 150 and at
 133 MHz, the flow through placement with its checks, equivalence of the placed netlist, the early
-sign-off and the floorplan check.
+sign-off and the floorplan check. At a529c44, which adds the release's documents, it gave the same
+in 20 min with the default thread count.
 
 Not run
 -------
