@@ -35,12 +35,12 @@ proc root_net {net} {
 
 # Levels of buffers, each driving at most fanout_tree_size loads that lie close together, from the
 # loads up to the driver. Returns the count of buffers.
-proc build_tree {net loads name} {
-    set span [expr {round($::fanout_tree_span * $::dbu)}]
+proc build_tree {net loads name buffers span} {
+    set span [expr {round($span * $::dbu)}]
     set count 0
     set level 0
     while {[llength $loads] > $::fanout_tree_size} {
-        set cell [lindex $::fanout_tree_buffers [expr {min($level, [llength $::fanout_tree_buffers] - 1)}]]
+        set cell [lindex $buffers [expr {min($level, [llength $buffers] - 1)}]]
         set master [[ord::get_db] findMaster $cell]
         set half_width [expr {[$master getWidth] / 2}]
         set half_height [expr {[$master getHeight] / 2}]
@@ -74,6 +74,17 @@ proc build_tree {net loads name} {
     return $count
 }
 
+# Share of a tree's loads on scan enable and reset pins
+proc relaxed_share {loads} {
+    set relaxed 0
+    foreach load $loads {
+        if {[[[lindex $load 0] getMTerm] getName] in $::fanout_tree_relaxed_pins} {
+            incr relaxed
+        }
+    }
+    return [expr {double($relaxed) / [llength $loads]}]
+}
+
 # COLLECT
 set roots {}
 if {!$fanout_tree_min} {
@@ -91,7 +102,9 @@ foreach net [$block getNets] {
         incr ports [llength [$tree_net getBTerms]]
     }
     if {$ports} continue
-    lappend roots [list $net $loads $::tree_cells $::tree_nets]
+    set relaxed [expr {[relaxed_share $loads] >= $fanout_tree_relaxed_share}]
+    if {!$relaxed && !$fanout_tree_timed} continue
+    lappend roots [list $net $loads $::tree_cells $::tree_nets $relaxed]
 }
 
 # REBUILD
@@ -102,8 +115,17 @@ set old_cells 0
 set new_cells 0
 set load_count 0
 set index 0
+set relaxed_count 0
 foreach root $roots {
-    lassign $root net loads cells nets
+    lassign $root net loads cells nets relaxed
+    if {$relaxed} {
+        set buffers $fanout_tree_relaxed_buffers
+        set span $fanout_tree_relaxed_span
+        incr relaxed_count
+    } else {
+        set buffers $fanout_tree_buffers
+        set span $fanout_tree_span
+    }
     foreach load $loads {
         [lindex $load 0] disconnect
     }
@@ -116,7 +138,7 @@ foreach root $roots {
     }
     set plain [lsearch -all -inline -index 1 $loads 0]
     set inverted [lsearch -all -inline -index 1 $loads 1]
-    incr new_cells [build_tree $net $plain fanout_tree_${index}]
+    incr new_cells [build_tree $net $plain fanout_tree_${index} $buffers $span]
     if {[llength $inverted]} {
         set inverter [odb::dbInst_create $block $inverter_master "fanout_tree_${index}_inverter"]
         set inverted_net [odb::dbNet_create $block "fanout_tree_${index}_inverted"]
@@ -132,7 +154,7 @@ foreach root $roots {
         set y [expr {$y / [llength $inverted]}]
         $inverter setLocation $x $y
         $inverter setPlacementStatus PLACED
-        incr new_cells [expr {1 + [build_tree $inverted_net $inverted fanout_tree_${index}_inverted]}]
+        incr new_cells [expr {1 + [build_tree $inverted_net $inverted fanout_tree_${index}_inverted $buffers $span]}]
     }
     incr load_count [llength $loads]
     incr index
@@ -142,4 +164,4 @@ foreach buffer $::tree_buffers {
 }
 global_connect
 puts "fanout_trees: $index nets with $load_count loads, $old_cells buffers and inverters\
-    replaced by $new_cells"
+    replaced by $new_cells, $relaxed_count of the nets into scan enable and reset pins"

@@ -58,6 +58,15 @@ set fanout_tree_min 64
 set fanout_tree_size 8
 set fanout_tree_span 300.0
 set fanout_tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+# Trees whose loads are nearly all scan enable and reset pins are built of smaller buffers over a
+# wider span. Scan enable is timed only in shift, at 40 ns, and the reset only by recovery against
+# one pclk period, so slew within the cells' limit is all that they need (flow notes, Placement).
+set fanout_tree_relaxed_pins {SCE RESET_B}
+set fanout_tree_relaxed_share 0.95
+set fanout_tree_relaxed_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
+set fanout_tree_relaxed_span 400.0
+# Trees are built for nets on timed paths too (1), or only for scan enable and reset nets (0)
+set fanout_tree_timed 1
 # Later repairs may take the trees' buffers out and size them (0), or keep them (1)
 set fanout_tree_keep 1
 # Delay cells are kept for hold repair after the clock tree.
