@@ -37,6 +37,11 @@ report_tns >> $build/reports/groute_before_repair.rpt
 report_worst_slack -min >> $build/reports/groute_before_repair.rpt
 repair_design -slew_margin $route_repair_margin -cap_margin $route_repair_margin
 repair_timing -setup {*}$setup_repair_options
+# Drivers were sized on placement estimates, which miss the detours round the macro rows. Sized
+# again on the global routes, paths within the margin gain drive and no cell.
+if {$route_sizing_margin > 0} {
+    repair_timing -setup -setup_margin $route_sizing_margin -sequence size
+}
 if {$power_recovery > 0} {
     repair_timing -recover_power $power_recovery -setup_margin $power_recovery_margin
 }

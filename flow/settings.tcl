@@ -109,6 +109,8 @@ set antenna_cell sg13g2_antennanp
 set antenna_margin 30
 set route_repair_margin 10
 set routed_repair_margin 15
+# Setup slack, in ns, that sizing alone aims for on the global routes
+set route_sizing_margin 0.2
 # Share of the paths with slack, in percent, whose cells give it to power and area after setup
 # repair at global route; 0 leaves them
 set power_recovery 0
