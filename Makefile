@@ -420,7 +420,6 @@ CHECK_LAYOUT ?= $(BUILD)/final.gds
 CHECK_CHAINS ?= $(BUILD)/scan_chains.tsv
 CHECK_REPORT ?= $(GRADE_SIGNOFF)/report.json
 CHECK_SPEF_DIR ?= $(GRADE_SIGNOFF)/parasitics
-CHECK_SDC ?= $(SDC)
 DESIGN ?= design.json
 HOLD_PREFIX ?= hold
 CHECK_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
@@ -478,14 +477,18 @@ check-supply-taps:
 		echo "FAIL supply_taps: see $(CHECKS)/logs/supply_taps.log"; exit 1; \
 	fi
 
-# No mode sets a clock-path slew limit, and sign-off checks the clock-pin slew itself. The target
-# fails once a constraint sets such a limit, until a script measures it.
+# Clock-path transition in each mode and corner, on sign-off's parasitics, against the limit that
+# the mode's constraints set at that corner. CHECK_SDC reads another constraint file in every mode.
+CHECK_MODES ?= $(MODES)
 check-clock-slew:
-	@if grep -l -e "set_max_transition.*-clock_path" $(CHECK_SDC); then \
-		echo "FAIL clock_slew: the files above limit clock-path slew and no check measures it"; exit 1; \
-	else \
-		echo "SKIP clock_slew: no set_max_transition -clock_path in $(CHECK_SDC)"; \
-	fi
+	@mkdir -p $(CHECKS)/logs
+	@status=0; for mode in $(CHECK_MODES); do for corner in $(CHECK_CORNERS); do \
+		log=$(CHECKS)/logs/clock_slew_$${mode}_$$corner.log; \
+		CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF_DIR)/$$corner.spef \
+		$(if $(CHECK_SDC),CHECK_SDC=$(CHECK_SDC)) $(PNR_RUN) scripts/clock_slew.tcl > $$log 2>&1 || status=1; \
+		grep -A5 "^PASS clock_slew\|^FAIL clock_slew" $$log \
+		|| { echo "FAIL clock_slew $$corner: no result in $$mode, see $$log"; status=1; }; \
+	done; done; exit $$status
 
 own-checks-fail:
 	@mkdir -p $(CHECKS)/logs
@@ -522,9 +525,15 @@ own-checks-fail:
 	grep "FAIL supply: VDD north" $(CHECKS)/logs/bad_tap.log
 	grep "FAIL keepout: 1 pins over it VDD" $(CHECKS)/logs/bad_tap.log
 	grep "FAIL supply_taps" $(CHECKS)/logs/bad_tap.log
-	! $(MAKE) --no-print-directory check-clock-slew CHECK_SDC=tests/cases/clock_slew_limit.sdc \
-		> $(CHECKS)/logs/bad_slew.log 2>&1
-	grep "FAIL clock_slew" $(CHECKS)/logs/bad_slew.log
+	! $(MAKE) --no-print-directory check-clock-slew CHECK_SDC=tests/cases/clock_slew_limit.sdc CHECK_MODES=func \
+		CHECK_CORNERS=typ_1p20V_25C > $(CHECKS)/logs/bad_slew.log 2>&1
+	grep "^  registers .* (limit 0.050) .* [1-9][0-9]* of [0-9]* pins over" $(CHECKS)/logs/bad_slew.log
+	! $(MAKE) --no-print-directory check-clock-slew CHECK_SDC=tests/cases/clock_slew_none.sdc CHECK_MODES=func \
+		CHECK_CORNERS=slow_1p08V_125C > $(CHECKS)/logs/unlimited_slew.log 2>&1
+	grep "FAIL clock_slew slow_1p08V_125C: .* sets no clock-path transition limit on pclk" $(CHECKS)/logs/unlimited_slew.log
+	! $(MAKE) --no-print-directory check-clock-slew CHECK_SPEF_DIR=$(CHECKS)/missing CHECK_MODES=shift \
+		CHECK_CORNERS=fast_1p32V_m40C > $(CHECKS)/logs/missing_slew.log 2>&1
+	grep "FAIL clock_slew fast_1p32V_m40C: cannot read $(CHECKS)/missing/fast_1p32V_m40C.spef" $(CHECKS)/logs/missing_slew.log
 	@echo "own-checks-fail: every own check rejects its bad input"
 
 # HAND-OFF
