@@ -173,19 +173,38 @@ foreach clock {pclk rclk} {
         [$driver findITerm A] connect $root
         [$driver findITerm X] connect $trunk
         $driver setLocation [expr {round($near_x * $dbu) - $half_x}] [expr {round($driver_y * $dbu) - $half_y}]
+        set trunk_y $driver_y
         set driver_y [expr {$driver_y + $driver_step}]
+        # A repeater halfway along the trunk, on the path that runs up the edge column and then
+        # along the band, keeps the band end within the clock-path transition limit. At 1.7 mm one
+        # buf_16 gave the region buffer 0.30 ns at the slow corner and 0.25 ns at the typical one.
+        set far_trunk [odb::dbNet_create $block "${clock}_trunk_${region}_far"]
+        set repeater [odb::dbInst_create $block $trunk_master "${clock}_trunk_repeater_$region"]
+        [$repeater findITerm A] connect $trunk
+        [$repeater findITerm X] connect $far_trunk
+        set rise [expr {$y - $trunk_y}]
+        set half [expr {(abs($x - $near_x) + abs($rise)) / 2}]
+        if {$half <= abs($rise)} {
+            set repeater_x $near_x
+            set repeater_y [expr {$trunk_y + ($rise < 0 ? -$half : $half)}]
+        } else {
+            set repeater_x [expr {$near_x + ($x < $near_x ? -1 : 1) * ($half - abs($rise))}]
+            set repeater_y $y
+        }
+        $repeater setLocation [expr {round($repeater_x * $dbu) - $half_x}] [expr {round($repeater_y * $dbu) - $half_y}]
         set net [odb::dbNet_create $block "${clock}_region_$region"]
         set buffer [odb::dbInst_create $block $trunk_master "${clock}_region_buffer_$region"]
-        [$buffer findITerm A] connect $trunk
+        [$buffer findITerm A] connect $far_trunk
         [$buffer findITerm X] connect $net
         foreach iterm $sinks {
             $iterm disconnect
             $iterm connect $net
         }
         $buffer setLocation [expr {round($x * $dbu) - $half_x}] [expr {round($y * $dbu) - $half_y}]
-        lappend buffers $driver $buffer
-        lappend trunks $trunk
-        puts "clock_regions: $clock region $region, [llength $sinks] sinks, buffer at [format %.0f $x] [format %.0f $y]"
+        lappend buffers $driver $repeater $buffer
+        lappend trunks $trunk $far_trunk
+        puts "clock_regions: $clock region $region, [llength $sinks] sinks, buffer at [format %.0f $x] [format %.0f $y],\
+            repeater at [format %.0f $repeater_x] [format %.0f $repeater_y]"
     }
     foreach buffer $buffers {
         $buffer setPlacementStatus PLACED

@@ -12,7 +12,7 @@ ADDED = [
     ("load, slew and fanout repair", r"fanout\d+|load_slew\d+|max_cap\d+|max_length\d+|wire\d+"),
     ("setup repair, buffering", r"rebuffer\d+|split\d+"),
     ("setup repair, remapping", r"remap\d+"),
-    ("clock tree", r"clkbuf_.*|(pclk|rclk)_(trunk_driver|region_buffer)_\d+|clock_balance\d*"),
+    ("clock tree", r"clkbuf_.*|(pclk|rclk)_(trunk_driver|trunk_repeater|region_buffer)_\d+|clock_balance\d*"),
     ("hold", r"hold\d+|hold_sram\d+"),
     ("antenna", r"ANTENNA_\d+"),
     ("scan outputs", r"scan_out_gate_\d+"),

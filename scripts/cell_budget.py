@@ -6,7 +6,7 @@ import sys
 ADDED = [
     ("scan ties", r"shared_tie_\d+"),
     ("high-fanout trees", r"fanout_tree_\d+(_inverted)?_(\d+|inverter)"),
-    ("clock tree", r"clkbuf_.*|(pclk|rclk)_(trunk_driver|region_buffer)_.*|clock_balance\d*"),
+    ("clock tree", r"clkbuf_.*|(pclk|rclk)_(trunk_driver|trunk_repeater|region_buffer)_.*|clock_balance\d*"),
     ("port buffers", r"(input|output)\d+"),
     ("hold buffers", r"hold\d+|hold_sram\d+"),
     ("setup repair", r"rebuffer\d+|split\d+|remap\d+"),

@@ -186,7 +186,7 @@ class Layout:
             register_loads = [load for load in self.loads[net] if self.kind(load[0]).get("sequential") and not self.kind(load[0]).get("gate")]
             if self.kind(instance).get("gate"):
                 level = "clock gates"
-            elif re.fullmatch(r"(pclk|rclk)_trunk_driver_\d+", instance):
+            elif re.fullmatch(r"(pclk|rclk)_trunk_(driver|repeater)_\d+", instance):
                 level = "trunk drivers"
             elif re.fullmatch(r"(pclk|rclk)_region_buffer_\d+", instance) or (instance.startswith("clock_balance") and cell == "sg13g2_buf_16"):
                 level = "band buffers"

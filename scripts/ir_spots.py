@@ -5,7 +5,7 @@ import sys
 
 import numpy
 
-CLOCK_CELL = re.compile(r"clkbuf|clock_balance|_trunk_driver_|_region_buffer_|_gate")
+CLOCK_CELL = re.compile(r"clkbuf|clock_balance|_trunk_driver_|_trunk_repeater_|_region_buffer_|_gate")
 
 
 def fail(text):
