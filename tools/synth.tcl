@@ -37,6 +37,17 @@ if {$registers eq "keep"} {
 }
 set_design_rules -same_polarity
 
+# UNITS BUILT APART
+# These modules are mapped each on its own and the netlist is flattened when it is written. A flat
+# build is one draw over the whole design, so moving the sensor port register moved u_blend by 111
+# cells and u_mapper1 by 155, as another seed does. The mappers and the sequencer stay flat inside
+# stw_line_path because their paths cross between them. The ring, register file and synchronizers
+# stay in the flat top, as the crossing constraints name their registers.
+set_keep_hierarchy -ports {
+    stw_line_path stw_memory_side stw_sensor_in stw_row_align stw_line_store stw_phase_table
+    stw_mbist stw_tap_select stw_fir
+}
+
 # DESIGN
 read_rtl -top $::env(SYNTH_TOP) {*}$::env(SYNTH_FILES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
@@ -51,7 +62,7 @@ foreach clock {pclk rclk} {
 puts [format "synth: pclk period %.3f ns" [get_property [get_clocks pclk] period]]
 
 # Every clock gate of the RTL stays, also one whose enable turns out constant.
-set_dont_touch [get_cells -filter "ref_name == sg13g2_slgcp_1" *]
+set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
 
 set options [expr {[info exists ::env(SYNTH_OPTIONS)] ? $::env(SYNTH_OPTIONS) : ""}]
 synthesize {*}$options -stages $out/stages
@@ -59,4 +70,33 @@ synthesize {*}$options -stages $out/stages
 report_results > $out/synth_results.rpt
 report_cell_usage > $out/synth_cells.rpt
 report_checks -path_count 20 > $out/synth_timing.rpt
-write_netlist $out/synth.v
+write_netlist -flat $out/synth.v
+
+# NAMES
+# The flat netlist names the made-up cells and nets of a module built apart by the module's path
+# (u_line_path.gen_lane[0].u_fir._0012_). They are numbered on after the top's own (_12345_), the
+# form that layout and the checks know.
+set handle [open $out/synth.v]
+set text [read $handle]
+close $handle
+set next 0
+foreach {- number} [regexp -all -inline {[\s(,{]_(\d+)_[\s),}]} $text] {
+    set next [expr {max($next, [scan $number %d] + 1)}]
+}
+set names [dict create]
+set pieces {}
+set start 0
+foreach range [regexp -all -indices -inline {\\[^\s]+\._\d+_ } $text] {
+    lassign $range first last
+    set name [string range $text $first $last]
+    if {![dict exists $names $name]} {
+        dict set names $name "_[incr next]_ "
+    }
+    lappend pieces [string range $text $start [expr {$first - 1}]] [dict get $names $name]
+    set start [expr {$last + 1}]
+}
+lappend pieces [string range $text $start end]
+set handle [open $out/synth.v w]
+puts -nonewline $handle [join $pieces ""]
+close $handle
+puts "synth: [dict size $names] names of units built apart numbered on"

@@ -6,8 +6,9 @@ EQUIV := eqcheck
 SYNTH_RUN = $(SYNTH) tools/synth.tcl
 # Synthesis maps for area and delay together at high effort, and drops or joins registers that are
 # constant, equal or complementary from reset on (run record Cell, area and power recovery of
-# release 1.2). A trial may set others on make's command line.
-SYNTH_OPTIONS ?= -goal balanced -effort high
+# release 1.2). Each unit that is built apart keeps the best of four draws by the estimate. A trial
+# may set others on make's command line.
+SYNTH_OPTIONS ?= -goal balanced -effort high -tries 4
 SYNTH_REGISTERS ?= free
 PNR_RUN = $(PNR) -exit
 EQUIV_RUN = bash tools/equiv.sh
