@@ -273,6 +273,36 @@ check-breakdown-fails:
 	grep -q "^FAIL cell_breakdown: cannot read" $(BREAKDOWN_FAILS)/missing.log
 	@echo "check-breakdown-fails: the breakdown rejects an unknown cell, a garbled line and a missing DEF"
 
+# Cells per unit on a small netlist, then on copies with a garbled instance, an unknown cell, a net
+# with two drivers, a loop and a cut end, and on a missing file
+UNIT_CELLS_FAILS := $(BUILD)/unit_cells_fails
+UNIT_CELLS := python3 scripts/unit_cells.py --liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+.PHONY: check-unit-cells-fails
+
+check-unit-cells-fails:
+	@mkdir -p $(UNIT_CELLS_FAILS)
+	$(UNIT_CELLS) tests/cases/unit_cells.v > $(UNIT_CELLS_FAILS)/good.log
+	grep -q "^u_line_path.u_blend  *1  *2 " $(UNIT_CELLS_FAILS)/good.log
+	sed 's/^  sg13g2_inv_1 _00005_ (/  sg13g2_inv_1 _00005_/' tests/cases/unit_cells.v > $(UNIT_CELLS_FAILS)/garbled.v
+	! $(UNIT_CELLS) $(UNIT_CELLS_FAILS)/garbled.v > $(UNIT_CELLS_FAILS)/garbled.log 2>&1
+	grep -q "^FAIL unit_cells: .*garbled.v: line [0-9]*: expected '('" $(UNIT_CELLS_FAILS)/garbled.log
+	sed 's/sg13g2_xor2_1/sg13g2_xor9_1/' tests/cases/unit_cells.v > $(UNIT_CELLS_FAILS)/unknown.v
+	! $(UNIT_CELLS) $(UNIT_CELLS_FAILS)/unknown.v > $(UNIT_CELLS_FAILS)/unknown.log 2>&1
+	grep -q "^FAIL unit_cells: .*instance _00004_ of unknown cell sg13g2_xor9_1" $(UNIT_CELLS_FAILS)/unknown.log
+	sed 's/\.Y(_00002_),/.Y(_00001_),/' tests/cases/unit_cells.v > $(UNIT_CELLS_FAILS)/two_drivers.v
+	! $(UNIT_CELLS) $(UNIT_CELLS_FAILS)/two_drivers.v > $(UNIT_CELLS_FAILS)/two_drivers.log 2>&1
+	grep -q "^FAIL unit_cells: net _00001_ is driven by _00004_ and _00005_" $(UNIT_CELLS_FAILS)/two_drivers.log
+	sed 's/\.A(_00001_)/.A(_00002_)/' tests/cases/unit_cells.v > $(UNIT_CELLS_FAILS)/loop.v
+	! $(UNIT_CELLS) $(UNIT_CELLS_FAILS)/loop.v > $(UNIT_CELLS_FAILS)/loop.log 2>&1
+	grep -q "^FAIL unit_cells: combinational loop through _00005_" $(UNIT_CELLS_FAILS)/loop.log
+	head -n 20 tests/cases/unit_cells.v > $(UNIT_CELLS_FAILS)/cut.v
+	! $(UNIT_CELLS) $(UNIT_CELLS_FAILS)/cut.v > $(UNIT_CELLS_FAILS)/cut.log 2>&1
+	grep -q "^FAIL unit_cells: .*the netlist ends inside a statement" $(UNIT_CELLS_FAILS)/cut.log
+	! $(UNIT_CELLS) $(UNIT_CELLS_FAILS)/missing.v > $(UNIT_CELLS_FAILS)/missing.log 2>&1
+	grep -q "^FAIL unit_cells: cannot read" $(UNIT_CELLS_FAILS)/missing.log
+	@echo "check-unit-cells-fails: the unit count reads the small netlist and rejects a garbled instance,"
+	@echo "check-unit-cells-fails: an unknown cell, a net with two drivers, a loop, a cut netlist and a missing file"
+
 # EQUIVALENCE
 # The RTL against synthesis, then synthesis against the placed or final netlist, each in a folder
 # of its own under the build folder
