@@ -85,6 +85,44 @@ trunk_routing $trunk_nets
 global_route
 estimate_parasitics -global_routing
 
+# CLOCK-PATH TRANSITION
+# The builder keeps its leaf aim on placement estimates. Routed, the upper nets of the channel band
+# detour and came out at 0.25 ns at the slow corner, over the limit that the constraints set and that
+# no later repair touches on a clock net. A tree buffer whose net is over the share of the limit on
+# the trial route is taken one size up, so the balance below sees the final sizes.
+set clock_slew_limit [dict get $::clock_slew_limits $::clock_slew_corner]
+set clock_slew_aim [expr {$clock_slew_limit * $clock_slew_share}]
+set sizes [concat $clock_buffers $clock_root_buffer]
+set resized 0
+for {set round 1} {$round <= [llength $sizes]} {incr round} {
+    set changes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match clkbuf_* [$inst getName]] || [$inst isDoNotTouch]} continue
+        set size [lsearch -exact $sizes [[$inst getMaster] getName]]
+        if {$size < 0 || $size == [llength $sizes] - 1} continue
+        set net [[$inst findITerm X] getNet]
+        set worst 0.0
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} continue
+            set worst [expr {max($worst, [get_property [timer_pin $term] slew_max])}]
+        }
+        if {$worst > $clock_slew_aim} {
+            lappend changes [$inst getName] [lindex $sizes $size+1]
+        }
+    }
+    if {![llength $changes]} break
+    global_route -start_incremental
+    foreach {name cell} $changes {
+        replace_cell $name $cell
+    }
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    incr resized [expr {[llength $changes] / 2}]
+}
+puts [format "clock_balance: %d tree buffers one or more sizes up for %.3f ns of clock-path transition" \
+    $resized $clock_slew_aim]
+
 # BALANCE ROUNDS
 # Bands first, then SRAM pins. An SRAM pin is raised only to the earliest register, because its
 # read data is timed from that edge and the DOUT paths have the least slack in the block.
@@ -117,7 +155,7 @@ for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
     if {$bands == 0} {
         foreach sink $sorted {
             lassign $sink kind arrival iterm
-            if {$kind eq "sram" && $floor - $arrival > $clock_balance_step} {
+            if {$kind eq "sram" && $floor - $arrival > $clock_balance_pin_step} {
                 lappend balance_buffers [balance_buffer $clock_balance_pin_buffer -load_pins [list [timer_pin $iterm]]]
                 incr pins
             }

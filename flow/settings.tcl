@@ -87,12 +87,17 @@ set clock_trunk_match 20.0
 set clock_balance_band_buffer sg13g2_buf_16
 set clock_balance_pin_buffer sg13g2_buf_2
 set clock_balance_step 0.08
+# An SRAM clock pin this far below the earliest register gets a buffer. Half the band step, since a
+# pin buffer adds about 0.09 ns and the spread bar below counts the SRAM pins.
+set clock_balance_pin_step 0.04
 set clock_balance_rounds 6
 set clock_balance_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 # Most spread over all pclk sinks on the trial route. On the 150 MHz trial the foretold arrivals of
 # the band behind the line store channel read up to 0.185 ns earlier than sign-off's, so 0.35 ns
 # here keeps sign-off's slow corner at or under 0.55 ns.
 set clock_balance_spread 0.35
+# Share of the clock-path transition limit that tree nets keep to on the balance step's trial route
+set clock_slew_share 0.85
 # Clock cells per rail span between two TopMetal1 stacks, weighted by drive
 set clock_spread_weights {sg13g2_buf_16 4 sg13g2_buf_8 2 sg13g2_buf_4 1 sg13g2_buf_2 0.5 sg13g2_*lgcp_* 0.5}
 set clock_spread_limit 4
