@@ -30,6 +30,12 @@ script that cannot read its input, or whose tool stops early, fails.
      - 0.6 ns at each corner
      - specification, Timing budget
      - PASS, 0.356 ns at slow
+   * - ``clock_slew.tcl``
+     - transition at every pin of the clock path (register, clock-gate and SRAM clock pins and
+       the tree), per mode and corner
+     - 0.24, 0.15 and 0.13 ns at slow, typical and fast
+     - specification, Timing budget
+     - not run on that layout, see Clock-path transition
    * - ``hold_share.py``
      - area of hold buffers as a share of the standard-cell area
      - under 10%
@@ -66,11 +72,6 @@ script that cannot read its input, or whose tool stops early, fails.
      - five per rail on TopMetal2, none over the keep-out
      - specification, Power grid and IR drop, and Keep-out
      - PASS
-   * - none
-     - clock-tree slew
-     - no limit in the constraints
-     -
-     - skipped
 
 The status column is from ``make -k own-checks`` on the closed layout of release 1.0 (run
 ``closure-d``, the layout of the whole sign-off in Runs, Closure: skew in the flow, the new ECO and
@@ -213,8 +214,9 @@ The faults are planted in copies of the layout under ``build/checks``.
      - the southern TopMetal2 strap widened to 6 um along 100 um, 4 um from its neighbour
    * - supply taps
      - the third northern VDD tap moved to 0.85 of the width, over the keep-out
-   * - clock-tree slew
-     - a constraint file with ``set_max_transition -clock_path``
+   * - clock-path transition
+     - a limit of 0.05 ns (``func``, typical), constraints whose clocks have no limit (``func``,
+       slow) and a missing SPEF (``shift``, fast)
    * - BIST drop and energy (``make check-bist-power-fails``)
      - a copy of the layout with straps narrowed to 0.08 um, a report without IR results, a
        missing report, a pin-state log that does not add up, and a missing log
@@ -283,9 +285,93 @@ growing them by 2.5 um. It then finds facing edges less than 5 um apart whose co
 50 um, and fails where either edge lies on a wide line. A DEF can stand in for the GDS, read
 through the PDK's layer map, so the straps and rings are checked before the GDS exists.
 
-Clock-tree slew
-~~~~~~~~~~~~~~~
+Clock-path transition
+~~~~~~~~~~~~~~~~~~~~~
 
-No mode sets ``set_max_transition -clock_path``, so there is no clock-path limit of ours to
-measure, and sign-off checks the clock-pin slew itself. ``make own-checks`` reports the check as
-skipped, and fails once a constraint file sets such a limit, so that a script is written with it.
+The constraints limit the transition on every pin of the clock path, per corner (Arjuno-STW
+specification, Timing budget). For each mode and corner the timer reads the final DEF, the
+corner's Liberty for cells and SRAMs, sign-off's SPEF of the corner and the mode's constraints
+with ``clock_tree_built`` set. The check sets ``FLOW_CORNER`` to the corner and clears
+``SIGNOFF_CORNER``, so the constraints pick the limit of that corner, and it takes each clock's
+limit as the constraints set it. The pins fall into four classes:
+
+- register clock pins,
+- ``CLK`` of the clock gates,
+- ``A_CLK`` and ``A_BIST_CLK`` of the SRAMs,
+- every other pin that a clock reaches (ports, tree buffers and inverters, gate outputs).
+
+The worse of the rise and fall transitions (late) is held to the smallest limit of the clocks
+at the pin, to the picosecond. Each mode and corner prints one PASS or FAIL line with the worst
+pin of each class and the number of pins over. The check fails on a missing or empty DEF, SPEF
+or constraint file, on a SPEF that leaves drivers unannotated, on a clock without a limit, on a
+clock pin of no known class, on a class with no pins and on a pin with no clock or slew. It needs
+extracted parasitics, so it fails when ``CHECK_SPEF_DIR`` is empty. ``CHECK_MODES`` and
+``CHECK_CORNERS`` narrow the runs, and ``CHECK_SDC`` reads another constraint file in every
+mode.
+
+Release 2.0's constraints set no clock-path limit, so this check is not part of its results.
+``make check-clock-slew`` read release 2.0's layout (the ``final.def`` of its release run, with
+the parasitics of its 150 MHz sign-off) against the limits now in the constraints. The worst
+transition of each class, in ns:
+
+.. list-table:: Release 2.0's layout against the clock-path limits
+   :header-rows: 1
+
+   * - corner
+     - limit
+     - registers (5,647)
+     - clock-gate ``CLK`` (69)
+     - SRAM clock pins (28)
+     - tree pins (2,517)
+   * - slow
+     - 0.24
+     - 0.129
+     - 0.171
+     - 0.076
+     - 0.301, 4 over
+   * - typical
+     - 0.15
+     - 0.082
+     - 0.131
+     - 0.047
+     - 0.250, 5 over
+   * - fast
+     - 0.13
+     - 0.053
+     - 0.106
+     - 0.030
+     - 0.213, 5 over
+
+``func``, ``mbist`` and ``shift`` read the same, so the check failed at every corner in every
+mode. Every register, clock-gate and SRAM clock pin is within the limit. The closest are the
+clock gates (``u_memory_side.u_sensor2.u_word_gate.u_cell/CLK``, 87% of the typical limit). The
+typical register figure, 0.082 ns at ``u_memory_side.u_sensor2.assembly[9]``, matches sign-off's
+``clock_slew_ps`` of 81.284 ps on the same layout.
+
+The typical run of ``func`` printed these lines below its FAIL line:
+
+.. code-block:: text
+
+     registers 0.082 ns (limit 0.150) at u_memory_side.u_sensor2.assembly[9]$_DFFE_PP_/CLK (pclk), 0 of 5647 pins over
+     gates     0.131 ns (limit 0.150) at u_memory_side.u_sensor2.u_word_gate.u_cell/CLK (pclk), 0 of 69 pins over
+     memories  0.047 ns (limit 0.150) at u_memory_side.u_store1.u_macro0.u_macro/A_BIST_CLK (pclk), 0 of 28 pins over
+     tree      0.250 ns (limit 0.150) at pclk_region_buffer_3/A (pclk), 5 of 2517 pins over
+
+The pins over the limit are the inputs of the region buffers, where the long trunk wires end. At
+typical these are ``pclk_region_buffer_3/A`` (0.250 ns), ``pclk_region_buffer_4/A`` (0.225),
+``pclk_region_buffer_1/A`` (0.205), ``rclk_region_buffer_1/A`` (0.203) and
+``rclk_region_buffer_4/A`` (0.168). No clock sink needs these pins faster, but the constraint
+holds the whole clock path, and the place-and-route timer counts them. The flow now puts a buf_16
+repeater halfway along each trunk, and its balance step takes a tree buffer one size up when its
+net is over 0.85 of the limit on the trial route (``clock_slew_share``). Release 2.0's tree has
+neither, and no figures of a layout built with them are given here.
+
+Sign-off holds the clock pins to its own bar of 150 ps at typical. With the limit in the
+constraints, its electrical check passed on release 2.0's layout (``signoff run --only
+sdc,constrained,electrical,clocks`` at 150 MHz), while this check found five tree pins over
+0.15 ns there. We therefore rely on this check for the limit on the tree.
+
+The three bad inputs of ``make own-checks-fail`` each made the check fail on the same layout.
+With a limit of 0.05 ns in ``func`` at typical, 2,698 register pins, 37 gate pins and 957 tree
+pins were over. Constraints whose clocks have no limit failed at slow on ``pclk``, and a missing
+SPEF failed at fast in ``shift``.

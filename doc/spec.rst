@@ -1186,6 +1186,71 @@ area.
 The ``pclk`` skew over every register and SRAM clock pin must stay within
 0.6 ns at each corner.
 
+Clock-path transition
+^^^^^^^^^^^^^^^^^^^^^
+
+Every pin of the clock path, from the ``pclk`` and ``rclk`` pins through the
+tree to the clock pins of the registers, clock gates and SRAMs, must keep its
+transition (20-80%) within the limit of its corner. The constraints set it
+with ``set_max_transition -clock_path`` on both clocks in every mode.
+
+.. list-table:: Clock-path transition limits
+   :header-rows: 1
+   :widths: 28 14 30 28
+
+   * - corner
+     - limit
+     - SRAM clock pins characterised to, in 20-80% terms
+     - widest minimum pulse at the limit
+   * - ``slow_1p08V_125C``
+     - 0.24 ns
+     - 0.446 ns
+     - 0.58 ns (clock gate)
+   * - ``typ_1p20V_25C``
+     - 0.15 ns
+     - 0.357 ns
+     - 0.39 ns (clock gate)
+   * - ``fast_1p32V_m40C``
+     - 0.13 ns
+     - 0.285 ns
+     - 0.31 ns (clock gate)
+
+The typical limit is sign-off's clock-pin bar of 150 ps. The slow and fast
+limits carry it over by the largest ratio of the tree's slews between corners,
+so that a tree that meets the typical bar meets them too. Slow over typical is
+1.54 in the buffers' transition tables and up to 1.62 on the SRAM clock pins of
+release 2.0's layout, which gives 0.15 x 1.62 = 0.243 ns, taken as 0.24 ns.
+Fast over typical is 0.65 in the tables but up to 0.85 where the wire sets the
+slew (the tree pins of the same layout), which gives 0.128 ns, rounded up to
+0.13 ns. The measured ratios come from the check on that layout (Project
+checks, Clock-path transition).
+
+The cells do not bind. Their clock-to-output, setup, hold, recovery and
+pulse-width tables all reach 2.507 ns of clock transition. Note that their
+setup and hold tables have only the points 0.0186 and 0.516 ns below 0.5 ns,
+so every clock slew in use is interpolated between those two. The minimum
+pulse width grows by about 1.4 ns per ns of clock slew, and the widest need at
+the limits is 0.58 ns against a ``pclk`` half period of 3.33 ns at 150 MHz.
+
+The SRAM views are characterised only up to their max_transition (0.595,
+0.476 and 0.380 ns) and measure slew from 30% to 70% with a slew derate of
+0.5, where the cells use 20% to 80% and no derate. Read as a linear ramp, a 20-80% slew S is 1.33 S in the SRAM tables'
+terms, which gives the column above. We did not check whether the timer
+converts between the two, and every limit lies well inside the range either
+way. The SRAMs' minimum pulse width does not depend on slew.
+
+A slower edge costs time elsewhere. At the slow limit the clock-to-output of
+sg13g2_sdfrbpq_1 (rise, light load) is 0.492 ns against 0.392 ns at the
+table's first point, and the SRAM hold time on ``A_ADDR`` grows by about
+0.9 ns per ns of ``A_CLK`` transition (0.892 ns at 0.076 ns and 1.043 ns at
+0.24 ns, at slow).
+
+The flow builds the tree to the limit at the slow corner, because later repair
+does not touch clock nets. A buf_16 repeater sits halfway along each clock
+trunk, since one driver over 1.7 mm gave the region buffers 0.27 to 0.34 ns at
+slow. The balance step takes a tree buffer one size up on its trial route when
+its net is over 0.85 of the limit (``clock_slew_share``).
+
 Verification
 ------------
 
