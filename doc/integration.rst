@@ -281,6 +281,53 @@ higher at 150 MHz (61.49 against 54.69 mW on the trial layout of the run record 
 
 The sign-off of each grade times every mode at all three corners.
 
+Clock-path transition in the constraints
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The constraints limit the transition on every pin of the clock path, from the ``pclk`` and
+``rclk`` pins through the block's trees to the clock pins of its registers, clock gates and SRAMs.
+They set it with ``set_max_transition -clock_path`` on both clocks in every mode, and the limit
+depends on the corner. The limits are derived in the Arjuno-STW specification, Timing budget.
+
+.. list-table:: Clock-path transition limits
+   :header-rows: 1
+   :widths: 40 60
+
+   * - corner
+     - limit
+   * - ``slow_1p08V_125C``
+     - 0.24 ns
+   * - ``typ_1p20V_25C``
+     - 0.15 ns
+   * - ``fast_1p32V_m40C``
+     - 0.13 ns
+
+Release 2.0's constraints set no such limit, so its hand-off constraints carry none. A hand-off
+written from the present constraints carries the limit in every mode and grade. The timer that
+writes ``sdc/stw_MODE_GRADE.sdc`` would put down only the value of its own session's corner, so
+the hand-off step removes that line and appends the constraints' own clock-path section in its
+place. The model constraints (``lib/stw_func_model_GRADE.sdc``) merge the sourced files and hold
+the same section.
+We wrote the 150 MHz ``func`` constraints this way on release 2.0's final database and read them
+with ``make check-clock-slew`` at typical, which took 0.150 ns on both clocks.
+
+The section picks the limit when the file is read, from the first of these that is set:
+
+- ``SIGNOFF_CORNER`` as a global Tcl variable,
+- ``SIGNOFF_CORNER`` in the environment,
+- ``FLOW_CORNER`` in the environment.
+
+The value is ``slow``, ``typ`` or ``fast``, or a corner name that begins with one of them (such
+as ``typ_1p20V_25C``). Any other value stops the read with an error. With none of them set the
+slow limit applies, which is the loosest, so each timing view of the chip must set the corner
+before it reads the block's constraints. The section uses Tcl (``set``, ``if``, ``dict``), so the
+timer must read the files as Tcl, as OpenSTA does.
+
+The limit covers the block's ``pclk`` and ``rclk`` pins too, so the chip's clocks must reach
+them within the limit of each corner. Release 2.0's timing models give both clock pins a
+``max_transition`` of about 2.5 ns at every corner, and we have not checked whether models
+written with the limit carry it.
+
 One set of models for both grades
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
