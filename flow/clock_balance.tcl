@@ -75,13 +75,12 @@ estimate_from_rules $clock_balance_rules
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-set trunk_nets {}
-foreach net [[ord::get_db_block] getNets] {
-    if {[string match *_trunk_* [$net getName]]} {
-        lappend trunk_nets [$net getName]
-    }
+foreach clock {pclk rclk} {
+    trunk_routing [lmap net [[ord::get_db_block] getNets] {
+        if {![string match ${clock}_trunk_* [$net getName]]} continue
+        $net getName
+    }]
 }
-trunk_routing $trunk_nets
 global_route
 estimate_parasitics -global_routing
 

@@ -18,14 +18,14 @@ foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Clock trunks keep their layers and matched length in this session too.
-set trunks {}
-foreach net [[ord::get_db_block] getNets] {
-    if {[string match *_trunk_* [$net getName]]} {
-        lappend trunks [$net getName]
-    }
+# Clock trunks keep their layers and matched length in this session too, each clock's apart, since
+# a trunk is two halves as long as its clock's others and the clocks' lengths differ.
+foreach clock {pclk rclk} {
+    trunk_routing [lmap net [[ord::get_db_block] getNets] {
+        if {![string match ${clock}_trunk_* [$net getName]]} continue
+        $net getName
+    }]
 }
-trunk_routing $trunks
 global_route -congestion_report_file $build/reports/route_congestion.rpt -verbose
 
 # REPAIR AT GLOBAL ROUTE
@@ -40,7 +40,7 @@ repair_timing -setup {*}$setup_repair_options
 # Drivers were sized on placement estimates, which miss the detours round the macro rows. Sized
 # again on the global routes, paths within the margin gain drive and no cell.
 if {$route_sizing_margin > 0} {
-    repair_timing -setup -setup_margin $route_sizing_margin -sequence size
+    repair_timing -setup -setup_margin $route_sizing_margin -sequence size -few_cells
 }
 if {$power_recovery > 0} {
     repair_timing -recover_power $power_recovery -setup_margin $power_recovery_margin
