@@ -38,14 +38,21 @@ if {$registers eq "keep"} {
 set_design_rules -same_polarity
 
 # UNITS BUILT APART
-# These modules are mapped each on its own and the netlist is flattened when it is written. A flat
-# build is one draw over the whole design, so moving the sensor port register moved u_blend by 111
-# cells and u_mapper1 by 155, as another seed does. The mappers and the sequencer stay flat inside
-# stw_line_path because their paths cross between them. The ring, register file and synchronizers
-# stay in the flat top, as the crossing constraints name their registers.
-set_keep_hierarchy -ports {
-    stw_line_path stw_memory_side stw_sensor_in stw_row_align stw_line_store stw_phase_table
-    stw_mbist stw_tap_select stw_fir
+# With SYNTH_UNITS apart these modules are mapped each on its own and the netlist is flattened when
+# it is written. A flat build is one draw over the whole design, so moving the sensor port register
+# moved u_blend by 111 cells and u_mapper1 by 155, as another seed does. The mappers and the
+# sequencer stay flat inside stw_line_path because their paths cross between them. The ring,
+# register file and synchronizers stay in the flat top, as the crossing constraints name their
+# registers. The head builds flat, since the netlist built apart placed with 5% more wire and did
+# not route.
+set units [expr {[info exists ::env(SYNTH_UNITS)] ? $::env(SYNTH_UNITS) : "flat"}]
+if {$units eq "apart"} {
+    set_keep_hierarchy -ports {
+        stw_line_path stw_memory_side stw_sensor_in stw_row_align stw_line_store stw_phase_table
+        stw_mbist stw_tap_select stw_fir
+    }
+} elseif {$units ne "flat"} {
+    error "SYNTH_UNITS is $units, not apart or flat"
 }
 
 # DESIGN

@@ -6,10 +6,11 @@ EQUIV := eqcheck
 SYNTH_RUN = $(SYNTH) tools/synth.tcl
 # Synthesis maps for area and delay together at high effort, and drops or joins registers that are
 # constant, equal or complementary from reset on (run record Cell, area and power recovery of
-# release 1.2). Each unit that is built apart keeps the best of four draws by the estimate. A trial
-# may set others on make's command line.
+# release 1.2). The design is built flat, keeping the best of four draws by the estimate, and
+# SYNTH_UNITS=apart builds the units each on its own. A trial may set others on make's command line.
 SYNTH_OPTIONS ?= -goal balanced -effort high -tries 4
 SYNTH_REGISTERS ?= free
+SYNTH_UNITS ?= flat
 PNR_RUN = $(PNR) -exit
 EQUIV_RUN = bash tools/equiv.sh
 
