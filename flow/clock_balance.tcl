@@ -122,6 +122,76 @@ for {set round 1} {$round <= [llength $sizes]} {incr round} {
 puts [format "clock_balance: %d tree buffers one or more sizes up for %.3f ns of clock-path transition" \
     $resized $clock_slew_aim]
 
+# LEAF SIZES
+# The builder sizes leaves for its aim on placement estimates, and the larger ones switch every
+# cycle for nothing: on a 2.1 trial 177 of 777 leaves were sg13g2_buf_8 and drew 1.7 mW of the
+# clock's 8.5 mW at 133 MHz. A pclk leaf, gated or not, goes one size down where its registers then
+# keep within the leaf slew on the trial route and arrive no later than the latest pclk sink less
+# the step, so the spread does not grow. Without the arrival bound the spread rose to 0.46 ns.
+set smaller {}
+foreach cell [lrange $sizes 1 end] previous [lrange $sizes 0 end-1] {
+    dict set smaller $cell $previous
+}
+set pclk_sinks [concat {*}[dict values [pclk_groups]]]
+set latest [tcl::mathfunc::max {*}[lmap sink $pclk_sinks { lindex $sink 1 }]]
+set pclk_insts {}
+foreach sink $pclk_sinks {
+    dict set pclk_insts [[[lindex $sink 2] getInst] getName] 1
+}
+set changes {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf_leaf_* [$inst getName]] || [$inst isDoNotTouch]} continue
+    set leaf_sinks [lmap term [[[$inst findITerm X] getNet] getITerms] {
+        if {[$term isOutputSignal]} continue
+        [$term getInst] getName
+    }]
+    if {![dict exists $pclk_insts [lindex $leaf_sinks 0]]} continue
+    set cell [[$inst getMaster] getName]
+    if {![dict exists $smaller $cell]} continue
+    lappend changes [$inst getName] $cell
+    replace_cell [$inst getName] [dict get $smaller $cell]
+}
+estimate_parasitics -global_routing
+set downsized 0
+set kept {}
+foreach {name cell} $changes {
+    set inst [[ord::get_db_block] findInst $name]
+    set worst 0.0
+    set arrival 0.0
+    foreach term [[[$inst findITerm X] getNet] getITerms] {
+        if {[$term isOutputSignal]} continue
+        set pin [timer_pin $term]
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+        set arrival [expr {max($arrival, [get_property $pin arrival_max_rise])}]
+    }
+    if {$worst > $clock_leaf_slew || $arrival > $latest - $clock_leaf_step} {
+        replace_cell $name $cell
+    } else {
+        lappend kept $name $cell
+    }
+}
+# Leaves put back load their parents again, so those kept are timed once more.
+estimate_parasitics -global_routing
+foreach {name cell} $kept {
+    set inst [[ord::get_db_block] findInst $name]
+    set arrival 0.0
+    foreach term [[[$inst findITerm X] getNet] getITerms] {
+        if {[$term isOutputSignal]} continue
+        set arrival [expr {max($arrival, [get_property [timer_pin $term] arrival_max_rise])}]
+    }
+    if {$arrival > $latest - $clock_balance_pin_step} {
+        replace_cell $name $cell
+    } else {
+        incr downsized
+    }
+}
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+puts [format "clock_balance: %d of %d pclk leaf buffers one size down, within %.3f ns of leaf slew and %.3f ns of arrival" \
+    $downsized [expr {[llength $changes] / 2}] $clock_leaf_slew [expr {$latest - $clock_leaf_step}]]
+
 # BALANCE ROUNDS
 # Bands first, then SRAM pins. An SRAM pin is raised only to the earliest register, because its
 # read data is timed from that edge and the DOUT paths have the least slack in the block.

@@ -87,9 +87,9 @@ set clock_trunk_match 20.0
 set clock_balance_band_buffer sg13g2_buf_16
 set clock_balance_pin_buffer sg13g2_buf_2
 set clock_balance_step 0.08
-# An SRAM clock pin this far below the earliest register gets a buffer. Half the band step, since a
-# pin buffer adds about 0.09 ns and the spread bar below counts the SRAM pins.
-set clock_balance_pin_step 0.04
+# An SRAM clock pin this far below the earliest register gets a buffer. The spread bar below counts
+# the SRAM pins, and a pin buffer adds about 0.09 ns where the SRAM reads keep over 0.5 ns.
+set clock_balance_pin_step 0.0
 set clock_balance_rounds 6
 set clock_balance_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 # Most spread over all pclk sinks on the trial route. On the 150 MHz trial the foretold arrivals of
@@ -98,6 +98,10 @@ set clock_balance_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/
 set clock_balance_spread 0.35
 # Share of the clock-path transition limit that tree nets keep to on the balance step's trial route
 set clock_slew_share 0.85
+# Most slew at the registers, in ns, that a leaf keeps on the trial route when it goes a size down
+set clock_leaf_slew 0.15
+# and arrives at least this much, in ns, before the latest pclk sink
+set clock_leaf_step 0.1
 # Clock cells per rail span between two TopMetal1 stacks, weighted by drive
 set clock_spread_weights {sg13g2_buf_16 4 sg13g2_buf_8 2 sg13g2_buf_4 1 sg13g2_buf_2 0.5 sg13g2_*lgcp_* 0.5}
 set clock_spread_limit 4
