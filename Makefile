@@ -325,7 +325,7 @@ CHECK_STAGES ?= $(BUILD)/stages
 check-equiv-final:
 	$(EQUIV_RUN) $(BUILD)/equiv_final $(CHECK_NETLIST) $(CHECK_SYNTH) $(CHECK_STAGES) $(RTL)
 
-ci-flow: check-modes check-flow-fails picture
+ci-flow: check-modes check-flow-fails picture check-unit-cells-fails
 
 ci-floorplan: check-floorplan
 
