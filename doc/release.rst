@@ -1,6 +1,86 @@
 Arjuno-STW release note
 =======================
 
+Release 2.1
+-----------
+
+Release 2.1 is the release 2.0 RTL, built again at 150 MHz with a changed synthesis and flow, on
+one layout that signs off both speed grades, 150 MHz with ``signoff/stw150.toml`` and 133 MHz
+with ``signoff/stw.toml``. It is commit 65bef43 on main, and it replaces release 2.0's layout. A
+clean checkout of that commit or of the head builds the layout and signs it off at both grades
+with ``make signoff``, and writes its views for the chip with ``make handoff``. Its ``final.def``
+has the SHA-256 ``2325081f6c7f4de34c92868d918312eb611132fe8369751e63ec96cc8be8e42b``. The runs
+that released it are in the run record Release 2.1, and the closure of its layout in "Closure of
+release 2.1". The RTL, the testbench and the function are those of release 2.0.
+
+Changes against release 2.0:
+
+- Synthesis maps the design flat and keeps the best of four draws (28,546 cells at 6.667 ns,
+  where one draw gave 29,052). ``SYNTH_UNITS=apart`` builds the line path, the memory side and
+  the units below them apart, which keeps every unit that a change does not touch equal, but that
+  netlist placed with 5.2% more wire and its detailed routing diverged in all four layouts built
+  from it, so the release is built flat. ``scripts/unit_cells.py`` compares two netlists unit by
+  unit, and ``make check-unit-cells-fails`` runs in CI.
+- The scan enable and reset trees are built of ``buf_1``, ``buf_2`` and ``buf_4`` leaves over a
+  400 um span, since scan enable is timed only in ``shift`` and the reset only by recovery
+  against one ``pclk`` period.
+- The constraints limit the transition on every pin of the clock path, 0.24 / 0.15 / 0.13 ns at
+  the slow / typical / fast corner (specification, Timing budget), and the hand-off constraints
+  carry the same lines (integration note, Clock-path transition in the constraints). Each clock
+  trunk has a ``buf_16`` repeater halfway. ``make check-clock-slew`` measures the limit in every
+  mode and corner, where it printed SKIP before.
+- The balance step takes a tree buffer one size up where its net is over 0.85 of the limit on the
+  trial route, takes a ``pclk`` leaf one size down where its registers keep within 0.15 ns of slew
+  and arrive 0.1 ns before the latest sink (482 of 711 leaves), and raises every SRAM clock pin
+  that lies below the earliest register. Clock power at 133 MHz falls from 8.287 to 7.628 mW.
+- The route stage sizes again, on the global routes and with no new cell, the cells of every
+  path within 0.2 ns, and matches each clock's trunks apart. Sensor 3's word gate enable goes
+  from +0.080 to +1.234 ns.
+- The line store channel's tightest global-route area falls from 130% to 118% of what fits, and
+  the overflow from 15,353 to 10,420.
+
+================================  ==========================================================
+figure                            release run (``make signoff`` on a clean checkout)
+================================  ==========================================================
+sign-off verdict, 150 MHz         SIGNOFF OPEN, placed-cells goal open
+sign-off verdict, 133 MHz         SIGNOFF OPEN, placed-cells goal open
+planted faults, record, lock      @@FAULTS@@
+setup, slow corner                +0.229 ns at 150 MHz, +1.062 ns at 133 MHz
+hold, fast corner                 +0.045 ns
+pclk skew, slow / typ / fast      0.249 / 0.187 / 0.138 ns (0.6 allowed)
+clock-pin slew, typical           102.3 ps (150 allowed)
+IR at 1.25 x virus, VDD / VSS     @@IR150@@ at 150 MHz, @@IR133@@ at 133 MHz
+IR at 1.25 x BIST, worst group    @@BISTIR@@
+power, virus window               61.146 mW at 150 MHz (goal 61.9), 54.374 mW at 133 MHz
+                                  (goal 55.0)
+clock power, virus window         8.569 mW at 150 MHz, 7.628 mW at 133 MHz
+static drop at the virus power    0.319% at 150 MHz, 0.284% at 133 MHz, VDD
+placed cells                      35,456 (goal 35,000, open; ceiling 62,000)
+cell area                         645,449 um2 (goal 650,000)
+synthesized cells                 28,532
+hold buffers                      @@HOLDSHARE@@
+DRC, LVS                          0, clean
+kit's extra DRC rules             @@DRCEXTRA@@
+line period, output, latency      2,080, 2,048 and 2,064 cycles
+released runs on ``final.v``      @@RELEASED@@
+hand-off and models               @@HANDOFF@@
+abstract against release 2.0      @@ABSTRACT@@
+CI                                @@CI@@
+================================  ==========================================================
+
+Open for release 2.1, beside the points of release 1.3 below:
+
+- ``signoff/pending`` holds the placed cells at both grades, 35,456 against 35,000. Synthesis,
+  the high-fanout trees, the repair margins and setup repair were each tried and fell short or
+  broke routing or timing (Closure of release 2.1, Cells).
+- The released netlist is synthesized flat, so a change in one unit still redraws the others.
+  The units built apart keep it local, but that netlist did not route.
+- The share of load repair that sign-off itself needs was not measured.
+- No mutants were drawn for release 2.1, because its RTL is release 2.0's.
+- The timing models are compared with the block at 150 MHz only.
+- The kit's density rules: @@DENSITY@@
+- The release sign-off (``--release``) was not run, because the pending list is not empty.
+
 Release 2.0
 -----------
 
