@@ -10,11 +10,12 @@ north-east corner for the chip's fuse bank.
 The ports, the registers and every outcome at them are defined in the Arjuno-STW interface
 note, and the sizes and budgets are derived in the Arjuno-STW specification.
 
-Release 2.0 has the function of release 1.3 with one change at the sensor ports. Each sensor
-pixel is now registered at its port, and the dark-level offset (``OFFSET``, from release 1.1) is
-subtracted behind that register in the same cycle, which keeps the latency at 2,064 cycles. The
-release has one layout, built with the constraints of the 150 MHz grade and signed off at both
-speed grades. Its views come from ``make handoff`` on that layout.
+Release 2.1 has the RTL and function of release 2.0, which has the function of release 1.3 with
+one change at the sensor ports. Each sensor pixel is registered at its port, and the dark-level
+offset (``OFFSET``, from release 1.1) is subtracted behind that register in the same cycle, which
+keeps the latency at 2,064 cycles. Release 2.1 is a new layout of that RTL, built with the
+constraints of the 150 MHz grade and signed off at both speed grades, and its views come from
+``make handoff`` on that layout. Its abstract was compared with release 2.0's (@@ABSTRACT@@).
 
 Speed grades
 ------------
@@ -66,10 +67,9 @@ Release figures
 ---------------
 
 The figures of the release layout come from the release run, ``make signoff`` on a clean
-checkout of commit b03a849, which runs the whole sign-off and the project checks at each grade on
-the one layout (Runs record "Release 2.0 runs"). Sign-off gave SIGNOFF OPEN at both grades: every
-check passes but the release goals, of which the placed cells and the cell area are missed at
-both grades and the power at 133 MHz.
+checkout of commit 65bef43, which runs the whole sign-off and the project checks at each grade on
+the one layout (run record Release 2.1). Sign-off gave SIGNOFF OPEN at both grades: every check
+passes but the release goals, of which only the placed cells are missed, at both grades.
 Timing slacks are the worst over the three modes and corners. The ``pclk`` skew, the IR drop at
 1.25 times and the BIST figures come from the project checks, and the model comparison from
 ``make check-liberty`` in the hand-off. Pairs are VDD / VSS for the supply figures.
@@ -85,102 +85,107 @@ Timing slacks are the worst over the three modes and corners. The ``pclk`` skew,
      - from
    * - ``pclk`` setup, slow corner
      - 0.225 ns uncertainty
-     - +0.080 ns
-     - +0.913 ns
+     - +0.229 ns
+     - +1.062 ns
      - sign-off
    * - ``pclk`` hold, fast corner
      - 0.05 ns uncertainty
-     - +0.047 ns
-     - +0.047 ns
+     - +0.045 ns
+     - +0.045 ns
      - sign-off
    * - sensor inputs, setup / hold
      - 3.0 ns input delay
-     - +1.641 / +0.047 ns
-     - +2.474 / +0.047 ns
+     - +1.851 / +0.053 ns
+     - +2.684 / +0.053 ns
      - sign-off
    * - pixel outputs, setup / hold
      - 3.75 ns output delay
-     - +1.906 / +0.170 ns
-     - +2.739 / +0.170 ns
+     - +1.449 / +0.193 ns
+     - +2.282 / +0.193 ns
      - sign-off
    * - ring inputs and outputs, setup / hold
      - 16 ns each way
-     - in +19.177 / +0.325 ns, out +20.169 / +0.437 ns
+     - in +19.421 / +0.316 ns, out +21.066 / +0.428 ns
      - the same
      - sign-off
    * - reset ports, recovery, slow corner
      - one ``pclk`` period
-     - +0.980 ns
-     - +1.813 ns
+     - +0.635 ns
+     - +1.468 ns
      - sign-off
    * - ``pclk`` skew, slow / typical / fast
      - 0.6 ns at each corner
-     - 0.274 / 0.190 / 0.143 ns
+     - 0.249 / 0.187 / 0.138 ns
      - the same
      - clock skew check
+   * - clock-pin slew, typical corner
+     - 0.15 ns
+     - 102.3 ps
+     - the same
+     - sign-off
    * - skew of the port registers in ``func``, slow corner, ``pclk`` / ``rclk``
      - 0.5 / 1.2 ns
-     - 0.106 / 0.037 ns
+     - 0.134 / 0.051 ns
      - the same
      - sign-off
    * - mean ``pclk`` arrival at the registers, slow / typical / fast
      -
-     - 2.036 / 1.324 / 0.911 ns
+     - 1.834 / 1.173 / 0.794 ns (release 2.0: 2.036 ns at slow)
      - the same
      - sign-off
    * - mean ``rclk`` arrival at the registers, slow / typical / fast
      -
-     - 1.262 / 0.830 / 0.577 ns
+     - 1.308 / 0.844 / 0.581 ns
      - the same
      - sign-off
    * - power at the virus load
      - 61.9 mW at 150 MHz, 55.0 mW at 133 MHz
-     - 61.857 mW
-     - 55.005 mW, over the goal (pending)
+     - 61.146 mW
+     - 54.374 mW
      - sign-off
    * - static drop at the virus power
      - 1.6%
-     - 0.327% / 0.322%
-     - 0.291% / 0.286%
+     - 0.319% / 0.313%
+     - 0.284% / 0.279%
      - sign-off
    * - static drop at 1.25 x the virus power
      - 2%
-     - 0.409% / 0.402%
-     - 0.364% / 0.357%
+     - @@IR150@@
+     - @@IR133@@
      - IR margin check
    * - place of the worst drop and rise
      -
-     - ``clkbuf_2_1__f__00763_``, (1324.3, 1042.8) um on VDD and (1324.3, 1039.8) um on VSS
-     - the same
+     - ``_40580_``, (1391.7, 1005.1) um on VDD and ``_39752_``, (1389.2, 986.4) um on VSS
+     - ``_40580_`` on VDD as at 150 MHz, ``fanout_tree_21_inverted_3``, (1386.4, 986.3) um on VSS
      - sign-off
    * - power of the BIST run
      -
-     - 42.44 mW over the run, 47.43 mW in group 0
-     - 37.74 mW over the run, 42.17 mW in group 0
+     - @@BISTIR@@
+     - @@BISTIR@@
      - BIST drop check
    * - static drop at 1.25 x the BIST power, worst group
      - 2%
-     - 0.409%, on VDD in group 2
-     - 0.364%, on VDD in group 2
+     - @@BISTIR@@
+     - @@BISTIR@@
      - BIST drop check
    * - static drop at 1.25 x the BIST power, whole run
      - 2%
-     - 0.368% / 0.357%
-     - 0.328% / 0.317%
+     - @@BISTIR@@
+     - @@BISTIR@@
      - BIST drop check
    * - model against the block, worst port arc, slow / typical / fast
      - 20 ps
-     - +1.7 / +1.3 / +0.7 ps
+     - @@HANDOFF@@
      - not compared
      - ``make check-liberty``
    * - scan chain lengths, chains 0 to 6 and chain 7
      -
      - 778, 777 each, 207
      - the same layout
-     - scan-shift check
+     - scan stitch
    * - BIST busy time on ``stw.v`` between the test's polls
      -
-     - 10,745 to 11,172 cycles
+     - @@HANDOFF@@
      - not run
      - ``make check-bist-netlist``
 
@@ -397,7 +402,8 @@ block's registers, and the skew of the port registers counts against it.
 The model contains the block's own clock trees from the ``pclk`` and ``rclk`` pins as clock-tree
 path arcs, so the top adds no latency for the block's registers. A sensor input may thus reach
 its pin up to 3.0 ns after the ``pclk`` edge reaches the block's registers, which is the mean
-``pclk`` arrival of the release figures after the edge reaches the ``pclk`` pin.
+``pclk`` arrival of the release figures after the edge reaches the ``pclk`` pin. In release 2.1
+that arrival is 1.834 ns at the slow corner, where release 2.0's was 2.036 ns.
 
 The inputs of the model carry no driving cell, because the model constraints leave out
 ``set_driving_cell``. The top puts its own driver in front of each input, and that driver sets
