@@ -711,3 +711,92 @@ runs and Closure of release 2.0).
        that difference alone. At 133 MHz the release draws 55.005 mW, over its goal, 0.42 mW of
        clock power above release 1.3's.
      - sign-off ``goals``: 61.857 mW met at 150 MHz; 55.005 mW open at 133 MHz
+
+Release 2.1 layout changes
+--------------------------
+
+The L rows hold what the release 2.0 layout and its closure left open, and what release 2.1 does
+about it on the same RTL. Release 2.1's figures come from its release run on commit 65bef43 (run
+record Release 2.1), and each cause, trial and figure before it from the run record Closure of
+release 2.1, in the section that each row names. Row G4 stays open for the placed cells, 35,456
+against 35,000, while the cell area of 645,449 um2 now meets its goal. The power at 133 MHz of
+row G5 now meets its goal with 54.374 mW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - L1
+     - Synthesis maps the flat design in one draw, so a change in one unit draws every unit anew.
+       Between the RTLs of releases 1.3 and 2.0, ``u_blend`` grew by 111 cells and ``u_mapper1``
+       by 155, though the change lay in the sensor channels, and the 2.0 RTL gave 29,052 cells.
+     - minor
+     - Partly fixed. The release is synthesized flat with the best of four draws, 28,546 cells at
+       6.667 ns. ``SYNTH_UNITS=apart`` builds the units apart and keeps every untouched unit
+       equal between the RTLs, but its netlist placed with 5.2% more wire and detailed routing
+       diverged in all four layouts built from it, so the locality is not in the release.
+     - ``scripts/unit_cells.py`` on the netlists of both RTLs, built flat and apart (Synthesis).
+       ``make check-unit-cells-fails`` in CI, six bad inputs. ``make ci-equiv`` passed on the
+       placed netlist built apart. Sign-off counts 28,532 synthesized cells on the release.
+   * - L2
+     - The scan enable and reset trees were built to the rules of the timed trees, 845 and 285
+       cells of the 1,866 in the 30 high-fanout trees of release 2.0. Scan enable is timed only
+       in ``shift`` at 40 ns, and the reset only by recovery against one ``pclk`` period.
+     - minor
+     - Both trees are built of ``buf_1``, ``buf_2`` and ``buf_4`` leaves over a 400 um span, so the
+       cells' slew limit of 2.5 ns is their only budget. A ``buf_1`` with 8 such pins and 0.18 pF
+       of wire gives 1.13 ns at the slow corner.
+     - Release 2.0's placement: 1,866 to 1,834 tree cells, 18,501 to 15,584 um2. Release layout:
+       1,851 cells, 15,764 um2 (Cells). Sign-off's slew and ``shift`` checks pass, and reset
+       recovery keeps +0.635 ns at 150 MHz.
+   * - L3
+     - The constraints set no limit on the clock-path transition, and ``make check-clock-slew``
+       printed SKIP. On release 2.0's layout the region buffers at the ends of the 1.7 mm trunks
+       read 0.27 to 0.34 ns at the slow corner.
+     - minor
+     - Every mode limits the clock-path transition to 0.24 / 0.15 / 0.13 ns at the slow / typical
+       / fast corner (specification, Timing budget). Each trunk has a ``buf_16`` repeater halfway,
+       and the balance step takes a tree buffer one size up where its net is over 0.85 of the
+       limit on the trial route. The leaf aim stays at 0.11 ns, because at 0.15 and 0.12 ns the
+       ECO stage failed on clock-path pins (``r2``, ``b4``).
+     - ``make check-clock-slew`` on the release layout passes at every corner in every mode: worst
+       tree pin 0.206 / 0.131 / 0.094 ns, register clock pin 0.159 / 0.102 / 0.066 ns.
+       ``make own-checks-fail`` sees it fail on a 0.05 ns limit, clocks without a limit and a
+       missing SPEF (Clock power and the clock-path transition).
+   * - L4
+     - The clock drew 8.287 mW at 133 MHz in release 2.0, 0.42 mW over release 1.3, all of it in
+       the tree buffers' internal power. On the first layout of the new synthesis (``b1``) the
+       builder made 177 of 777 leaves ``buf_8``, and the clock drew 8.507 mW.
+     - minor
+     - The balance step takes a ``pclk`` leaf one size down where its registers keep within
+       0.15 ns of slew on the trial route and arrive at least 0.1 ns before the latest sink, and
+       raises every SRAM clock pin that lies below the earliest register. Ungated leaves alone
+       (``b10``) gave 8.297 mW.
+     - Release layout: 482 of 711 leaves went down, and the spread fell from 0.262 to 0.229 ns.
+       Sign-off: clock 7.628 mW and total 54.374 mW at 133 MHz, clock-pin slew 102.3 ps against
+       150 ps. Skew check 0.249 / 0.187 / 0.138 ns (Clock power and the clock-path transition).
+   * - L5
+     - Sensor 3's word gate enable kept +0.080 ns at 6.667 ns, the thinnest path of release 2.0.
+       Its three nets were estimated at 0.08 pF in placement and routed 1,557 to 1,731 um round
+       the third line store row, and their drivers were sized on the estimates.
+     - minor
+     - The route stage sizes again, on the global routes and with no new cell, the cells of every
+       path within 0.2 ns. On the release layout load repair on the global routes also split the
+       middle net, which added one cell to this path.
+     - On release 2.0's clock tree stage the flow's worst slack after routing rose from 0.00 to
+       +0.48 ns for 4 cells and 7 um2. Release layout: the path keeps +1.234 ns and no class is
+       under +0.05 ns (``make speed-study speed-paths``, Margins).
+   * - L6
+     - The line store channel's tightest global-route area read 130% of what fits in release
+       2.0, with an overflow of 15,353, and no cell recovery had been made.
+     - minor
+     - None aimed at the channel. On the release layout the tightest area stays in the channel
+       below the third line store row, and it is lighter than in release 2.0.
+     - Release layout: 118% at (748.8, 633.6) um, overflow 10,420, 6,045 over-full gcell edges,
+       no router marker after routing (Congestion). Detailed routing stays sensitive, and some
+       settings that routed on one placement diverged on another.
