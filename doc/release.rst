@@ -78,7 +78,7 @@ Open for release 2.1, beside the points of release 1.3 below:
 - The share of load repair that sign-off itself needs was not measured.
 - No mutants were drawn for release 2.1, because its RTL is release 2.0's.
 - The timing models are compared with the block at 150 MHz only.
-- The kit's density rules: @@DENSITY@@
+- The kit's density rules on the release 2.1 layout give @@DENSITY@@.
 - The release sign-off (``--release``) was not run, because the pending list is not empty.
 
 Release 2.0
