@@ -60,8 +60,12 @@ fifth (``x1``) stopped at 1,063 markers. The release 2.0 netlist routed clean un
 in four of five layouts. The head therefore builds flat and keeps the best of four draws of the
 whole design (``SYNTH_UNITS ?= flat``), 28,546 cells for the 2.0 RTL, which placed with 1.2% more
 wire than release 2.0's and routed clean in every layout that reached detailed routing with the
-release settings (``b1``, ``b10``, ``b12``). The locality of the units is not kept by it: a change in
-one unit still redraws the others, though the best of four draws narrows the spread.
+release settings (``b1``, ``b10``, ``b12``). The locality of the units is not kept by it. With the
+head's script, release 1.3's RTL gives 28,516 cells and the 2.0 RTL 28,546 at 6.667 ns, and
+untouched units still move by up to 36 cells between them (``u_blend`` -36, the second FIR +30,
+``u_row_align`` -14), against up to 155 with one flat draw (``make synth`` into ``build/syn13f`` and
+``build/flow``, compared by ``scripts/unit_cells.py --depth 2``). The aim of 28,477 cells or fewer
+for the 2.0 RTL is missed by 69 cells.
 
 Cells
 -----
