@@ -54,10 +54,11 @@ not add up to the whole.) At 7.5 ns the sensors differed by 1 cell each and the 
 The netlist built apart did not survive layout. It placed with 5.2% more wire than release 2.0's
 (2,220,186 against 2,110,824 um after global placement). At global route, load repair put buffers
 on the channel side of the third line store row whose nets ran straight across the row, over the
-middle macro, and detailed routing left its shorts there on Metal5. Four layouts built from it
-(``r6``, ``w1``, ``w2``, ``x0``) diverged, from about 22,000 markers to 53,000 and more, and a
-fifth (``x1``) stopped at 1,063 markers. The release 2.0 netlist routed clean under the same flow
-in four of five layouts. The head therefore builds flat and keeps the best of four draws of the
+middle macro, and detailed routing left its shorts there on Metal5. Of five layouts built from it,
+three (``w1``, ``w2``, ``x0``) diverged from about 22,000 markers to 53,000 and more, and two stalled
+(``r6`` near 2,000 markers after twelve passes, ``x1`` at 1,063, where the ECO stage's extraction
+then failed on the shorts). The release 2.0 netlist routed clean with the new flow steps in four
+of five layouts. The head therefore builds flat and keeps the best of four draws of the
 whole design (``SYNTH_UNITS ?= flat``), 28,546 cells for the 2.0 RTL, which placed with 1.2% more
 wire than release 2.0's and routed clean in every layout that reached detailed routing with the
 release settings (``b1``, ``b10``, ``b12``). The locality of the units is not kept by it. With the
