@@ -739,7 +739,7 @@ row G5 now meets its goal with 54.374 mW.
      - Partly fixed. The release is synthesized flat with the best of four draws, 28,546 cells at
        6.667 ns. ``SYNTH_UNITS=apart`` builds the units apart and keeps every untouched unit
        equal between the RTLs, but its netlist placed with 5.2% more wire and detailed routing
-       diverged in all four layouts built from it, so the locality is not in the release.
+       did not close in any of the five layouts built from it, so the locality is not in the release.
      - ``scripts/unit_cells.py`` on the netlists of both RTLs, built flat and apart (Synthesis).
        ``make check-unit-cells-fails`` in CI, six bad inputs. ``make ci-equiv`` passed on the
        placed netlist built apart. Sign-off counts 28,532 synthesized cells on the release.

@@ -18,8 +18,8 @@ Changes against release 2.0:
 - Synthesis maps the design flat and keeps the best of four draws (28,546 cells at 6.667 ns,
   where one draw gave 29,052). ``SYNTH_UNITS=apart`` builds the line path, the memory side and
   the units below them apart, which keeps every unit that a change does not touch equal, but that
-  netlist placed with 5.2% more wire and its detailed routing diverged in all four layouts built
-  from it, so the release is built flat. ``scripts/unit_cells.py`` compares two netlists unit by
+  netlist placed with 5.2% more wire and its detailed routing did not close in any of the five
+  layouts built from it, so the release is built flat. ``scripts/unit_cells.py`` compares two netlists unit by
   unit, and ``make check-unit-cells-fails`` runs in CI.
 - The scan enable and reset trees are built of ``buf_1``, ``buf_2`` and ``buf_4`` leaves over a
   400 um span, since scan enable is timed only in ``shift`` and the reset only by recovery
