@@ -141,6 +141,11 @@ These checks run beside the ones above, on a final netlist or on the project's o
        unit. It fails on a cell whose origin it cannot tell.
      - a cell of unknown origin, a garbled component line and a missing DEF
        (``make check-breakdown-fails``)
+   * - ``unit_cells.py``
+     - cells and area of a flat netlist by unit and by the cone of each unit's registers, and the
+       difference between two netlists unit by unit. It fails on a netlist it cannot read whole.
+     - a garbled instance, an unknown cell, a net with two drivers, a loop, a cut netlist and a
+       missing file (``make check-unit-cells-fails``, in CI)
    * - ``bench_periods.py`` (``make bench-periods``)
      - sign-off's design and bench checks at 7.5, 6.667, 7.273, 6.25, 6.5 and 7.0 ns, from design
        files that differ from ``design.json`` only in the ``pclk`` period. Every run must pass and
