@@ -15,7 +15,8 @@ one change at the sensor ports. Each sensor pixel is registered at its port, and
 offset (``OFFSET``, from release 1.1) is subtracted behind that register in the same cycle, which
 keeps the latency at 2,064 cycles. Release 2.1 is a new layout of that RTL, built with the
 constraints of the 150 MHz grade and signed off at both speed grades, and its views come from
-``make handoff`` on that layout. Its abstract was compared with release 2.0's (@@ABSTRACT@@).
+``make handoff`` on that layout. Its abstract has the outline, pins, pin layers, supply taps and
+blocked layers of release 2.0's (``make compare-abstract``).
 
 Speed grades
 ------------
@@ -150,8 +151,8 @@ Timing slacks are the worst over the three modes and corners. The ``pclk`` skew,
      - sign-off
    * - static drop at 1.25 x the virus power
      - 2%
-     - @@IR150@@
-     - @@IR133@@
+     - 0.399% / 0.392%
+     - 0.355% / 0.348%
      - IR margin check
    * - place of the worst drop and rise
      -
@@ -160,22 +161,22 @@ Timing slacks are the worst over the three modes and corners. The ``pclk`` skew,
      - sign-off
    * - power of the BIST run
      -
-     - @@BISTIR@@
-     - @@BISTIR@@
+     - 45.11 mW over the run, 46.90 mW in group 0
+     - 40.11 mW over the run, 41.70 mW in group 0
      - BIST drop check
    * - static drop at 1.25 x the BIST power, worst group
      - 2%
-     - @@BISTIR@@
-     - @@BISTIR@@
+     - 0.413%, on VDD in group 2
+     - 0.367%, on VDD in group 2
      - BIST drop check
    * - static drop at 1.25 x the BIST power, whole run
      - 2%
-     - @@BISTIR@@
-     - @@BISTIR@@
+     - 0.375% / 0.361%
+     - 0.334% / 0.321%
      - BIST drop check
    * - model against the block, worst port arc, slow / typical / fast
      - 20 ps
-     - @@HANDOFF@@
+     - +1.4 / -0.6 / +0.6 ps
      - not compared
      - ``make check-liberty``
    * - scan chain lengths, chains 0 to 6 and chain 7
@@ -185,7 +186,7 @@ Timing slacks are the worst over the three modes and corners. The ``pclk`` skew,
      - scan stitch
    * - BIST busy time on ``stw.v`` between the test's polls
      -
-     - @@HANDOFF@@
+     - 10,746 to 11,172 cycles
      - not run
      - ``make check-bist-netlist``
 
