@@ -369,7 +369,9 @@ typical these are ``pclk_region_buffer_3/A`` (0.250 ns), ``pclk_region_buffer_4/
 holds the whole clock path, and the place-and-route timer counts them. The flow now puts a buf_16
 repeater halfway along each trunk, and its balance step takes a tree buffer one size up when its
 net is over 0.85 of the limit on the trial route (``clock_slew_share``). Release 2.0's tree has
-neither, and no figures of a layout built with them are given here.
+neither. On the release 2.1 layout, built with both, the check passed at every corner in every
+mode, with the worst tree pin at 0.206 / 0.131 / 0.094 ns at slow / typical / fast (run record
+Release 2.1).
 
 Sign-off holds the clock pins to its own bar of 150 ps at typical. With the limit in the
 constraints, its electrical check passed on release 2.0's layout (``signoff run --only
