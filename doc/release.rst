@@ -44,13 +44,13 @@ figure                            release run (``make signoff`` on a clean check
 ================================  ==========================================================
 sign-off verdict, 150 MHz         SIGNOFF OPEN, placed-cells goal open
 sign-off verdict, 133 MHz         SIGNOFF OPEN, placed-cells goal open
-planted faults, record, lock      @@FAULTS@@
+planted faults, record, lock      7 of 7 caught, 20 of 20 figures, compared
 setup, slow corner                +0.229 ns at 150 MHz, +1.062 ns at 133 MHz
 hold, fast corner                 +0.045 ns
 pclk skew, slow / typ / fast      0.249 / 0.187 / 0.138 ns (0.6 allowed)
 clock-pin slew, typical           102.3 ps (150 allowed)
-IR at 1.25 x virus, VDD / VSS     @@IR150@@ at 150 MHz, @@IR133@@ at 133 MHz
-IR at 1.25 x BIST, worst group    @@BISTIR@@
+IR at 1.25 x virus, VDD / VSS     0.399% / 0.392% at 150 MHz, 0.355% / 0.348% at 133 MHz
+IR at 1.25 x BIST, worst group    0.413% at 150 MHz, 0.367% at 133 MHz, VDD, group 2
 power, virus window               61.146 mW at 150 MHz (goal 61.9), 54.374 mW at 133 MHz
                                   (goal 55.0)
 clock power, virus window         8.569 mW at 150 MHz, 7.628 mW at 133 MHz
@@ -58,14 +58,14 @@ static drop at the virus power    0.319% at 150 MHz, 0.284% at 133 MHz, VDD
 placed cells                      35,456 (goal 35,000, open; ceiling 62,000)
 cell area                         645,449 um2 (goal 650,000)
 synthesized cells                 28,532
-hold buffers                      @@HOLDSHARE@@
+hold buffers                      713, 1.48% of the cell area
 DRC, LVS                          0, clean
-kit's extra DRC rules             @@DRCEXTRA@@
+kit's extra DRC rules             no marker (``make drc-extra``, 106 min)
 line period, output, latency      2,080, 2,048 and 2,064 cycles
-released runs on ``final.v``      @@RELEASED@@
-hand-off and models               @@HANDOFF@@
-abstract against release 2.0      @@ABSTRACT@@
-CI                                @@CI@@
+released runs on ``final.v``      12 of 12 pass at 6.667 ns
+hand-off and models               23 views; models within 1.4 ps of the block at 150 MHz
+abstract against release 2.0      same outline, pins, layers, taps and blockages
+CI                                6 passed, 0 failed, at 65bef43
 ================================  ==========================================================
 
 Open for release 2.1, beside the points of release 1.3 below:
@@ -78,7 +78,8 @@ Open for release 2.1, beside the points of release 1.3 below:
 - The share of load repair that sign-off itself needs was not measured.
 - No mutants were drawn for release 2.1, because its RTL is release 2.0's.
 - The timing models are compared with the block at 150 MHz only.
-- The kit's density rules on the release 2.1 layout give @@DENSITY@@.
+- The kit's density rules fail on the release 2.1 layout in the same 13 minimum-density rules,
+  for want of metal fill.
 - The release sign-off (``--release``) was not run, because the pending list is not empty.
 
 Release 2.0
