@@ -128,7 +128,8 @@ CI
 --
 
 ``bash .ci/run`` in a clean clone of 65bef43 with an empty ``HOME`` and ``THREADS=3``, beside the
-release run: 6 passed, 0 failed, in about 40 min.
+release run: 6 passed, 0 failed, in about 40 min. The same at caff2ca, which adds only records and
+documents, with the default threads: 6 passed, 0 failed, in 27 min.
 
 What was not run
 ----------------
