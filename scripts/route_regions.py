@@ -195,7 +195,7 @@ def read_tables(path):
         if not match:
             fail(f"{path}: unparsed line of the final congestion report: {line}")
         congestion[match.group(1)] = (int(match.group(2)), int(match.group(3)), int(match.group(7)))
-    summary = re.findall(r"GRT-90(?:16|10)\] (.*)", text) or re.findall(r"GRT-9038\] (.*)", text)
+    summary = re.findall(r"\] (\d+ gcell edges exceed.*)", text) or re.findall(r"\] (Overflow: .*gcell edges.*)", text)
     return table, congestion, summary[-1] if summary else ""
 
 
