@@ -196,11 +196,20 @@ def read_tables(path):
             fail(f"{path}: unparsed line of the final congestion report: {line}")
         congestion[match.group(1)] = (int(match.group(2)), int(match.group(3)), int(match.group(7)))
     summary = re.findall(r"\] (\d+ gcell edges exceed.*)", text) or re.findall(r"\] (Overflow: .*gcell edges.*)", text)
+    if all(total == 0 for _, _, total in congestion.values()):
+        summary = ["no gcell edge over its adjusted capacity in the final congestion report"]
     return table, congestion, summary[-1] if summary else ""
 
 
-def read_congestion_report(path):
+def read_congestion_report(path, final):
+    if not os.path.exists(path):
+        # The router writes no report when no gcell edge is over its capacity.
+        if final and all(total == 0 for _, _, total in final.values()):
+            return []
+        fail(f"{path} is missing, and the router's final congestion table is not all zero")
     text = "\n".join(lines(path))
+    if not text.strip() and final and all(total == 0 for _, _, total in final.values()):
+        return []
     entries = re.findall(r"violation type: (\w+) congestion\n\tsrcs: (.*)\n\tcomment: capacity:(\d+) usage:(\d+) "
                          r"congestion:(\d+)\n\tbbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\) on Layer (\S+)",
                          text)
@@ -454,7 +463,7 @@ def main():
     gcells = read_gcells(folder)
     resources, final, summary = read_tables(log)
     bare = read_tables(bare_log) if os.path.exists(bare_log) or arguments.bare_log else None
-    entries = read_congestion_report(congestion_path)
+    entries = read_congestion_report(congestion_path, final)
     nets, pins, ports = read_nets(folder)
     cells, masters = read_cells(os.path.join(folder, "cells.tsv"))
     before = set(read_cells(arguments.before)[0]) if arguments.before else None

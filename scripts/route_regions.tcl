@@ -51,7 +51,8 @@ if {$reroute} {
         }]
     }
     tee -file $out/global_route.log [list global_route -congestion_report_file $out/congestion.rpt -verbose]
-    need {[file exists $out/congestion.rpt]} "the router wrote no congestion report"
+    # With no edge over its capacity the router writes no report, and the log's final table is
+    # then all zero, which the report script checks.
 }
 
 # LAYOUT
