@@ -214,6 +214,7 @@ check-flow-fails: place
 	grep -q "FAIL pins" $(BUILD)/logs/bad_floorplan.log
 	grep -q "FAIL keepout" $(BUILD)/logs/bad_floorplan.log
 	grep -q "FAIL macros" $(BUILD)/logs/bad_floorplan.log
+	grep -q "FAIL streets" $(BUILD)/logs/bad_floorplan.log
 	grep -q "FAIL tm2" $(BUILD)/logs/bad_floorplan.log
 	grep -q "FAIL outline" $(BUILD)/logs/bad_floorplan.log
 	! $(ODB_PYTHON) scripts/check_floorplan.py --def $(BUILD)/missing.def --plan $(BUILD)/floorplan.json \

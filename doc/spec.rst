@@ -756,78 +756,205 @@ Both phase tables must fit west of the keep-out with their gaps, which needs
 width of at least 2,012 um. That holds down to about 412,000 um2 of cells.
 Below it the script moves table 1 under the keep-out on the east side.
 
-Macro rows and channels
-^^^^^^^^^^^^^^^^^^^^^^^
+Macro rows, streets and channels
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 ::
 
             N: supply taps at 0.15, 0.40, 0.65 of the width
-       +----------------------------------------------+-------------+
-       | [ phase table 0 ]     [ phase table 1 ]      |  keep-out   |
-       |   lane 0 FIR            lane 1 FIR           |  (fuses)    |
-       |   window banks, tap select, mappers,         +-------------+
-       |   sequencer, register file       blend, output             |--> out_*
-       |        +====== row 3, sensor 3, pins down =====+           |
-   --> |        channel B: sensors 2 and 3                          |
-       |        +====== row 2, sensor 2, pins up   =====+           |
-       |        +====== row 1, sensor 1, pins down =====+           |
-   --> |        channel A: sensors 0 and 1                          |
-       |        +====== row 0, sensor 0, pins up   =====+  ring     |
-       |                                                   BIST     |
-       +------------------------------------------------------------+
-         scan_*, test_mode     S: taps at 0.30, 0.70    ring_*, rclk
+       +----------------------------------------------------+-----------+
+       | [ phase table 0 ]       [ phase table 1 ]          | keep-out  |
+       |  mappers, register file, ring node                 |  (fuses)  |
+       |  window banks, tap select and lanes above S2       +-----------+
+       |                                               blend, output    |--> out_*
+       |  [ row 3, pins down ] S1 [ row 3 ] S2 [ row 3 ]                |
+   --> |  channel B: sensors 2 and 3, BIST controller, row alignment    |
+       |  [ row 2, pins up   ] S1 [ row 2 ] S2 [ row 2 ]                |
+       |  [ row 1, pins down ] S1 [ row 1 ] S2 [ row 1 ]                |
+   --> |  channel A: sensors 0 and 1                                    |
+       |  [ row 0, pins up   ] S1 [ row 0 ] S2 [ row 0 ]                |
+       +---------------------------|-------------|----------------------+
+                        S: scan_*, test_mode   ring_*, rclk, rrst_n
 
-Each sensor's three line-store macros form one row of
-``3 x 596.48 + 2 x 4.8`` = 1,799.04 um, centred in the core. Rows 0 and 1 face
-channel A and rows 2 and 3 face channel B. Rows 1 and 2 stand back to back,
-with their pinless edges 4.8 um apart under a placement blockage.
+The words of every line store leave their channel for the north band, where
+the window banks, the tap select and the lanes sit. The line-store macros
+block Metal1 to Metal4, and above them only Metal5 is free, which runs east to
+west. A wire from a channel to the north band can therefore cross a row only
+where no macro stands. The macros stand in three columns, and between
+neighbouring columns a street of 146.08 um runs from the south edge through
+all four rows to the north band. Every row has the same columns, so each
+street is straight. The west end gap is 30.24 um wide and holds the clock
+trunks' drivers. The rows end flush with the east core edge.
 
-.. list-table:: Vertical stack from the south core edge
+Each sensor's three macros form one row. Rows 0 and 1 face channel A, and rows
+2 and 3 face channel B. Rows 1 and 2 stand back to back, with their pinless
+edges 5.96 um apart under a placement blockage.
+
+.. list-table:: Columns and streets, from the west die edge
    :header-rows: 1
 
    * - item
+     - from (um)
+     - to (um)
+     - width (um)
+   * - west end gap
+     - 10.08
+     - 40.32
+     - 30.24
+   * - column 0 (``u_macro0`` of each store)
+     - 40.32
+     - 636.80
+     - 596.48
+   * - street 1
+     - 636.80
+     - 782.88
+     - 146.08
+   * - column 1 (``u_macro1``)
+     - 782.88
+     - 1,379.36
+     - 596.48
+   * - street 2
+     - 1,379.36
+     - 1,525.44
+     - 146.08
+   * - column 2 (``u_macro2``)
+     - 1,525.44
+     - 2,121.92
+     - 596.48
+
+.. list-table:: Vertical stack, from the south die edge
+   :header-rows: 1
+
+   * - item
+     - from (um)
+     - to (um)
      - height (um)
-   * - gap
+   * - south gap
+     - 11.34
+     - 18.90
      - 7.56
-   * - row 0
+   * - row 0, sensor 0, pins up
+     - 18.90
+     - 137.68
      - 118.78
    * - channel A
-     - 120
-   * - row 1
+     - 137.68
+     - 291.06
+     - 153.38
+   * - row 1, sensor 1, pins down
+     - 291.06
+     - 409.84
      - 118.78
    * - gap
-     - 4.8
-   * - row 2
+     - 409.84
+     - 415.80
+     - 5.96
+   * - row 2, sensor 2, pins up
+     - 415.80
+     - 534.58
      - 118.78
    * - channel B
-     - 120
-   * - row 3
+     - 534.58
+     - 725.76
+     - 191.18
+   * - row 3, sensor 3, pins down
+     - 725.76
+     - 844.54
      - 118.78
-   * - total
-     - 727.48
+   * - north band
+     - 844.54
+     - 1,334.34
+     - 489.80
+   * - phase tables, pins down
+     - 1,334.34
+     - 1,398.70
+     - 64.36
 
-Positions are snapped up to the 3.78 um cell row, which adds a few microns.
-The north band above row 3 is then about 690 um high at the planning outline.
-The keep-out takes the top 289 um of it at the east side, for 433 um of width.
+Positions snap to the 0.48 um site and the 3.78 um cell row, so the channels
+set at 150 and 187 um come out at 153.38 and 191.18 um.
 
-A channel is 120 um high, 32 cell rows once snapped. It holds, for two sensors,
-the input registers, the packers, the write drivers, the capture registers of
-six macros, the read muxes and the BIST compare. That is about 620 flops, or
-39,000 um2 of scan flops, and about 80,000 um2 with logic and hold buffers (an
-estimate). Against ``2,144 x 120`` = 257,000 um2 of channel that is about 31%,
-which leaves room for the pin escapes of six macros.
+Where a street passes a row, it holds no cell row, so no rail, via stack or
+cell pin takes its tracks. This covers the street from the south core edge to
+the top of row 0, from the foot of row 1 to the top of row 2, and beside row
+3. Inside a channel the street is channel.
 
-The end gaps beside the rows are ``(2,144 - 1,799) / 2`` = 172 um wide each at
-the planning outline, and 96 um at the narrowest outline that still takes both
-phase tables. Only 48-bit words, their addresses and the BIST bus leave the
-channels through them, to the window banks in the north band. The window banks
-sit next to the tap select and the lanes. The crossbar from four banks to
-the multiplier inputs stays in the north band and crosses no channel.
+Sizes from the signals across the rows
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The phase tables line the north edge, pins facing south, and each lane sits
-under its table. Blend and output sit at the east edge below the keep-out.
-The ring node and the BIST controller sit in the south-east end gap beside
-their pins.
+By the RTL, each line store exchanges with the line path and the control
+units its 48-bit read word, the read enable and address (9), the store's
+share of the offset and stagger configuration (16), and the BIST select,
+enable, write, address, data and expected bit with three mismatch bits back
+(16). That is about 90 signals a sensor, with a few shared line controls.
+Across row 3 that makes about 360 signals for four sensors, and across rows 1
+and 2 about 180 for the two sensors of channel A.
+
+The release 2.1 layout had more. On its routed database, 586 nets had pins on
+both sides of row 3 and 270 on both sides of rows 1 and 2 (run record Routing
+cause on release 2.1). Placement had pulled 170 of the window banks'
+registers down into the channels, next to the read words, so that the bus
+from the banks to the tap select, four times as wide, crossed the rows too.
+Assigned to the nearest way, those 586 nets split about evenly between two
+streets.
+
+Vertical wires use Metal2 and Metal4, 2.08 tracks per um each at a pitch of
+0.48 um. Beside the rows the streets hold no cells, so their only loss is the
+router's own allowance (section Routing layers), and a street of 146.08 um
+offers about 300 tracks on each of the two layers, 600 in all. The two
+streets carry the 586 nets at about half of that, and the 360 of the RTL at
+about a third. The end gaps carry only the clock trunks and are not counted.
+
+Horizontal wires in a channel use Metal3 and Metal5 at 0.42 um, 2.38 tracks
+per um each. At release 2.1 the busiest cuts across channel B carried a median
+of 424 and at most 463 tracks, most of it the capture buses running along the
+channel to the read mux, the write buses from the west mouth and the words on
+their way to the end gaps. Channel B now also holds the BIST controller, the
+row alignment and the mouths of both streets, where channel A's words cross
+it, so it is the taller. At 191.18 um it offers 910 tracks at each cut on the
+two layers, and channel A at 153.38 um offers 730. Metal5 over the rows adds
+to that.
+
+Cell area per region on release 2.1's routed database: channel A 85,315 um2
+and channel B 97,444 um2 (33% and 37% of 123 um channels; about 26% and 24%
+of the new ones), and the north band 459,912 um2. The north band loses 98 um
+of height to the channels, which puts it at about 48% of its 951,000 um2
+outside the keep-out.
+
+Cells by unit
+^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - region
+   * - sensor input and packer (``u_sensor0`` to ``u_sensor3``)
+     - its sensor's channel, from the west mouth towards the first street
+   * - write drivers, capture registers, read mux and BIST compare
+       (``u_store0`` to ``u_store3``)
+     - along its row's pin edge in the channel, the read mux near the
+       street that leads to the window banks
+   * - row alignment and BIST controller (``u_row_align``, ``u_mbist``)
+     - channel B, where their wires to both channels are shortest
+   * - window banks (``gen_window``)
+     - north band, beside the tap select
+   * - tap select and FIRs of both lanes
+     - north band, above street 2 and east of it
+   * - sequencer, mappers, register file, reset synchronizers and ring
+       node (``u_regs``, ``u_ring``)
+     - north band, west of the lanes
+   * - blend and output
+     - north band, east end below the keep-out
+
+Placement keeps the window banks in the north band. Placement on its own
+pulled a quarter of the banks' registers down to the read words in the
+channels, so the global placement step moves every bank register that it
+leaves below the north band straight up to 10 um above row 3, holds it there,
+and places the other cells again around it. The other units are not fenced,
+because the synthesized netlist names only registers by unit, and an
+exclusive region would push every unnamed cell out of it. Each unit's place
+is read from the placed database and given in the run record of the
+floorplan.
 
 Keep-out
 ^^^^^^^^
@@ -853,39 +980,67 @@ Pins
        2 and 3 in channel B
      - 4 x 14
      - 52 um per sensor
-     - 57 um, half a mouth
+     - 74 um and 93 um, half a mouth
    * - west
      - ``pclk``, ``prst_n`` at mid-height
      - 2
      -
-     - west end gap
+     - top of channel B's mouth, beside the west end gap
    * - east
      - ``out_*``
      - 27
      - 104 um
-     - 393 um between row 3 and the keep-out
+     - 289 um between row 3 and the keep-out
    * - south
-     - ``ring_*``, ``rclk``, ``rrst_n``, east of the rows
+     - ``ring_*``, ``rclk``, ``rrst_n``, at the foot of street 2
      - 20
      - 76 um
-     - 152 um
+     - 126 um
    * - south
-     - ``scan_*``, ``test_mode``, west of the rows
+     - ``scan_*``, ``test_mode``, at the foot of street 1
      - 18
      - 68 um
-     - 152 um
+     - 126 um
 
 Signal routing uses Metal2 to Metal5, and pins sit on Metal3 (west and east)
-and Metal2 (south).
+and Metal2 (south). The ring and test pins moved along the south edge from
+the end gaps, where the rows now stand, to the feet of the streets, which lead
+their wires to the ring node and the scan chains. The integration notes list
+the moved pins.
 
 Clock
 ^^^^^
 
-``pclk`` enters at mid-height on the west edge, in the west end gap. The tree
-spreads its leaf buffers, with no clusters at SRAM clock pins or in the
-multiplier array, because bunched buffers there make the worst IR drop. No
-useful skew is planned. The SRAM clock pins count in the 0.6 ns ``pclk`` skew
-like any register.
+Each clock gets one trunk into every band that holds its registers (channel
+A, channel B and the north band), at matched lengths on Metal4 and Metal5 with
+a repeater halfway. A trunk rises in the vertical way nearest its port and
+then runs along its band. ``pclk`` enters on the west edge at mid-height, so
+its trunks' drivers stand in the west end gap and the trunks rise there.
+``rclk`` enters at the foot of street 2, so its drivers stand in the street
+beside row 0 and its trunks rise in street 2. The tree spreads its leaf
+buffers, with no clusters at SRAM clock pins or in the multiplier array,
+because bunched buffers there make the worst IR drop. No useful skew is
+planned. The SRAM clock pins count in the 0.6 ns ``pclk`` skew like any
+register.
+
+Routing layers
+^^^^^^^^^^^^^^
+
+Signals route on Metal2 to Metal5. The global router already takes off every
+track that an obstruction or a supply shape covers, so a layer adjustment
+stands only for what the detailed router loses that the global router cannot
+see. Measured on the release 2.1 layout (run record Routing cause on release
+2.1, Layer losses and the adjustments), that is the access to the cells' pins
+on Metal2, 6% of the tracks that the router keeps there, and nothing
+measurable on Metal3 to Metal5. The adjustments are therefore 0.06 on Metal2
+and 0 on Metal3, Metal4 and Metal5.
+
+Releases up to 2.1 used 0.65, 0.5, 0.15 and 0.15. Those values came from flow
+notes for this kit at size, where they halved the detailed router's run time,
+and were not measured on this block. They left the router only a third of
+Metal2 and half of Metal3, which is what made the channels read over
+capacity. On this floorplan detailed routing ends clean in one pass with the
+measured adjustments (run record Floorplan of release 2.2).
 
 Power grid and IR drop
 ----------------------
@@ -917,9 +1072,9 @@ logic.
 
 The chip feeds each rail at five TopMetal2 taps, at 0.15, 0.40 and 0.65 of the
 width on the north edge and at 0.30 and 0.70 on the south edge, with VSS beside
-VDD on the next strap. At the planning outline the north taps sit at 325, 866
-and 1,407 um, all west of the keep-out at 1,731 um. These are the block's only
-supply pins.
+VDD on the next strap. On the fixed outline the north taps sit at 319.8, 852.9
+and 1,385.9 um, all west of the keep-out at 1,705.44 um, and the south taps at
+639.6 and 1,492.5 um. These are the block's only supply pins.
 
 TM2.bR asks for 5 um between TopMetal2 lines where one is wider than 5 um and
 they run side by side for over 50 um. The straps are 4 um wide at a 6 um gap,
@@ -1146,6 +1301,16 @@ first full pass.
      - a 44-to-1 mux per bit in one cycle at 6 taps
    * - multiplier
      - 12 x 8 bits in two stages
+
+The layout is built at the 150 MHz grade's 6.667 ns (section Speed grades),
+where the SRAM read leaves 6.667 - 0.225 - 5.59 = 0.856 ns for setup, wire and
+skew. A register's setup at the slow corner is 0.18 to 0.49 ns by the slew at
+its input, so the full 0.6 ns of skew cannot stand against this path. It holds
+only while the skew between a macro's clock pin and its capture registers
+stays small, which no check of the project bounds on its own. Each capture
+register is placed within 40 um of its pin, and sign-off's setup check at
+6.667 ns times the path as the SRAM read class. The port budgets at 6.667 ns are
+3.442 ns for ``sensor_*`` and 2.692 ns for ``out_*``.
 
 .. list-table:: Port budgets
    :header-rows: 1

@@ -26,6 +26,22 @@ set east_x [expr {([lindex $rows 0 2] + $core_x1) / 2}]
 set middle_x [expr {([lindex $rows 0 0] + [lindex $rows 0 2]) / 2}]
 set north_band [expr {[llength $rows] - 1}]
 
+# VERTICAL WAYS
+# A trunk rises in the end gap or street nearest its port. The streets are the gaps between
+# neighbouring macros of the lowest row that are wide enough for cells.
+set ways [list $west_x $east_x]
+set lowest [lsort -real -index 0 [lmap inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [box_microns [$inst getBBox]]
+    if {abs([lindex $box 1] - [lindex $rows 0 1]) > 0.01} continue
+    set box
+}]]
+foreach left [lrange $lowest 0 end-1] right [lrange $lowest 1 end] {
+    if {[lindex $right 0] - [lindex $left 2] >= $clock_band_min} {
+        lappend ways [expr {([lindex $left 2] + [lindex $right 0]) / 2}]
+    }
+}
+
 # Region of a point: the band between two rows, or the end gap beside the rows that bound it.
 # A band too low for cells belongs to the nearer end gap.
 proc clock_region {x y} {
@@ -123,8 +139,8 @@ foreach clock {pclk rclk} {
     set port [$block findBTerm $clock]
     set root [$port getNet]
     lassign [box_microns [$port getBBox]] port_x port_y
-    set near [expr {$port_x < ($core_x0 + $core_x1) / 2 ? "west" : "east"}]
-    set near_x [expr {$near eq "west" ? $west_x : $east_x}]
+    set near_x [lindex [lsort -real -index 1 [lmap way $ways { list $way [expr {abs($way - $port_x)}] }]] 0 0]
+    set near [expr {$near_x == $west_x ? "west" : ($near_x == $east_x ? "east" : "street")}]
 
     # Sinks by region. Sinks in the end gap on the port side join the band whose entry is
     # nearest, and those in the far gap join the north band, which reaches that gap.
@@ -153,7 +169,8 @@ foreach clock {pclk rclk} {
 
     # One trunk for each region, from a driver beside the port to a buffer in the band. The
     # trunks run on Metal4 and Metal5 at matched lengths, and each buffer stands as far along its
-    # band as the nearer bands' trunks are short, so every trunk has the same length.
+    # band, towards the middle and beyond, as the nearer bands' trunks are short, so every trunk
+    # has the same length.
     set root_y [expr {min(max($port_y, $core_y0 + $clock_band_entry), $core_y1 - $clock_band_entry)}]
     set reach [tcl::mathfunc::max {*}[lmap region [dict keys $regions] {
         expr {abs([dict get $entries $region] - $root_y)}
@@ -167,7 +184,8 @@ foreach clock {pclk rclk} {
     set trunks {}
     dict for {region sinks} $regions {
         set y [dict get $entries $region]
-        set x [expr {$near eq "west" ? $middle_x + $reach - abs($y - $root_y) : $middle_x - $reach + abs($y - $root_y)}]
+        set direction [expr {$middle_x >= $near_x ? 1 : -1}]
+        set x [expr {$near_x + $direction * (abs($middle_x - $near_x) + $reach - abs($y - $root_y))}]
         set driver [odb::dbInst_create $block $trunk_master "${clock}_trunk_driver_$region"]
         set trunk [odb::dbNet_create $block "${clock}_trunk_$region"]
         [$driver findITerm A] connect $root

@@ -122,7 +122,7 @@ def main():
     macro_area = sum(master_area(inst.getMaster()) for inst in macros)
 
     # OUTLINE
-    # The outline was fixed at RTL freeze (specification, Physical targets) and no longer follows
+    # The outline was fixed at RTL freeze (specification, Floorplan, Outline) and no longer follows
     # the netlist, so that a changed netlist moves neither the die nor the supply taps. The
     # utilization that the current netlist gives in that outline is printed below.
     margin_x = settings["core_margin_x"]
@@ -167,31 +167,47 @@ def main():
     store_width = store_master.getWidth() / 1000
     store_height = store_master.getHeight() / 1000
     gap = settings["macro_gap"]
-    channel = snap_up(settings["channel_height"], row_height)
-    row_width = len(columns) * store_width + (len(columns) - 1) * gap
-    row_x = snap_down(core[0] + (core_width - row_width) / 2, site_width, core[0])
+    channel_heights = [snap_up(height, row_height) for height in settings["channel_heights"]]
+    street = snap_up(settings["street_width"], site_width)
+    row_x = snap_up(core[0] + settings["west_gap"], site_width, core[0])
 
     # Rows 0 and 1 face channel A, rows 2 and 3 face channel B, rows 1 and 2 stand back to back.
     row_y = [snap_up(core[1] + settings["south_gap"], row_height, core[1])]
-    row_y.append(snap_up(row_y[0] + store_height + channel, row_height, core[1]))
+    row_y.append(snap_up(row_y[0] + store_height + channel_heights[0], row_height, core[1]))
     row_y.append(snap_up(row_y[1] + store_height + gap, row_height, core[1]))
-    row_y.append(snap_up(row_y[2] + store_height + channel, row_height, core[1]))
+    row_y.append(snap_up(row_y[2] + store_height + channel_heights[1], row_height, core[1]))
     faces_up = [True, False, True, False]
     low_pins = pins_on_low_edge(store_master)
 
+    column_x = [row_x]
+    for column in columns[1:]:
+        column_x.append(snap_up(column_x[-1] + store_width + street, site_width, core[0]))
     places = []
     blockages = []
     for (sensor, column), inst in sorted(stores.items()):
-        x = row_x + columns.index(column) * (store_width + gap)
+        x = column_x[columns.index(column)]
         orient = "MX" if faces_up[sensor] == low_pins else "R0"
         places.append([inst.getName(), round(x, 3), round(row_y[sensor], 3), orient])
-    for sensor in sensors:
-        for index in range(len(columns) - 1):
-            x = row_x + (index + 1) * store_width + index * gap
-            blockages.append([x, row_y[sensor], x + gap, row_y[sensor] + store_height])
-    blockages.append([row_x, row_y[1] + store_height, row_x + row_width, row_y[2]])
+    row_right = column_x[-1] + store_width
+    if row_right > core[2] - settings["east_gap_min"]:
+        raise SystemExit(f"floorplan: the rows end at {row_right:.2f} um, too near the east core edge")
+    blockages.append([row_x, row_y[1] + store_height, row_right, row_y[2]])
     channel_a = [row_y[0] + store_height, row_y[1]]
     channel_b = [row_y[2] + store_height, row_y[3]]
+
+    # STREETS
+    # Vertical ways between the macro columns, from the south edge to the north band. Beside the
+    # rows they hold no cell row, so no rail or via stack takes their tracks. Inside the channels
+    # they are channel.
+    streets = []
+    street_blockages = []
+    for index in range(len(columns) - 1):
+        x0 = column_x[index] + store_width
+        x1 = column_x[index + 1]
+        streets.append([round(x0, 3), round(x1, 3)])
+        for low, high in ([core[1], row_y[0] + store_height], [row_y[1], row_y[2] + store_height],
+                          [row_y[3], row_y[3] + store_height]):
+            street_blockages.append([x0, low, x1, high])
 
     # PHASE TABLES
     table_master = tables[0].getMaster()
@@ -239,11 +255,11 @@ def main():
     row_top = row_y[3] + store_height
     east(bus(block, r"out_.*"), row_top + 10, keepout[1] - 10)
 
-    row_right = row_x + row_width
+    # Ring and test pins sit at the foot of the streets, which lead them to the north band.
     ring = bus(block, r"ring_.*") + ["rclk", "rrst_n"]
-    south(ring, row_right + 10, core[2] - 10)
+    south(ring, streets[1][0] + 10, streets[1][1] - 10)
     test = bus(block, r"scan_.*") + ["test_mode"]
-    south(test, core[0] + 10, row_x - 10)
+    south(test, streets[0][0] + 10, streets[0][1] - 10)
 
     placed = {name for name, *_ in pins}
     missing = [bterm.getName() for bterm in block.getBTerms() if bterm.getName() not in placed]
@@ -260,6 +276,7 @@ def main():
         out.write("set keepout {" + " ".join(f"{value:.3f}" for value in keepout) + "}\n")
         out.write(f"set macro_places {{\n    {tcl_list(places)}\n}}\n")
         out.write(f"set macro_blockages {{\n    {tcl_list([[round(v, 3) for v in b] for b in blockages])}\n}}\n")
+        out.write(f"set street_blockages {{\n    {tcl_list([[round(v, 3) for v in b] for b in street_blockages])}\n}}\n")
         out.write(f"set pin_places {{\n    {tcl_list(pins)}\n}}\n")
 
     summary = {
@@ -274,6 +291,8 @@ def main():
         "utilization": round(achieved, 4),
         "channel_a_um": [round(value, 3) for value in channel_a],
         "channel_b_um": [round(value, 3) for value in channel_b],
+        "streets_um": streets,
+        "rows_um": [round(row_x, 3), round(row_right, 3)],
         "macros": places,
     }
     with open(plan_json, "w") as out:

@@ -48,6 +48,32 @@ foreach box $macro_blockages {
 }
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
 
+# Streets beside the rows keep their tracks for wires, so their cell rows go.
+foreach box $street_blockages {
+    lassign [lmap value $box { expr {round($value * $dbu)} }] bx0 by0 bx1 by1
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box yMin] < $by0 || [$row_box yMax] > $by1} continue
+        if {[$row_box xMax] <= $bx0 || [$row_box xMin] >= $bx1} continue
+        set name [$row getName]
+        set site [$row getSite]
+        set site_width [$site getWidth]
+        lassign [$row getOrigin] row_x row_y
+        set orient [$row getOrient]
+        set row_end [$row_box xMax]
+        odb::dbRow_destroy $row
+        set left [expr {($bx0 - $row_x) / $site_width}]
+        if {$left * $site_width >= $row_min_width * $dbu} {
+            odb::dbRow_create $block ${name}_west $site $row_x $row_y $orient HORIZONTAL $left $site_width
+        }
+        set east_x [expr {$row_x + int(ceil(double($bx1 - $row_x) / $site_width)) * $site_width}]
+        set right [expr {($row_end - $east_x) / $site_width}]
+        if {$right * $site_width >= $row_min_width * $dbu} {
+            odb::dbRow_create $block ${name}_east $site $east_x $row_y $orient HORIZONTAL $right $site_width
+        }
+    }
+}
+
 # Rows under the keep-out end at its west edge.
 set blocked_y [expr {$y0 - $row_height}]
 foreach row [$block getRows] {

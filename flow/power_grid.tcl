@@ -32,9 +32,9 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_width -spacing $tm1_spaci
     -pitch $tm1_pitch -offset $tm1_offset
 add_pdn_stripe -grid core -layer TopMetal2 -width $tm2_width -spacing $tm2_spacing \
     -pitch $tm2_pitch -offset $tm2_offset
-# The clock trunk drivers stand beside the pclk port at the west edge, and their rails reach the
-# straps only through via stacks, whose cuts set the drop. An extra pair halfway between the first
-# two halves those rails' spans.
+# An extra pair halfway between the first two, over the west macro column, halves the rail spans
+# at the mouths of the channels, where the sensor inputs and the clock trunks enter. It was placed
+# for trunk drivers that stood further east on the first floorplan.
 add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_width -spacing $tm1_spacing \
     -pitch $tm1_pitch -offset [expr {$tm1_offset + $tm1_pitch / 2}] -number_of_straps $tm1_entry_pairs
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}

@@ -1,5 +1,5 @@
 # FLOORPLAN
-# Outline fixed at RTL freeze (specification, Physical targets): die width and height in um. It
+# Outline fixed at RTL freeze (specification, Floorplan, Outline): die width and height in um. It
 # came from a starting utilization of 0.54 at an aspect ratio of 1.5 on the TAPS = 6 netlist.
 set die_size {2132.16 1421.28}
 set utilization 0.54
@@ -7,10 +7,17 @@ set aspect_ratio 1.5
 set core_margin_x 10.08
 set core_margin_y 11.34
 set keepout_share 0.2
-set channel_height 120.0
+# Heights of channels A and B in um. Channel B also takes the BIST controller, the row alignment
+# and channel A's words on their way to the streets.
+set channel_heights {150.0 187.0}
 set south_gap 7.56
 set north_gap 7.56
 set macro_gap 4.8
+# Macro columns stand a street apart, so that wires between the channels and the north band
+# cross the rows there (specification, Floorplan).
+set street_width 145.9
+set west_gap 30.0
+set east_gap_min 0.0
 set table_gap 10.08
 set macro_halo 2.4
 # Most distance from an SRAM read pin to the middle of its capture register

@@ -275,7 +275,7 @@ def check_macros(block, settings):
     core = box_um(block, block.getCoreArea())
     macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
     boxes = {inst.getName(): box_um(block, inst.getBBox()) for inst in macros}
-    least = 0.9 * settings["channel_height"]
+    least = 0.9 * min(settings["channel_heights"])
     wrong = []
     for inst in macros:
         box = boxes[inst.getName()]
@@ -298,6 +298,29 @@ def check_macros(block, settings):
     report("macros", not wrong and len(macros) == 14,
            f"{len(macros)} macros, pins facing a channel or the logic (at least {least:.0f} um)"
            f"{'; wrong: ' + ' '.join(wrong) if wrong else ''}")
+
+
+def check_streets(block, settings):
+    boxes = [box_um(block, inst.getBBox()) for inst in block.getInsts()
+             if inst.getMaster().isBlock() and "u_store" in inst.getName()]
+    rows = {}
+    for box in boxes:
+        rows.setdefault(round(box[1], 2), []).append(box)
+    least = settings["street_width"] - 0.5
+    wrong = []
+    columns = None
+    for y, row in sorted(rows.items()):
+        row.sort()
+        streets = [(left[2], right[0]) for left, right in zip(row, row[1:])]
+        wrong += [f"row at {y:.2f}: {high - low:.2f} um at x {low:.2f}" for low, high in streets if high - low < least]
+        lefts = [box[0] for box in row]
+        if columns is None:
+            columns = lefts
+        elif len(lefts) != len(columns) or any(abs(a - b) > 0.5 for a, b in zip(lefts, columns)):
+            wrong.append(f"row at {y:.2f}: columns off line")
+    report("streets", bool(rows) and not wrong,
+           f"{len(rows)} line-store rows, streets of at least {least:.1f} um in line through every row"
+           f"{'; wrong: ' + ' '.join(wrong[:4]) if wrong else ''}")
 
 
 def check_chains(block, settings):
@@ -457,6 +480,7 @@ def main():
     check_pins(block, die, keepout, [plan["channel_a_um"], plan["channel_b_um"]])
     check_supply_pins(block, die, settings)
     check_macros(block, settings)
+    check_streets(block, settings)
     check_chains(block, settings)
     check_layers(block, settings)
     check_top_metal2(block)
