@@ -10,6 +10,38 @@ optimizer_settings
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density -keep_resize_below_overflow $place_repair_overflow
 
+# WINDOW BANKS
+# A bank takes one read word and feeds the tap select's crossbar, a bus four times as wide, so it
+# belongs in the north band. Placement pulls some of its registers down to the read words in the
+# channels. Those are moved straight up to the band's south edge and held there while the other
+# cells settle again.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set band_y 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $line_store_master} {
+        set band_y [expr {max($band_y, [[$inst getBBox] yMax])}]
+    }
+}
+set band_y [expr {$band_y + round($window_band_offset * $dbu)}]
+set held {}
+foreach inst [$block getInsts] {
+    if {![string match $window_bank_cells [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    if {$y >= $band_y} continue
+    $inst setLocation $x $band_y
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+}
+puts "global_place: [llength $held] window bank registers moved up to the north band"
+if {[llength $held] > 0} {
+    global_placement -incremental -timing_driven -density $place_density \
+        -keep_resize_below_overflow $place_repair_overflow
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+}
+
 # SCAN FLOPS
 # Each scan flop with its place, its clock and whether it is the first stage of a synchronizer:
 # a flop of the other clock drives its data input, or, inside a synchronizer instance, it drives
@@ -20,8 +52,6 @@ foreach clock {pclk rclk} {
         dict set domain [[sta::sta_to_db_inst $cell] getName] $clock
     }
 }
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set out [open $build/scan_flops.tsv w]
 puts $out "name\tx\ty\tclock\tfirst_stage"
 foreach inst [$block getInsts] {

@@ -45,6 +45,10 @@ set supply_pin_length 20.0
 
 # PLACEMENT
 set place_density 0.60
+set line_store_master RM_IHPSG13_1P_256x48_c2_bm_bist
+# Window bank registers below the north band are held this far, in um, above the line-store rows
+set window_bank_cells u_line_path.gen_window*
+set window_band_offset 10.0
 # Timing-driven placement keeps the buffers and sizes of its repair passes up to this overflow
 set place_repair_overflow 0
 # Timed placement and setup repair give slack beyond the target to area and power (1) or keep it (0)
