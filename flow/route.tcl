@@ -12,8 +12,8 @@ optimizer_settings
 unset_dont_use $hold_cells
 
 # GLOBAL ROUTE
-# Metal2 and Metal3 lose most capacity to pin access and the channels' vertical escapes, so the
-# router keeps them lightly loaded and detailed routing converges.
+# The router takes off obstructions and supply shapes itself. The adjustments stand for what it
+# cannot see, which is pin access on Metal2 (specification, Floorplan, Routing layers).
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -29,8 +29,8 @@ foreach clock {pclk rclk} {
 global_route -congestion_report_file $build/reports/route_congestion.rpt -verbose
 
 # REPAIR AT GLOBAL ROUTE
-# Nets between the channels and the north band detour through the end gaps, which only the global
-# routes show, so slew, load, setup and hold are repaired again here.
+# Nets between the channels and the north band run along a channel to a street, which only the
+# global routes show, so slew, load, setup and hold are repaired again here.
 estimate_parasitics -global_routing
 report_wns > $build/reports/groute_before_repair.rpt
 report_tns >> $build/reports/groute_before_repair.rpt
@@ -62,6 +62,7 @@ report_worst_slack -min >> $build/reports/groute_summary.rpt
 # ANTENNAS
 repair_antennas $antenna_cell -ratio_margin $antenna_margin
 check_placement -verbose
+save_stage groute
 
 # DETAILED ROUTE
 lassign $detail_layers bottom_layer top_layer

@@ -123,7 +123,7 @@ set sram_hold_stages 3
 set hold_cells sg13g2_dlygate4sd*
 
 # ROUTING
-set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set route_adjustments {Metal2 0.06 Metal3 0.0 Metal4 0.0 Metal5 0.0}
 set detail_layers {Metal1 Metal5}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 30
