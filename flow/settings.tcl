@@ -151,8 +151,10 @@ set eco_slew_margin 5
 # Hold slack kept at the fast corner on the extracted wires. The passes after the clock tree keep
 # fast_hold_margin on placement estimates only, and routing took up to 86 ps of it at SRAM data pins.
 set eco_hold_margin 0.05
-# Setup slack, in ns, that the ECO stage repairs to where the extracted wires leave less
-set eco_setup_margin 0.05
+# Setup slack, in ns, that the ECO stage repairs to where the extracted wires leave less. Its view
+# read 0.06 ns under sign-off's on the streets floorplan, and 0.25 keeps sign-off's slack at 150 MHz
+# above release 2.1's +0.229 ns.
+set eco_setup_margin 0.25
 set eco_rounds 3
 
 # FINISH
