@@ -765,7 +765,7 @@ Macro rows, streets and channels
        +----------------------------------------------------+-----------+
        | [ phase table 0 ]       [ phase table 1 ]          | keep-out  |
        |  mappers, register file, ring node                 |  (fuses)  |
-       |  window banks, tap select and lanes above S2       +-----------+
+       |  window banks, tap select and lanes around S2      +-----------+
        |                                               blend, output    |--> out_*
        |  [ row 3, pins down ] S1 [ row 3 ] S2 [ row 3 ]                |
    --> |  channel B: sensors 2 and 3, BIST controller, row alignment    |
@@ -929,7 +929,7 @@ Cells by unit
    * - unit
      - region
    * - sensor input and packer (``u_sensor0`` to ``u_sensor3``)
-     - its sensor's channel, from the west mouth towards the first street
+     - its sensor's channel, around the first street
    * - write drivers, capture registers, read mux and BIST compare
        (``u_store0`` to ``u_store3``)
      - along its row's pin edge in the channel, the read mux near the
@@ -939,7 +939,7 @@ Cells by unit
    * - window banks (``gen_window``)
      - north band, beside the tap select
    * - tap select and FIRs of both lanes
-     - north band, above street 2 and east of it
+     - north band, around street 2
    * - sequencer, mappers, register file, reset synchronizers and ring
        node (``u_regs``, ``u_ring``)
      - north band, west of the lanes
