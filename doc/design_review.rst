@@ -800,3 +800,87 @@ row G5 now meets its goal with 54.374 mW.
      - Release layout: 118% at (748.8, 633.6) um, overflow 10,420, 6,045 over-full gcell edges,
        no router marker after routing (Congestion). Detailed routing stays sensitive, and some
        settings that routed on one placement diverged on another.
+
+Release 2.2 floorplan
+---------------------
+
+The F rows hold the faults found in the plan of the release 2.2 floorplan (specification,
+Floorplan) by a review against the requirements before the first layout. The reviewer worked the
+plan's figures from the scripts and release 2.1's layout. The plan was fixed as each row says,
+and the runs that answer them are in the run record Floorplan of release 2.2 and in the release
+run (run record Release 2.2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - F1
+     - The first plan had streets of 100.48 um and counted the end gaps' tracks. Assigned to the
+       nearest way, release 2.1's 586 nets across row 3 put 281 and 279 into the two streets,
+       against 251 tracks each, before the ring and test pins moved there and before the TopMetal1
+       via stacks that halve a gcell's vertical capacity.
+     - serious
+     - Streets of 146.08 um, with the end gaps cut to 30.24 um west and none east. The streets
+       hold no cell rows beside the macros, so no rail or via stack takes their tracks. The
+       window banks are held in the north band, which takes their bus off the rows.
+     - Trials ``f1`` to ``f5`` and the release layout: no over-full gcell edge in any street at
+       the first or the last global route (``scripts/route_regions.py``).
+   * - F2
+     - The channel budget compared capacity with capacity. At release 2.1 the busiest cuts of
+       channel B carried a median of 424 and at most 463 tracks, 86% and 94% of the planned
+       channel, and the capture buses run along the channel to the read mux whatever the streets
+       do.
+     - minor
+     - The demand per cut is stated in the specification, and channel B, which also takes the
+       streets' mouths, is 191.18 um against channel A's 153.38 um. In ``f3`` the tightest area
+       lay at street 2's mouth in channel B, and in ``f5`` it moved into the north band.
+     - Trials ``f3`` and ``f5``. Release layout: no over-full edge in either channel.
+   * - F3
+     - The units' regions were not built by any script. Release 2.1's placement had pulled 170
+       window-bank registers into the channels, and the street budget relied on the banks staying
+       in the north band.
+     - minor
+     - Global placement moves every bank register that it leaves below the north band up to the
+       band's south edge, holds it there and places the other cells again. A placement region for
+       the banks was tried, and the placer kept every cell outside the group out of the band, so
+       the other units stay unfenced, and their places are read back.
+     - Release layout: 903 of 904 bank registers in the north band after placement, and each
+       unit's place in the run record Floorplan of release 2.2.
+   * - F4
+     - The first plan put each lane under its phase table and the banks above the streets, which
+       would add about 1 mm to the tap select's path, a class that kept +0.490 ns at release 2.1.
+       It also contradicted the timing budget, which keeps the two mappers together.
+     - minor
+     - The plan now places the banks beside the tap select and both lanes around street 2, and
+       keeps the mappers together west of the lanes. Placement put them so.
+     - Sign-off at 150 MHz on the release layout, worst path in the tap select (run record
+       Release 2.2).
+   * - F5
+     - The ring clock's port moved to the foot of street 2, so its trunks rise in that street,
+       against the plan's text that the trunks rise in the west end gap.
+     - minor
+     - The specification's clock section now says that a trunk rises in the way nearest its port,
+       and ``rclk``'s in street 2.
+     - Routing stage of the release layout: ``rclk``'s trunk drivers and repeaters in street 2,
+       no placement error, and sign-off's clock checks.
+   * - F6
+     - The SRAM read line of the timing budget was worked at 7.5 ns. At 6.667 ns only 0.856 ns
+       is left for setup, wire and skew, so the read holds only while the skew between a macro and
+       its capture registers is small, which no check bounds.
+     - minor
+     - The timing budget gives the figures at 6.667 ns and the ports' budgets at that period. No
+       bound on the local skew was added; sign-off times the path.
+     - Sign-off's setup at 150 MHz on the release layout (SRAM read class). Open: no project
+       check bounds that skew.
+   * - F7
+     - Small errors: the phase tables' top edge, the supply taps given for the planning outline,
+       a reference to a section that did not exist, and a comment on the extra TopMetal1 pair
+       that no longer held.
+     - minor
+     - Corrected in the specification, the settings and the power grid script.
+     - The floorplan's plan file and ``make check-floorplan`` on the release layout.

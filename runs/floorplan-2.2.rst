@@ -56,6 +56,12 @@ Detailed routing ended with no marker after its second pass in every trial, and 
 repair on the routed wires. With the old adjustments ``f1`` routed clean too, so the adjustments
 do not decide convergence on this floorplan.
 
+Before ``f2`` a placement region over the north band was tried for the bank registers alone. The
+placer treated it as a fence for every other cell: its log gave the rest of the core 63% of its
+free area against a target density of 0.60 ("Target density 0.6000 is too low"), since the cells
+without a unit's name could no longer enter the band. It was stopped, and the banks are held by
+moving their registers instead.
+
 The tightest area is the router's estimate of what detailed routing can fill, and it does not
 fall with the overflow: with the old adjustments the router spreads wires from the channels to
 stay within two thirds of Metal2 and half of Metal3, which also lowers the densest spot, while
