@@ -161,6 +161,25 @@ These checks run beside the ones above, on a final netlist or on the project's o
      - a design without ``pclk``, a goal changed, a mode at the other grade, a power goal not
        scaled or scaled wrongly, an unknown grade and constraints read without a grade (``make
        check-grades-fails``)
+   * - ``check_floorplan.py`` (``make check-floorplan``, in CI)
+     - the floorplan targets on the placed DEF, and since release 2.2 the streets: every pair of
+       neighbouring line-store macros in a row at least ``street_width`` less 0.5 um apart, with
+       the columns in line through every row
+     - a macro turned, a pin on the wrong edge, a cell in the keep-out, a widened supply pin, a
+       die off the frozen outline and a macro of row 1 moved 60 um into its street (``make
+       check-flow-fails``, in CI)
+   * - ``route_regions.tcl`` and ``route_regions.py``
+     - a global route's over-full gcell edges by region and layer, the nets across them by
+       class, the detour of the nets between the channels and the north band, and what each layer
+       loses to the macros, the grid and pin access. A missing congestion report passes only
+       where the router's final table is all zero.
+     - a missing database, a database without a global route, an empty macro table, a cut
+       congestion report, a router log cut before its tables and a missing report with overflow
+       in the log (run records Routing cause on release 2.1 and Floorplan of release 2.2)
+   * - ``usage_map.py``
+     - a picture of the global route's demand over adjusted capacity per gcell, from the dumps of
+       ``route_regions.tcl``
+     - a dump folder without its tables
    * - ``check_sram_reads`` (flow checks, placement and finish stages)
      - each SRAM ``A_DOUT`` pin drives one scan flop and no other cell, within 40 um of the
        flop's middle
