@@ -715,7 +715,7 @@ check-handoff-fails:
 	grep "FAIL liberty slow_1p08V_125C: sensor_valid\[1\] hold: model" $(HANDOFF)/logs/bad_liberty.log
 	! SIM_THREADS=$(THREADS) $(BIST_NETLIST) --netlist $(HANDOFF)/bad/stw.v --work $(HANDOFF)/bad/bist \
 		> $(HANDOFF)/logs/bad_bist.log 2>&1
-	grep "FAIL bench_netlist: bist on .*read of 0x0009" $(HANDOFF)/logs/bad_bist.log
+	grep "FAIL bench_netlist: bist_channels on .*read of 0x0009" $(HANDOFF)/logs/bad_bist.log
 	! HANDOFF_CORNER=slow_1p08V_125C HANDOFF_SPEF_DIR=$(HANDOFF)/bad/cut HANDOFF_DIR=$(HANDOFF)/bad/session \
 		$(PNR_RUN) flow/handoff_timing.tcl > $(HANDOFF)/logs/bad_parasitics.log 2>&1
 	grep "parasitics do not cover the final database" $(HANDOFF)/logs/bad_parasitics.log
