@@ -10,13 +10,14 @@ north-east corner for the chip's fuse bank.
 The ports, the registers and every outcome at them are defined in the Arjuno-STW interface
 note, and the sizes and budgets are derived in the Arjuno-STW specification.
 
-Release 2.1 has the RTL and function of release 2.0, which has the function of release 1.3 with
+Release 2.2 has the RTL and function of release 2.0, which has the function of release 1.3 with
 one change at the sensor ports. Each sensor pixel is registered at its port, and the dark-level
 offset (``OFFSET``, from release 1.1) is subtracted behind that register in the same cycle, which
-keeps the latency at 2,064 cycles. Release 2.1 is a new layout of that RTL, built with the
-constraints of the 150 MHz grade and signed off at both speed grades, and its views come from
-``make handoff`` on that layout. Its abstract has the outline, pins, pin layers, supply taps and
-blocked layers of release 2.0's (``make compare-abstract``).
+keeps the latency at 2,064 cycles. Release 2.2 is a new layout of that RTL on a new floorplan,
+built with the constraints of the 150 MHz grade and signed off at both speed grades, and its views
+come from ``make handoff`` on that layout. Its abstract has the outline, pin layers, supply taps
+and blocked layers of release 2.1's, and 121 signal pins moved along their edges (see Pins;
+``make compare-abstract`` lists exactly those).
 
 Speed grades
 ------------
@@ -68,9 +69,9 @@ Release figures
 ---------------
 
 The figures of the release layout come from the release run, ``make signoff`` on a clean
-checkout of commit 65bef43, which runs the whole sign-off and the project checks at each grade on
-the one layout (run record Release 2.1). Sign-off gave SIGNOFF OPEN at both grades: every check
-passes but the release goals, of which only the placed cells are missed, at both grades.
+checkout of commit 6a0b6d1, which runs the whole sign-off and the project checks at each grade on
+the one layout (run record Release 2.2). Sign-off gave SIGNOFF PASS at both grades, with every
+check passed and every release goal met.
 Timing slacks are the worst over the three modes and corners. The ``pclk`` skew, the IR drop at
 1.25 times and the BIST figures come from the project checks, and the model comparison from
 ``make check-liberty`` in the hand-off. Pairs are VDD / VSS for the supply figures.
@@ -86,97 +87,98 @@ Timing slacks are the worst over the three modes and corners. The ``pclk`` skew,
      - from
    * - ``pclk`` setup, slow corner
      - 0.225 ns uncertainty
-     - +0.229 ns
-     - +1.062 ns
+     - +0.336 ns
+     - +1.169 ns
      - sign-off
    * - ``pclk`` hold, fast corner
      - 0.05 ns uncertainty
-     - +0.045 ns
-     - +0.045 ns
+     - +0.046 ns
+     - +0.046 ns
      - sign-off
    * - sensor inputs, setup / hold
      - 3.0 ns input delay
-     - +1.851 / +0.053 ns
-     - +2.684 / +0.053 ns
+     - +1.753 / +0.063 ns
+     - +2.586 / +0.063 ns
      - sign-off
    * - pixel outputs, setup / hold
      - 3.75 ns output delay
-     - +1.449 / +0.193 ns
-     - +2.282 / +0.193 ns
+     - +1.340 / +0.169 ns
+     - +2.173 / +0.169 ns
      - sign-off
    * - ring inputs and outputs, setup / hold
      - 16 ns each way
-     - in +19.421 / +0.316 ns, out +21.066 / +0.428 ns
+     - in +18.995 / +0.198 ns, out +20.738 / +0.489 ns
      - the same
      - sign-off
    * - reset ports, recovery, slow corner
      - one ``pclk`` period
-     - +0.635 ns
-     - +1.468 ns
+     - +0.998 ns
+     - +1.831 ns
      - sign-off
    * - ``pclk`` skew, slow / typical / fast
      - 0.6 ns at each corner
-     - 0.249 / 0.187 / 0.138 ns
+     - 0.190 / 0.130 / 0.100 ns
      - the same
      - clock skew check
    * - clock-pin slew, typical corner
      - 0.15 ns
-     - 102.3 ps
+     - 103.3 ps
      - the same
      - sign-off
    * - skew of the port registers in ``func``, slow corner, ``pclk`` / ``rclk``
      - 0.5 / 1.2 ns
-     - 0.134 / 0.051 ns
+     - 0.090 / 0.033 ns
      - the same
      - sign-off
    * - mean ``pclk`` arrival at the registers, slow / typical / fast
      -
-     - 1.834 / 1.173 / 0.794 ns (release 2.0: 2.036 ns at slow)
+     - 1.761 / 1.134 / 0.774 ns (release 2.1: 1.834 ns at slow)
      - the same
      - sign-off
    * - mean ``rclk`` arrival at the registers, slow / typical / fast
      -
-     - 1.308 / 0.844 / 0.581 ns
+     - 1.264 / 0.807 / 0.550 ns
      - the same
      - sign-off
    * - power at the virus load
      - 61.9 mW at 150 MHz, 55.0 mW at 133 MHz
-     - 61.146 mW
-     - 54.374 mW
+     - 60.053 mW
+     - 53.403 mW
      - sign-off
    * - static drop at the virus power
      - 1.6%
-     - 0.319% / 0.313%
-     - 0.284% / 0.279%
+     - 0.343% / 0.343%
+     - 0.305% / 0.305%
      - sign-off
    * - static drop at 1.25 x the virus power
      - 2%
-     - 0.399% / 0.392%
-     - 0.355% / 0.348%
+     - 0.428% / 0.429%
+     - 0.381% / 0.381%
      - IR margin check
    * - place of the worst drop and rise
      -
-     - ``_40580_``, (1391.7, 1005.1) um on VDD and ``_39752_``, (1389.2, 986.4) um on VSS
-     - ``_40580_`` on VDD as at 150 MHz, ``fanout_tree_21_inverted_3``, (1386.4, 986.3) um on VSS
+     - ``u_line_path.gen_lane[0].u_tap_select.taps[26]``, (1231.3, 1012.6) um on VDD and
+       ``clkbuf_leaf_13__00764_``, (1489.3, 1002.1) um on VSS
+     - the same places as at 150 MHz
      - sign-off
    * - power of the BIST run
      -
-     - 45.11 mW over the run, 46.90 mW in group 0
-     - 40.11 mW over the run, 41.70 mW in group 0
+     - 44.54 mW over the run, 46.26 mW in group 0
+     - 39.61 mW over the run, 41.14 mW in group 0
      - BIST drop check
    * - static drop at 1.25 x the BIST power, worst group
      - 2%
-     - 0.413%, on VDD in group 2
-     - 0.367%, on VDD in group 2
+     - 0.389%, on VDD in group 2
+     - 0.346%, on VDD in group 2
      - BIST drop check
    * - static drop at 1.25 x the BIST power, whole run
      - 2%
-     - 0.375% / 0.361%
-     - 0.334% / 0.321%
+     - 0.349% / 0.345%
+     - 0.310% / 0.308%
      - BIST drop check
    * - model against the block, worst port arc, slow / typical / fast
      - 20 ps
-     - +1.4 / -0.6 / +0.6 ps
+     - +3.4 / +2.2 / +0.6 ps
      - not compared
      - ``make check-liberty``
    * - scan chain lengths, chains 0 to 6 and chain 7
@@ -403,8 +405,8 @@ block's registers, and the skew of the port registers counts against it.
 The model contains the block's own clock trees from the ``pclk`` and ``rclk`` pins as clock-tree
 path arcs, so the top adds no latency for the block's registers. A sensor input may thus reach
 its pin up to 3.0 ns after the ``pclk`` edge reaches the block's registers, which is the mean
-``pclk`` arrival of the release figures after the edge reaches the ``pclk`` pin. In release 2.1
-that arrival is 1.834 ns at the slow corner, where release 2.0's was 2.036 ns.
+``pclk`` arrival of the release figures after the edge reaches the ``pclk`` pin. In release 2.2
+that arrival is 1.761 ns at the slow corner, where release 2.1's was 1.834 ns.
 
 The inputs of the model carry no driving cell, because the model constraints leave out
 ``set_driving_cell``. The top puts its own driver in front of each input, and that driver sets
@@ -797,6 +799,38 @@ Signal pins sit on the die edge at a pitch of about 4 um, on Metal3 on the west 
 and on Metal2 on the south edge. Each is 0.72 um deep and 0.2 um wide. The north edge has only
 the supply taps.
 
+Release 2.2 moved pins within their edges to follow its floorplan, whose macro columns stand a
+street apart (specification, Floorplan). No pin changed edge, layer or size, and the supply taps
+did not move. ``make compare-abstract`` against release 2.1's abstract lists exactly these pins:
+
+.. list-table:: Pins moved in release 2.2
+   :header-rows: 1
+
+   * - pins
+     - release 2.1 (um)
+     - release 2.2 (um)
+     - reason
+   * - ``sensor_*`` of sensors 0 and 1
+     - y 142.80 to 255.36
+     - y 150.36 to 278.04
+     - channel A is 153.38 um high, was 123.14 um
+   * - ``sensor_*`` of sensors 2 and 3
+     - y 509.46 to 622.02
+     - y 556.92 to 703.50
+     - channel B moved up and is 191.18 um high
+   * - ``out_*``
+     - y 888.30 to 992.04
+     - y 937.44 to 1,041.18
+     - row 3 ends 98 um higher
+   * - ``ring_*``, ``rclk``, ``rrst_n``
+     - x 2,005.92 to 2,081.76
+     - x 1,414.56 to 1,490.40
+     - the rows now reach the east core edge, and street 2 leads to the ring node
+   * - ``scan_*``, ``test_mode``
+     - x 54.24 to 122.40
+     - x 675.84 to 744.00
+     - the west end gap is 30 um wide, and street 1 leads north
+
 Each signal pin of the abstract carries the antenna areas of the cells on its net, the gate area
 on an input and the diffusion area on an output. The area is given on the highest layer that the
 block's own wire to the pin reaches, so the chip's antenna repair must count its own wire to a
@@ -818,13 +852,13 @@ from one antenna diode that antenna repair may have placed on an input net.
      - 28
      - west
      - Metal3
-     - y 142.80 to 255.36, mouth of channel A, sensor 0 lower
+     - y 150.36 to 278.04, mouth of channel A, sensor 0 lower
    * - sensors 2 and 3
      - ``sensor_pixel[47:24]``, ``sensor_valid[3:2]``, ``sensor_sol[3:2]``
      - 28
      - west
      - Metal3
-     - y 509.46 to 622.02, mouth of channel B, sensor 2 lower
+     - y 556.92 to 703.50, mouth of channel B, sensor 2 lower
    * - pixel clock
      - ``pclk``, ``prst_n``
      - 2
@@ -836,20 +870,20 @@ from one antenna diode that antenna repair may have placed on an input net.
      - 27
      - east
      - Metal3
-     - y 888.30 to 992.04
+     - y 937.44 to 1,041.18
    * - ring
      - ``ring_in[7:0]``, ``ring_in_valid``, ``ring_out[7:0]``, ``ring_out_valid``, ``rclk``,
        ``rrst_n``
      - 20
      - south
      - Metal2
-     - x 2,005.92 to 2,081.76
+     - x 1,414.56 to 1,490.40, foot of street 2
    * - test
      - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``, ``test_mode``
      - 18
      - south
      - Metal2
-     - x 54.24 to 122.40
+     - x 675.84 to 744.00, foot of street 1
    * - supply
      - ``VDD``, ``VSS``
      - 5 each

@@ -1039,8 +1039,8 @@ Releases up to 2.1 used 0.65, 0.5, 0.15 and 0.15. Those values came from flow
 notes for this kit at size, where they halved the detailed router's run time,
 and were not measured on this block. They left the router only a third of
 Metal2 and half of Metal3, which is what made the channels read over
-capacity. On this floorplan detailed routing ends clean in one pass with the
-measured adjustments (run record Floorplan of release 2.2).
+capacity. On this floorplan detailed routing ends with no marker after its second
+pass with the measured adjustments (run record Floorplan of release 2.2).
 
 Power grid and IR drop
 ----------------------

@@ -123,6 +123,33 @@ run                 reached         WNS (ns)         TNS (ns)  hold (ns)        
 hold13              GDS             +0.082 (0.179)   0         +0.052 (+0.042)  17,412  0       646,351
 ==================  ==============  ===============  ========  ===============  ======  ======  =========
 
+Release 2.2
+-----------
+
+The floorplan trials of ``floorplan-2.2.rst`` at 4 threads, each in a build folder of its own, in
+the measures of the release 1.2 table: WNS and hold are the routing stage's own figures at the end
+of routing, or the ECO stage's view for the runs that reached GDS, with sign-off's figures at
+150 MHz in brackets; overflow is the total of the final congestion report of the first global
+route; area is the placed cells' LEF area. ``e1`` has the settings that the head takes, and the
+release run of ``release-2.2.rst`` rebuilt its ``final.def`` byte for byte and signed it off
+whole. The last row is release 2.1's layout in the same measures.
+
+==================  ==============  ===============  ========  ===============  ======  ======  =========
+run                 reached         WNS (ns)         TNS (ns)  hold (ns)        overfl  DRC     cell area
+                                                                                                (um2)
+==================  ==============  ===============  ========  ===============  ======  ======  =========
+f1                  routing         +0.47            0         +0.06            426     0       639,569
+f2                  routing         +0.35            0         +0.08            2,542   0       639,768
+f3                  routing         +0.29            0         +0.11            0       0       639,442
+f4                  routing         +0.46            0         +0.06            0       0       639,692
+f5                  GDS             +0.118 (0.180)   0         +0.051 (+0.046)  0       0       641,534
+f6                  routing         +0.50            0         +0.07            0       0       640,258
+f7                  routing         +0.42            0         +0.05            0       0       640,077
+a2x                 GDS             +0.049           0         +0.051           0       0       637,177
+e1                  GDS             +0.254 (0.336)   0         +0.051 (+0.046)  0       0       641,550
+release 2.1         GDS             +0.136 (0.229)   0         +0.052 (+0.045)  10,420  0       645,449
+==================  ==============  ===============  ========  ===============  ======  ======  =========
+
 Records
 -------
 
@@ -189,4 +216,15 @@ Records
 - ``release-2.0.rst``: release 2.0 built at 150 MHz and signed off at both grades from one clean
   checkout
 
-``route-final.png`` is the routed layout of release 2.0.
+- ``closure-2.1.rst``: the synthesis, cells, clock power and margins of release 2.1, with
+  ``closure-2.1-congestion.png``
+- ``release-2.1.rst``: release 2.1 built at 150 MHz and signed off at both grades from one clean
+  checkout
+- ``route-cause-2.1.rst``: release 2.1's global route by region and layer, the nets over its full
+  edges, the detours of the nets between the channels and the north band, and the layers' losses
+- ``floorplan-2.2.rst``: the streets floorplan from its first trial to the release candidate,
+  with ``floorplan-2.2-usage.png``
+- ``release-2.2.rst``: release 2.2 built at 150 MHz and signed off at both grades from one clean
+  checkout
+
+``route-final.png`` is the routed layout of release 2.2.
