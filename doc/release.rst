@@ -1,14 +1,88 @@
 Arjuno-STW release note
 =======================
 
+Release 2.2
+-----------
+
+Release 2.2 is the release 2.1 netlist on a new floorplan, built at 150 MHz, on one layout that
+signs off both speed grades, 150 MHz with ``signoff/stw150.toml`` and 133 MHz with
+``signoff/stw.toml``. It is commit 6a0b6d1 on main, and it replaces release 2.1's layout. A clean
+checkout of that commit or of the head builds the layout and signs it off at both grades with
+``make signoff``, and writes its views for the chip with ``make handoff``. Its ``final.def`` has
+the SHA-256 ``989d9615159d8dbf99b0dacd5fc749c2eac4718ca827c7659db8f3f43379e9cd``. The runs that
+released it are in the run record Release 2.2, the routing cause that it removes in "Routing cause
+on release 2.1", and its trials in "Floorplan of release 2.2". The RTL, the testbench and the
+function are those of release 2.0. Release 2.1's layout is rebuilt only at its own commit.
+
+Changes against release 2.1:
+
+- The line-store macros stand in three columns with a street of 146.08 um between neighbouring
+  columns, straight through all four rows, so that the nets between the channels and the north
+  band cross the rows there instead of going round through the end gaps. The streets hold no
+  cell rows beside the macros. Channel A is 153.38 um and channel B 191.18 um high, the west end
+  gap 30.24 um, and the rows end flush with the east core edge (specification, Floorplan).
+- The sensor pins follow their channels' mouths, the pixel outputs rose with row 3, and the ring
+  and test pins moved along the south edge to the feet of the streets. No pin changed edge or
+  layer, and the supply taps did not move (integration note, Pins).
+- Each clock's trunks rise in the end gap or street nearest its port, ``rclk``'s in street 2.
+- Global placement holds the window banks' registers in the north band.
+- The global router's layer adjustments are 0.06 on Metal2 and 0 on Metal3 to Metal5, from the
+  losses measured on release 2.1, where they were 0.65, 0.5, 0.15 and 0.15.
+- The ECO stage repairs setup to 0.25 ns on the extracted wires, where it repaired to 0.05 ns.
+- ``scripts/route_regions.tcl`` and ``route_regions.py`` measure a global route by region and
+  layer, ``scripts/usage_map.py`` draws its usage, and the floorplan check holds the streets.
+
+================================  ==========================================================
+figure                            release run (``make signoff`` on a clean checkout)
+================================  ==========================================================
+sign-off verdict, 150 MHz         SIGNOFF PASS, 31 checks
+sign-off verdict, 133 MHz         SIGNOFF PASS, 31 checks
+planted faults, record, lock      7 of 7 caught, 20 of 20 figures, compared
+global route                      no gcell edge over capacity (release 2.1: 6,045 edges)
+detailed route                    no marker after the second pass
+setup, slow corner                +0.336 ns at 150 MHz, +1.169 ns at 133 MHz
+hold, fast corner                 +0.046 ns
+pclk skew, slow / typ / fast      0.190 / 0.130 / 0.100 ns (0.6 allowed)
+clock-pin slew, typical           103.3 ps (150 allowed)
+IR at 1.25 x virus, VDD / VSS     0.428% / 0.429% at 150 MHz, 0.381% / 0.381% at 133 MHz
+IR at 1.25 x BIST, worst group    0.389% at 150 MHz, 0.346% at 133 MHz, VDD, group 2
+power, virus window               60.053 mW at 150 MHz (goal 61.9), 53.403 mW at 133 MHz
+                                  (goal 55.0)
+clock power, virus window         8.198 mW at 150 MHz, 7.299 mW at 133 MHz
+static drop at the virus power    0.343% at 150 MHz, 0.305% at 133 MHz, VDD
+placed cells                      34,951 (goal 35,000)
+cell area                         641,550 um2 (goal 650,000)
+synthesized cells                 28,532
+hold buffers                      695, 1.49% of the cell area
+DRC, LVS                          0, clean
+kit's extra DRC rules             no marker (``make drc-extra``, 111 min)
+line period, output, latency      2,080, 2,048 and 2,064 cycles
+released runs on ``final.v``      12 of 12 pass at 6.667 ns
+hand-off and models               23 views; models within 3.4 ps of the block at 150 MHz
+abstract against release 2.1      same outline, layers, taps and blockages; the 121 moved pins
+                                  differ
+CI                                6 passed, 0 failed, at 6a0b6d1
+================================  ==========================================================
+
+Open for release 2.2, beside the points of release 1.3 below:
+
+- The released netlist is synthesized flat, so a change in one unit still redraws the others.
+  The netlist built unit by unit routes on this floorplan, but places 91 more cells and keeps
+  less setup margin.
+- The router's tightest area reads 118% of what detailed routing can fill, on 0.9% of the die.
+- No project check bounds the skew between an SRAM clock pin and its capture registers.
+- The share of load repair that sign-off itself needs was not measured.
+- No mutants were drawn for release 2.2, because its RTL is release 2.0's.
+- The timing models are compared with the block at 150 MHz only.
+
 Release 2.1
 -----------
 
 Release 2.1 is the release 2.0 RTL, built again at 150 MHz with a changed synthesis and flow, on
 one layout that signs off both speed grades, 150 MHz with ``signoff/stw150.toml`` and 133 MHz
-with ``signoff/stw.toml``. It is commit 65bef43 on main, and it replaces release 2.0's layout. A
-clean checkout of that commit or of the head builds the layout and signs it off at both grades
-with ``make signoff``, and writes its views for the chip with ``make handoff``. Its ``final.def``
+with ``signoff/stw.toml``. It is commit 65bef43 on main, and it replaced release 2.0's layout. A
+clean checkout of that commit builds the layout and signs it off at both grades with ``make
+signoff``, and writes its views for the chip with ``make handoff``. Its ``final.def``
 has the SHA-256 ``2325081f6c7f4de34c92868d918312eb611132fe8369751e63ec96cc8be8e42b``. The runs
 that released it are in the run record Release 2.1, and the closure of its layout in "Closure of
 release 2.1". The RTL, the testbench and the function are those of release 2.0.

@@ -902,7 +902,7 @@ Vertical wires use Metal2 and Metal4, 2.08 tracks per um each at a pitch of
 router's own allowance (section Routing layers), and a street of 146.08 um
 offers about 300 tracks on each of the two layers, 600 in all. The two
 streets carry the 586 nets at about half of that, and the 360 of the RTL at
-about a third. The end gaps carry only the clock trunks and are not counted.
+about a third. The west end gap carries only the clock trunks and is not counted.
 
 Horizontal wires in a channel use Metal3 and Metal5 at 0.42 um, 2.38 tracks
 per um each. At release 2.1 the busiest cuts across channel B carried a median

@@ -159,3 +159,18 @@ it should, but the case looked for the failure line of the ``bist`` run, which t
 run since release 1.3 (``bist_channels`` since 659f2d0). The pattern was mended in 29d91a0, and
 the target then passed whole in the same clone with that commit's ``Makefile``. ``make
 check-abstract-fails`` saw a moved pin make two abstracts differ.
+
+Decks outside sign-off
+----------------------
+
+On the same ``final.def`` in the working tree's build (the same SHA-256), ``make drc-extra`` ran
+the kit's extra rules in sign-off's drc check (a variant configuration with ``extra_rules =
+true``), with no marker; the whole check took 111 min beside the release run::
+
+   Number of DRC errors for maximum rule set: 0
+   PASS  drc          3 of 3 items passed, 6637 s
+
+``make drc-density`` failed in the same 13 minimum-density rules as on every earlier release,
+because the block holds no metal fill: the global Activ, Metal1 to Metal5, TopMetal1 and
+TopMetal2 densities and the 800 um windows of Metal1 to Metal5 (3 of 16 items passed, 2,110 s).
+No maximum-density rule is broken.
