@@ -828,8 +828,9 @@ run (run record Release 2.2).
      - Streets of 146.08 um, with the end gaps cut to 30.24 um west and none east. The streets
        hold no cell rows beside the macros, so no rail or via stack takes their tracks. The
        window banks are held in the north band, which takes their bus off the rows.
-     - Trials ``f1`` to ``f5`` and the release layout: no over-full gcell edge in any street at
-       the first or the last global route (``scripts/route_regions.py``).
+     - Release layout: no over-full gcell edge in either street at the first or the last global
+       route. Trial ``f1``, with the old layer adjustments, had 8 there, 11 tracks over
+       (``scripts/route_regions.py``, run record Floorplan of release 2.2).
    * - F2
      - The channel budget compared capacity with capacity. At release 2.1 the busiest cuts of
        channel B carried a median of 424 and at most 463 tracks, 86% and 94% of the planned
