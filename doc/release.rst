@@ -37,6 +37,7 @@ figure                            release run (``make signoff`` on a clean check
 ================================  ==========================================================
 sign-off verdict, 150 MHz         SIGNOFF PASS, 31 checks
 sign-off verdict, 133 MHz         SIGNOFF PASS, 31 checks
+release bars (``--release``)      SIGNOFF PASS with each configuration
 planted faults, record, lock      7 of 7 caught, 20 of 20 figures, compared
 global route                      no gcell edge over capacity (release 2.1: 6,045 edges)
 detailed route                    no marker after the second pass

@@ -39,7 +39,9 @@ Every check passed in both runs, 31 each. The goals check read ``placed_cells 34
 limits and the locked testbench. The ``faults`` check planted the seven faults of each
 configuration, and each failed the bench. Sign-off's ``gatesim`` ran the twelve runs of the
 locked testbench on the synthesis and final netlists at each grade. The RTL is release 2.0's, so
-no mutant draw was made beyond sign-off's own.
+no mutant draw was made beyond sign-off's own, whose survivors were the same three as in release
+2.1's run: 17 (``~bist_write`` stuck at 1 in a line-store wrapper), 94 (a read hit stuck at 1)
+and 106 (the BIST ``running`` flag stuck at 1), rows M2, M4 and M5 of the design review.
 
 =====================  ======================  ======================  =====================
 figure                 150 MHz                 133 MHz                 release 2.1, 150 MHz
@@ -112,6 +114,21 @@ No class is under +0.05 ns, and the worst is the mapper's step at +0.336 ns
 floorplan holds them in the north band, gained 0.549 ns. The SRAM read keeps +0.468 ns, 0.01 ns
 under release 2.1's.
 
+Release bars
+------------
+
+With ``signoff/pending`` empty, ``signoff run --release`` ran in the same clone on the same
+layout, once with each configuration, four jobs each and with their own ``--out``. It ran every
+check again and held the release bars, and both passed::
+
+   signoff run signoff/stw150.toml -D layout=build/flow --release -j 4 --out build/signoff/release150
+   SIGNOFF PASS stw150: 31 passed; not applicable: frozen, rebuilt, levels
+   signoff run signoff/stw.toml -D layout=build/flow --release -j 4 --out build/signoff/release133
+   SIGNOFF PASS stw: 31 passed; not applicable: frozen, rebuilt, levels
+
+Both reports mark the run as a release. The planted faults were caught again, 7 of 7 at each grade,
+and the record matched, 20 of 20.
+
 Checks after sign-off
 ---------------------
 
@@ -174,3 +191,18 @@ true``), with no marker; the whole check took 111 min beside the release run::
 because the block holds no metal fill: the global Activ, Metal1 to Metal5, TopMetal1 and
 TopMetal2 densities and the 800 um windows of Metal1 to Metal5 (3 of 16 items passed, 2,110 s).
 No maximum-density rule is broken.
+
+CI
+--
+
+``bash .ci/run`` in a clean clone of 6a0b6d1 with an empty ``HOME`` and ``THREADS=3``, beside the
+release run: 6 passed, 0 failed, in about 41 min.
+
+What was not run
+----------------
+
+- Timing models at 133 MHz. The models were written and compared at 150 MHz only.
+- Mutant draws of our own, because the RTL is release 2.0's. Sign-off's mutant check passed in
+  every run.
+- The kit's density rules pass only with the chip's metal fill, which the block does not hold.
+- The rise of the IR drop at 1.25 times the virus from 0.399% to 0.428% was not traced.
