@@ -890,8 +890,8 @@ Across row 3 that makes about 360 signals for four sensors, and across rows 1
 and 2 about 180 for the two sensors of channel A.
 
 The release 2.1 layout had more. On its routed database, 586 nets had pins on
-both sides of row 3 and 270 on both sides of rows 1 and 2 (run record Routing
-cause on release 2.1). Placement had pulled 170 of the window banks'
+both sides of row 3 and 270 on both sides of rows 1 and 2 (run record
+Floorplan of release 2.2, Counts for the plan). Placement had pulled 170 of the window banks'
 registers down into the channels, next to the read words, so that the bus
 from the banks to the tap select, four times as wide, crossed the rows too.
 Assigned to the nearest way, those 586 nets split about evenly between two

@@ -18,6 +18,19 @@ cells) but ``a2x``, which uses the netlist built unit by unit (28,716 cells). Th
 candidate is ``make gds`` at commit 21970f6 in ``build/flow``, whose ``final.def`` equals that of
 ``e1`` byte for byte (SHA-256 ``989d9615…``).
 
+Counts for the plan
+-------------------
+
+The plan's signal counts were read from release 2.1's routed database (``route.odb`` of its
+release run) by a short OpenDB query in the router: each net's pins, the macro pins at their own
+place and the cells at their middle, sorted into the regions of that floorplan. 586 nets had pins
+both below row 3 (y under 627.48 um) and above it (over 746.26 um), and 270 both below rows 1 and
+2 (under 260.82 um) and above them (over 504.34 um). The same query put 170 of the 908 window
+bank registers that it matched into the channels (136 in channel B, 34 in A), and gave the cell
+area of each region (channel A 85,315 um2, channel B 97,444 um2, north band 459,912 um2). The
+query was a scratch script and is not kept in the project; ``scripts/route_regions.py`` gives the
+detours and regions of record.
+
 Trials
 ------
 
