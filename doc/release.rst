@@ -62,7 +62,7 @@ released runs on ``final.v``      12 of 12 pass at 6.667 ns
 hand-off and models               23 views; models within 3.4 ps of the block at 150 MHz
 abstract against release 2.1      same outline, layers, taps and blockages; the 121 moved pins
                                   differ
-CI                                6 passed, 0 failed, at 6a0b6d1
+CI                                6 passed, 0 failed, at 6a0b6d1 and at f05c358
 ================================  ==========================================================
 
 Open for release 2.2, beside the points of release 1.3 below:

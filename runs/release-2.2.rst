@@ -196,7 +196,9 @@ CI
 --
 
 ``bash .ci/run`` in a clean clone of 6a0b6d1 with an empty ``HOME`` and ``THREADS=3``, beside the
-release run: 6 passed, 0 failed, in about 41 min.
+release run: 6 passed, 0 failed, in about 41 min. The same at f05c358, which adds only records,
+documents and the hand-off fail case's pattern, with the default threads: 6 passed, 0 failed, in
+21 min.
 
 What was not run
 ----------------
