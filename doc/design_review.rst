@@ -805,7 +805,7 @@ Release 2.2 floorplan
 ---------------------
 
 The F rows hold the faults found in the plan of the release 2.2 floorplan (specification,
-Floorplan) by a review against the requirements before the first layout. The reviewer worked the
+Floorplan) by a review against the requirements before the first layout. The review worked the
 plan's figures from the scripts and release 2.1's layout. The plan was fixed as each row says,
 and the runs that answer them are in the run record Floorplan of release 2.2 and in the release
 run (run record Release 2.2).

@@ -8,7 +8,7 @@ over the adjusted capacity, 81% of it in channel B on Metal3 and Metal5 (run rec
 on release 2.1). The new floorplan opens two streets of 146.08 um between the macro columns,
 gives the channels 153.38 and 191.18 um, holds the window banks in the north band and sets the
 global router's layer adjustments from the measured losses. The plan was written into the
-specification and read by a reviewer against the requirements before the first layout. Its
+specification and reviewed against the requirements before the first layout. Its
 findings are rows F1 to F7 of the design review.
 
 Trial layouts were built by the stage scripts in build folders of their own, each from an earlier
@@ -173,7 +173,7 @@ in their channels.
 Not checked
 -----------
 
-- The reviewer's finding on the skew between an SRAM clock pin and its capture registers (row F6)
+- The review's finding on the skew between an SRAM clock pin and its capture registers (row F6)
   is answered by sign-off's setup check only, since no project check bounds that skew.
 - The tightest area was not brought under 100%; no layout here had a router marker after
   detailed routing.
