@@ -1275,6 +1275,150 @@ register is kept. On the layout of
 such a netlist (trial ``t_c8``, whose synthesis is that of ``t_c10``), sign-off's ``rtl`` and
 ``equiv`` checks and the project's two-step equivalence of the final netlist passed.
 
+Spare cells
+-----------
+
+From release 2.3 the layout carries a reserve of spare gates and flops, so that a small logic fix
+after the base layers are made can be drawn in the metal and via layers alone. The spares carry no
+function. Every spare instance, and every tie cell that serves only spares, is named
+``spare_<group>_<member>``, and the spares are counted apart from the functional cells.
+
+Group
+^^^^^
+
+A fix of this design mostly adds a register, a few terms of a select or a flag, and a compare, and
+reads the result back through the register file. The group follows the cell mix that synthesis
+gives the RTL (release 2.2's synthesis: 5,647 flops of 28,532 cells, then ``a22oi`` 15%,
+``o21ai`` 11%, ``nand2`` 9%, inverters 9%, ``nor2`` 8%, ``xnor2`` and ``xor2`` 7%) and the release
+1.1 offset change, which added 48 flops, a 12-bit subtractor with a clamp, and one read-back term
+per bit of the register file's response word (Runs, Release 1.1 ECO).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 62
+
+   * - member
+     - cell
+     - use in a fix
+   * - ``flop``
+     - ``sg13g2_sdfrbpq_1``
+     - a status or control bit, the scan flop with reset that every register of the design uses
+   * - ``nand2_0``, ``nand2_1``
+     - ``sg13g2_nand2_1``
+     - enables and decodes
+   * - ``nor2_0``, ``nor2_1``
+     - ``sg13g2_nor2_1``
+     - sticky terms, flags
+   * - ``inv_0``, ``inv_1``
+     - ``sg13g2_inv_1``
+     - polarity
+   * - ``mux2``
+     - ``sg13g2_mux2_1``
+     - a choice between two existing signals in one cell, where an AOI would also need the
+       inverted select
+   * - ``xnor2``
+     - ``sg13g2_xnor2_1``
+     - compares and adder bits
+   * - ``aoi22``
+     - ``sg13g2_a22oi_1``
+     - a read-back term, the synthesized read muxes' own cell
+   * - ``buf``
+     - ``sg13g2_buf_4``
+     - a wire of up to about 500 um from the group to a distant load
+   * - ``tie_0``, ``tie_1``
+     - ``sg13g2_tielo``
+     - tie-offs
+   * - ``tie_2``
+     - ``sg13g2_tiehi``
+     - tie-offs, and a constant 1 for a fix
+
+A group holds 11 gates and flops and 3 tie cells, 183.27 um2.
+
+Count and area
+^^^^^^^^^^^^^^
+
+The reserve is 26 groups, 364 spare cells (286 gates and flops, 78 tie cells), which is 1.04% of
+the 35,000 functional cells that the goal allows, in 4,765 um2. Release 2.2 placed 641,550 um2
+against the goal of 650,000 um2, so its headroom of 8,450 um2 takes the 26 groups and leaves
+3,685 um2 for the repair that a new placement needs again. 32 groups, 1% of the cells in gates
+and flops alone, would leave 2,585 um2. The placed-cell goal of sign-off is 35,000 plus the 364
+spares, and the project's cell breakdown holds the functional cells to 35,000.
+
+Places
+^^^^^^
+
+The groups follow the functional cells after global placement. Release 2.2 places 72% of them in
+the north band, 12% in channel A and 16% in channel B. The channels are long and narrow, so their
+share of groups is set by reach rather than by count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - groups
+     - region
+     - serves
+   * - ``n01`` to ``n15``
+     - north band
+     - mappers, register file, window banks, tap select and lanes, blend and output
+   * - ``r01``, ``r02``
+     - north band, over the ring node
+     - the ring node, whose flops run on ``rclk``, and the register file's side of the handshake
+   * - ``a01`` to ``a04``
+     - channel A
+     - sensors 0 and 1, their line stores and capture registers
+   * - ``b01`` to ``b05``
+     - channel B
+     - sensors 2 and 3, row alignment and the BIST controller
+
+The cells of a region are cut in two across its longer side, the groups are shared out between
+the halves, and the cut lies where it splits the extent in the same ratio. This repeats until each
+part has one group. The
+group is placed at the functional cell nearest the middle of its part, so it always stands on
+rows among logic and never in a street, in the keep-out or over a macro. The ring and test pins
+at the feet of the streets get no group of their own, since the streets carry no spares; the
+scan outputs' gates and port buffers there lie within reach of the channel A groups.
+
+Reach is measured on the final layout, from cell centres, in Manhattan distance. Every
+functional register lies at most 400 um from a spare flop, every ring-node register at most
+400 um from a ring group's flop, and every functional cell at most 400 um from a full group.
+400 um of Metal3 or Metal4 is about 0.08 pF, a load for the group's ``buf_4``. On release 2.2's final layout these places would give 326 um to a spare flop
+and 349 um to a full group.
+
+Tie-offs, scan and clock
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+Every gate input of a group is tied to one of its own three tie cells, seven inputs each: the flop's
+``D``, the NORs and the XNOR on ``tie_0``, the mux and the AOI on ``tie_1``, and the NANDs, the
+inverters and the buffer on ``tie_2``. Outputs are left open. 26 groups thus hold 78 tie cells
+with a fanout of 7, within the kit's fanout limit of 8. Tie nets are dont_touch, so tie sharing
+and repair leave them alone.
+
+The spare flops sit in the scan chains and take their clock from the tree, ``pclk`` in every group
+but ``r01`` and ``r02``, whose flops take ``rclk``. Their reset and scan enable come from the nets of
+the nearest functional flop of the same clock, so the reset and scan-enable trees are built with
+them. The spares are then tested by the scan patterns like every other flop, the tree is balanced
+with their clock pins, and a fix that uses a spare flop connects only its ``D`` and ``Q``. A flop
+with its clock tied would keep the tree and the chains as they are, but a fix would have to join
+its clock, reset and scan enable to the nearest leaves, which are full at 8 loads, and to cut a
+chain, all in metal. The 26 flops add 26 sinks to about 5,650, so the skew, clock power and
+clock-path transition checks include them.
+
+Flow
+^^^^
+
+The groups are placed by the global placement stage, after global placement and the window-bank
+step and before the scan flops are listed, so the flops are stitched into the chains and the
+clock tree builder takes their clock pins. The gates and tie cells are dont_touch from the start,
+so no repair sizes, buffers or removes them. The flops are left free for the clock tree builder.
+The placement stage legalizes the spares with every other cell and then sets the gates and tie
+cells FIRM, so the legalization of the clock tree, the repairs and the ECO stage move only other
+cells around them.
+
+A fix is drawn on the routed database of the release by the metal-only ECO stage, which connects
+spare pins and routes only the changed nets, and is signed off with the base layers frozen
+(Functional ECO, Metal-only changes).
+
 Timing budget
 -------------
 
