@@ -266,8 +266,8 @@ BREAKDOWN := python3 scripts/cell_breakdown.py --synth tests/cases/bad_breakdown
 check-breakdown-fails:
 	@mkdir -p $(BREAKDOWN_FAILS)
 	! $(BREAKDOWN) --stage final=tests/cases/bad_breakdown.def > $(BREAKDOWN_FAILS)/unknown.log 2>&1
-	grep -q "^FAIL cell_breakdown: 1 placed cells of unknown origin, first spare_buffer_3" $(BREAKDOWN_FAILS)/unknown.log
-	sed 's/- spare_buffer_3/spare_buffer_3/' tests/cases/bad_breakdown.def > $(BREAKDOWN_FAILS)/garbled.def
+	grep -q "^FAIL cell_breakdown: 1 placed cells of unknown origin, first stray_buffer_3" $(BREAKDOWN_FAILS)/unknown.log
+	sed 's/- stray_buffer_3/stray_buffer_3/' tests/cases/bad_breakdown.def > $(BREAKDOWN_FAILS)/garbled.def
 	! $(BREAKDOWN) --stage final=$(BREAKDOWN_FAILS)/garbled.def > $(BREAKDOWN_FAILS)/garbled.log 2>&1
 	grep -q "^FAIL cell_breakdown: .*unparsed line 4 of COMPONENTS" $(BREAKDOWN_FAILS)/garbled.log
 	! $(BREAKDOWN) --stage final=$(BREAKDOWN_FAILS)/missing.def > $(BREAKDOWN_FAILS)/missing.log 2>&1

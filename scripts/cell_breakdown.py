@@ -17,7 +17,10 @@ ADDED = [
     ("antenna", r"ANTENNA_\d+"),
     ("scan outputs", r"scan_out_gate_\d+"),
     ("ECO patch cells", r"eco_\d+"),
+    ("spare gates and flops", r"spare_(?!.*_tie_\d+$).*"),
+    ("spare tie cells", r"spare_.*_tie_\d+"),
 ]
+SPARES = ("spare gates and flops", "spare tie cells")
 REPAIR = {"port buffers", "high-fanout trees", "load, slew and fanout repair", "setup repair, buffering", "setup repair, remapping"}
 SETUP_BUFFERS = "setup repair, buffering"
 SLACK_BINS = [0.25, 0.5, 1.0, 2.0]
@@ -204,9 +207,12 @@ def print_cells(stages, synthesized, masters, first_stage, reasons, changes, rem
     buffers = [master for master in synthesized.values() if re.fullmatch(r"sg13g2_buf_\d+", master)]
     placed = [name for name in reasons]
     area = sum(masters[final[name]]["area"] for name in placed)
+    spares = [name for name in placed if reasons[name] in SPARES]
     print(f"cell_breakdown: {len(placed):,d} placed cells, {area:,.1f} um2 in {final_name}; "
           f"synthesis {synth_cells:,d} cells, {synth_area:,.1f} um2, of them {len(buffers):,d} buffers, "
           f"{sum(masters[master]['area'] for master in buffers):,.1f} um2")
+    print(f"cell_breakdown: {len(placed) - len(spares):,d} functional cells and {len(spares):,d} spare cells, "
+          f"{sum(masters[final[name]]['area'] for name in spares):,.1f} um2")
 
     # Added cells by reason and stage
     table = collections.defaultdict(lambda: collections.Counter())
@@ -643,6 +649,7 @@ def main():
     parser.add_argument("--report", help="sign-off's report.json")
     parser.add_argument("--timing", action="append", default=[], help="sign-off's timing table (sta.tsv)")
     parser.add_argument("--liberty", nargs=2, metavar=("FLOW", "SIGNOFF"), action="append", default=[])
+    parser.add_argument("--max-functional", type=int, help="most functional cells (placed less spares)")
     args = parser.parse_args()
 
     masters = read_lef(args.lef)
@@ -661,6 +668,16 @@ def main():
     first_stage, reasons, changes, removed = classify(stages, synthesized, patch_synthesized, masters)
     print_cells(stages, synthesized, masters, first_stage, reasons, changes, removed)
     final = stages[-1][1]
+
+    # Functional cells against the goal
+    over = False
+    if args.max_functional is not None:
+        spares = sum(1 for reason in reasons.values() if reason in SPARES)
+        functional = len(reasons) - spares
+        over = functional > args.max_functional
+        print()
+        print(f"{'FAIL' if over else 'PASS'} cell_breakdown: {functional:,d} functional cells "
+              f"({len(reasons):,d} placed less {spares:,d} spares), at most {args.max_functional:,d}, in {stages[-1][0]}")
 
     if args.report and (figures := read_report(args.report)):
         placed = len(reasons)
@@ -685,6 +702,8 @@ def main():
     used = collections.Counter(final[name] for name in reasons)
     for flow_path, signoff_path in args.liberty:
         print_liberty(flow_path, signoff_path, used)
+    if over:
+        sys.exit(1)
 
 
 if __name__ == "__main__":
