@@ -42,6 +42,9 @@ if {[llength $held] > 0} {
     }
 }
 
+# SPARE CELLS
+source flow/spares.tcl
+
 # SCAN FLOPS
 # Each scan flop with its place, its clock and whether it is the first stage of a synchronizer:
 # a flop of the other clock drives its data input, or, inside a synchronizer instance, it drives

@@ -64,6 +64,7 @@ foreach inst [concat [$block getInsts] [$block getInsts]] {
     if {[catch {$inst getMaster}]} continue
     set master [[$inst getMaster] getName]
     if {![string match sg13g2_tie* $master] && ![string match sg13g2_buf_* $master]} continue
+    if {[$inst isDoNotTouch]} continue
     set net [[$inst getFirstOutput] getNet]
     if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] <= 1} {
         odb::dbInst_destroy $inst
@@ -122,6 +123,13 @@ set_case_analysis 0 [get_ports {scan_en test_mode scan_in*}]
 source flow/share_ties.tcl
 source flow/fanout_trees.tcl
 detailed_placement
+
+# Spare gates and ties keep their places from here on, and the flops stay free for the clock tree.
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [$inst isDoNotTouch]} {
+        $inst setPlacementStatus FIRM
+    }
+}
 check_placement -verbose
 check_macros $keepout
 check_supplies

@@ -49,6 +49,27 @@ set line_store_master RM_IHPSG13_1P_256x48_c2_bm_bist
 # Window bank registers below the north band are held this far, in um, above the line-store rows
 set window_bank_cells u_line_path.gen_window*
 set window_band_offset 10.0
+
+# SPARE CELLS
+# Groups in each region (specification, Spare cells): north band, ring node, channels A and B.
+set spare_groups {n 15 r 2 a 4 b 5}
+set spare_ring_cells u_ring.*
+# Members of a group: name, cell and the tie cell of its inputs. The flop's other pins are joined by
+# the flow, and tie_2 is a tie-high.
+set spare_members {
+    flop sg13g2_sdfrbpq_1 tie_0
+    nand2_0 sg13g2_nand2_1 tie_2
+    nand2_1 sg13g2_nand2_1 tie_2
+    nor2_0 sg13g2_nor2_1 tie_0
+    nor2_1 sg13g2_nor2_1 tie_0
+    inv_0 sg13g2_inv_1 tie_2
+    inv_1 sg13g2_inv_1 tie_2
+    mux2 sg13g2_mux2_1 tie_1
+    xnor2 sg13g2_xnor2_1 tie_0
+    aoi22 sg13g2_a22oi_1 tie_1
+    buf sg13g2_buf_4 tie_2
+}
+set spare_ties {tie_0 sg13g2_tielo tie_1 sg13g2_tielo tie_2 sg13g2_tiehi}
 # Timing-driven placement keeps the buffers and sizes of its repair passes up to this overflow
 set place_repair_overflow 0
 # Timed placement and setup repair give slack beyond the target to area and power (1) or keep it (0)
@@ -156,6 +177,10 @@ set eco_hold_margin 0.05
 # above release 2.1's +0.229 ns.
 set eco_setup_margin 0.25
 set eco_rounds 3
+
+# METAL-ONLY ECO
+# Instances that a spare patch may join, by name
+set metal_spares {spare_*}
 
 # FINISH
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
