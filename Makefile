@@ -326,7 +326,7 @@ CHECK_STAGES ?= $(BUILD)/stages
 check-equiv-final:
 	$(EQUIV_RUN) $(BUILD)/equiv_final $(CHECK_NETLIST) $(CHECK_SYNTH) $(CHECK_STAGES) $(RTL)
 
-ci-flow: check-modes check-flow-fails picture check-unit-cells-fails
+ci-flow: check-modes check-flow-fails picture check-unit-cells-fails check-spares-fails
 
 ci-floorplan: check-floorplan
 
@@ -460,10 +460,11 @@ FLOORPLAN_CHECK := $(ODB_PYTHON) scripts/check_floorplan.py --plan $(BUILD)/floo
 	--scan-def $(BUILD)/scan.def --settings flow/settings.tcl $(VIEWS)
 
 .PHONY: own-checks own-checks-fail check-scan-shift check-reset-state check-clock-skew check-hold-share \
-	check-ir-margin check-tm2-spacing check-supply-taps check-clock-slew
+	check-ir-margin check-tm2-spacing check-supply-taps check-clock-slew check-spares check-spares-fails
 
 own-checks: check-scan-shift check-reset-state check-clock-skew check-hold-share check-ir-margin \
-	check-tm2-spacing check-supply-taps check-clock-slew check-equiv-final check-bist-power check-bist-energy
+	check-tm2-spacing check-supply-taps check-clock-slew check-equiv-final check-bist-power check-bist-energy \
+	check-spares
 
 check-scan-shift:
 	SIM_THREADS=$(THREADS) python3 scripts/scan_shift.py --netlist $(CHECK_NETLIST) --design $(DESIGN) \
@@ -520,6 +521,67 @@ check-clock-slew:
 		grep -A5 "^PASS clock_slew\|^FAIL clock_slew" $$log \
 		|| { echo "FAIL clock_slew $$corner: no result in $$mode, see $$log"; status=1; }; \
 	done; done; exit $$status
+
+# Spare cells: every group of the plan whole, none in a street or the keep-out, each in its region,
+# and within reach of every register and cell. The breakdown counts the functional cells against
+# the goal.
+SPARE_REACH = python3 scripts/spare_reach.py --lef $(LEFS)
+SPARE_BREAKDOWN = python3 scripts/cell_breakdown.py $(foreach lef,$(LEFS),--lef $(lef))
+SPARE_GOAL := 35000
+
+check-spares:
+	@mkdir -p $(CHECKS)/logs
+	@status=0; \
+	$(SPARE_REACH) --def $(CHECK_DEF) --plan $(BUILD)/floorplan.json --list $(CHECKS)/spare_cells.tsv || status=1; \
+	$(SPARE_BREAKDOWN) --synth $(BUILD)/synth.v --stage final=$(CHECK_DEF) --max-functional $(SPARE_GOAL) \
+		> $(CHECKS)/logs/spare_breakdown.log 2>&1 || status=1; \
+	grep "^cell_breakdown: .* functional cells\|^[A-Z]* cell_breakdown: " $(CHECKS)/logs/spare_breakdown.log \
+		|| { echo "FAIL cell_breakdown: no result, see $(CHECKS)/logs/spare_breakdown.log"; status=1; }; \
+	exit $$status
+
+# Spare groups added to a small sample of the release 2.2 layout, then copies with a member
+# missing, one in a street, one in the keep-out, a name and a cell outside the plan and a garbled
+# line; the reach with a small bound, the sample with no spares, a missing DEF, and the breakdown
+# over a small goal. None of these needs a layout build.
+SPARE_FAILS ?= $(BUILD)/spare_fails
+SPARE_CASE_PLAN := tests/cases/spare_floorplan.json
+
+check-spares-fails:
+	@mkdir -p $(SPARE_FAILS)
+	python3 tests/cases/spare_groups.py --def tests/cases/spare_base.def --plan $(SPARE_CASE_PLAN) --lef $(LEFS) \
+		--out $(SPARE_FAILS) > $(SPARE_FAILS)/cases.log
+	$(SPARE_REACH) --def $(SPARE_FAILS)/full.def --plan $(SPARE_CASE_PLAN) --list $(SPARE_FAILS)/spare_cells.tsv \
+		> $(SPARE_FAILS)/full.log
+	test $$(grep -c "^PASS spare_reach: " $(SPARE_FAILS)/full.log) -eq 6
+	test $$(wc -l < $(SPARE_FAILS)/spare_cells.tsv) -eq 365
+	! $(SPARE_REACH) --def $(SPARE_FAILS)/missing.def --plan $(SPARE_CASE_PLAN) > $(SPARE_FAILS)/missing.log 2>&1
+	grep -q "^FAIL spare_reach: group a02 lacks spare_a02_mux2$$" $(SPARE_FAILS)/missing.log
+	! $(SPARE_REACH) --def $(SPARE_FAILS)/street.def --plan $(SPARE_CASE_PLAN) > $(SPARE_FAILS)/street.log 2>&1
+	grep -q "^FAIL spare_reach: spare_b03_buf at (.*) is in the street at x 636.80 to 782.88" $(SPARE_FAILS)/street.log
+	! $(SPARE_REACH) --def $(SPARE_FAILS)/keepout.def --plan $(SPARE_CASE_PLAN) > $(SPARE_FAILS)/keepout.log 2>&1
+	grep -q "^FAIL spare_reach: spare_n15_tie_1 at (.*) is in the keep-out" $(SPARE_FAILS)/keepout.log
+	! $(SPARE_REACH) --def $(SPARE_FAILS)/name.def --plan $(SPARE_CASE_PLAN) > $(SPARE_FAILS)/name.log 2>&1
+	grep -q "^FAIL spare_reach: spare_n05_inv_2 is not a spare name of the plan" $(SPARE_FAILS)/name.log
+	! $(SPARE_REACH) --def $(SPARE_FAILS)/cell.def --plan $(SPARE_CASE_PLAN) > $(SPARE_FAILS)/cell.log 2>&1
+	grep -q "^FAIL spare_reach: spare_n06_buf is sg13g2_buf_2, the plan has sg13g2_buf_4" $(SPARE_FAILS)/cell.log
+	! $(SPARE_REACH) --def $(SPARE_FAILS)/garbled.def --plan $(SPARE_CASE_PLAN) > $(SPARE_FAILS)/garbled.log 2>&1
+	grep -q "^FAIL spare_reach: .*unparsed component at line [0-9]*: spare_r01_flop " $(SPARE_FAILS)/garbled.log
+	! $(SPARE_REACH) --def $(SPARE_FAILS)/full.def --plan $(SPARE_CASE_PLAN) --bound 150 > $(SPARE_FAILS)/far.log 2>&1
+	grep -q "^FAIL spare_reach: registers to the nearest spare flop: farthest [0-9.]* um (bound 150)" $(SPARE_FAILS)/far.log
+	grep -q "^FAIL spare_reach: cells to the nearest full group: farthest [0-9.]* um (bound 150)" $(SPARE_FAILS)/far.log
+	grep -q "^FAIL spare_reach: ring registers to the nearest ring-group flop: farthest [0-9.]* um (bound 150)" $(SPARE_FAILS)/far.log
+	! $(SPARE_REACH) --def tests/cases/spare_base.def --plan $(SPARE_CASE_PLAN) > $(SPARE_FAILS)/none.log 2>&1
+	grep -q "^FAIL spare_reach: no spare cells" $(SPARE_FAILS)/none.log
+	! $(SPARE_REACH) --def $(SPARE_FAILS)/missing_file.def --plan $(SPARE_CASE_PLAN) > $(SPARE_FAILS)/missing_file.log 2>&1
+	grep -q "^FAIL spare_reach: cannot read $(SPARE_FAILS)/missing_file.def" $(SPARE_FAILS)/missing_file.log
+	sed 's/- stray_buffer_3 sg13g2_buf_1/- spare_n01_buf sg13g2_buf_4/' tests/cases/bad_breakdown.def > $(SPARE_FAILS)/over.def
+	! $(BREAKDOWN) --stage final=$(SPARE_FAILS)/over.def --max-functional 2 > $(SPARE_FAILS)/over.log 2>&1
+	grep -q "^  spare gates and flops  *1 " $(SPARE_FAILS)/over.log
+	grep -q "^FAIL cell_breakdown: 3 functional cells (4 placed less 1 spares), at most 2" $(SPARE_FAILS)/over.log
+	@echo "check-spares-fails: the spare check passes the sample with 26 groups and rejects a member missing,"
+	@echo "check-spares-fails: a spare in a street and in the keep-out, a name and a cell outside the plan, a garbled"
+	@echo "check-spares-fails: line, a register and a cell beyond the bound, no spares and a missing DEF; the breakdown"
+	@echo "check-spares-fails: rejects functional cells over the goal"
 
 own-checks-fail:
 	@mkdir -p $(CHECKS)/logs
