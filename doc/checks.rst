@@ -72,6 +72,13 @@ script that cannot read its input, or whose tool stops early, fails.
      - five per rail on TopMetal2, none over the keep-out
      - specification, Power grid and IR drop, and Keep-out
      - PASS
+   * - ``spare_reach.py``
+     - the spare groups: every member of the 26 groups with the planned cell, none in a street or
+       the keep-out, each group in its region, and the farthest functional register, functional
+       cell and ring-node register from a spare flop, a full group and a ring group's flop
+     - 400 um for each distance
+     - specification, Spare cells
+     - not run on that layout, see Spare cells
 
 The status column is from ``make -k own-checks`` on the closed layout of release 1.0 (run
 ``closure-d``, the layout of the whole sign-off in Runs, Closure: skew in the flow, the new ECO and
@@ -138,9 +145,12 @@ These checks run beside the ones above, on a final netlist or on the project's o
        show (``make check-released-runs-fails``)
    * - ``cell_breakdown.py``
      - placed cells by the reason and stage that added them, and sign-off's power by group and
-       unit. It fails on a cell whose origin it cannot tell.
+       unit. Spare gates and flops and spare tie cells have lines of their own. It fails on a cell
+       whose origin it cannot tell, and with ``--max-functional`` on more functional cells
+       (placed cells less spares) than the number given, 35,000 in ``make check-spares``.
      - a cell of unknown origin, a garbled component line and a missing DEF
-       (``make check-breakdown-fails``)
+       (``make check-breakdown-fails``), and 3 functional cells against a goal of 2 (``make
+       check-spares-fails``, in CI)
    * - ``unit_cells.py``
      - cells and area of a flat netlist by unit and by the cone of each unit's registers, and the
        difference between two netlists unit by unit. It fails on a netlist it cannot read whole.
@@ -247,6 +257,11 @@ The faults are planted in copies of the layout under ``build/checks``.
    * - equivalence (``make check-equiv-fails``)
      - the ``out_eol`` output buffer changed to an inverter, once against synthesis and once in
        place of synthesis against the RTL
+   * - spare cells (``make check-spares-fails``, in CI)
+     - a sample of release 2.2's final layout with the 26 groups added, and copies of it with a
+       member missing, a buffer in a street, a tie cell in the keep-out, a name and a cell outside
+       the plan and a garbled line. The whole sample must pass, and fail with a bound of 150 um.
+       The sample without spares and a missing DEF fail as well.
 
 Method
 ------
@@ -401,3 +416,64 @@ The three bad inputs of ``make own-checks-fail`` each made the check fail on the
 With a limit of 0.05 ns in ``func`` at typical, 2,698 register pins, 37 gate pins and 957 tree
 pins were over. Constraints whose clocks have no limit failed at slow on ``pclk``, and a missing
 SPEF failed at fast in ``shift``.
+
+Spare cells
+~~~~~~~~~~~
+
+``make check-spares`` reads ``CHECK_DEF``, placed or final, with the LEF sizes and the
+layout's ``floorplan.json``. Every instance whose name begins with ``spare_`` must be a member of
+a group of the specification's plan and have the planned cell, and each of the 26 groups must be
+whole. No spare may overlap a street or the keep-out. A street runs from the core's south edge up
+to the top of the line-store rows, which the macros on either side of it give, and the channels
+cross it. The ``n`` and ``r`` groups must lie in the north band above the rows, and the ``a`` and
+``b`` groups in their channel.
+
+Reach is the Manhattan distance between cell centres, each centre taken from the LEF size and the
+orientation. The check gives three figures, each with its farthest cell and that cell's place:
+
+- the farthest functional register (``sg13g2_sdf*`` or ``sg13g2_df*``) from the nearest spare flop,
+- the farthest functional cell from the flop of the nearest full group,
+- the farthest ``u_ring`` register from the flop of ``r01`` or ``r02``.
+
+Each is held to 400 um (``--bound``). Functional cells are the placed standard cells less the
+spares, fill, decap, antenna and tap cells. Note that the first figure accepts a ring group's
+flop, which runs on ``rclk``, as the nearest spare of a ``pclk`` register, as the specification's
+reach does. The cell breakdown then holds the functional cells to 35,000. It counts antenna
+diodes as sign-off's ``placed_cells`` does, so its count can exceed the reach check's by a few
+cells. The check writes the spare cells for the chip team to ``spare_cells.tsv``: instance, cell,
+lower-left corner in um, orientation, group and region.
+
+We ran the check on two layouts. Release 2.2's final layout (``final.def`` 989d9615...) has no
+spares and fails with "no spare cells". A copy of it had the 26 groups added by
+``tests/cases/spare_groups.py``, which places each group at the functional cell nearest the
+middle of its part, by the same rule as the flow. The trial layout ``t1`` of release 2.3
+(``final.def`` 8136cefc...) was built by the flow with its spares. The functional cells are the
+breakdown's count.
+
+.. list-table:: Spare reach (um) and functional cells
+   :header-rows: 1
+
+   * - layout
+     - register to spare flop
+     - cell to full group
+     - ring register to ring flop
+     - functional cells
+   * - release 2.2 with 26 groups added
+     - 342.1
+     - 343.6
+     - 417.4, FAIL
+     - 34,951
+   * - trial ``t1``
+     - 406.8, FAIL
+     - 411.3, FAIL
+     - 416.5, FAIL
+     - 34,977
+
+On both layouts every group was whole and in its region, and no spare was in a street or the
+keep-out. The spares came to 364 cells in 4,764.6 um2 by the LEF sizes (183.25 um2 a group). On
+the release 2.2 copy the ring register out of reach is ``u_ring.ring_out[3]``, the one ring-node
+register in channel B, at (1133.76, 680.40). On ``t1`` the farthest register is
+``u_memory_side.u_store0.gen_capture[2].captured[47]`` at the east end of channel A
+(2102.88, 147.42), 406.8 um from the flop of ``a04``. The farthest cell is ``shared_tie_615``
+beside it, and the farthest ring register is ``u_ring.request_address[2]`` at (600.96, 979.02),
+416.5 um from the flop of ``r01``.
