@@ -88,7 +88,7 @@ power-grid: scan
 global-place: power-grid
 	@$(STAGE) global_place --log $(BUILD)/logs/global_place.log \
 		--in $(BUILD)/power_grid.odb $(BUILD)/floorplan_plan.tcl constraints/func.sdc $(SDC) \
-		flow/global_place.tcl flow/scan_chains.py $(FLOW_TCL) \
+		flow/global_place.tcl flow/spares.tcl flow/scan_chains.py $(FLOW_TCL) \
 		--out $(BUILD)/global_place.odb $(BUILD)/scan_chains.tsv \
 		-- $(GRADE_ENV) $(PNR_RUN) flow/global_place.tcl \&\& \
 		PYTHONPATH=flow python3 flow/scan_chains.py $(BUILD)/scan_flops.tsv $(BUILD)/scan_chains.tsv
@@ -553,7 +553,7 @@ check-spares-fails:
 	$(SPARE_REACH) --def $(SPARE_FAILS)/full.def --plan $(SPARE_CASE_PLAN) --list $(SPARE_FAILS)/spare_cells.tsv \
 		> $(SPARE_FAILS)/full.log
 	test $$(grep -c "^PASS spare_reach: " $(SPARE_FAILS)/full.log) -eq 6
-	test $$(wc -l < $(SPARE_FAILS)/spare_cells.tsv) -eq 365
+	test $$(wc -l < $(SPARE_FAILS)/spare_cells.tsv) -eq 421
 	! $(SPARE_REACH) --def $(SPARE_FAILS)/missing.def --plan $(SPARE_CASE_PLAN) > $(SPARE_FAILS)/missing.log 2>&1
 	grep -q "^FAIL spare_reach: group a02 lacks spare_a02_mux2$$" $(SPARE_FAILS)/missing.log
 	! $(SPARE_REACH) --def $(SPARE_FAILS)/street.def --plan $(SPARE_CASE_PLAN) > $(SPARE_FAILS)/street.log 2>&1
@@ -566,10 +566,10 @@ check-spares-fails:
 	grep -q "^FAIL spare_reach: spare_n06_buf is sg13g2_buf_2, the plan has sg13g2_buf_4" $(SPARE_FAILS)/cell.log
 	! $(SPARE_REACH) --def $(SPARE_FAILS)/garbled.def --plan $(SPARE_CASE_PLAN) > $(SPARE_FAILS)/garbled.log 2>&1
 	grep -q "^FAIL spare_reach: .*unparsed component at line [0-9]*: spare_r01_flop " $(SPARE_FAILS)/garbled.log
-	! $(SPARE_REACH) --def $(SPARE_FAILS)/full.def --plan $(SPARE_CASE_PLAN) --bound 150 > $(SPARE_FAILS)/far.log 2>&1
-	grep -q "^FAIL spare_reach: registers to the nearest spare flop: farthest [0-9.]* um (bound 150)" $(SPARE_FAILS)/far.log
-	grep -q "^FAIL spare_reach: cells to the nearest full group: farthest [0-9.]* um (bound 150)" $(SPARE_FAILS)/far.log
-	grep -q "^FAIL spare_reach: ring registers to the nearest ring-group flop: farthest [0-9.]* um (bound 150)" $(SPARE_FAILS)/far.log
+	! $(SPARE_REACH) --def $(SPARE_FAILS)/full.def --plan $(SPARE_CASE_PLAN) --bound 100 > $(SPARE_FAILS)/far.log 2>&1
+	grep -q "^FAIL spare_reach: registers to the nearest spare flop: farthest [0-9.]* um (bound 100)" $(SPARE_FAILS)/far.log
+	grep -q "^FAIL spare_reach: cells to the nearest full group: farthest [0-9.]* um (bound 100)" $(SPARE_FAILS)/far.log
+	grep -q "^FAIL spare_reach: ring registers to the nearest ring-group flop: farthest [0-9.]* um (bound 100)" $(SPARE_FAILS)/far.log
 	! $(SPARE_REACH) --def tests/cases/spare_base.def --plan $(SPARE_CASE_PLAN) > $(SPARE_FAILS)/none.log 2>&1
 	grep -q "^FAIL spare_reach: no spare cells" $(SPARE_FAILS)/none.log
 	! $(SPARE_REACH) --def $(SPARE_FAILS)/missing_file.def --plan $(SPARE_CASE_PLAN) > $(SPARE_FAILS)/missing_file.log 2>&1

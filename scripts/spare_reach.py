@@ -1,12 +1,35 @@
 import argparse
 import collections
 import json
+import os
 import re
 import sys
 
 # SPARE GROUPS
-# Groups per region in the specification's spare-cell plan, and the members of every group
-REGIONS = {"n": ("north", 15), "r": ("ring", 2), "a": ("channel_a", 4), "b": ("channel_b", 5)}
+# Groups per region as the flow's settings give them, and the members of every group as the
+# specification's spare-cell plan gives them
+SETTINGS = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "settings.tcl")
+REGION_NAMES = {"n": "north", "r": "ring", "a": "channel_a", "b": "channel_b"}
+
+
+def read_regions(path):
+    try:
+        with open(path) as handle:
+            text = handle.read()
+    except OSError as error:
+        print(f"FAIL spare_reach: cannot read {path} ({error.strerror})")
+        sys.exit(1)
+    found = re.search(r"^set spare_groups \{([^}]*)\}", text, re.M)
+    words = found.group(1).split() if found else []
+    if len(words) != 2 * len(REGION_NAMES) or any(not count.isdigit() for count in words[1::2]) \
+            or set(words[0::2]) != set(REGION_NAMES):
+        print(f"FAIL spare_reach: no spare_groups of the four regions in {path}")
+        sys.exit(1)
+    counts = dict(zip(words[0::2], words[1::2]))
+    return {letter: (name, int(counts[letter])) for letter, name in REGION_NAMES.items()}
+
+
+REGIONS = read_regions(SETTINGS)
 MEMBERS = {
     "flop": "sg13g2_sdfrbpq_1",
     "nand2_0": "sg13g2_nand2_1",
