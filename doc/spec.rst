@@ -1302,7 +1302,8 @@ per bit of the register file's response word (Runs, Release 1.1 ECO).
      - use in a fix
    * - ``flop``
      - ``sg13g2_sdfrbpq_1``
-     - a status or control bit, the scan flop with reset that every register of the design uses
+     - a status or control bit, the scan flop that every register of the design uses, with its
+       reset on the reset tree
    * - ``nand2_0``, ``nand2_1``
      - ``sg13g2_nand2_1``
      - enables and decodes
@@ -1337,12 +1338,25 @@ A group holds 11 gates and flops and 3 tie cells, 183.27 um2.
 Count and area
 ^^^^^^^^^^^^^^
 
-The reserve is 26 groups, 364 spare cells (286 gates and flops, 78 tie cells), which is 1.04% of
-the 35,000 functional cells that the goal allows, in 4,765 um2. Release 2.2 placed 641,550 um2
-against the goal of 650,000 um2, so its headroom of 8,450 um2 takes the 26 groups and leaves
-3,685 um2 for the repair that a new placement needs again. 32 groups, 1% of the cells in gates
-and flops alone, would leave 2,585 um2. The placed-cell goal of sign-off is 35,000 plus the 364
-spares, and the project's cell breakdown holds the functional cells to 35,000.
+The reserve is 30 groups, 420 spare cells (330 gates and flops, 90 tie cells), which is 1.2% of
+the 35,000 functional cells that the goal allows, in 5,498 um2. Release 2.2 placed 641,550 um2
+against the goal of 650,000 um2, so its headroom of 8,450 um2 takes the 30 groups and leaves
+2,952 um2 for the repair that a new placement needs again. The placed-cell goal of sign-off is
+35,000 plus the 420 spares, and the project's cell breakdown holds the functional cells to 35,000.
+
+The first count of this plan was 26 groups. On its first layout (trial ``t1``) the channels and
+the ring node were out of the reach below (407 um, 411 um and 417 um), so channel A got five
+groups, channel B six and the ring node four. The spare flops also join the clock, reset and
+scan-enable trees, whose buffers are functional cells. No budget was set for them beforehand,
+and ``t1`` placed 34,977 functional cells against release 2.2's 34,951.
+
+The reserve serves a fix of a few registers and a few dozen gates, such as a flag, a sticky bit,
+a changed enable or decode, or a read-back term. A change of the size of release 1.1, 48 registers
+and a subtractor in each sensor path, needs the functional ECO method, which adds cells.
+
+The 30 spare flops sit on the ungated ``pclk`` and ``rclk`` trees. Sign-off's power run of release
+2.2 gives an ungated flop with constant data 6.72 uW at 150 MHz, so the flops add about 0.2 mW
+with their leaf buffers, against the 1.85 mW between release 2.2 and the power goal.
 
 Places
 ^^^^^^
@@ -1361,47 +1375,50 @@ share of groups is set by reach rather than by count.
    * - ``n01`` to ``n15``
      - north band
      - mappers, register file, window banks, tap select and lanes, blend and output
-   * - ``r01``, ``r02``
-     - north band, over the ring node
+   * - ``r01`` to ``r04``
+     - over the ring node
      - the ring node, whose flops run on ``rclk``, and the register file's side of the handshake
-   * - ``a01`` to ``a04``
+   * - ``a01`` to ``a05``
      - channel A
      - sensors 0 and 1, their line stores and capture registers
-   * - ``b01`` to ``b05``
+   * - ``b01`` to ``b06``
      - channel B
      - sensors 2 and 3, row alignment and the BIST controller
 
 The cells of a region are cut in two across its longer side, the groups are shared out between
 the halves, and the cut lies where it splits the extent in the same ratio. This repeats until each
 part has one group. The
-group is placed at the functional cell nearest the middle of its part, so it always stands on
-rows among logic and never in a street, in the keep-out or over a macro. The ring and test pins
+group is placed at the middle of its part's extent, on a row that no macro or placement blockage
+covers, and otherwise at the functional cell nearest that middle. It therefore never stands in a
+street, in the keep-out or over a macro. The ring and test pins
 at the feet of the streets get no group of their own, since the streets carry no spares; the
 scan outputs' gates and port buffers there lie within reach of the channel A groups.
 
 Reach is measured on the final layout, from cell centres, in Manhattan distance. Every
 functional register lies at most 400 um from a spare flop, every ring-node register at most
 400 um from a ring group's flop, and every functional cell at most 400 um from a full group.
-400 um of Metal3 or Metal4 is about 0.08 pF, a load for the group's ``buf_4``. On release 2.2's final layout these places would give 326 um to a spare flop
-and 349 um to a full group.
+400 um of Metal3 or Metal4 is about 0.08 pF, a load for the group's ``buf_4``. The distance is
+taken straight, so a cell whose nearest group lies across a macro row has a longer route to it,
+through a street. The check does not add that detour.
 
 Tie-offs, scan and clock
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
 Every gate input of a group is tied to one of its own three tie cells, seven inputs each: the flop's
 ``D``, the NORs and the XNOR on ``tie_0``, the mux and the AOI on ``tie_1``, and the NANDs, the
-inverters and the buffer on ``tie_2``. Outputs are left open. 26 groups thus hold 78 tie cells
+inverters and the buffer on ``tie_2``. Outputs are left open. 30 groups thus hold 90 tie cells
 with a fanout of 7, within the kit's fanout limit of 8. Tie nets are dont_touch, so tie sharing
 and repair leave them alone.
 
 The spare flops sit in the scan chains and take their clock from the tree, ``pclk`` in every group
-but ``r01`` and ``r02``, whose flops take ``rclk``. Their reset and scan enable come from the nets of
-the nearest functional flop of the same clock, so the reset and scan-enable trees are built with
-them. The spares are then tested by the scan patterns like every other flop, the tree is balanced
+but ``r01`` to ``r04``, whose flops take ``rclk``. Their reset and scan enable come from the nets of
+the nearest functional flop of the same clock whose reset comes from the reset tree, which leaves
+out the flops with a tied reset and the reset synchronizers, fed by the ports. The reset and
+scan-enable trees are then built with them. The spares are then tested by the scan patterns like every other flop, the tree is balanced
 with their clock pins, and a fix that uses a spare flop connects only its ``D`` and ``Q``. A flop
 with its clock tied would keep the tree and the chains as they are, but a fix would have to join
 its clock, reset and scan enable to the nearest leaves, which are full at 8 loads, and to cut a
-chain, all in metal. The 26 flops add 26 sinks to about 5,650, so the skew, clock power and
+chain, all in metal. The 30 flops add 30 sinks to about 5,650, so the skew, clock power and
 clock-path transition checks include them.
 
 Flow

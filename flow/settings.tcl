@@ -52,7 +52,7 @@ set window_band_offset 10.0
 
 # SPARE CELLS
 # Groups in each region (specification, Spare cells): north band, ring node, channels A and B.
-set spare_groups {n 15 r 2 a 4 b 5}
+set spare_groups {n 15 r 4 a 5 b 6}
 set spare_ring_cells u_ring.*
 # Members of a group: name, cell and the tie cell of its inputs. The flop's other pins are joined by
 # the flow, and tie_2 is a tie-high.

@@ -7,6 +7,36 @@ proc centre {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# A place on a row that no macro or placement blockage covers
+proc free_place {x y} {
+    set block [ord::get_db_block]
+    set on_row 0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+            set on_row 1
+            break
+        }
+    }
+    if {!$on_row} {
+        return 0
+    }
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+            return 0
+        }
+    }
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+            return 0
+        }
+    }
+    return 1
+}
+
 # Cuts points {name x y} across the longer side of their extent until each part holds one group,
 # and returns for each part the point nearest the middle of its extent.
 proc spare_places {points groups} {
@@ -19,6 +49,9 @@ proc spare_places {points groups} {
     if {$groups == 1} {
         set middle_x [expr {($x0 + $x1) / 2}]
         set middle_y [expr {($y0 + $y1) / 2}]
+        if {[free_place $middle_x $middle_y]} {
+            return [list [list "" $middle_x $middle_y]]
+        }
         set best ""
         foreach point $points {
             lassign $point name x y
@@ -82,8 +115,8 @@ foreach inst [$block getInsts] {
 }
 
 # FLOPS BY CLOCK
-# A spare flop takes reset and scan enable from the nearest flop of its clock whose reset is a
-# real one, not a tie.
+# A spare flop takes reset and scan enable from the nearest flop of its clock on the reset tree,
+# which excludes the flops with a tied reset and the reset synchronizers, fed by the port.
 set flops {pclk {} rclk {}}
 foreach clock {pclk rclk} {
     foreach cell [all_registers -cells -clock [get_clocks $clock]] {
@@ -97,7 +130,7 @@ foreach clock {pclk rclk} {
                 set tied 1
             }
         }
-        if {$tied} continue
+        if {$tied || [llength [$reset getBTerms]]} continue
         dict lappend flops $clock [concat $inst [centre $inst]]
     }
 }
@@ -163,16 +196,22 @@ dict for {region groups} $spare_groups {
         foreach inst $members {
             incr width [[$inst getMaster] getWidth]
         }
-        set near_box [[$block findInst $near] getBBox]
+        set row_y $y
+        foreach row [$block getRows] {
+            set box [$row getBBox]
+            if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+                set row_y [$box yMin]
+            }
+        }
         set left [expr {$x - $width / 2}]
         foreach inst $members {
-            $inst setLocation $left [$near_box yMin]
+            $inst setLocation $left $row_y
             $inst setPlacementStatus PLACED
             incr left [[$inst getMaster] getWidth]
             incr added
         }
-        puts [format "spares: group %s at (%.1f, %.1f) um, by %s" $group \
-            [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $near]
+        puts [format "spares: group %s at (%.1f, %.1f) um%s" $group \
+            [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [expr {$near eq "" ? "" : ", by $near"}]]
     }
 }
 global_connect

@@ -90,13 +90,13 @@ extra_rules = false
 # were added at global placement on estimated wires (run record Cells and power of release 1.1).
 # Without them the release would place 33,928 cells of 640,285 um2 and draw 54.87 mW; the goals
 # leave about 1,000 cells and 10,000 um2 for repair that a new layout needs again.
-# From release 2.3 the layout also holds 364 spare cells (26 groups of 11 gates and flops and 3 tie
+# From release 2.3 the layout also holds 420 spare cells (30 groups of 11 gates and flops and 3 tie
 # cells, specification, Spare cells), which carry no function and are counted apart. The functional
 # cells keep the goal of 35,000, which the project's cell breakdown checks, so the placed count may
-# reach 35,000 + 364.
+# reach 35,000 + 420.
 [[goal]]
 figure = "placed_cells"
-max = 35364
+max = 35420
 
 [[goal]]
 figure = "cell_area_um2"
