@@ -74,8 +74,11 @@ EOF
 # copied latch has no partner in the free search of the RTL step, which then ends without an
 # answer. Here each gate stands for the enable of its own flops, so copies of one gate compare
 # alike.
+# The unused spare flops have no partner in synthesis, and eqcheck ends without an answer on an
+# unmatched register. They hold a constant outside shift and feed only the next scan input, so
+# the netlist copy goes without them, with each chain joined across.
 cp "$synthesis" "$work/layout/in/synth.v"
-cp "$netlist" "$work/layout/in/net.v"
+python3 "$(dirname "$0")/../scripts/strip_spares.py" "$netlist" "$work/layout/in/net.v"
 cat > "$work/layout/job.yaml" <<EOF
 input_paths:
   - 'in/synth.v'
