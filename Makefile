@@ -317,7 +317,13 @@ check-equiv-fails: place
 	grep -q "equiv: layout step differs" $(BUILD)/logs/bad_equiv.log
 	! $(EQUIV_RUN) $(BUILD)/equiv_bad_rtl $(BUILD)/bad_gate.v $(BUILD)/bad_gate.v $(BUILD)/stages $(RTL) > $(BUILD)/logs/bad_equiv_rtl.log 2>&1
 	grep -q "equiv: rtl step differs" $(BUILD)/logs/bad_equiv_rtl.log
-	@echo "check-equiv-fails: both steps of the equivalence check reject a netlist with one gate changed"
+	python3 tests/cases/spare_loop.py $(BUILD)/place.v $(BUILD)/spare_loop.v
+	! python3 scripts/strip_spares.py $(BUILD)/spare_loop.v $(BUILD)/spare_loop_stripped.v > $(BUILD)/logs/spare_loop.log 2>&1
+	grep -q "FAIL strip_spares: the scan chain through .* loops over spare flops" $(BUILD)/logs/spare_loop.log
+	! python3 scripts/strip_spares.py $(BUILD)/missing.v $(BUILD)/missing_stripped.v > $(BUILD)/logs/spare_missing.log 2>&1
+	grep -q "FAIL strip_spares: cannot read" $(BUILD)/logs/spare_missing.log
+	@echo "check-equiv-fails: both steps of the equivalence check reject a netlist with one gate changed, and the"
+	@echo "check-equiv-fails: netlist copy without the unused spare flops refuses a chain that loops and a missing netlist"
 
 # The netlist of the own checks (CHECK_NETLIST), with the synthesis netlist beside it
 CHECK_SYNTH ?= $(dir $(CHECK_NETLIST))synth.v
