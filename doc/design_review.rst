@@ -885,3 +885,99 @@ run (run record Release 2.2).
      - minor
      - Corrected in the specification, the settings and the power grid script.
      - The floorplan's plan file and ``make check-floorplan`` on the release layout.
+
+Release 2.3 spare cells
+-----------------------
+
+The S rows hold the faults found in the spare-cell plan (specification, Spare cells) by a review
+against the requirements and the release 2.2 layout before the plan was built. The review worked
+the plan's places from release 2.2's global placement with the flow's rule and measured them on
+its final layout, and ran the equivalence tool on small netlists with one spare flop. Trial
+``t1`` was the first layout of the plan as reviewed and trial ``t2`` the corrected one, which the
+head's flow builds again to the same ``final.def`` (run record Release 2.3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - S1
+     - The layout step of the project's equivalence check pairs registers by name. A spare flop
+       has no partner in synthesis, and the proof ends with no answer (unmatched registers), so
+       CI's equivalence step and the final netlist's check fail as soon as the spares are in.
+     - serious
+     - The layout step compares a copy of the netlist without the unused spare flops, those whose
+       data input is still on its tie, with each chain joined across them. They hold a constant
+       outside shift and feed only the next scan input. Sign-off's ``equiv``, ``rtl`` and
+       ``structure`` checks read the whole netlist.
+     - Trial ``t1``: layout step without an answer (exit 2). Trial ``t2``: equal. The fail cases of
+       ``check-equiv-fails``, and sign-off on the release layout.
+   * - S2
+     - With 26 groups the reach bound of 400 um fails: 405 um from a channel A capture register,
+       410 um from a cell at the east end of channel A and 419 um from a ring-node register, on
+       release 2.2 with the places that the flow would pick. Trial ``t1`` measured 406.8, 411.3
+       and 416.5 um.
+     - serious
+     - 30 groups: ring node 4, channel A 5, channel B 6. Each group stands at the middle of its
+       part on a free row, not at the cell nearest that middle, which had put two channel groups
+       on the capture rows at the channel's edge.
+     - ``make check-spares`` on trial ``t2``: 304.3, 337.9 and 354.5 um, and on the release
+       layout at both grades.
+   * - S3
+     - The plan cites a metal-only method that did not exist, and the ECO method note said that
+       spare cells and metal-only changes were not part of it.
+     - serious
+     - A metal-only ECO stage (``make metal-*``) and its section in the ECO method note: the patch
+       names spare pins and their nets, the stage checks that no cell is added, moved or removed,
+       and routes only the touched nets.
+     - The metal-only trial and its sign-off with ``base_layers`` frozen (run record Metal-only
+       trial).
+   * - S4
+     - The nearest flop of a spare's clock mostly has its reset tied high (3,795 of 5,647), so 17
+       of 26 spare flops would have had no reset, and the reset synchronizers take the raw port.
+     - moderate
+     - A spare flop takes reset and scan enable from the nearest flop on the reset tree, never one
+       with a tied reset or a synchronizer. The plan says so.
+     - Release layout's netlist: all 30 spare flops have ``RESET_B`` on a reset tree buffer's net.
+   * - S5
+     - Two north groups lay in windows 93% and 95% full, one beside the router's tightest area,
+       and two channel groups on the capture rows, whose registers must stay within 40 um of
+       their read pins.
+     - moderate
+     - Groups at the middle of their part, off the pin-edge rows in the channels. The north
+       groups stay among the logic they serve.
+     - Trial ``t2`` and the release layout: no over-full gcell edge, tightest area 115%, no router
+       marker, every read pin within 40 um of its register, SRAM read class at sign-off.
+   * - S6
+     - Release 2.2 left 49 functional cells under the goal, and the spare flops' loads on the
+       clock, reset and scan-enable trees add functional buffers that the plan did not budget.
+     - moderate
+     - The plan states that these buffers are functional, and the cell breakdown checks the
+       functional count at both grades.
+     - Trial ``t1``: 34,977 functional cells. Trial ``t2`` and the release layout: 34,865.
+   * - S7
+     - The spare flops run on ungated clocks. At 6.72 uW each at 150 MHz they take about 0.2 mW,
+       11% of the 1.85 mW under the power goal.
+     - minor
+     - Stated in the plan.
+     - Sign-off's power on the release layout at both grades.
+   * - S8
+     - Reach is measured straight across the macro rows. 53 cells of release 2.2 have their
+       nearest group across a row, up to about 1,450 um away by a route through a street,
+       though every cell has some group within 400 um by route.
+     - minor
+     - Not changed. The plan says that the check takes the straight distance.
+     - Open: no check measures the reach by route.
+   * - S9
+     - The reserve's 26 flops cover half of a change of release 1.1's size, ``o21ai`` (10.8% of
+       synthesis) is not in the group, and the plan's shares by region come from the final layout,
+       not global placement.
+     - minor
+     - The plan states which size of fix the reserve serves and that a larger one takes the
+       functional ECO method. The AOI of the group is the read muxes' own cell, and an OAI
+       is left out to keep the group's area.
+     - Specification, Spare cells.
