@@ -672,6 +672,7 @@ handoff-layout:
 	sha256sum $(FINAL_VIEWS) > $(HANDOFF)/layout.sha256
 	cp $(BUILD)/final.gds $(HANDOFF)/stw.gds
 	cp $(BUILD)/final.v $(HANDOFF)/stw.v
+	$(SPARE_REACH) --def $(BUILD)/final.def --plan $(BUILD)/floorplan.json --list $(HANDOFF)/stw_spares.tsv
 
 handoff-abstract: handoff-layout
 	@$(call HANDOFF_STAGE,abstract) \

@@ -445,7 +445,7 @@ def main():
           f"{len(inside)} shapes below TopMetal1 inside {keepout}{': ' + ', '.join(inside[:5]) if inside else ''}")
     failed += bool(inside)
 
-    views = [("stw.gds", None), ("stw.v", None), ("stw.lef", lef_checks)]
+    views = [("stw.gds", None), ("stw.v", None), ("stw.lef", lef_checks), ("stw_spares.tsv", None)]
     views += [(f"lib/stw_{corner}.lib", liberty_checks) for corner in args.corners]
     views += [(f"spef/stw_{corner}.spef", None) for corner in args.corners]
     views += [(f"lib/stw_func_model_{grade}.sdc", model_sdc_check, grade) for grade in grades]
