@@ -1141,3 +1141,118 @@ speed-paths:
 		SPEED_SPEF=$(SPEED_SPEF_DIR)/slow_1p08V_125C.spef PATHS_LIST=$(SPEED)/class_list.tsv \
 		PATHS_OUT=$(SPEED)/class_paths.rpt openroad -exit scripts/class_paths.tcl > $(SPEED)/logs/class_paths.log 2>&1
 	@grep "^class_paths:" $(SPEED)/logs/class_paths.log
+
+# METAL-ONLY ECO
+# A change made from the spare cells of the routed release database of BUILD, with no cell added,
+# moved or removed. METAL_PATCH is the spare patch, a table of instance pins and their nets under
+# eco/, and METAL_RTL the RTL change that it stands for, applied to a copy and synthesized with the
+# release's own synthesis target. Results go to the stage's folder METAL, and sign-off to its own.
+METAL ?= build/metal
+METAL_PATCH ?=
+METAL_RTL ?=
+METAL_CONFIG ?= eco/stw_metal.toml
+METAL_SIGNOFF ?= build/signoff/metal
+METAL_CHECKS ?= size,equiv,rtl,structure,crossings,frozen,placement,macros,grid,routing,antenna,drc,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions
+METAL_DESIGN := $(METAL)/design
+METAL_FAILS := $(METAL)/fails
+METAL_START := $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v
+METAL_STAGE = $(STAGE) $(1) --stamp-dir $(METAL)/stamps --log $(METAL)/logs/$(1).log
+METAL_RTL_FILES = $$(python3 scripts/design_files.py $(METAL_DESIGN)/design.json)
+.PHONY: metal-given metal-rtl-given metal-start metal-design metal-synth metal-route metal-gds metal-wires \
+	metal-signoff check-metal-fails
+
+metal-given:
+	@test -n "$(METAL_PATCH)" || { echo "FAIL metal: no spare patch given, run make $(or $(filter metal-%,$(MAKECMDGOALS)),metal-gds) METAL_PATCH=eco/NAME.metal"; exit 1; }
+	@test -f "$(METAL_PATCH)" || { echo "FAIL metal: $(METAL_PATCH) is missing"; exit 1; }
+
+metal-rtl-given:
+	@test -n "$(METAL_RTL)" || { echo "FAIL metal: no RTL change given, run make metal-synth METAL_RTL=eco/NAME.patch"; exit 1; }
+	@test -f "$(METAL_RTL)" || { echo "FAIL metal: $(METAL_RTL) is missing"; exit 1; }
+
+# The start is the release's final database, after fill, so that every cell and fill cell stays.
+# A build folder without stamps must have its GDS written after its final DEF.
+metal-start:
+	@for file in $(METAL_START) $(BUILD)/final.gds; do \
+		test -s $$file || { echo "FAIL metal: $$file is missing, build the release database with make gds first"; exit 1; }; \
+	done
+	@if test -d $(BUILD)/stamps; then \
+		test -e $(BUILD)/stamps/finish -a -e $(BUILD)/stamps/gds -a ! $(BUILD)/stamps/finish -nt $(BUILD)/stamps/gds; \
+	else \
+		test ! $(BUILD)/final.def -nt $(BUILD)/final.gds; \
+	fi || { echo "FAIL metal: the finish or GDS stage of $(BUILD) is running or failed"; exit 1; }
+
+# RESYNTHESIS
+# The release's synth target on the patched copy, with the release's options and thread count, so
+# that sign-off's equiv compares the spare patch with what the RTL change gives.
+metal-design: metal-rtl-given
+	@$(call METAL_STAGE,design) \
+		--in $(METAL_RTL) $(RTL) design.json $(wildcard tb/* model/*.py) scripts/eco_design.py \
+		scripts/grade_design.py constraints/grades.sdc \
+		--out $(METAL_DESIGN)/design.json $(METAL_DESIGN)/design$(GRADE).json \
+		-- python3 scripts/eco_design.py --patch $(METAL_RTL) --out $(METAL_DESIGN) \&\& \
+		python3 scripts/grade_design.py $(METAL_DESIGN)/design.json --out $(METAL_DESIGN)/design$(GRADE).json \
+		--period $(GRADE_PERIOD)
+
+metal-synth: metal-design
+	@$(MAKE) --no-print-directory synth BUILD=$(METAL)/synth RTL="$(METAL_RTL_FILES)"
+
+# STAGE
+# The stage saves nothing unless every instance keeps its master and place and only the patch's
+# pins changed net. Router markers and antenna faults are reported in the log, not repaired.
+metal-route: metal-given metal-start
+	@$(call METAL_STAGE,route) \
+		--in $(METAL_START) $(METAL_PATCH) flow/metal.tcl flow/metal_checks.tcl $(FLOW_TCL) \
+		--out $(METAL)/final.odb $(METAL)/final.def $(METAL)/final.v \
+		-- FLOW_BUILD=$(METAL) FLOW_METAL_START=$(BUILD)/final.odb FLOW_METAL_PATCH=$(METAL_PATCH) \
+		$(PNR_RUN) flow/metal.tcl
+	@grep "^metal:" $(METAL)/logs/route.log
+
+# Wires of the patched layout against the start's, net by net and layer by layer
+metal-wires: metal-route
+	@$(call METAL_STAGE,wires) \
+		--in $(BUILD)/final.def $(METAL)/final.def scripts/metal_wires.py \
+		--out $(METAL)/reports/metal_wires.rpt \
+		-- python3 scripts/metal_wires.py --start $(BUILD)/final.def --final $(METAL)/final.def \
+		--out $(METAL)/reports/metal_wires.rpt
+	@cat $(METAL)/reports/metal_wires.rpt
+
+metal-gds: metal-wires
+	@$(call METAL_STAGE,gds) \
+		--in $(METAL)/final.def flow/gds.py \
+		--out $(METAL)/final.gds \
+		-- $(KLAYOUT_PYTHON) flow/gds.py $(METAL)/final.def $(METAL)/final.gds
+
+# Sign-off of the patched layout with its own configuration, whose [frozen] table holds every base
+# layer of the release. METAL_CHECKS are the checks that a metal-only change can alter.
+metal-signoff: metal-gds
+	@test -f $(METAL_CONFIG) || { echo "FAIL metal: no sign-off configuration $(METAL_CONFIG)"; exit 1; }
+	@test -s $(METAL)/synth/synth.v -a -s $(METAL_DESIGN)/design$(GRADE).json \
+		|| { echo "FAIL metal: no resynthesis in $(METAL), run make metal-synth METAL_RTL=eco/NAME.patch"; exit 1; }
+	signoff run $(METAL_CONFIG) -D metal=$(METAL) -D release=$(BUILD) --only $(METAL_CHECKS) \
+		-j $(THREADS) --out $(METAL_SIGNOFF)
+
+# The stage on bad patches, made from the netlist of BUILD: a spare row on a functional cell, a
+# missing instance, a move to an old net, and a new net with no driver. Each must stop the stage
+# on its own fault with no database written. A test script moves one cell a site, and the cell
+# comparison must stop on it.
+METAL_BAD_PATCHES := functional:is.not.a.spare.cell missing:no.instance old_net:may.move.only.to.a.new.net \
+	undriven:has.0.drivers
+
+check-metal-fails: metal-start
+	@rm -rf $(METAL_FAILS) && mkdir -p $(METAL_FAILS)
+	python3 tests/cases/metal_bad_patch.py $(BUILD)/final.v $(METAL_FAILS)
+	@for case in $(METAL_BAD_PATCHES); do \
+		kind=$${case%%:*}; fault=$${case#*:}; \
+		! FLOW_BUILD=$(METAL_FAILS)/$$kind FLOW_METAL_START=$(BUILD)/final.odb \
+			FLOW_METAL_PATCH=$(METAL_FAILS)/$$kind.metal $(PNR_RUN) flow/metal.tcl \
+			> $(METAL_FAILS)/$$kind.log 2>&1 || { echo "FAIL check-metal-fails: the $$kind patch passed"; exit 1; }; \
+		grep -q "^  .*$$fault" $(METAL_FAILS)/$$kind.log \
+			|| { echo "FAIL check-metal-fails: the $$kind patch stopped on something else"; exit 1; }; \
+		test ! -e $(METAL_FAILS)/$$kind/final.odb || { echo "FAIL check-metal-fails: the $$kind patch saved"; exit 1; }; \
+		echo "check-metal-fails: $$kind: $$(grep -m1 "^  .*$$fault" $(METAL_FAILS)/$$kind.log)"; \
+	done
+	! FLOW_BUILD=$(METAL_FAILS)/moved FLOW_METAL_START=$(BUILD)/final.odb $(PNR_RUN) tests/cases/metal_moved_cell.tcl \
+		> $(METAL_FAILS)/moved.log 2>&1
+	grep -q "metal: cells differ from the start, nothing saved" $(METAL_FAILS)/moved.log
+	@grep -A1 "cells differ" $(METAL_FAILS)/moved.log
+	@echo "check-metal-fails: the stage refuses every bad patch and a moved cell, with nothing saved"
