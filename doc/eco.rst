@@ -165,6 +165,152 @@ The ECO scripts are checked on bad inputs made from the release database, with n
 every run must pass with nothing listed, and ``make check-released-runs-fails`` shows it failing
 on a netlist with one output port inverted and on a listed difference that is not there.
 
+Metal-only changes
+------------------
+
+From release 2.3 the layout holds groups of spare cells (specification, Spare cells). A small
+change that these cells can build is made in the wiring alone. The spare cells are joined to the
+logic, and every cell of the release, fill cells included, keeps its master and its place, so only
+the masks from Metal1 to Metal5 and their vias change. The change is written by hand as a spare
+patch, since the method above places new cells wherever the resynthesis needs them.
+
+The start is the release's final database, ``final.odb``, because it is the only one that holds
+the fill cells. On trial layout t1, ``route.odb`` and ``eco.odb`` hold 35,334 and 35,355 instances
+against 120,240 in ``final.odb``. Neither has the 84,885 fill cells, and ``route.odb`` also lacks
+the 21 cells of the release's ECO stage. A start from either would have to place fill again, which
+need not land where the release has it, while ``[frozen]`` base_layers holds the fill cells too.
+
+Inputs
+^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - variable
+     - meaning
+   * - ``BUILD``
+     - the release build folder whose ``final.odb``, ``final.def`` and ``final.v`` are the start
+       (``build/flow``)
+   * - ``METAL``
+     - the stage's own folder (``build/metal``)
+   * - ``METAL_PATCH``
+     - the spare patch, ``eco/NAME.metal``
+   * - ``METAL_RTL``
+     - the RTL change that the spare patch stands for, a patch for ``patch -p1`` as ``ECO_PATCH``
+   * - ``METAL_CONFIG``
+     - the sign-off configuration (``eco/stw_metal.toml``)
+   * - ``METAL_SIGNOFF``
+     - the sign-off folder (``build/signoff/metal``)
+   * - ``METAL_CHECKS``
+     - the checks that ``metal-signoff`` runs, by default those listed under Sign-off below
+
+Spare patch
+^^^^^^^^^^^
+
+A spare patch is a table with one row a line. Words are separated by blanks, and ``#`` starts a
+comment. Names are those of the layout's final netlist, and the leading backslash of an escaped
+Verilog name is dropped, so names can be copied from ``final.v``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - row
+     - meaning
+   * - ``new NET``
+     - creates the net
+   * - ``spare INSTANCE PIN NET``
+     - takes a pin of a spare cell off its tie, or off its net, and joins it to an existing or new
+       net
+   * - ``move INSTANCE PIN NET``
+     - moves an input of a functional cell to a new net
+
+A spare cell is an instance whose name matches ``metal_spares`` in ``flow/settings.tcl``
+(``spare_*``). Net names that the layout makes, such as ``net72050`` at the output of a spare
+flop, differ from one layout to the next, so a patch holds only for the layout whose netlist it
+was written from.
+
+Stages
+^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - target
+     - what it does
+   * - ``metal-synth``
+     - applies ``METAL_RTL`` to a copy with ``scripts/eco_design.py``, writes its design file for
+       the grade, and runs the release's ``synth`` target on the copy
+   * - ``metal-route``
+     - the stage itself (``flow/metal.tcl``), described below
+   * - ``metal-wires``
+     - compares the DEF with the start's: components, pins and supply nets must be the same
+       statements, and the report lists the nets whose pins changed, the other nets whose wires
+       moved and the layers with changed wires or vias
+   * - ``metal-gds``
+     - the GDS by ``flow/gds.py``, as the release makes it
+   * - ``metal-signoff``
+     - sign-off of the result with its own configuration and folder
+   * - ``check-metal-fails``
+     - the stage on bad patches made from the start netlist
+
+The stage runs these steps on the start database:
+
+#. The patch is checked against the database before any edit. Every instance and pin must
+   exist, a spare row must name a spare cell and a move row an input of a functional cell and a
+   new net, new nets must not exist yet and must each join a pin, and no pin may be named twice.
+#. An incremental global route is opened, the new nets are created and the pins are joined.
+   Spare gates and tie nets are dont_touch, which the database enforces on every connection, so
+   the flag is lifted for the edit and set back afterwards.
+#. Every touched net must have exactly one driver and at least one load. Only a tie may be left
+   with no load, and it stays in place, open.
+#. Only the touched nets lose their wires. The incremental global route is closed and the
+   detailed router runs on Metal1 to Metal5.
+#. Router markers and antenna faults are written to ``reports/metal_drc.rpt`` and
+   ``reports/metal_antennas.rpt`` and counted in the log. Nothing is repaired, because a diode
+   would be a new cell.
+#. Every instance's master, place, orientation and placement status, and the net of every signal
+   pin, are compared with the start. Any difference beyond the patch's own pins stops the stage
+   with nothing saved.
+#. ``final.odb``, ``final.def`` and ``final.v`` are written.
+
+The router keeps the other wires where it can, and may move a few neighbours. On t1 it moved two
+nets beside the 13 that the trial patch touched (Runs, Metal-only ECO trial). The upper metals
+cannot be held by lowering the top routing layer on the routed database. With Metal3 as the top
+layer, in a run outside the flow, the router took 9,424 nets with wire above it to route again and
+ended with 47,512 markers after 12 minutes (Runs, Metal-only ECO trial).
+
+The RTL change is synthesized by the release's own ``synth`` target, with the release's options
+and four threads. ``eco-synth`` does not serve here, since it stops at the 150 MHz grade and passes
+none of the release's synthesis options, so that synthesis would keep registers that the release
+synthesis drops or joins.
+
+Sign-off
+^^^^^^^^
+
+``eco/stw_metal.toml`` is the 150 MHz configuration with the design file, netlist and layout taken
+from the stage's folder, and a ``[frozen]`` table whose start is the release's final DEF. make
+passes both folders to it as ``metal`` and ``release``. The table keeps ``base_layers`` (the same
+cells and fill cells in the same places), ``pins``, ``outline`` and ``ports``. Note that
+``[frozen]`` layers names the layers that must stay unchanged: listed, Metal1 to Metal5 each fail
+on the new wires. The configuration holds the contact layer under Metal1 and the supply grid's
+layers from TopVia1 up. The check's figures must read no cell added, removed, moved or resized, and
+``nets_rerouted`` gives the nets whose wires changed.
+
+``metal-signoff`` runs the logic checks (size, equiv, rtl, structure, crossings, frozen), the
+layout checks (placement, macros, grid, routing, antenna), the decks and every timing check.
+Equiv compares the final netlist with the resynthesis and rtl with the patched RTL. Power and
+IR drop are not run, because no cell and no supply shape changes. The goals are not run either,
+because the locked limits' goals need the bench's figures. The function checks (bench, coverage,
+mutants, gatesim) judge the RTL change itself and are not part of this run.
+
+``make check-metal-fails`` runs the stage on four bad patches made from the start netlist: a
+spare row on a functional cell, a missing instance, a move to an existing net, and a move to a new
+net with no driver. Each must stop the stage with its fault named and no database written. A test
+script moves one cell a site in the start database, and the cell comparison must stop on it.
+
 What release 1.1 showed
 -----------------------
 
@@ -199,7 +345,8 @@ Limits
 
 - A patch that removes a register is refused. Such a change needs its own handling of the
   register's scan chain and clock leaf.
-- Every change gets new cells. Spare cells and metal-only changes are not part of the method.
+- Every change of this method gets new cells. A change that the spare cells can build is made
+  as a metal-only change instead (Metal-only changes).
 - New flops are placed only on ungated leaves, so a change whose registers need a clock gate of
   their own needs a new leaf, which the method does not build.
 - From release 1.2 on, synthesis may drop or join registers that are constant, equal or
