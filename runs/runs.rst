@@ -226,5 +226,7 @@ Records
   with ``floorplan-2.2-usage.png``
 - ``release-2.2.rst``: release 2.2 built at 150 MHz and signed off at both grades from one clean
   checkout
+- ``metal-trial.rst``: a metal-only ECO on trial layout t1 from the spare cells of one group, with
+  its frozen check, the layers it changed and its timing beside t1's
 
 ``route-final.png`` is the routed layout of release 2.2.
