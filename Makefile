@@ -633,6 +633,11 @@ own-checks-fail:
 	! $(MAKE) --no-print-directory check-clock-slew CHECK_SPEF_DIR=$(CHECKS)/missing CHECK_MODES=shift \
 		CHECK_CORNERS=fast_1p32V_m40C > $(CHECKS)/logs/missing_slew.log 2>&1
 	grep "FAIL clock_slew fast_1p32V_m40C: cannot read $(CHECKS)/missing/fast_1p32V_m40C.spef" $(CHECKS)/logs/missing_slew.log
+	@mkdir -p $(CHECKS)/cut_spef
+	python3 tests/cases/cut_spef.py $(CHECK_SPEF_DIR)/typ_1p20V_25C.spef $(CHECKS)/cut_spef/typ_1p20V_25C.spef
+	! $(MAKE) --no-print-directory check-clock-slew CHECK_SPEF_DIR=$(CHECKS)/cut_spef CHECK_MODES=func \
+		CHECK_CORNERS=typ_1p20V_25C > $(CHECKS)/logs/cut_slew.log 2>&1
+	grep "FAIL clock_slew typ_1p20V_25C: .* does not cover .*: 1 unannotated drivers" $(CHECKS)/logs/cut_slew.log
 	@echo "own-checks-fail: every own check rejects its bad input"
 
 # HAND-OFF

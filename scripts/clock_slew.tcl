@@ -63,9 +63,25 @@ if {$failed} {
 }
 read_spef $spef
 
-with_output_to_variable annotation { report_parasitic_annotation }
-if {![regexp {Found 0 unannotated drivers.*Found 0 partially unannotated drivers} $annotation]} {
+# An output pin with no net, such as a spare gate's, has no wire to annotate and is counted apart.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+if {![regexp {Found (\d+) unannotated drivers.*Found 0 partially unannotated drivers} $annotation - listed]} {
     fail "$spef does not cover $layout:\n$annotation"
+}
+set open_outputs 0
+set unannotated {}
+foreach line [split $annotation \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} continue
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 1 && [$pin net] eq "NULL"} {
+        incr open_outputs
+    } else {
+        lappend unannotated $name
+    }
+}
+if {[llength $unannotated] || $open_outputs != $listed} {
+    fail "$spef does not cover $layout: [llength $unannotated] unannotated drivers, first [lindex $unannotated 0]"
 }
 set clocks [lmap clock [all_clocks] { get_name $clock }]
 foreach clock $clocks {
@@ -160,5 +176,5 @@ set counts [join [lmap class $classes { format "%d %s" [dict size [dict get $pin
 set limit_text [join [lmap clock $clocks { format "%s %.3f" $clock [dict get $limits $clock] }] ", "]
 puts "$verdict clock_slew $corner: clock-path transition against the $mode limits ($limit_text ns) over $counts pins, in $layout"
 puts [join $lines \n]
-puts "  parasitics: $spef"
+puts "  parasitics: $spef, $open_outputs output pins without a net left out"
 exit [expr {$verdict eq "PASS" ? 0 : 1}]
