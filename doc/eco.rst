@@ -175,10 +175,11 @@ the masks from Metal1 to Metal5 and their vias change. The change is written by 
 patch, since the method above places new cells wherever the resynthesis needs them.
 
 The start is the release's final database, ``final.odb``, because it is the only one that holds
-the fill cells. On trial layout t1, ``route.odb`` and ``eco.odb`` hold 35,334 and 35,355 instances
-against 120,240 in ``final.odb``. Neither has the 84,885 fill cells, and ``route.odb`` also lacks
-the 21 cells of the release's ECO stage. A start from either would have to place fill again, which
-need not land where the release has it, while ``[frozen]`` base_layers holds the fill cells too.
+the fill cells. On the release 2.3 layout, ``route.def`` and ``eco.def`` hold 35,285 and 35,299
+components against 120,271 in ``final.def``. Neither has the 84,972 fill cells, and the route
+stage also lacks the 14 cells of the release's ECO stage. A start from either would have to place
+fill again, which need not land where the release has it, while ``[frozen]`` base_layers holds the
+fill cells too.
 
 Inputs
 ^^^^^^
@@ -227,9 +228,9 @@ Verilog name is dropped, so names can be copied from ``final.v``.
      - moves an input of a functional cell to a new net
 
 A spare cell is an instance whose name matches ``metal_spares`` in ``flow/settings.tcl``
-(``spare_*``). Net names that the layout makes, such as ``net72050`` at the output of a spare
-flop, differ from one layout to the next, so a patch holds only for the layout whose netlist it
-was written from.
+(``spare_*``). Net names that the layout makes differ from one layout to the next. The output
+of ``spare_n06_flop``, for example, is ``net72050`` on trial layout t1 and ``net72051`` on the
+release 2.3 layout. A patch therefore holds only for the layout whose netlist it was written from.
 
 Stages
 ^^^^^^
@@ -276,11 +277,12 @@ The stage runs these steps on the start database:
    with nothing saved.
 #. ``final.odb``, ``final.def`` and ``final.v`` are written.
 
-The router keeps the other wires where it can, and may move a few neighbours. On t1 it moved two
-nets beside the 13 that the trial patch touched (Runs, Metal-only ECO trial). The upper metals
-cannot be held by lowering the top routing layer on the routed database. With Metal3 as the top
-layer, in a run outside the flow, the router took 9,424 nets with wire above it to route again and
-ended with 47,512 markers after 12 minutes (Runs, Metal-only ECO trial).
+The router keeps the other wires where it can, and may move a few neighbours. On the release 2.3
+layout it moved two nets beside the 13 that the trial patch touched (Runs, Metal-only ECO trial).
+The upper metals cannot be held by lowering the top routing layer on the routed database. With
+Metal3 as the top layer, in a run outside the flow on trial layout t1, the router took 9,424 nets
+with wire above it to route again and ended with 47,512 markers after 12 minutes (Runs, Metal-only
+ECO trial).
 
 The RTL change is synthesized by the release's own ``synth`` target, with the release's options
 and four threads. ``eco-synth`` does not serve here, since it stops at the 150 MHz grade and passes
