@@ -698,7 +698,7 @@ handoff-timing: handoff-layout
 	@if $(SIGNOFF_MATCH) > $(HANDOFF)/logs/signoff_layout.log 2>&1; then spef_dir=$(SIGNOFF_RUN)/parasitics; \
 	else spef_dir=; echo "timing: sign-off parasitics not used, extraction instead ($$(cat $(HANDOFF)/logs/signoff_layout.log))"; fi; \
 	$(call HANDOFF_STAGE,timing) \
-		--in $(BUILD)/final.odb $(SDC) flow/handoff_timing.tcl $(FLOW_TCL) \
+		--in $(BUILD)/final.odb $(SDC) flow/handoff_timing.tcl flow/annotation.tcl $(FLOW_TCL) \
 		$${spef_dir:+$(foreach corner,$(HANDOFF_CORNERS),$$spef_dir/$(corner).spef)} \
 		--out $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lib/stw_$(corner).lib $(HANDOFF)/spef/stw_$(corner).spef) \
 		$(foreach grade,$(HANDOFF_GRADES),$(HANDOFF)/lib/stw_func_model_$(grade).sdc) \

@@ -71,9 +71,10 @@ foreach grade $grades {
 set ::clock_tree_built 1
 read_constraints $out/lib/stw_func_model_$model_grade.sdc
 
-with_output_to_variable annotation { report_parasitic_annotation }
-if {![regexp {Found 0 unannotated drivers.*Found 0 partially unannotated drivers} $annotation]} {
-    error "$corner: parasitics do not cover the final database:\n$annotation"
+source flow/annotation.tcl
+set unannotated [lindex [annotation_gaps] 0]
+if {[llength $unannotated]} {
+    error "$corner: parasitics do not cover the final database: [llength $unannotated] unannotated drivers, first [lindex $unannotated 0]"
 }
 
 # MODEL

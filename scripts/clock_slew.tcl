@@ -63,24 +63,12 @@ if {$failed} {
 }
 read_spef $spef
 
-# An output pin with no net, such as a spare gate's, has no wire to annotate and is counted apart.
-with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
-if {![regexp {Found (\d+) unannotated drivers.*Found 0 partially unannotated drivers} $annotation - listed]} {
-    fail "$spef does not cover $layout:\n$annotation"
+source flow/annotation.tcl
+if {[catch {annotation_gaps} gaps]} {
+    fail $gaps
 }
-set open_outputs 0
-set unannotated {}
-foreach line [split $annotation \n] {
-    set name [string trim $line]
-    if {$name eq "" || [string match "Found *" $name]} continue
-    set pin [get_pins -quiet $name]
-    if {[llength $pin] == 1 && [$pin net] eq "NULL"} {
-        incr open_outputs
-    } else {
-        lappend unannotated $name
-    }
-}
-if {[llength $unannotated] || $open_outputs != $listed} {
+lassign $gaps unannotated open_outputs
+if {[llength $unannotated]} {
     fail "$spef does not cover $layout: [llength $unannotated] unannotated drivers, first [lindex $unannotated 0]"
 }
 set clocks [lmap clock [all_clocks] { get_name $clock }]

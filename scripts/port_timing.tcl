@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/annotation.tcl
 
 set corner $::env(PORT_CORNER)
 set work $::env(PORT_WORK)
@@ -13,9 +14,9 @@ if {![info exists ::env(PORT_MODEL)]} {
     set ::clock_tree_built 1
     read_constraints $::env(PORT_SDC)
 
-    with_output_to_variable annotation { report_parasitic_annotation }
-    if {![regexp {Found 0 unannotated drivers.*Found 0 partially unannotated drivers} $annotation]} {
-        error "$corner: $::env(PORT_SPEF) does not cover the final database:\n$annotation"
+    set unannotated [lindex [annotation_gaps] 0]
+    if {[llength $unannotated]} {
+        error "$corner: $::env(PORT_SPEF) does not cover the final database: [llength $unannotated] unannotated drivers, first [lindex $unannotated 0]"
     }
     set out $work/block_$corner.tsv
 

@@ -38,9 +38,10 @@ set ::clock_tree_built 1
 read_constraints constraints/$mode.sdc
 read_spef $spef
 
-set annotation [report_text report_parasitic_annotation]
-if {![regexp {Found 0 unannotated drivers.*Found 0 partially unannotated drivers} $annotation]} {
-    error "$spef does not cover $layout:\n$annotation"
+source flow/annotation.tcl
+set unannotated [lindex [annotation_gaps] 0]
+if {[llength $unannotated]} {
+    error "$spef does not cover $layout: [llength $unannotated] unannotated drivers, first [lindex $unannotated 0]"
 }
 
 # One row for the worst path of each endpoint that a search finds. The search frees its paths when
