@@ -909,6 +909,44 @@ The rules for ``scan_en`` and ``test_mode`` are:
 - ``test_mode`` bypasses the reset synchronizers, so the reset ports reach the flops directly.
 - Capture is timed in ``func``, with ``scan_en`` and ``test_mode`` low.
 
+Spare cells
+-----------
+
+From release 2.3 the block holds 30 groups of spare cells, so that a small logic fix found after
+the base layers are made can be drawn in Metal1 to Metal5 and their vias alone (specification,
+Spare cells). A group holds a scan flop with reset (``sg13g2_sdfrbpq_1``), two ``nand2``, two
+``nor2``, two inverters, a ``mux2``, an ``xnor2``, an ``a22oi`` and a ``buf_4``, and three tie cells
+of its own. The groups stand among the logic that they serve: 15 in the north band, 4 over the
+ring node, 5 in channel A and 6 in channel B, and none in a street or the keep-out.
+
+``build/handoff/stw_spares.tsv`` lists every spare cell with its master, its place (lower-left
+corner in um, as in the DEF), its orientation, its group and its region. Every spare instance is
+named ``spare_<group>_<member>``, for example ``spare_a03_nand2_1``, and the tie nets
+``spare_<group>_tie_<n>_net``.
+
+The spares behave as follows at the top:
+
+- The gates' inputs are tied, and their outputs are open. They never switch, and only their
+  leakage counts.
+- The spare flops are in the scan chains and on the clock tree, ``pclk`` in every group but the
+  four ring groups, whose flops are on ``rclk``. Their reset and scan enable come from the trees
+  of their neighbours. With ``D`` tied low they hold 0 in functional use, and they shift like any
+  flop in test. The chains are 781 or 780 ``pclk`` flops and 211 ``rclk`` flops on the release
+  layout, the spares included.
+- The spares are in every view: the netlist, the timing models, the parasitics and the GDS. The
+  abstract of release 2.3 has the outline, pins, pin layers, supply taps and blockages of release
+  2.2, line for line. Only the antenna areas of the pins differ, since they follow the wires
+  inside the block.
+
+A metal-only fix is made by the block's owners as an ECO on the release database (Functional
+ECO, Metal-only changes). The change is written in the RTL, resynthesized, and built by hand from
+the nearest spare cells as a spare patch. The ECO stage joins the spare pins, routes only the
+touched nets and writes the GDS, netlist and DEF, and it stops without saving if any cell was
+added, moved or removed. The fix is signed off with its own configuration, whose ``[frozen]``
+table keeps the base layers, pins, outline and ports of the release. Equivalence is proved
+against the resynthesized RTL, and every timing check runs on the new wires. The chip then gets
+new views, with the same abstract and new timing models.
+
 What was not checked
 --------------------
 
