@@ -18,6 +18,7 @@ UNITS = [
     ("memory side logic", r"u_memory_side\.(u_sensor\d\.|u_row_align\.|u_store\d\.|u_phase\d\.|table_select_delay\[)"),
     ("control and ring side",
      r"(u_line_path\.u_sequencer|u_regs|u_ring|u_sync_\w+|u_[pr]rst_sync)\.|pclk_reset_level\$"),
+    ("spare cells", r"spare_"),
 ]
 PORTS = [
     ("sensor inputs", r"sensor_"),
@@ -34,7 +35,8 @@ CLASSES = ["SRAM read", "SRAM inputs", "line store read mux", "mapper", "window 
            "blend", "sensor input", "pixel output", "memory side logic", "memory BIST", "control and ring side",
            "reset recovery", "scan data inputs", "crossings and reset ports"]
 # A path into a capture register that does not start at a macro ends at a clock gate enable.
-UNIT_CLASS = {"SRAM capture registers": "memory side logic"}
+# A spare flop's data input is tied, so it ends only scan paths.
+UNIT_CLASS = {"SRAM capture registers": "memory side logic", "spare cells": "scan data inputs"}
 
 SETUP_CORNER = "slow_1p08V_125C"
 HOLD_CORNER = "fast_1p32V_m40C"
