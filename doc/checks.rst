@@ -73,7 +73,7 @@ script that cannot read its input, or whose tool stops early, fails.
      - specification, Power grid and IR drop, and Keep-out
      - PASS
    * - ``spare_reach.py``
-     - the spare groups: every member of the 26 groups with the planned cell, none in a street or
+     - the spare groups: every member of the 30 groups with the planned cell, none in a street or
        the keep-out, each group in its region, and the farthest functional register, functional
        cell and ring-node register from a spare flop, a full group and a ring group's flop
      - 400 um for each distance
@@ -258,9 +258,9 @@ The faults are planted in copies of the layout under ``build/checks``.
      - the ``out_eol`` output buffer changed to an inverter, once against synthesis and once in
        place of synthesis against the RTL
    * - spare cells (``make check-spares-fails``, in CI)
-     - a sample of release 2.2's final layout with the 26 groups added, and copies of it with a
+     - a sample of release 2.2's final layout with the 30 groups added, and copies of it with a
        member missing, a buffer in a street, a tie cell in the keep-out, a name and a cell outside
-       the plan and a garbled line. The whole sample must pass, and fail with a bound of 150 um.
+       the plan and a garbled line. The whole sample must pass, and fail with a bound of 100 um.
        The sample without spares and a missing DEF fail as well.
 
 Method
@@ -422,8 +422,8 @@ Spare cells
 
 ``make check-spares`` reads ``CHECK_DEF``, placed or final, with the LEF sizes and the
 layout's ``floorplan.json``. Every instance whose name begins with ``spare_`` must be a member of
-a group of the specification's plan and have the planned cell, and each of the 26 groups must be
-whole. No spare may overlap a street or the keep-out. A street runs from the core's south edge up
+a group of the specification's plan and have the planned cell, and each group that
+``spare_groups`` in ``flow/settings.tcl`` gives (30 in release 2.3) must be whole. No spare may overlap a street or the keep-out. A street runs from the core's south edge up
 to the top of the line-store rows, which the macros on either side of it give, and the channels
 cross it. The ``n`` and ``r`` groups must lie in the north band above the rows, and the ``a`` and
 ``b`` groups in their channel.
@@ -433,7 +433,7 @@ orientation. The check gives three figures, each with its farthest cell and that
 
 - the farthest functional register (``sg13g2_sdf*`` or ``sg13g2_df*``) from the nearest spare flop,
 - the farthest functional cell from the flop of the nearest full group,
-- the farthest ``u_ring`` register from the flop of ``r01`` or ``r02``.
+- the farthest ``u_ring`` register from the flop of the nearest ring group (``r01`` to ``r04``).
 
 Each is held to 400 um (``--bound``). Functional cells are the placed standard cells less the
 spares, fill, decap, antenna and tap cells. Note that the first figure accepts a ring group's
@@ -443,12 +443,13 @@ diodes as sign-off's ``placed_cells`` does, so its count can exceed the reach ch
 cells. The check writes the spare cells for the chip team to ``spare_cells.tsv``: instance, cell,
 lower-left corner in um, orientation, group and region.
 
-We ran the check on two layouts. Release 2.2's final layout (``final.def`` 989d9615...) has no
-spares and fails with "no spare cells". A copy of it had the 26 groups added by
+We ran the check on four layouts. Release 2.2's final layout (``final.def`` 989d9615...) has no
+spares and fails with "no spare cells". A copy of it had the first plan's 26 groups added by
 ``tests/cases/spare_groups.py``, which places each group at the functional cell nearest the
 middle of its part, by the same rule as the flow. The trial layout ``t1`` of release 2.3
-(``final.def`` 8136cefc...) was built by the flow with its spares. The functional cells are the
-breakdown's count.
+(``final.def`` 8136cefc...) was built by the flow with those 26 groups, trial ``t2`` with the 30 of
+the corrected plan, and the release 2.3 layout (``final.def`` 374eb8c5...) is ``t2``'s again. The
+functional cells are the breakdown's count.
 
 .. list-table:: Spare reach (um) and functional cells
    :header-rows: 1
@@ -468,9 +469,15 @@ breakdown's count.
      - 411.3, FAIL
      - 416.5, FAIL
      - 34,977
+   * - trial ``t2`` and release 2.3
+     - 304.3
+     - 337.9
+     - 354.5
+     - 34,865
 
-On both layouts every group was whole and in its region, and no spare was in a street or the
-keep-out. The spares came to 364 cells in 4,764.6 um2 by the LEF sizes (183.25 um2 a group). On
+On every layout with spares each group was whole and in its region, and no spare was in a street
+or the keep-out. The spares came to 364 cells in 4,764.6 um2 by the LEF sizes (183.25 um2 a
+group) with 26 groups, and to 420 cells in 5,497.6 um2 with 30. On
 the release 2.2 copy the ring register out of reach is ``u_ring.ring_out[3]``, the one ring-node
 register in channel B, at (1133.76, 680.40). On ``t1`` the farthest register is
 ``u_memory_side.u_store0.gen_capture[2].captured[47]`` at the east end of channel A

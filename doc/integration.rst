@@ -10,14 +10,15 @@ north-east corner for the chip's fuse bank.
 The ports, the registers and every outcome at them are defined in the Arjuno-STW interface
 note, and the sizes and budgets are derived in the Arjuno-STW specification.
 
-Release 2.2 has the RTL and function of release 2.0, which has the function of release 1.3 with
+Release 2.3 has the RTL and function of release 2.0, which has the function of release 1.3 with
 one change at the sensor ports. Each sensor pixel is registered at its port, and the dark-level
 offset (``OFFSET``, from release 1.1) is subtracted behind that register in the same cycle, which
-keeps the latency at 2,064 cycles. Release 2.2 is a new layout of that RTL on a new floorplan,
-built with the constraints of the 150 MHz grade and signed off at both speed grades, and its views
-come from ``make handoff`` on that layout. Its abstract has the outline, pin layers, supply taps
-and blocked layers of release 2.1's, and 121 signal pins moved along their edges (see Pins;
-``make compare-abstract`` lists exactly those).
+keeps the latency at 2,064 cycles. Release 2.3 is release 2.2's floorplan with a reserve of spare
+cells (see Spare cells), built with the constraints of the 150 MHz grade and signed off at both
+speed grades, and its views come from ``make handoff`` on that layout. Its abstract has the
+outline, pins, pin layers, supply taps and blocked layers of release 2.2's, and only the pins'
+antenna areas differ. Release 2.2 had moved 121 signal pins along their edges against release
+2.1 (see Pins).
 
 Speed grades
 ------------
@@ -69,8 +70,8 @@ Release figures
 ---------------
 
 The figures of the release layout come from the release run, ``make signoff`` on a clean
-checkout of commit 6a0b6d1, which runs the whole sign-off and the project checks at each grade on
-the one layout (run record Release 2.2). Sign-off gave SIGNOFF PASS at both grades, with every
+checkout of commit f91ea84, which runs the whole sign-off and the project checks at each grade on
+the one layout (run record Release 2.3). Sign-off gave SIGNOFF PASS at both grades, with every
 check passed and every release goal met.
 Timing slacks are the worst over the three modes and corners. The ``pclk`` skew, the IR drop at
 1.25 times and the BIST figures come from the project checks, and the model comparison from
@@ -87,103 +88,102 @@ Timing slacks are the worst over the three modes and corners. The ``pclk`` skew,
      - from
    * - ``pclk`` setup, slow corner
      - 0.225 ns uncertainty
-     - +0.336 ns
-     - +1.169 ns
+     - +0.382 ns
+     - +1.215 ns
      - sign-off
    * - ``pclk`` hold, fast corner
      - 0.05 ns uncertainty
-     - +0.046 ns
-     - +0.046 ns
+     - +0.043 ns
+     - +0.043 ns
      - sign-off
    * - sensor inputs, setup / hold
      - 3.0 ns input delay
-     - +1.753 / +0.063 ns
-     - +2.586 / +0.063 ns
+     - +1.620 / +0.066 ns
+     - +2.453 / +0.066 ns
      - sign-off
    * - pixel outputs, setup / hold
      - 3.75 ns output delay
-     - +1.340 / +0.169 ns
-     - +2.173 / +0.169 ns
+     - +1.248 / +0.170 ns
+     - +2.081 / +0.170 ns
      - sign-off
    * - ring inputs and outputs, setup / hold
      - 16 ns each way
-     - in +18.995 / +0.198 ns, out +20.738 / +0.489 ns
+     - in +18.866 / +0.205 ns, out +20.719 / +0.463 ns
      - the same
      - sign-off
    * - reset ports, recovery, slow corner
      - one ``pclk`` period
-     - +0.998 ns
-     - +1.831 ns
+     - +1.167 ns
+     - +2.000 ns
      - sign-off
    * - ``pclk`` skew, slow / typical / fast
      - 0.6 ns at each corner
-     - 0.190 / 0.130 / 0.100 ns
+     - 0.250 / 0.161 / 0.121 ns
      - the same
      - clock skew check
    * - clock-pin slew, typical corner
      - 0.15 ns
-     - 103.3 ps
+     - 97.8 ps
      - the same
      - sign-off
    * - skew of the port registers in ``func``, slow corner, ``pclk`` / ``rclk``
      - 0.5 / 1.2 ns
-     - 0.090 / 0.033 ns
+     - 0.082 / 0.021 ns
      - the same
      - sign-off
    * - mean ``pclk`` arrival at the registers, slow / typical / fast
      -
-     - 1.761 / 1.134 / 0.774 ns (release 2.1: 1.834 ns at slow)
+     - 1.649 / 1.064 / 0.726 ns (release 2.2: 1.761 ns at slow)
      - the same
      - sign-off
    * - mean ``rclk`` arrival at the registers, slow / typical / fast
      -
-     - 1.264 / 0.807 / 0.550 ns
+     - 1.289 / 0.824 / 0.562 ns
      - the same
      - sign-off
    * - power at the virus load
      - 61.9 mW at 150 MHz, 55.0 mW at 133 MHz
-     - 60.053 mW
-     - 53.403 mW
+     - 60.199 mW
+     - 53.536 mW
      - sign-off
    * - static drop at the virus power
      - 1.6%
-     - 0.343% / 0.343%
-     - 0.305% / 0.305%
+     - 0.361% / 0.358%
+     - 0.321% / 0.319%
      - sign-off
    * - static drop at 1.25 x the virus power
      - 2%
-     - 0.428% / 0.429%
-     - 0.381% / 0.381%
+     - 0.452% / 0.448%
+     - 0.402% / 0.398%
      - IR margin check
    * - place of the worst drop and rise
      -
-     - ``u_line_path.gen_lane[0].u_tap_select.taps[26]``, (1231.3, 1012.6) um on VDD and
-       ``clkbuf_leaf_13__00764_``, (1489.3, 1002.1) um on VSS
-     - the same places as at 150 MHz
-     - sign-off
+     - (1401.7, 983.1) um on VDD and (1454.8, 1061.9) um on VSS, among the lanes' clock buffers
+     - not located
+     - ``scripts/ir_spots.py`` on sign-off's drop map
    * - power of the BIST run
      -
-     - 44.54 mW over the run, 46.26 mW in group 0
-     - 39.61 mW over the run, 41.14 mW in group 0
+     - 44.33 mW over the run, 46.03 mW in group 0
+     - 39.43 mW over the run, 40.94 mW in group 0
      - BIST drop check
    * - static drop at 1.25 x the BIST power, worst group
      - 2%
-     - 0.389%, on VDD in group 2
-     - 0.346%, on VDD in group 2
+     - 0.373%, on VDD in group 2
+     - 0.332%, on VDD in group 2
      - BIST drop check
    * - static drop at 1.25 x the BIST power, whole run
      - 2%
-     - 0.349% / 0.345%
-     - 0.310% / 0.308%
+     - 0.331% / 0.331%
+     - 0.294% / 0.294%
      - BIST drop check
    * - model against the block, worst port arc, slow / typical / fast
      - 20 ps
-     - +3.4 / +2.2 / +0.6 ps
+     - +3.4 / +2.3 / +0.7 ps
      - not compared
      - ``make check-liberty``
    * - scan chain lengths, chains 0 to 6 and chain 7
      -
-     - 778, 777 each, 207
+     - 781 (chains 0 to 5) and 780, 211, spare flops included
      - the same layout
      - scan stitch
    * - BIST busy time on ``stw.v`` between the test's polls
@@ -405,8 +405,8 @@ block's registers, and the skew of the port registers counts against it.
 The model contains the block's own clock trees from the ``pclk`` and ``rclk`` pins as clock-tree
 path arcs, so the top adds no latency for the block's registers. A sensor input may thus reach
 its pin up to 3.0 ns after the ``pclk`` edge reaches the block's registers, which is the mean
-``pclk`` arrival of the release figures after the edge reaches the ``pclk`` pin. In release 2.2
-that arrival is 1.761 ns at the slow corner, where release 2.1's was 1.834 ns.
+``pclk`` arrival of the release figures after the edge reaches the ``pclk`` pin. In release 2.3
+that arrival is 1.649 ns at the slow corner, where release 2.2's was 1.761 ns.
 
 The inputs of the model carry no driving cell, because the model constraints leave out
 ``set_driving_cell``. The top puts its own driver in front of each input, and that driver sets

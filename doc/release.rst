@@ -1,6 +1,80 @@
 Arjuno-STW release note
 =======================
 
+Release 2.3
+-----------
+
+Release 2.3 is release 2.2's netlist and floorplan with a reserve of spare cells, built at
+150 MHz, on one layout that signs off both speed grades, 150 MHz with ``signoff/stw150.toml`` and
+133 MHz with ``signoff/stw.toml``. It is commit f91ea84 on main, and it replaces release 2.2's
+layout. It changes the base layers, and the abstract keeps release 2.2's outline, pins, layers,
+taps and blockages. A clean checkout of that commit or of the head builds the layout and signs it
+off at both grades with ``make signoff``, and writes its views for the chip with ``make
+handoff``. Its ``final.def`` has the SHA-256
+``374eb8c5a7b36abee785e7c5cc5b61c9bec204ee9310a3ac1182f97a429dd28f``. The runs that released it
+and its trials are in the run record Release 2.3, and the metal-only trial in "Metal-only ECO
+trial". The RTL, the testbench and the function are those of release 2.0. Release 2.2's layout is
+rebuilt only at its own commit.
+
+Changes against release 2.2:
+
+- 30 groups of spare cells, 420 cells and 5,498 um2, stand among the logic (specification, Spare
+  cells). A group holds a scan flop with reset, two ``nand2``, two ``nor2``, two inverters, a
+  ``mux2``, an ``xnor2``, an ``a22oi``, a ``buf_4`` and three tie cells. Global placement adds them,
+  and placement holds the gates and ties in place from then on.
+- The spare flops are in the scan chains, which now hold 5,677 flops, and on the clock, reset and
+  scan-enable trees.
+- Sign-off's placed-cell goal is 35,000 plus the 420 spares. The functional cells keep the goal of
+  35,000, which ``make check-spares`` checks with the spares' groups, places and reach.
+- A metal-only ECO stage makes a change from the spare cells on the release database (ECO method,
+  Metal-only changes), signed off with ``[frozen]`` base layers, pins, outline and ports
+  (``eco/stw_metal.toml``).
+- The equivalence check's layout step leaves out the unused spare flops, and the checks that need
+  full parasitic coverage leave out the spare gates' open outputs.
+- The hand-off views include the spare-cell list ``stw_spares.tsv``.
+
+================================  ==========================================================
+figure                            release run (``make signoff`` on a clean checkout)
+================================  ==========================================================
+sign-off verdict, 150 MHz         SIGNOFF PASS, 31 checks
+sign-off verdict, 133 MHz         SIGNOFF PASS, 31 checks
+release bars (``--release``)      RELEASE_BARS
+planted faults, record, lock      7 of 7 caught, 20 of 20 figures, compared
+global route                      no gcell edge over capacity, tightest area 115%
+detailed route                    no marker after the second pass
+setup, slow corner                +0.382 ns at 150 MHz, +1.215 ns at 133 MHz
+hold, fast corner                 +0.043 ns
+pclk skew, slow / typ / fast      0.250 / 0.161 / 0.121 ns (0.6 allowed)
+clock-pin slew, typical           97.8 ps (150 allowed)
+IR at 1.25 x virus, VDD / VSS     0.452% / 0.448% at 150 MHz, 0.402% / 0.398% at 133 MHz
+IR at 1.25 x BIST, worst group    0.373% at 150 MHz, 0.332% at 133 MHz, VDD, group 2
+power, virus window               60.199 mW at 150 MHz (goal 61.9), 53.536 mW at 133 MHz
+                                  (goal 55.0)
+clock power, virus window         8.214 mW at 150 MHz, 7.316 mW at 133 MHz
+placed cells                      35,285 (goal 35,420), of them 420 spares
+functional cells                  34,865 (goal 35,000)
+cell area                         645,580 um2 (goal 650,000)
+spare reach                       304.3 um to a spare flop, 337.9 um to a full group, 354.5 um
+                                  from the ring node to a ring group (400 allowed)
+hold buffers                      678, 1.42% of the cell area
+DRC, LVS                          0, clean
+kit's extra DRC rules             DRC_EXTRA
+line period, output, latency      2,080, 2,048 and 2,064 cycles
+released runs on ``final.v``      RELEASED_RUNS
+hand-off and models               24 views; models within 3.4 ps of the block at 150 MHz
+abstract against release 2.2      same outline, pins, layers, taps and blockages; only the pins'
+                                  antenna areas differ
+metal-only trial                  no cell added, removed, moved or resized, 15 nets rerouted,
+                                  Metal1 to Metal5 and Via1 to Via4 changed, not released
+================================  ==========================================================
+
+Open for release 2.3, beside the points of release 2.2 below:
+
+- The spares' reach is measured in straight lines, not by route.
+- The function checks, power and IR of the metal-only trial were not run.
+- The rise of the IR drop at 1.25 times the virus and the control and ring side's loss of margin
+  were not traced.
+
 Release 2.2
 -----------
 

@@ -150,6 +150,21 @@ e1                  GDS             +0.254 (0.336)   0         +0.051 (+0.046)  
 release 2.1         GDS             +0.136 (0.229)   0         +0.052 (+0.045)  10,420  0       645,449
 ==================  ==============  ===============  ========  ===============  ======  ======  =========
 
+Release 2.3
+-----------
+
+The spare-cell trials of ``release-2.3.rst`` at 4 threads, from release 2.2's power grid database,
+in the measures of the table above. ``t2`` has the settings that the head takes, and the release
+run rebuilt its ``final.def`` byte for byte and signed it off whole, whose figures are in brackets.
+
+==================  ==============  ===============  ========  ===============  ======  ======  =========
+run                 reached         WNS (ns)         TNS (ns)  hold (ns)        overfl  DRC     cell area
+                                                                                                (um2)
+==================  ==============  ===============  ========  ===============  ======  ======  =========
+t1                  GDS             +0.353           0         +0.052           0       0       646,973
+t2                  GDS             +0.333 (0.382)   0         +0.052 (+0.043)  0       0       645,580
+==================  ==============  ===============  ========  ===============  ======  ======  =========
+
 Records
 -------
 
@@ -226,7 +241,9 @@ Records
   with ``floorplan-2.2-usage.png``
 - ``release-2.2.rst``: release 2.2 built at 150 MHz and signed off at both grades from one clean
   checkout
-- ``metal-trial.rst``: a metal-only ECO on trial layout t1 from the spare cells of one group, with
-  its frozen check, the layers it changed and its timing beside t1's
+- ``release-2.3.rst``: the spare-cell trials and release 2.3 built at 150 MHz and signed off at
+  both grades from one clean checkout
+- ``metal-trial.rst``: a metal-only ECO on the release 2.3 layout from the spare cells of one
+  group, with its frozen check, the layers it changed and its timing beside the release's
 
-``route-final.png`` is the routed layout of release 2.2.
+``route-final.png`` is the routed layout of release 2.3.
