@@ -38,7 +38,7 @@ figure                            release run (``make signoff`` on a clean check
 ================================  ==========================================================
 sign-off verdict, 150 MHz         SIGNOFF PASS, 31 checks
 sign-off verdict, 133 MHz         SIGNOFF PASS, 31 checks
-release bars (``--release``)      RELEASE_BARS
+release bars (``--release``)      SIGNOFF PASS with each configuration
 planted faults, record, lock      7 of 7 caught, 20 of 20 figures, compared
 global route                      no gcell edge over capacity, tightest area 115%
 detailed route                    no marker after the second pass
@@ -58,14 +58,15 @@ spare reach                       304.3 um to a spare flop, 337.9 um to a full g
                                   from the ring node to a ring group (400 allowed)
 hold buffers                      678, 1.42% of the cell area
 DRC, LVS                          0, clean
-kit's extra DRC rules             DRC_EXTRA
+kit's extra DRC rules             no marker (``make drc-extra``, 106 min)
 line period, output, latency      2,080, 2,048 and 2,064 cycles
-released runs on ``final.v``      RELEASED_RUNS
+released runs on ``final.v``      12 of 12 pass at 6.667 ns
 hand-off and models               24 views; models within 3.4 ps of the block at 150 MHz
 abstract against release 2.2      same outline, pins, layers, taps and blockages; only the pins'
                                   antenna areas differ
 metal-only trial                  no cell added, removed, moved or resized, 15 nets rerouted,
                                   Metal1 to Metal5 and Via1 to Via4 changed, not released
+CI                                6 passed, 0 failed, at 6329082 and at 29980d4
 ================================  ==========================================================
 
 Open for release 2.3, beside the points of release 2.2 below:
