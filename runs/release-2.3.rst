@@ -171,6 +171,10 @@ than release 2.2's, and the clock tree, which takes their clock pins, 28 more. P
 other cells too, so not all of the difference is the spares'. The spare cells take 5,497.6 um2, 4,844.4 um2 of gates and flops and
 653.2 um2 of ties.
 
+Between the placement stage and the final layout no spare gate or tie cell moved, since they are
+FIRM from placement on, and one spare flop, ``spare_r01_flop``, moved (``place.def`` against
+``final.def``).
+
 The check of the spares on the release layout, at both grades::
 
    PASS spare_reach: groups: all 30 groups of the plan full, every cell as planned
