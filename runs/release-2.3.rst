@@ -290,7 +290,8 @@ CI
 
 ``bash .ci/run`` in a clean clone with an empty ``HOME`` and ``THREADS=3``, beside the release
 runs: 6 passed, 0 failed at 6329082, and 6 passed, 0 failed at 29980d4, which holds the release
-commit and adds the speed study's spare unit, documents and records.
+commit and adds the speed study's spare unit, documents and records. At a61bd24, which adds only
+log excerpts and documents, with the default threads: 6 passed, 0 failed, in 20 min.
 
 Metal-only trial
 ----------------
