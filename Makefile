@@ -332,7 +332,7 @@ CHECK_STAGES ?= $(BUILD)/stages
 check-equiv-final:
 	$(EQUIV_RUN) $(BUILD)/equiv_final $(CHECK_NETLIST) $(CHECK_SYNTH) $(CHECK_STAGES) $(RTL)
 
-ci-flow: check-modes check-flow-fails picture check-unit-cells-fails check-spares-fails
+ci-flow: check-modes check-flow-fails picture check-unit-cells-fails check-spares-fails check-grades-fails
 
 ci-floorplan: check-floorplan
 
@@ -381,16 +381,20 @@ check-grades-fails:
 		> $(GRADES_FAILS)/no_pclk.log
 	grep "^FAIL grade_design: .* has 0 pclk clocks" $(GRADES_FAILS)/no_pclk.log
 	test ! -e $(GRADES_FAILS)/no_pclk_150.json
-	sed -e 's/^max = 35000$$/max = 36000/' signoff/stw150.toml > $(GRADES_FAILS)/goal.toml
+	python3 scripts/change_goal.py signoff/stw150.toml --add 1000 --out $(GRADES_FAILS)/goal.toml \
+		> $(GRADES_FAILS)/goal.expect
 	! $(COMPARE_GRADES) --config $(GRADES_FAILS)/goal.toml > $(GRADES_FAILS)/goal.log
-	grep "^FAIL compare_grades: .*goal\[0\].max is 36000, not 35000" $(GRADES_FAILS)/goal.log
+	grep -F "$$(cat $(GRADES_FAILS)/goal.expect)" $(GRADES_FAILS)/goal.log
 	sed -e '0,/SPEED_GRADE = "150"/s//SPEED_GRADE = "133"/' signoff/stw150.toml > $(GRADES_FAILS)/mode.toml
+	! cmp -s signoff/stw150.toml $(GRADES_FAILS)/mode.toml
 	! $(COMPARE_GRADES) --config $(GRADES_FAILS)/mode.toml > $(GRADES_FAILS)/mode.log
 	grep "^FAIL compare_grades: .*mode func does not set SPEED_GRADE = \"150\"" $(GRADES_FAILS)/mode.log
 	sed -e 's/^max = 61.9$$/max = 62.0/' signoff/stw150.toml > $(GRADES_FAILS)/power.toml
+	! cmp -s signoff/stw150.toml $(GRADES_FAILS)/power.toml
 	! $(COMPARE_GRADES) --config $(GRADES_FAILS)/power.toml > $(GRADES_FAILS)/power.log
 	grep "^FAIL compare_grades: .*power_mw goal is 62.0, not 61.9" $(GRADES_FAILS)/power.log
 	sed -e 's/^max = 61.9$$/max = 55.0/' signoff/stw150.toml > $(GRADES_FAILS)/power133.toml
+	! cmp -s signoff/stw150.toml $(GRADES_FAILS)/power133.toml
 	! $(COMPARE_GRADES) --config $(GRADES_FAILS)/power133.toml > $(GRADES_FAILS)/power133.log
 	grep "^FAIL compare_grades: .*power_mw goal is 55.0, not 61.9" $(GRADES_FAILS)/power133.log
 	! $(MAKE) --no-print-directory -n synth GRADE=140 > $(GRADES_FAILS)/unknown.log 2>&1

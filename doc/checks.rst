@@ -168,9 +168,10 @@ These checks run beside the ones above, on a final netlist or on the project's o
        133 MHz goal scaled by the two periods and rounded to 0.1 mW (55.0 mW at 7.5 ns gives
        61.9 mW at 6.667 ns), and the grade's design file must be ``design.json`` with the grade's
        period.
-     - a design without ``pclk``, a goal changed, a mode at the other grade, a power goal not
-       scaled or scaled wrongly, an unknown grade and constraints read without a grade (``make
-       check-grades-fails``)
+     - a design without ``pclk``, the first goal raised by 1,000 from the value that the file
+       holds, a mode at the other grade, a power goal not scaled or scaled wrongly, an unknown
+       grade and constraints read without a grade, alone and in synthesis (``make
+       check-grades-fails``, in CI)
    * - ``check_floorplan.py`` (``make check-floorplan``, in CI)
      - the floorplan targets on the placed DEF, and since release 2.2 the streets: every pair of
        neighbouring line-store macros in a row at least ``street_width`` less 0.5 um apart, with
