@@ -156,20 +156,14 @@ class Case:
         self.written = new.copy()
 
     def build(self):
-        engines = [Engine(self.taps, advances) for advances in (False, True)]
-        results = []
-        for engine in engines:
-            flags = [engine.run(segment) for segment in self.segments]
-            counts = []
-            total = 0
-            for segment in self.segments:
-                total += sum(1 for line in engine.lines if line.segment == segment.name)
-                counts.append(total & 0xFFFF)
-            results.append((engine, flags, counts))
-        first, second = results
-        if first[1] != second[1] or [l.beats for l in first[0].lines] != [l.beats for l in second[0].lines]:
-            raise model.ModelError(f"{self.name}: the outcome depends on the buffer order after a row overrun")
-        return first
+        engine = Engine(self.taps)
+        flags = [engine.run(segment) for segment in self.segments]
+        counts = []
+        total = 0
+        for segment in self.segments:
+            total += sum(1 for line in engine.lines if line.segment == segment.name)
+            counts.append(total & 0xFFFF)
+        return engine, flags, counts
 
     def write(self, folder, command, check=False):
         """Write the case files, or with check, list those that differ from them."""
@@ -420,6 +414,51 @@ def case_skew(taps):
             scan += 2
             start += 2060 + PERIOD
     period(segment, start, scan_rows(scan, 0x7))
+    scan += 1
+
+    # Line T decided after two more windows have opened. In window T two
+    # sensors stop after 300 pixels and start one-pixel rows 700 and 1,200
+    # cycles after the window opened, and each of these opens a window.
+    # With sensors 1 and 2, line T waits for sensor 3's row and takes the
+    # staggered rows of period T-1. Sensor 2's early row claims the buffer
+    # that line T-1 reads and is dropped, and the note leaves open whether
+    # its pixel counts as long. With sensors 1 and 3, the rows of line T are
+    # complete while line T-1 reads, so line T is dropped for overrun.
+    case.config.stagger = 0x5
+    skew = (0, 0, 0, 10)
+    layouts = [
+        ({1: (2, 700), 2: (3, 1200)}, model.long(2)),   # sensor: first cycle, early start of line
+        ({1: (2, 700), 3: (10, 1200)}, 0),
+    ]
+    for layout, unsure in layouts:
+        segment = case.segment()
+        segment.unsure = unsure
+        for p in range(2):
+            period(segment, p * PERIOD, scan_rows(scan, 0x5), skew)
+            scan += 1
+        start = 2 * PERIOD
+        for sensor, values in enumerate(scan_rows(scan, 0x5)):
+            if sensor in layout:
+                first, early = layout[sensor]
+                segment.row(sensor, start + first, values[:300])
+                segment.row(sensor, start + early, values[300:301])
+            else:
+                segment.row(sensor, start + skew[sensor], values)
+        scan += 1
+        for p in range(3, 5):
+            period(segment, p * PERIOD, scan_rows(scan, 0x5), skew)
+            scan += 1
+
+    # Every sensor staggered. Each line starts as its rows end, and the
+    # rows of the last period still make a line once the sensors stop. The
+    # segment stays last. Under any other stagger the first line of a
+    # following segment would take the number of its last line, and the note
+    # does not say whether a line of that number is made again.
+    case.config.stagger = 0xF
+    segment = case.segment()
+    for p in range(4):
+        period(segment, p * PERIOD, scan_rows(scan, 0xF))
+        scan += 1
     return case
 
 
@@ -566,6 +605,27 @@ def case_rows(taps):
                 data[sensor] = None
             period(segment, start, data)
             start += PERIOD
+
+    # A start of line in the first cycle of a line. The period's rows end in
+    # cycle R, and sensor 0 starts one-pixel rows in R - 1 and R and then a
+    # whole row at one pixel a cycle in R + 1. That third start of line
+    # claims the buffer of sensor 0's row of the line, so it is dropped and
+    # the line reads the old row. The note leaves open whether the dropped
+    # pixels count as long.
+    case.config.stagger = 0
+    skew = (0, 0, 0, 6)
+    segment = case.segment()
+    segment.unsure = model.long(0)
+    for p in range(3):
+        period(segment, p * PERIOD, rows(), skew)
+    rows_end = 2 * PERIOD + skew[3] + 2 * (model.ROW_PIXELS - 1)
+    values = rows()[0]
+    segment.row(0, rows_end - 1, values[:1])
+    segment.row(0, rows_end, values[1:2])
+    segment.row(0, rows_end + 1, values, pace=1)
+    for p in range(4, 6):
+        period(segment, p * PERIOD, rows(), skew)
+    case.config.stagger = stagger
     return case
 
 

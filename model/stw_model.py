@@ -212,6 +212,7 @@ class Row:
         self.pixels = [0] * ROW_PIXELS
         self.count = 0
         self.cut = False                        # ended by a new start of line
+        self.stored = False                     # took a buffer
 
 
 class Line:
@@ -251,11 +252,11 @@ class Segment:
 class Engine:
     """Cycle model of rows, skew windows, buffers and line starts."""
 
-    def __init__(self, taps, overrun_advances=False):
+    def __init__(self, taps):
         self.taps = taps
-        self.overrun_advances = overrun_advances
         self.buffers = [[None] * BUFFERS for _ in range(4)]
         self.pointer = [BUFFERS - 1] * 4
+        self.period_rows = [{} for _ in range(4)]   # last stored row of each period
         self.active = [None] * 4
         self.window_open = None
         self.window_sensors = set()
@@ -325,9 +326,6 @@ class Engine:
 
     def pixel(self, t, sensor, sol, value):
         if sol:
-            if self.active[sensor] is not None:
-                self.active[sensor].cut = True
-                self.end_row(sensor, t - 1)
             self.start_row(t, sensor)
         row = self.active[sensor]
         if row is None:
@@ -344,40 +342,54 @@ class Engine:
             self.window_open = t
             self.window_sensors = set()
             self.period += 1
-        if sensor in self.window_sensors:
-            raise ModelError(f"sensor {sensor} starts two rows in one window")
         self.window_sensors.add(sensor)
-
         row = Row(sensor, t, self.period, self.segment.rows_valid)
         target = (self.pointer[sensor] + 1) % BUFFERS
         held = self.buffers[sensor][target]
-        if held is not None and self.busy is not None and held in self.busy.rows and self.reading(t):
+        dropped = held is not None and self.busy is not None and held in self.busy.rows and self.reading(t)
+
+        # A stored row replaces the row that it cuts in the same window, so
+        # the cut row completes no line.
+        previous = self.active[sensor]
+        if previous is not None:
+            previous.cut = True
+            replaced = previous.period == row.period and not dropped
+            self.end_row(sensor, t - 1, decide=not replaced)
+
+        # A dropped row leaves its buffer turn to the next start of line.
+        if dropped:
             self.flags |= row_overrun(sensor)
             row.valid = False
-            if self.overrun_advances:
-                self.pointer[sensor] = target
         else:
             self.buffers[sensor][target] = row
             self.pointer[sensor] = target
+            self.period_rows[sensor][row.period] = row
+            row.stored = True
         self.active[sensor] = row
 
-    def end_row(self, sensor, t):
+    def period_row(self, sensor, period):
+        """The last stored row of a period, unless a later row took its buffer."""
+        row = self.period_rows[sensor].get(period)
+        if row is None or row not in self.buffers[sensor]:
+            return None
+        return row
+
+    def end_row(self, sensor, t, decide=True):
         row = self.active[sensor]
         self.active[sensor] = None
         row.end = t
         if row.count < ROW_PIXELS:
             self.flags |= short(sensor)
+        if not decide or not row.stored:
+            return
         stagger = self.segment.config.stagger
         line = row.period + ((stagger >> sensor) & 1)
         rows = []
         for other in range(4):
-            wanted = line - ((stagger >> other) & 1)
-            found = [r for r in self.buffers[other] if r is not None and r.period == wanted]
-            if other == sensor:
-                found = [row]
-            if not found or found[0].end is None:
+            found = self.period_row(other, line - ((stagger >> other) & 1))
+            if found is None or found.end is None:
                 return
-            rows.append(found[0])
+            rows.append(found)
         start = max(r.end for r in rows) + 1
         if start != t + 1 or line in self.started:
             return

@@ -44,7 +44,7 @@ module stw_tb;
   localparam int EVENT_MAX = 2048;
   localparam int PIXEL_MAX = 1 << 19;
   localparam int CONFIG_MAX = 4096;
-  localparam int LINE_MAX = 48;
+  localparam int LINE_MAX = 96;
   localparam int BEATS = 1952;
   localparam int BEAT_MAX = LINE_MAX * BEATS;
   localparam int SEGMENT_MAX = 16;
