@@ -981,3 +981,48 @@ head's flow builds again to the same ``final.def`` (run record Release 2.3).
        functional ECO method. The AOI of the group is the read muxes' own cell, and an OAI
        is left out to keep the group's area.
      - Specification, Spare cells.
+
+Release 2.4 row alignment review
+--------------------------------
+
+Release 2.4 replaces the row alignment's period numbers with the rows of the newest window and
+the window before, which each sensor channel keeps (specification, Line store and row alignment).
+The first version was reviewed against the interface note by a reviewer with no part in it, who
+ran input sequences through the four sensor channels and the row alignment in a separate bench,
+beside the same bench on release 2.3's RTL. The A rows hold the faults shown. The claim check in
+the decision cycle and one cycle either side, ``STAGGER`` values 0x0, 0x7 and 0xF, a start of line
+that takes a buffer in the cycle after a close, BIST start mid-window and the flags behaved as the
+interface note says. Every sequence of the review was run again on the final RTL, with the
+outcomes in the table and otherwise those of the first version.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - A1
+     - The first version fixed each line's rows by the stagger bits in the cycle after its
+       window closed. ``STAGGER`` written while the engine is idle and a line waits gave the
+       next line the wrong rows (``STAGGER`` 0 to 5 at cycle 4,460, enable at 4,560: the line
+       at 6,308 took rows 2 2 2 2, not 1 2 1 2) or lost it (5 to 0 at cycle 150, enable at 250:
+       no line at 2,148).
+     - serious
+     - The line of the newest window takes its rows from the sensor channels by the stagger
+       bits of the current cycle until the next window opens. Only a line whose rows still run
+       then is held with the rows chosen at that opening, which the interface note states.
+     - The review bench on the final RTL: 1 2 1 2 at 6,308 and a line at 2,148, as with
+       release 2.3's RTL. Open: no case of the project's bench writes ``STAGGER`` while a
+       line waits, because the bench configures a segment with the sensors quiet.
+   * - A2
+     - A line whose rows all end inside their own window (a one-pixel row cut by a dropped
+       start of line) starts in the second cycle after the window's last cycle, not the cycle
+       after its last row ends.
+     - minor
+     - Not changed. A window's rows are final only when it closes, since a later start of line
+       in the window replaces the row. The interface note, section Row periods and alignment,
+       states the earliest start.
+     - The review bench: window at 3,178, line at 3,196.

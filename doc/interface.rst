@@ -171,6 +171,12 @@ the cycle after the last of these rows ends, provided that:
 - no line is still reading its rows, and
 - every one of these rows is valid.
 
+A window's rows are final only once it has closed, so a line starts no
+earlier than the second cycle after the last cycle of the window of its newest
+rows. This matters only where those rows all end inside their window. A line
+whose rows still run when the next window opens keeps the rows that
+``STAGGER`` selected then.
+
 A line reads its rows from its start until at most 8 cycles after its last
 column cycle. Its last beats may still be on their way to the ports when the
 next line starts, so a period whose latest sensor is up to 16 cycles earlier

@@ -135,12 +135,33 @@ for this line and keeps it until the line ends. The line starts about 31
 cycles before the sensors' next start of line, and a role change at the next
 start of line would come too late.
 
-Rows are matched by period number. Starts of line that fall in one 16-cycle
-window get the same number, and line *T* is built from each sensor's row of
-period *T*, or of period *T-1* where the sensor's ``STAGGER`` bit is set (even
-sensors by default). The exact window and validity rules are in the interface
-note, section Row periods and alignment. Two consequences matter for the
-design:
+Starts of line that fall in one 16-cycle skew window belong to one period,
+and line *T* is built from each sensor's row of period *T*, or of period *T-1*
+where the sensor's ``STAGGER`` bit is set (even sensors by default). The exact
+window and validity rules are in the interface note, section Row periods and
+alignment.
+
+No period number is kept. Each sensor channel holds the macro of the row that
+it stored last in the newest window and in the window before, and drops the
+older one when its third later row takes that macro back. From the cycle
+after a window closes until the next window opens, the line of the newest
+window takes these rows as ``STAGGER`` selects them: the row of the newest
+window, or of the window before where the sensor's stagger bit is set. With
+every bit set, the line takes only rows of the newest window, since its line
+is then the next one. The line is decided when the rows in its four macros
+have ended, and is then started, dropped for overrun, or passed over while
+``enable`` is clear.
+
+A line whose rows still run when the next window opens is held with the rows
+chosen then, and any number of windows may open while it waits. A held line
+is replaced only by a line whose rows are all stored. Every sensor's row of
+that line ended the held line's rows, so the held line has been decided by
+then, and one held line is enough. A start of line that takes a macro of the
+held line ends it, as a missing row would. A start of line in the cycle in
+which a line is decided is checked against the macros of that line as well as
+those of a line already reading. A window's rows are final only when it
+closes, so a line whose rows all end inside their window still waits for the
+close. Two consequences matter for the design:
 
 - A staggered sensor that lags by up to 16 cycles still supplies its row of
   period *T-1*, whether or not its row *T* has finished when the line starts.

@@ -45,14 +45,17 @@ module stw_memory_side (
 
   // ALIGNMENT SIGNALS
   logic [3:0]    sol_event;
-  logic [1:0]    sol_period;
-  logic          expire;
-  logic [1:0]    expire_period;
-  logic          line_in_progress;
+  logic          window_opening;
+  logic          claim_busy;
+  logic [7:0]    claim_buffer;
   logic [7:0]    read_buffer;
-  logic [11:0]   buffer_ready;
-  logic [23:0]   buffer_period;
+  logic [11:0]   buffer_complete;
+  logic [11:0]   buffer_taken;
   logic [131:0]  buffer_count;
+  logic [7:0]    current_buffer;
+  logic [3:0]    current_stored;
+  logic [7:0]    previous_buffer;
+  logic [3:0]    previous_stored;
 
   // WRITE PORTS
   logic [3:0]    write_enable;
@@ -80,14 +83,16 @@ module stw_memory_side (
     .sol_in           (sensor_sol[0]),
     .offset           (offset[11:0]),
     .sol_event        (sol_event[0]),
-    .sol_period       (sol_period),
-    .expire           (expire),
-    .expire_period    (expire_period),
-    .line_in_progress (line_in_progress),
-    .read_buffer      (read_buffer[1:0]),
-    .buffer_ready     (buffer_ready[2:0]),
-    .buffer_period    (buffer_period[5:0]),
+    .window_opening   (window_opening),
+    .claim_busy       (claim_busy),
+    .claim_buffer     (claim_buffer[1:0]),
+    .buffer_complete  (buffer_complete[2:0]),
+    .buffer_taken     (buffer_taken[2:0]),
     .buffer_count     (buffer_count[32:0]),
+    .current_buffer   (current_buffer[1:0]),
+    .current_stored   (current_stored[0]),
+    .previous_buffer  (previous_buffer[1:0]),
+    .previous_stored  (previous_stored[0]),
     .bist_start       (bist_start),
     .bist_busy        (bist_busy),
     .write_enable     (write_enable[0]),
@@ -108,14 +113,16 @@ module stw_memory_side (
     .sol_in           (sensor_sol[1]),
     .offset           (offset[23:12]),
     .sol_event        (sol_event[1]),
-    .sol_period       (sol_period),
-    .expire           (expire),
-    .expire_period    (expire_period),
-    .line_in_progress (line_in_progress),
-    .read_buffer      (read_buffer[3:2]),
-    .buffer_ready     (buffer_ready[5:3]),
-    .buffer_period    (buffer_period[11:6]),
+    .window_opening   (window_opening),
+    .claim_busy       (claim_busy),
+    .claim_buffer     (claim_buffer[3:2]),
+    .buffer_complete  (buffer_complete[5:3]),
+    .buffer_taken     (buffer_taken[5:3]),
     .buffer_count     (buffer_count[65:33]),
+    .current_buffer   (current_buffer[3:2]),
+    .current_stored   (current_stored[1]),
+    .previous_buffer  (previous_buffer[3:2]),
+    .previous_stored  (previous_stored[1]),
     .bist_start       (bist_start),
     .bist_busy        (bist_busy),
     .write_enable     (write_enable[1]),
@@ -136,14 +143,16 @@ module stw_memory_side (
     .sol_in           (sensor_sol[2]),
     .offset           (offset[35:24]),
     .sol_event        (sol_event[2]),
-    .sol_period       (sol_period),
-    .expire           (expire),
-    .expire_period    (expire_period),
-    .line_in_progress (line_in_progress),
-    .read_buffer      (read_buffer[5:4]),
-    .buffer_ready     (buffer_ready[8:6]),
-    .buffer_period    (buffer_period[17:12]),
+    .window_opening   (window_opening),
+    .claim_busy       (claim_busy),
+    .claim_buffer     (claim_buffer[5:4]),
+    .buffer_complete  (buffer_complete[8:6]),
+    .buffer_taken     (buffer_taken[8:6]),
     .buffer_count     (buffer_count[98:66]),
+    .current_buffer   (current_buffer[5:4]),
+    .current_stored   (current_stored[2]),
+    .previous_buffer  (previous_buffer[5:4]),
+    .previous_stored  (previous_stored[2]),
     .bist_start       (bist_start),
     .bist_busy        (bist_busy),
     .write_enable     (write_enable[2]),
@@ -164,14 +173,16 @@ module stw_memory_side (
     .sol_in           (sensor_sol[3]),
     .offset           (offset[47:36]),
     .sol_event        (sol_event[3]),
-    .sol_period       (sol_period),
-    .expire           (expire),
-    .expire_period    (expire_period),
-    .line_in_progress (line_in_progress),
-    .read_buffer      (read_buffer[7:6]),
-    .buffer_ready     (buffer_ready[11:9]),
-    .buffer_period    (buffer_period[23:18]),
+    .window_opening   (window_opening),
+    .claim_busy       (claim_busy),
+    .claim_buffer     (claim_buffer[7:6]),
+    .buffer_complete  (buffer_complete[11:9]),
+    .buffer_taken     (buffer_taken[11:9]),
     .buffer_count     (buffer_count[131:99]),
+    .current_buffer   (current_buffer[7:6]),
+    .current_stored   (current_stored[3]),
+    .previous_buffer  (previous_buffer[7:6]),
+    .previous_stored  (previous_stored[3]),
     .bist_start       (bist_start),
     .bist_busy        (bist_busy),
     .write_enable     (write_enable[3]),
@@ -188,16 +199,20 @@ module stw_memory_side (
     .clock             (clock),
     .reset_n           (reset_n),
     .sol_event         (sol_event),
-    .buffer_ready      (buffer_ready),
-    .buffer_period     (buffer_period),
-    .sol_period        (sol_period),
-    .expire            (expire),
-    .expire_period     (expire_period),
+    .window_opening    (window_opening),
+    .buffer_complete   (buffer_complete),
+    .buffer_taken      (buffer_taken),
+    .current_buffer    (current_buffer),
+    .current_stored    (current_stored),
+    .previous_buffer   (previous_buffer),
+    .previous_stored   (previous_stored),
+    .invalidate        (bist_start),
+    .claim_busy        (claim_busy),
+    .claim_buffer      (claim_buffer),
     .enable            (enable),
     .stagger           (stagger),
     .line_reading      (line_reading),
     .line_start        (line_start),
-    .line_in_progress  (line_in_progress),
     .read_buffer       (read_buffer),
     .flag_missing      (flag_missing),
     .flag_line_overrun (flag_line_overrun)

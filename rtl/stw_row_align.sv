@@ -1,15 +1,20 @@
-// Row period numbering, skew windows and the line start decision.
+// Skew windows, the rows of each line and the line start decision.
 module stw_row_align (
   input  logic        clock,
   input  logic        reset_n,
 
   // SENSOR CHANNELS
   input  logic [3:0]  sol_event,
-  input  logic [11:0] buffer_ready,      // buffer b of sensor s in [3s+b]
-  input  logic [23:0] buffer_period,     // buffer b of sensor s in [6s+2b+1:6s+2b]
-  output logic [1:0]  sol_period,
-  output logic        expire,
-  output logic [1:0]  expire_period,
+  output logic        window_opening,
+  input  logic [11:0] buffer_complete,   // buffer b of sensor s in [3s+b]
+  input  logic [11:0] buffer_taken,      // buffer b of sensor s in [3s+b]
+  input  logic [7:0]  current_buffer,    // buffer of sensor s in [2s+1:2s]
+  input  logic [3:0]  current_stored,
+  input  logic [7:0]  previous_buffer,
+  input  logic [3:0]  previous_stored,
+  input  logic        invalidate,
+  output logic        claim_busy,
+  output logic [7:0]  claim_buffer,
 
   // CONTROL
   input  logic        enable,
@@ -18,8 +23,7 @@ module stw_row_align (
   // LINE PATH
   input  logic        line_reading,
   output logic        line_start,
-  output logic        line_in_progress,
-  output logic [7:0]  read_buffer,       // buffer of sensor s in [2s+1:2s]
+  output logic [7:0]  read_buffer,
 
   // FLAGS
   output logic [3:0]  flag_missing,
@@ -30,31 +34,20 @@ module stw_row_align (
   logic       window_open;
   logic [4:0] window_age;
   logic [3:0] window_seen;
-  logic [1:0] period;
-  logic       opening;
   logic       closing;
 
-  assign opening = (|sol_event) & ~window_open;
+  assign window_opening = (|sol_event) & ~window_open;
   assign closing = window_open & (window_age == 5'd16);
-
-  assign sol_period = window_open ? period : period + 2'd1;
-
-  // Periods are kept modulo 4. Opening a window retires the period three behind it, so the three
-  // periods a sensor can still hold stay distinct.
-  assign expire = opening;
-  assign expire_period = period + 2'd2;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       window_open <= 1'b0;
       window_age <= '0;
       window_seen <= '0;
-      period <= '0;
-    end else if (opening) begin
+    end else if (window_opening) begin
       window_open <= 1'b1;
       window_age <= 5'd1;
       window_seen <= sol_event;
-      period <= period + 2'd1;
     end else if (window_open) begin
       window_open <= ~closing;
       window_age <= window_age + 5'd1;
@@ -62,57 +55,103 @@ module stw_row_align (
     end
   end
 
-  // ROW LOOKUP
-  // Candidate 0 is the newest period and candidate 1 the one before. Sensor s uses its row of the
-  // candidate period, or of the period before if its stagger bit is set.
-  logic [1:0] ready;
-  logic [7:0] found_buffer [2];
+  // LINE ROWS
+  // Each sensor channel keeps its last stored row of the newest window and of the window before.
+  // From the cycle after a window closes until the next one opens, the line of the newest window
+  // takes those rows as STAGGER selects them, so a STAGGER write in that time applies. With every
+  // bit set, the line takes only rows of the newest window, since its line is then the next one.
+  logic       newest_open;
+  logic       newest_decided;
+  logic [3:0] use_previous;
+  logic [3:0] newest_stored;
+  logic [7:0] newest_buffer;
+  logic       newest_complete;
 
-  for (genvar c = 0; c < 2; c++) begin : gen_candidate
-    logic [3:0] found;
+  assign use_previous = (stagger == 4'hF) ? 4'h0 : stagger;
 
-    for (genvar s = 0; s < 4; s++) begin : gen_sensor
-      logic [1:0] wanted;
-      logic [2:0] match;
-
-      assign wanted = period - 2'(c) - {1'b0, stagger[s]};
-      for (genvar b = 0; b < 3; b++) begin : gen_buffer
-        assign match[b] = buffer_ready[3*s + b] & (buffer_period[6*s + 2*b +: 2] == wanted);
-      end
-      assign found[s] = |match;
-      assign found_buffer[c][2*s +: 2] = {match[2], match[1]};
-    end
-
-    assign ready[c] = &found;
+  for (genvar s = 0; s < 4; s++) begin : gen_newest
+    assign newest_stored[s] = use_previous[s] ? previous_stored[s] : current_stored[s];
+    assign newest_buffer[2*s +: 2] = use_previous[s] ? previous_buffer[2*s +: 2] : current_buffer[2*s +: 2];
   end
 
-  // LINE DECISION
-  // Each period is decided once, when its last row completes, and never after a newer one.
-  logic decided_current;
-  logic decided_previous;
-  logic decide_current;
-  logic decide_previous;
-  logic decide;
-  logic starting;
+  // Buffer numbers run from 0 to 2.
+  function automatic logic [3:0] buffer_pick(input logic [11:0] buffers, input logic [7:0] select);
+    logic [3:0] picked;
+    for (int s = 0; s < 4; s++) begin
+      case (select[2*s +: 2])
+        2'd0:    picked[s] = buffers[3*s];
+        2'd1:    picked[s] = buffers[3*s + 1];
+        default: picked[s] = buffers[3*s + 2];
+      endcase
+    end
+    return picked;
+  endfunction
 
-  assign decide_current = ready[0] & ~decided_current;
-  assign decide_previous = ready[1] & ~ready[0] & ~decided_current & ~decided_previous;
-  assign decide = decide_current | decide_previous;
-  assign line_in_progress = line_start | line_reading;
-  assign starting = decide & enable & ~line_in_progress;
+  assign newest_complete = newest_open & ~newest_decided & (&newest_stored)
+                         & (&buffer_pick(buffer_complete, newest_buffer));
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      decided_current <= 1'b0;
-      decided_previous <= 1'b0;
-    end else if (opening) begin
-      decided_current <= 1'b0;
-      decided_previous <= decided_current | decide_current;
-    end else begin
-      decided_current <= decided_current | decide_current;
-      decided_previous <= decided_previous | decide_previous;
+      newest_open <= 1'b0;
+      newest_decided <= 1'b0;
+    end else if (closing) begin
+      newest_open <= 1'b1;
+      newest_decided <= 1'b0;
+    end else if (window_opening) begin
+      newest_open <= 1'b0;
+    end else if (newest_complete) begin
+      newest_decided <= 1'b1;
     end
   end
+
+  // HELD LINE
+  // A line whose rows still run when the next window opens is held with the rows chosen then. A
+  // held line is replaced only by one whose rows are all stored, and every sensor's row of that
+  // line ended the rows of the held one, which has then been decided, so one is enough. A start
+  // of line that takes a held buffer ends the held line one cycle later, when the buffer's
+  // complete bit is already clear.
+  logic        held_valid;
+  logic [7:0]  held_buffer;
+  logic        held_complete;
+  logic [11:0] taken_last;
+
+  assign held_complete = held_valid & (&buffer_pick(buffer_complete, held_buffer));
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      taken_last <= '0;
+    end else begin
+      taken_last <= buffer_taken;
+    end
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      held_valid <= 1'b0;
+      held_buffer <= '0;
+    end else if (invalidate) begin
+      held_valid <= 1'b0;
+    end else if (window_opening & newest_open & ~newest_decided & (&newest_stored)) begin
+      held_valid <= 1'b1;
+      held_buffer <= newest_buffer;
+    end else if (held_complete | (|buffer_pick(taken_last, held_buffer))) begin
+      held_valid <= 1'b0;
+    end
+  end
+
+  // LINE DECISION
+  // A start of line in the decision cycle already sees the line's buffers as being read.
+  logic       decide;
+  logic       line_in_progress;
+  logic       starting;
+  logic [7:0] found_buffer;
+
+  assign decide = newest_complete | held_complete;
+  assign found_buffer = held_complete ? held_buffer : newest_buffer;
+  assign line_in_progress = line_start | line_reading;
+  assign starting = decide & enable & ~line_in_progress;
+  assign claim_busy = starting | line_in_progress;
+  assign claim_buffer = starting ? found_buffer : read_buffer;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -121,7 +160,7 @@ module stw_row_align (
     end else begin
       line_start <= starting;
       if (starting) begin
-        read_buffer <= decide_current ? found_buffer[0] : found_buffer[1];
+        read_buffer <= found_buffer;
       end
     end
   end

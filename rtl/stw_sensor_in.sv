@@ -12,14 +12,16 @@ module stw_sensor_in (
 
   // ROW ALIGNMENT
   output logic        sol_event,
-  input  logic [1:0]  sol_period,
-  input  logic        expire,
-  input  logic [1:0]  expire_period,
-  input  logic        line_in_progress,
-  input  logic [1:0]  read_buffer,
-  output logic [2:0]  buffer_ready,      // valid and complete
-  output logic [5:0]  buffer_period,     // period of buffer b in [2b+1:2b]
+  input  logic        window_opening,
+  input  logic        claim_busy,
+  input  logic [1:0]  claim_buffer,
+  output logic [2:0]  buffer_complete,
+  output logic [2:0]  buffer_taken,
   output logic [32:0] buffer_count,      // pixel count of buffer b in [11b+10:11b]
+  output logic [1:0]  current_buffer,
+  output logic        current_stored,
+  output logic [1:0]  previous_buffer,
+  output logic        previous_stored,
 
   // BIST
   input  logic        bist_start,
@@ -108,7 +110,7 @@ module stw_sensor_in (
   logic       take;
 
   assign next_buffer = (write_pointer == 2'd2) ? 2'd0 : write_pointer + 2'd1;
-  assign overrun = sol & line_in_progress & (next_buffer == read_buffer);
+  assign overrun = sol & claim_busy & (next_buffer == claim_buffer);
   assign take = sol & ~overrun & ~bist_start & ~bist_busy;
 
   always_ff @(posedge clock or negedge reset_n) begin
@@ -123,9 +125,30 @@ module stw_sensor_in (
     end
   end
 
+  // ROWS OF THE WINDOWS
+  // The rows that the sensor stored last in the current skew window and in the window before. The
+  // third row stored after a row takes its buffer back.
+  assign current_buffer = write_pointer;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      current_stored <= 1'b0;
+      previous_stored <= 1'b0;
+      previous_buffer <= '0;
+    end else if (bist_start) begin
+      current_stored <= 1'b0;
+      previous_stored <= 1'b0;
+    end else if (window_opening) begin
+      current_stored <= take;
+      previous_stored <= current_stored;
+      previous_buffer <= write_pointer;
+    end else if (take) begin
+      current_stored <= 1'b1;
+      previous_stored <= previous_stored & (next_buffer != previous_buffer);
+    end
+  end
+
   // BUFFER STATE
-  logic [2:0]  buffer_valid;
-  logic [2:0]  buffer_complete;
   logic [2:0]  finishing;
   logic [10:0] final_count;
   logic        final_pixel;
@@ -143,14 +166,9 @@ module stw_sensor_in (
   end
 
   for (genvar b = 0; b < 3; b++) begin : gen_buffer
-    logic taken;
-    logic stale;
     logic finished;
 
-    assign taken = take & (next_buffer == 2'(b));
-    // A new row replaces any older row of its own period, and a new window retires the oldest period.
-    assign stale = (take & (buffer_period[2*b +: 2] == sol_period))
-                 | (expire & (buffer_period[2*b +: 2] == expire_period));
+    assign buffer_taken[b] = take & (next_buffer == 2'(b));
     assign finished = storing & row_end & (write_pointer == 2'(b));
 
     always_ff @(posedge clock or negedge reset_n) begin
@@ -163,22 +181,11 @@ module stw_sensor_in (
 
     always_ff @(posedge clock or negedge reset_n) begin
       if (!reset_n) begin
-        buffer_valid[b] <= 1'b0;
         buffer_complete[b] <= 1'b0;
-        buffer_period[2*b +: 2] <= '0;
         buffer_count[11*b +: 11] <= '0;
       end else begin
-        if (bist_start) begin
-          buffer_valid[b] <= 1'b0;
-        end else if (taken) begin
-          buffer_valid[b] <= 1'b1;
-        end else if (stale) begin
-          buffer_valid[b] <= 1'b0;
-        end
-
-        if (taken) begin
+        if (buffer_taken[b]) begin
           buffer_complete[b] <= 1'b0;
-          buffer_period[2*b +: 2] <= sol_period;
         end else if (finished) begin
           buffer_complete[b] <= 1'b1;
         end
@@ -189,8 +196,6 @@ module stw_sensor_in (
       end
     end
   end
-
-  assign buffer_ready = buffer_valid & buffer_complete;
 
   // WORD PACKER
   logic        accept;
