@@ -1019,10 +1019,19 @@ outcomes in the table and otherwise those of the first version.
        line waits, because the bench configures a segment with the sensors quiet.
    * - A2
      - A line whose rows all end inside their own window (a one-pixel row cut by a dropped
-       start of line) starts in the second cycle after the window's last cycle, not the cycle
-       after its last row ends.
+       start of line) starts in the cycle after the window's last cycle, not the cycle after
+       its last row ends.
      - minor
      - Not changed. A window's rows are final only when it closes, since a later start of line
        in the window replaces the row. The interface note, section Row periods and alignment,
        states the earliest start.
-     - The review bench: window at 3,178, line at 3,196.
+     - A bench of the block's ports on the final RTL: window in cycles 3,078 to 3,094, line
+       start in 3,095 and its first beat 18 cycles later.
+   * - A3
+     - Found while the read window of a line was measured at the ports, on the RTL after A1's
+       fix. A start of line in the decision cycle that opens a window of its own held the line
+       being decided, which was decided again in the next cycle and set ``FLAGS.line_overrun``
+       with no line dropped.
+     - moderate
+     - A line decided in the cycle in which the next window opens is not held.
+     - ``test=rows``, last segment, which fails on the RTL before the fix.

@@ -625,6 +625,17 @@ def case_rows(taps):
     segment.row(0, rows_end + 1, values, pace=1)
     for p in range(4, 6):
         period(segment, p * PERIOD, rows(), skew)
+
+    # A start of line in the first cycle of a line that opens a window of its
+    # own and claims a free buffer. The line is decided once, and no overrun is
+    # flagged.
+    segment = case.segment()
+    for p in range(2):
+        period(segment, p * PERIOD, rows(), skew)
+    rows_end = PERIOD + skew[3] + 2 * (model.ROW_PIXELS - 1)
+    segment.row(0, rows_end + 1, rows()[0][:1])
+    for p in range(2, 4):
+        period(segment, p * PERIOD, rows(), skew)
     case.config.stagger = stagger
     return case
 

@@ -131,7 +131,7 @@ module stw_row_align (
       held_buffer <= '0;
     end else if (invalidate) begin
       held_valid <= 1'b0;
-    end else if (window_opening & newest_open & ~newest_decided & (&newest_stored)) begin
+    end else if (window_opening & newest_open & ~newest_decided & ~newest_complete & (&newest_stored)) begin
       held_valid <= 1'b1;
       held_buffer <= newest_buffer;
     end else if (held_complete | (|buffer_pick(taken_last, held_buffer))) begin
