@@ -599,20 +599,20 @@ and then sets ``CONTROL.enable``. The first line starts at the next period whose
 complete.
 
 ``OFFSET`` at ``0x000B``, from release 1.1 on, holds the dark level of each sensor and is
-written with the configuration. A host lets at least 4,160 ``pclk`` cycles (27.7 us at 6.667 ns,
-31.2 us at 7.5 ns) pass between the response to its ``OFFSET`` write and the first byte of its
-``enable`` write, because the first line may use a staggered sensor's row from one period
-earlier, and writes ``OFFSET`` again after any reset. In release 1.0 the address answers status
-``0x03``.
+written with the configuration. A host lets at least two row periods as the sensors run (4,160
+``pclk`` cycles at the nominal pace, 27.7 us at 6.667 ns and 31.2 us at 7.5 ns) pass between the
+response to its ``OFFSET`` write and the first byte of its ``enable`` write, because the first
+line may use a staggered sensor's row from one period earlier, and writes ``OFFSET`` again after
+any reset. In release 1.0 the address answers status ``0x03``.
 
 Memory BIST
 -----------
 
 BIST runs March C- on the 14 macros in five groups, the three line-store macros of each sensor
-and then both phase tables. It takes 10,880 test cycles plus a few per group, about 73 us at
-6.667 ns and 82 us at 7.5 ns. The BIST drop check on release 1.0's closed layout measured 10,884
-``pclk`` cycles from the first group to ``done`` (Runs, BIST power beside the virus run). The host
-runs it as follows:
+and then both phase tables, in 10,880 test cycles. ``done`` rises 10,887 ``pclk`` cycles after
+the cycle in which the start is carried out, about 73 us at 6.667 ns and 82 us at 7.5 ns. The
+BIST drop check on release 1.0's closed layout measured 10,884 ``pclk`` cycles from the first
+group to ``done`` (Runs, BIST power beside the virus run). The host runs it as follows:
 
 #. Make the engine idle. ``CONTROL.enable`` is written 0, and ``STATUS.idle`` reads 1 once a
    line in progress has ended.

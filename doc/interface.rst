@@ -137,8 +137,9 @@ it adds no cycle to the latency and leaves the throughput as it is.
 - Line *T* may use a staggered sensor's row of period *T-1*, which began one
   row period before the rows of period *T*, and the first line after
   ``enable`` is set may use rows that began before it. A host therefore lets
-  at least 4,160 ``pclk`` cycles (two row periods, 31.2 us) pass between the
-  response to its ``OFFSET`` write and the first byte of its ``enable`` write.
+  at least two row periods as the sensors run (4,160 ``pclk`` cycles at the
+  nominal pace) pass between the response to its ``OFFSET`` write and the
+  first byte of its ``enable`` write.
   Every row of every line is then corrected with one value.
 - The missing pixels of a short row still read as zero.
 - ``OFFSET`` is reset to zero by ``prst_n``. After a reset of either domain,
@@ -159,7 +160,9 @@ gives all starts of line that fall within one skew window the same period
 number. A window opens at a start of line that finds no window open, and
 takes every start of line up to 16 cycles after it, inclusive. A sensor that
 has no start of line in a window sets its bit in ``FLAGS.missing`` when the
-window closes.
+window closes. A sensor's row of period *T* is the last of its rows of window
+*T* that was stored. A row that a later stored row of the same window replaces
+completes no line.
 
 ``STAGGER`` bit *s* set means that sensor *s* sees a scan line one row
 period before the unstaggered sensors (even sensors by default). The line of
@@ -172,26 +175,36 @@ the cycle after the last of these rows ends, provided that:
 - every one of these rows is valid.
 
 A window's rows are final only once it has closed, so a line starts no
-earlier than the second cycle after the last cycle of the window of its newest
-rows. This matters only where those rows all end inside their window. A line
-whose rows still run when the next window opens keeps the rows that
-``STAGGER`` selected then.
+earlier than the cycle after the last cycle of the window of its newest rows.
+This matters only where those rows all end inside their window. A line whose
+rows still run when the next window opens keeps the rows that ``STAGGER``
+selected then.
 
-A line reads its rows from its start until at most 8 cycles after its last
-column cycle. Its last beats may still be on their way to the ports when the
-next line starts, so a period whose latest sensor is up to 16 cycles earlier
-than in the period before still gets its line.
+A line that starts in cycle *S* (*R* + 1 for rows that end in cycle *R*) and
+has *N* = ``(3904 + w0 + w1 + w2) / 2`` column cycles reads its rows from
+cycle *S* to cycle *S* + *N* + 8, so a start of line in that time that claims
+one of its buffers is dropped, and the next line must start in cycle
+*S* + *N* + 9 or later. Its last beats may still be on their way to the ports
+when the next line starts, so a period whose latest sensor is up to 16 cycles
+earlier than in the period before still gets its line.
 
 If the rows are all present but a line is still reading its rows, line *T*
-is dropped and ``FLAGS.line_overrun`` is set. If a row is missing, line *T* is
-never made and the output waits for the next complete period. A row of an
-older period that has no partner is never used.
+is dropped, and ``FLAGS.line_overrun`` is set if ``CONTROL.enable`` is set. A
+row dropped for overrun counts as missing here, not as present. If a row is
+missing, line *T* is never made and the output waits for the next complete
+period. A row of an older period that has no partner is never used.
 
 A row is valid when it started after the pclk domain left reset and after the
 last memory BIST ended, and was not dropped for overrun. Each sensor has
 three row buffers used in turn. A start of line takes the next buffer. If
 that buffer holds a row that a line is still reading, the new row is
-dropped and ``FLAGS.row_overrun`` bit *s* is set.
+dropped and ``FLAGS.row_overrun`` bit *s* is set. A dropped row takes no
+buffer, so the next start of line tries the same one. A row dropped for
+overrun is still framed, and sets ``FLAGS.short`` or ``FLAGS.long`` like any
+other row.
+
+A start of line that takes a buffer holding a row that no line reads yet
+overwrites that row, and the line that needed it is not made. No flag is set.
 
 Latency and throughput
 ----------------------
@@ -268,8 +281,10 @@ sensor. For every mapping whose column-to-column position difference
 values above hold exactly. A mapping outside that range
 may make the taps reach past the window, and then ``FLAGS.underrun`` is set
 in that cycle, the values of the affected beats are not defined, and the line
-still runs to its end with its normal timing. A slope of 3.0 pixels per
-column over more than 16 paired columns always sets it.
+still runs to its end with its normal timing. The affected beats are those
+made from that sensor's window, including seam beats that blend it. Every
+other beat keeps its exact value. A slope of 3.0 pixels per column over more
+than 16 paired columns always sets it.
 
 Register ring
 -------------
@@ -294,9 +309,10 @@ has come back. A packet sent against these rules can be lost or corrupted.
    * - 4 onwards
      - write only: one or more 64-bit words, most significant byte first
 
-A write carries a burst of words to consecutive addresses. A read carries no
-data and returns one word. Every packet for this node gets exactly one
-response, which is sent once the last word has been handled.
+A write carries a burst of words to consecutive addresses. A burst's address
+wraps from ``0xFFFF`` to ``0x0000``. A read carries no data and returns one
+word. Every packet for this node gets exactly one response, which is sent once
+the last word has been handled.
 
 .. list-table:: Response packet
    :header-rows: 1
@@ -333,10 +349,14 @@ response, which is sent once the last word has been handled.
        with data bytes
    * - ``0x05``
      - bad value: a seam with an odd start, or a width that is odd, below 2
-       or above 64; ``FLAGS.refused`` is set
+       or above 64; ``FLAGS.refused`` is set. It leaves the register
+       unchanged.
 
 The status is the first non-zero code met in the packet. Every word of a
-burst is tried on its own. A refused read returns zero data.
+burst is tried on its own. A read with data bytes is answered ``0x04`` and is
+not carried out, whatever its address. A refused write is not checked for its
+value. Every read response carries bytes 3 to 10. They are zero unless the
+status is ``0x00``.
 
 A packet whose first byte is another address passes through to ``ring_out``
 two ``rclk`` cycles later, byte for byte, and is not decoded further. The
@@ -404,7 +424,8 @@ zero and are ignored on write.
    * - ``0x000A``
      - ``LINE_COUNT``
      - RO
-     - [15:0] lines completed since reset, modulo 2^16
+     - [15:0] lines completed since reset, modulo 2^16. A line is counted
+       with its end-of-line beat.
      - 0
    * - ``0x000B``
      - ``OFFSET``
@@ -421,7 +442,8 @@ zero and are ignored on write.
    * - ``0x0100 + p``
      - ``PHASE0``
      - RW, idle
-     - lane 0 phase table word *p* (0 to 63): byte *k* is tap *k*
+     - lane 0 phase table word *p* (0 to 63): byte *k* is tap *k*. At 6
+       taps bytes 6 and 7 are stored and read back, and no tap uses them.
      - not reset
    * - ``0x0200 + p``
      - ``PHASE1``
@@ -437,7 +459,8 @@ Enable, disable and idle
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
 - The engine is idle when ``CONTROL.enable`` is clear and no line is in
-  progress. ``STATUS.idle`` shows it.
+  progress. ``STATUS.idle`` shows it. A line is in progress until its
+  end-of-line beat has left the ports (``STATUS.line_active``).
 - Writing ``enable`` = 1 is refused unless both tables are loaded and BIST is
   not busy. Once accepted, the engine is no longer idle, so a later
   configuration write, table access or BIST start is refused. The first line
@@ -453,13 +476,15 @@ Memory BIST
 
 - Writing ``BIST_CONTROL`` = 1 starts BIST if the engine is idle and BIST is
   not busy, else it is refused. A start clears ``done``, ``fail``, both
-  ``tableN_loaded`` bits and the validity of every stored row.
+  ``tableN_loaded`` bits and the validity of every stored row. A write of 0
+  has no effect and is answered ``0x00``, BIST busy or not.
 - BIST runs March C- at pclk on the 14 macros in five groups: the three
-  macros of sensor 0, 1, 2, 3, then both phase tables. It takes
-  ``4 * 10 * 256 + 10 * 64`` = 10,880 test cycles plus a few cycles per
-  group.
-- While BIST is busy, sensor rows are not stored, and enable, configuration
-  writes and table accesses are refused.
+  macros of sensor 0, 1, 2, 3, then both phase tables, in
+  ``4 * 10 * 256 + 10 * 64`` = 10,880 test cycles. With the start carried
+  out in cycle *C*, ``busy`` is set from cycle *C* + 2 to *C* + 10,886 and
+  ``done`` from cycle *C* + 10,887.
+- While BIST is busy, rows are framed and flagged as usual but not stored,
+  and enable, configuration writes and table accesses are refused.
 - At the end ``busy`` falls and ``done`` rises. ``fail`` bit
   ``3s + m`` is macro *m* of sensor *s*, bit 12 is table 0 and bit 13 is
   table 1. Every macro then holds zeros, so both tables must be written
@@ -474,8 +499,10 @@ periods), which clears every synchronizer into the other domain.
 
 - ``prst_n`` returns every pclk register to its reset value, stops a line in
   progress at once (its end of line is never sent), invalidates every stored
-  row and clears both ``tableN_loaded`` bits. A ring request that meets the
-  pclk domain in reset is answered with status ``0x02``.
+  row and clears both ``tableN_loaded`` bits. A word of a ring request that
+  meets the pclk domain in reset is answered with status ``0x02``. A pclk
+  reset that falls between two words' crossings leaves the status at
+  ``0x00``, and the words carried out before it are reset.
 - ``rrst_n`` returns the ring node to idle and sends nothing. A word already
   handed to pclk when ``rclk`` resets may still be carried out, with the data
   it was given. Its response is not sent. After the reset, the node ignores

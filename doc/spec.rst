@@ -128,12 +128,15 @@ Normal operation
 Line store and row alignment
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-Each sensor has three macros used in turn. A start of line moves the sensor's
-write role to the next macro. The read role does not follow it. At line start
-the sequencer latches, for each sensor, the macro that holds the sensor's row
-for this line and keeps it until the line ends. The line starts about 31
-cycles before the sensors' next start of line, and a role change at the next
-start of line would come too late.
+Each sensor has three macros used in turn. A start of line whose row is
+stored moves the sensor's write role to the next macro. A row that is not
+stored, because it is dropped for overrun or starts while BIST is busy, leaves
+the write role where it is, so the next start of line tries the same macro.
+The read role does not follow the write role. At line start the sequencer
+latches, for each sensor, the macro that holds the sensor's row for this line
+and keeps it until the line ends. The line starts about 31 cycles before the
+sensors' next start of line, and a role change at the next start of line would
+come too late.
 
 Starts of line that fall in one 16-cycle skew window belong to one period,
 and line *T* is built from each sensor's row of period *T*, or of period *T-1*
@@ -701,8 +704,9 @@ synchronizers are bypassed and the reset ports reach the flops directly.
 
 Memory BIST runs March C- at ``pclk``, 10 operations per word. It tests the
 macros in five groups, the three macros of each sensor and then both phase
-tables, in ``4 x 10 x 256 + 10 x 64`` = 10,880 cycles plus a few per group,
-about 82 us.
+tables, in ``4 x 10 x 256 + 10 x 64`` = 10,880 test cycles. With its entry
+and exit, ``done`` rises 10,887 cycles after the cycle in which the start is
+carried out, about 82 us.
 From the typical Liberty (an estimate), all 14 macros at once would draw about
 607 pJ a cycle against about 126 pJ a cycle that the virus draws in the
 macros. A group draws roughly a fifth of the 607 pJ. Note that a group
