@@ -1412,9 +1412,12 @@ share of groups is set by reach rather than by count.
 
 The cells of a region are cut in two across its longer side, the groups are shared out between
 the halves, and the cut lies where it splits the extent in the same ratio. This repeats until each
-part has one group. The
-group is placed at the middle of its part's extent, on a row that no macro or placement blockage
-covers, and otherwise at the functional cell nearest that middle. It therefore never stands in a
+part has one group. The signal pins of the north band count among its cells, since their port
+buffers are placed only later, beside them. The
+group is placed at the middle of its part's extent, at least 40 um inside the core's sides, on a
+row that no macro or placement blockage covers, and otherwise at the functional cell nearest that
+middle. The ring node's cells are held in the north band during global placement, so its groups
+follow them there. It therefore never stands in a
 street, in the keep-out or over a macro. The ring and test pins
 at the feet of the streets get no group of their own, since the streets carry no spares; the
 scan outputs' gates and port buffers there lie within reach of the channel A groups.

@@ -10,11 +10,13 @@ optimizer_settings
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density -keep_resize_below_overflow $place_repair_overflow
 
-# WINDOW BANKS
+# WINDOW BANKS AND RING NODE
 # A bank takes one read word and feeds the tap select's crossbar, a bus four times as wide, so it
 # belongs in the north band. Placement pulls some of its registers down to the read words in the
 # channels. Those are moved straight up to the band's south edge and held there while the other
-# cells settle again.
+# cells settle again. The ring node's byte registers are pulled towards the ring pins at the feet
+# of the streets, away from the node and its spare groups, so every ring node cell is held in the
+# band while the others settle.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set band_y 0
@@ -26,14 +28,19 @@ foreach inst [$block getInsts] {
 set band_y [expr {$band_y + round($window_band_offset * $dbu)}]
 set held {}
 foreach inst [$block getInsts] {
-    if {![string match $window_bank_cells [$inst getName]]} continue
+    set name [$inst getName]
+    set ring [string match $ring_node_cells $name]
+    if {![string match $window_bank_cells $name] && !$ring} continue
     lassign [$inst getLocation] x y
-    if {$y >= $band_y} continue
-    $inst setLocation $x $band_y
+    if {$y < $band_y} {
+        $inst setLocation $x $band_y
+    } elseif {!$ring} {
+        continue
+    }
     $inst setPlacementStatus FIRM
     lappend held $inst
 }
-puts "global_place: [llength $held] window bank registers moved up to the north band"
+puts "global_place: [llength $held] window bank and ring node cells held in the north band"
 if {[llength $held] > 0} {
     global_placement -incremental -timing_driven -density $place_density \
         -keep_resize_below_overflow $place_repair_overflow

@@ -46,14 +46,18 @@ set supply_pin_length 20.0
 # PLACEMENT
 set place_density 0.60
 set line_store_master RM_IHPSG13_1P_256x48_c2_bm_bist
-# Window bank registers below the north band are held this far, in um, above the line-store rows
+# Window bank and ring node cells below the north band are held this far, in um, above the
+# line-store rows
 set window_bank_cells u_line_path.gen_window*
+set ring_node_cells u_ring.*
 set window_band_offset 10.0
 
 # SPARE CELLS
 # Groups in each region (specification, Spare cells): north band, ring node, channels A and B.
 set spare_groups {n 15 r 4 a 5 b 6}
 set spare_ring_cells u_ring.*
+# A group's middle stays this far, in um, inside the core's sides, half a group's width and more
+set spare_core_margin 40.0
 # Members of a group: name, cell and the tie cell of its inputs. The flop's other pins are joined by
 # the flow, and tie_2 is a tie-high.
 set spare_members {

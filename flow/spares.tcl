@@ -38,7 +38,8 @@ proc free_place {x y} {
 }
 
 # Cuts points {name x y} across the longer side of their extent until each part holds one group,
-# and returns for each part the point nearest the middle of its extent.
+# and returns for each part the middle of its extent, kept a group's width inside the core, or
+# else the cell nearest that middle. A point named pin:* stands for a port buffer still to come.
 proc spare_places {points groups} {
     set xs [lmap point $points { lindex $point 1 }]
     set ys [lmap point $points { lindex $point 2 }]
@@ -47,7 +48,9 @@ proc spare_places {points groups} {
     set y0 [tcl::mathfunc::min {*}$ys]
     set y1 [tcl::mathfunc::max {*}$ys]
     if {$groups == 1} {
-        set middle_x [expr {($x0 + $x1) / 2}]
+        set core [[ord::get_db_block] getCoreArea]
+        set margin [expr {round($::spare_core_margin * [[ord::get_db_block] getDbUnitsPerMicron])}]
+        set middle_x [expr {min(max(($x0 + $x1) / 2, [$core xMin] + $margin), [$core xMax] - $margin)}]
         set middle_y [expr {($y0 + $y1) / 2}]
         if {[free_place $middle_x $middle_y]} {
             return [list [list "" $middle_x $middle_y]]
@@ -55,6 +58,7 @@ proc spare_places {points groups} {
         set best ""
         foreach point $points {
             lassign $point name x y
+            if {[string match pin:* $name]} continue
             set distance [expr {abs($x - $middle_x) + abs($y - $middle_y)}]
             if {$best eq "" || $distance < $best} {
                 set best $distance
@@ -111,6 +115,19 @@ foreach inst [$block getInsts] {
         if {$y >= [lindex $band 0] && $y < [lindex $band 1]} {
             dict lappend points $region $point
         }
+    }
+}
+
+# Port buffers are added at placement, beside their pins, so a signal pin in the north band counts
+# as one of its cells. The pixel outputs on the east edge lie farther from the band's logic than
+# the reach. In the channels the port registers already stand beside their pins.
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL"} continue
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$y >= [lindex [dict get $bands n] 0] && $y < [lindex [dict get $bands n] 1]} {
+        dict lappend points n [list "pin:[$bterm getName]" $x $y]
     }
 }
 
