@@ -63,8 +63,42 @@ set over [eco_over_limits func_slow $build/reports/eco_before.rpt]
 set_case_analysis 0 $free_ports
 puts "eco: before the ECO, [llength $over] pins over a limit less the margin, hold [eco_worst_slack min fast] ns, setup [eco_worst_slack max slow] ns"
 
-set start [cell_state]
 set rerouted [dict create]
+
+# ROUTING MARKERS
+# Sign-off's check of the routes, on the DEF read afresh, finds a Metal1 spacing marker at the pin
+# access of a few cells, where the router's own check finds none. Each listed cell moves the given
+# distance along its row, onto free sites, and its nets are routed again.
+if {[llength $marker_moves]} {
+    set dbu [$block getDbUnitsPerMicron]
+    global_route -start_incremental
+    foreach {name shift} $marker_moves {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "eco: no cell $name to move off a routing marker"
+        }
+        lassign [$inst getLocation] x y
+        $inst setLocation [expr {$x + round($shift * $dbu)}] $y
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            dict set rerouted [$net getName] 1
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        puts "eco: $name moved $shift um along its row off a routing marker"
+    }
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+        -output_drc $build/reports/eco_drc.rpt -verbose 1
+    check_placement -verbose
+    if {[count_lines $build/reports/eco_drc.rpt {\S}]} {
+        error "eco: the router left markers in $build/reports/eco_drc.rpt after the marker moves"
+    }
+}
+
+set start [cell_state]
 set faults {}
 for {set round 1} {$round <= $eco_rounds} {incr round} {
     set placed [cell_state]
