@@ -165,6 +165,41 @@ t1                  GDS             +0.353           0         +0.052           
 t2                  GDS             +0.333 (0.382)   0         +0.052 (+0.043)  0       0       645,580
 ==================  ==============  ===============  ========  ===============  ======  ======  =========
 
+Release 2.4
+-----------
+
+The layouts of ``release-2.4.rst``, each a whole ``make gds`` at 4 threads in the working tree's
+build folder, which the next one replaced. Setup and hold are the ECO stage's own view at the
+slow and fast corners. Functional cells are the placed cells less the 420 spares, from
+``make check-spares``, which also gives the spare result. The RTL column names the row alignment
+of each run: ``v1`` fixed a line's rows at its window's close, ``v2`` kept two window records
+with both rows of every sensor, ``v3`` is the released newest-and-held design before and ``v4``
+after the fix of design review row A3. Overflow was not kept for the runs before ``l9``, whose
+first route ended with none, as did ``l10``'s. Sign-off of ``l9`` passed every check at both
+grades but ``routing``, on one Metal1 marker, and ``record``, and ``l10`` is ``l9`` with that
+marker cleared in the ECO stage.
+
+=====  =====  ===========================================  ==============  =========  ==========  ==================================
+run    RTL    flow change                                  setup / hold    synthesis  functional  spare check
+                                                           (ns)            cells      cells
+=====  =====  ===========================================  ==============  =========  ==========  ==================================
+l1     v1     none                                         +0.319 / 0.051  28,455     34,788      fails: a port buffer 419.2 um
+                                                                                                  from a full group
+l2     v2     none                                         +0.369 / 0.051  28,604     35,011      fails: ``r01`` outside its region,
+                                                                                                  35,011 over 35,000
+l3     v2     none, kill of a taken row one cycle late     ECO failed      28,685     --          not run: a clock gate's output
+                                                           (clock slew)                           slew 0.237 ns over the margin
+l4     v3     none                                         +0.269 / 0.051  28,434     34,860      fails: ``r01`` in channel B
+l5     v3     ring groups from ring cells in the band      +0.421 / 0.051  28,434     34,801      fails: ``in_byte[1]`` 646.6 um
+                                                                                                  from a ring group
+l6     v3     ring cells below the band moved up, held     +0.268 / 0.053  28,434     34,958      fails: ``r01`` in channel B
+l7     v4     every ring cell held in the band             +0.298 / 0.052  28,396     34,743      fails: a pixel output buffer
+                                                                                                  435.0 um from a full group
+l8     v4     and every region's pins among its points     +0.326 / 0.051  28,396     35,003      fails: 35,003 over 35,000
+l9     v4     and only the north band's pins               +0.263 / 0.052  28,396     34,834      passes
+l10    v4     and one flop moved off a routing marker      +0.263 / 0.052  28,396     34,834      passes
+=====  =====  ===========================================  ==============  =========  ==========  ==================================
+
 Records
 -------
 
