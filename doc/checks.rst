@@ -444,12 +444,15 @@ diodes as sign-off's ``placed_cells`` does, so its count can exceed the reach ch
 cells. The check writes the spare cells for the chip team to ``spare_cells.tsv``: instance, cell,
 lower-left corner in um, orientation, group and region.
 
-We ran the check on four layouts. Release 2.2's final layout (``final.def`` 989d9615...) has no
+We ran the check on the layouts below. Release 2.2's final layout (``final.def`` 989d9615...) has no
 spares and fails with "no spare cells". A copy of it had the first plan's 26 groups added by
 ``tests/cases/spare_groups.py``, which places each group at the functional cell nearest the
 middle of its part, by the same rule as the flow. The trial layout ``t1`` of release 2.3
 (``final.def`` 8136cefc...) was built by the flow with those 26 groups, trial ``t2`` with the 30 of
-the corrected plan, and the release 2.3 layout (``final.def`` 374eb8c5...) is ``t2``'s again. The
+the corrected plan, and the release 2.3 layout (``final.def`` 374eb8c5...) is ``t2``'s again. On
+the layouts of release 2.4 (run table, Release 2.4) the check failed on a ring group out of its
+region, a ring register 646.6 um from a ring group, a port buffer 435.0 um from a full group and
+35,003 functional cells, before the release layout (``final.def`` 35dfca96...) passed. The
 functional cells are the breakdown's count.
 
 .. list-table:: Spare reach (um) and functional cells
@@ -475,6 +478,11 @@ functional cells are the breakdown's count.
      - 337.9
      - 354.5
      - 34,865
+   * - release 2.4
+     - 308.1
+     - 317.7
+     - 154.6
+     - 34,834
 
 On every layout with spares each group was whole and in its region, and no spare was in a street
 or the keep-out. The spares came to 364 cells in 4,764.6 um2 by the LEF sizes (183.25 um2 a

@@ -7,7 +7,8 @@ differs is added to the layout, with every cell of the release in its size and p
 the release stay as they are, and only the touched nets are routed again. Release 1.1 was made in
 this way on the database of release 1.0 (Runs, Release 1.1 ECO), and its change has since been
 folded into the RTL. The method below is the one that make runs on the release database of the
-head.
+head. A change that removes registers is outside it (see Limits), so release 2.4, whose row
+alignment drops its period registers, was synthesized and laid out again instead.
 
 Inputs
 ------

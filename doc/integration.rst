@@ -10,15 +10,18 @@ north-east corner for the chip's fuse bank.
 The ports, the registers and every outcome at them are defined in the Arjuno-STW interface
 note, and the sizes and budgets are derived in the Arjuno-STW specification.
 
-Release 2.3 has the RTL and function of release 2.0, which has the function of release 1.3 with
-one change at the sensor ports. Each sensor pixel is registered at its port, and the dark-level
-offset (``OFFSET``, from release 1.1) is subtracted behind that register in the same cycle, which
-keeps the latency at 2,064 cycles. Release 2.3 is release 2.2's floorplan with a reserve of spare
-cells (see Spare cells), built with the constraints of the 150 MHz grade and signed off at both
-speed grades, and its views come from ``make handoff`` on that layout. Its abstract has the
-outline, pins, pin layers, supply taps and blocked layers of release 2.2's, and only the pins'
-antenna areas differ. Release 2.2 had moved 121 signal pins along their edges against release
-2.1 (see Pins).
+Release 2.4 has the function at the ports that the interface note defines. Its RTL is release
+2.0's apart from the row alignment, which mends three faults of release 2.3 that lost, delayed or
+corrupted a line on legal sensor input (Arjuno-STW release note, Release 2.4, and specification,
+Line store and row alignment). Release 2.0 has the function of release 1.3 with one change at the
+sensor ports. Each sensor pixel is registered at its port, and the dark-level offset (``OFFSET``,
+from release 1.1) is subtracted behind that register in the same cycle, which keeps the latency
+at 2,064 cycles. Release 2.4 is laid out again with release 2.3's floorplan, grid and spare plan
+(see Spare cells), built with the constraints of the 150 MHz grade and signed off at both speed
+grades, and its views come from ``make handoff`` on that layout. Its abstract has the outline,
+pins, pin layers, supply taps and blocked layers of release 2.3's, and only the pins' antenna
+areas differ. Release 2.3 had added the spare cells to release 2.2's floorplan, and release 2.2
+had moved 121 signal pins along their edges against release 2.1 (see Pins).
 
 Speed grades
 ------------
@@ -70,8 +73,8 @@ Release figures
 ---------------
 
 The figures of the release layout come from the release run, ``make signoff`` on a clean
-checkout of commit f91ea84, which runs the whole sign-off and the project checks at each grade on
-the one layout (run record Release 2.3). Sign-off gave SIGNOFF PASS at both grades, with every
+checkout of commit 534bda5, which runs the whole sign-off and the project checks at each grade on
+the one layout (run record Release 2.4). Sign-off gave SIGNOFF PASS at both grades, with every
 check passed and every release goal met.
 Timing slacks are the worst over the three modes and corners. The ``pclk`` skew, the IR drop at
 1.25 times and the BIST figures come from the project checks, and the model comparison from
@@ -88,102 +91,102 @@ Timing slacks are the worst over the three modes and corners. The ``pclk`` skew,
      - from
    * - ``pclk`` setup, slow corner
      - 0.225 ns uncertainty
-     - +0.382 ns
-     - +1.215 ns
+     - +0.315 ns
+     - +1.148 ns
      - sign-off
    * - ``pclk`` hold, fast corner
      - 0.05 ns uncertainty
-     - +0.043 ns
-     - +0.043 ns
+     - +0.047 ns
+     - +0.047 ns
      - sign-off
    * - sensor inputs, setup / hold
      - 3.0 ns input delay
-     - +1.620 / +0.066 ns
-     - +2.453 / +0.066 ns
+     - +1.482 / +0.068 ns
+     - +2.315 / +0.068 ns
      - sign-off
    * - pixel outputs, setup / hold
      - 3.75 ns output delay
-     - +1.248 / +0.170 ns
-     - +2.081 / +0.170 ns
+     - +1.294 / +0.201 ns
+     - +2.127 / +0.201 ns
      - sign-off
    * - ring inputs and outputs, setup / hold
      - 16 ns each way
-     - in +18.866 / +0.205 ns, out +20.719 / +0.463 ns
+     - in +19.926 / +0.252 ns, out +20.895 / +0.452 ns
      - the same
      - sign-off
    * - reset ports, recovery, slow corner
      - one ``pclk`` period
-     - +1.167 ns
-     - +2.000 ns
+     - +1.480 ns
+     - +2.313 ns
      - sign-off
    * - ``pclk`` skew, slow / typical / fast
      - 0.6 ns at each corner
-     - 0.250 / 0.161 / 0.121 ns
+     - 0.308 / 0.225 / 0.165 ns
      - the same
      - clock skew check
    * - clock-pin slew, typical corner
      - 0.15 ns
-     - 97.8 ps
+     - 91.4 ps
      - the same
      - sign-off
    * - skew of the port registers in ``func``, slow corner, ``pclk`` / ``rclk``
      - 0.5 / 1.2 ns
-     - 0.082 / 0.021 ns
+     - 0.169 / 0.092 ns
      - the same
      - sign-off
    * - mean ``pclk`` arrival at the registers, slow / typical / fast
      -
-     - 1.649 / 1.064 / 0.726 ns (release 2.2: 1.761 ns at slow)
+     - 1.821 / 1.176 / 0.804 ns (release 2.3: 1.649 ns, release 2.2: 1.761 ns, at slow)
      - the same
      - sign-off
    * - mean ``rclk`` arrival at the registers, slow / typical / fast
      -
-     - 1.289 / 0.824 / 0.562 ns
+     - 1.221 / 0.781 / 0.532 ns
      - the same
      - sign-off
    * - power at the virus load
      - 61.9 mW at 150 MHz, 55.0 mW at 133 MHz
-     - 60.199 mW
-     - 53.536 mW
+     - 61.203 mW
+     - 54.424 mW
      - sign-off
    * - static drop at the virus power
      - 1.6%
-     - 0.361% / 0.358%
-     - 0.321% / 0.319%
+     - 0.345% / 0.342%
+     - 0.307% / 0.304%
      - sign-off
    * - static drop at 1.25 x the virus power
      - 2%
-     - 0.452% / 0.448%
-     - 0.402% / 0.398%
+     - 0.431% / 0.428%
+     - 0.383% / 0.381%
      - IR margin check
    * - place of the worst drop and rise
      -
-     - (1401.7, 983.1) um on VDD and (1454.8, 1061.9) um on VSS, among the lanes' clock buffers
+     - (1347.8, 1012.5) um on VDD and (1245.6, 1009.3) um on VSS, among the lanes' clock buffers
      - not located
      - ``scripts/ir_spots.py`` on sign-off's drop map
    * - power of the BIST run
      -
-     - 44.33 mW over the run, 46.03 mW in group 0
-     - 39.43 mW over the run, 40.94 mW in group 0
+     - 44.67 mW over the run, 46.38 mW in group 0
+     - 39.73 mW over the run, 41.24 mW in group 0
      - BIST drop check
    * - static drop at 1.25 x the BIST power, worst group
      - 2%
-     - 0.373%, on VDD in group 2
-     - 0.332%, on VDD in group 2
+     - 0.375%, on VDD in group 2
+     - 0.333%, on VDD in group 2
      - BIST drop check
    * - static drop at 1.25 x the BIST power, whole run
      - 2%
-     - 0.331% / 0.331%
-     - 0.294% / 0.294%
+     - 0.339% / 0.334%
+     - 0.301% / 0.297%
      - BIST drop check
    * - model against the block, worst port arc, slow / typical / fast
      - 20 ps
-     - +3.4 / +2.3 / +0.7 ps
+     - -0.8 / -0.6 / +0.7 ps
      - not compared
      - ``make check-liberty``
    * - scan chain lengths, chains 0 to 6 and chain 7
      -
-     - 781 (chains 0 to 5) and 780, 211, spare flops included
+     - 781 (chains 0 to 4) and 780 (chains 5 and 6), 211, spare flops included
      - the same layout
      - scan stitch
    * - BIST busy time on ``stw.v`` between the test's polls
@@ -405,8 +408,9 @@ block's registers, and the skew of the port registers counts against it.
 The model contains the block's own clock trees from the ``pclk`` and ``rclk`` pins as clock-tree
 path arcs, so the top adds no latency for the block's registers. A sensor input may thus reach
 its pin up to 3.0 ns after the ``pclk`` edge reaches the block's registers, which is the mean
-``pclk`` arrival of the release figures after the edge reaches the ``pclk`` pin. In release 2.3
-that arrival is 1.649 ns at the slow corner, where release 2.2's was 1.761 ns.
+``pclk`` arrival of the release figures after the edge reaches the ``pclk`` pin. In release 2.4
+that arrival is 1.821 ns at the slow corner, where release 2.3's was 1.649 ns and release 2.2's
+1.761 ns.
 
 The inputs of the model carry no driving cell, because the model constraints leave out
 ``set_driving_cell``. The top puts its own driver in front of each input, and that driver sets
@@ -462,7 +466,7 @@ Clocks and modes
    * - ``rclk``
      - 40 ns (25 MHz)
      - 1.0 ns, 0.05 ns
-     - south, Metal2, x 2,077.92 um
+     - south, Metal2, x 1,486.56 um
      - ring node
 
 The chip must treat ``pclk`` and ``rclk`` as asynchronous. Inside the block the ring handshake is
@@ -753,7 +757,7 @@ inner taps, and the choice is left to the chip team:
 
 - A TopMetal2 feed along the inner strap's own line from outside the outline. The VSS strap of
   the north edge runs at y 1,393.64 um from x 37.08 to 2,081.08 um, and the VDD strap of the
-  south edge at y 23.64 um from x 47.08 to 2,091.08 um. On these lines the block has no other
+  south edge at y 23.64 um from x 19.32 to 2,091.08 um. On these lines the block has no other
   TopMetal2 shape between the strap ends and the die edges.
 - Chip TopMetal2 straps aligned with the block's outer pair of each edge (y 1,403.64 and
   1,393.64 um on the north edge, 23.64 and 13.64 um on the south edge), each lying on the block
@@ -934,8 +938,8 @@ The spares behave as follows at the top:
   flop in test. The chains are 781 or 780 ``pclk`` flops and 211 ``rclk`` flops on the release
   layout, the spares included.
 - The spares are in every view: the netlist, the timing models, the parasitics and the GDS. The
-  abstract of release 2.3 has the outline, pins, pin layers, supply taps and blockages of release
-  2.2, line for line. Only the antenna areas of the pins differ, since they follow the wires
+  abstract of release 2.4 has the outline, pins, pin layers, supply taps and blockages of release
+  2.3, line for line. Only the antenna areas of the pins differ, since they follow the wires
   inside the block.
 
 A metal-only fix is made by the block's owners as an ECO on the release database (Functional

@@ -1,6 +1,79 @@
 Arjuno-STW release note
 =======================
 
+Release 2.4
+-----------
+
+Release 2.4 mends three faults of the row alignment and lays the block out again, built at
+150 MHz, on one layout that signs off both speed grades, 150 MHz with ``signoff/stw150.toml`` and
+133 MHz with ``signoff/stw.toml``. It is commit 534bda5 on main, and it replaces release 2.3's
+layout. The abstract keeps release 2.3's outline, pins, layers, taps and blockages. A clean
+checkout of that commit or of the head builds the layout and signs it off at both grades with
+``make signoff``, and writes its views for the chip with ``make handoff``. Its ``final.def`` has
+the SHA-256 ``35dfca964aa187beaf3a468afff42cc0b4308479a6c737ef1a067aacf12b5416``. The runs that released it and its layouts are in the run record
+Release 2.4. Release 2.3's layout is rebuilt only at its own commit.
+
+Changes against release 2.3:
+
+- The row alignment keeps no period numbers (specification, Line store and row alignment). A
+  line of ``STAGGER`` = 0xF starts as its rows end, and the last one comes when the sensors stop.
+  A line whose rows end after further windows have opened is made, or dropped with
+  ``FLAGS.line_overrun``. A start of line in a line's decision cycle that claims one of its
+  buffers is dropped with ``FLAGS.row_overrun``.
+- A line starts no earlier than the cycle after the last cycle of the window of its newest rows,
+  and a line held when the next window opens keeps the rows that ``STAGGER`` selected then
+  (interface note, Row periods and alignment).
+- The interface note closes twenty outcomes that it left open or stated wrongly. The read window
+  of a line is given at the ports, and BIST takes 10,887 ``pclk`` cycles from the start to
+  ``done``.
+- Global placement holds the ring node in the north band, and the north band's pins count among
+  the cells that the spare groups serve.
+- The ECO stage moves one flop two sites off a routing marker (``marker_moves``).
+- The bench's ``skew`` and ``rows`` runs have five new segments, and the locked bench holds 96
+  lines per case.
+
+================================  ==========================================================
+figure                            release run (``make signoff`` on a clean checkout)
+================================  ==========================================================
+sign-off verdict, 150 MHz         SIGNOFF PASS, 31 checks
+sign-off verdict, 133 MHz         SIGNOFF PASS, 31 checks
+release bars (``--release``)      SIGNOFF PASS with each configuration
+planted faults, record, lock      7 of 7 caught, 20 of 20 figures, compared
+bench                             16 of 16 items with the five new segments, latency 2,064
+                                  cycles, line period 2,080, 2,048 output cycles
+global route                      no gcell edge over capacity, tightest area 114%
+detailed route                    no marker, and none at sign-off after the ECO stage's move
+setup, slow corner                +0.315 ns at 150 MHz, +1.148 ns at 133 MHz
+hold, fast corner                 +0.047 ns
+pclk skew, slow / typ / fast      0.308 / 0.225 / 0.165 ns (0.6 allowed)
+clock-pin slew, typical           91.4 ps (150 allowed)
+IR at 1.25 x virus, VDD / VSS     0.431% / 0.428% at 150 MHz, 0.383% / 0.381% at 133 MHz
+IR at 1.25 x BIST, worst group    0.375% at 150 MHz, 0.333% at 133 MHz, VDD, group 2
+power, virus window               61.203 mW at 150 MHz (goal 61.9), 54.424 mW at 133 MHz
+                                  (goal 55.0)
+clock power, virus window         9.040 mW at 150 MHz, 8.046 mW at 133 MHz
+placed cells                      35,254 (goal 35,420), of them 420 spares
+functional cells                  34,834 (goal 35,000)
+cell area                         645,547 um2 (goal 650,000)
+spare reach                       308.1 um to a spare flop, 317.7 um to a full group, 154.6 um
+                                  from the ring node to a ring group (400 allowed)
+hold buffers                      656, 1.38% of the cell area
+DRC, LVS                          0, clean
+kit's extra DRC rules             no marker (``make drc-extra``, 57 min, on the same ``final.def``)
+released runs on ``final.v``      12 of 12 pass at 6.667 ns
+hand-off and models               24 views; models within 0.8 ps of the block at 150 MHz
+abstract against release 2.3      same outline, pins, layers, taps and blockages; only the pins'
+                                  antenna areas differ
+CI                                6 passed, 0 failed, at 534bda5 (4 threads)
+================================  ==========================================================
+
+Open for release 2.4, beside the points of release 2.3 below:
+
+- No bench case writes ``STAGGER`` while a line waits for its rows. A separate bench showed the
+  outcome that the interface note states.
+- The rise of the clock power, 0.826 mW at 150 MHz, was not traced.
+- No metal-only change has been tried on the release 2.4 layout.
+
 Release 2.3
 -----------
 

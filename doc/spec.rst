@@ -1427,9 +1427,9 @@ functional register lies at most 400 um from a spare flop, every ring-node regis
 400 um from a ring group's flop, and every functional cell at most 400 um from a full group.
 400 um of Metal3 or Metal4 is about 0.08 pF, a load for the group's ``buf_4``. The distance is
 taken straight, so a cell whose nearest group lies across a macro row has a longer route to it,
-through a street. The check does not add that detour. On the release 2.3 layout the farthest
-register lies 304.3 um from a spare flop, the farthest cell 337.9 um from a full group and the
-farthest ring-node register 354.5 um from a ring group's flop (run record Release 2.3).
+through a street. The check does not add that detour. On the release 2.4 layout the farthest
+register lies 308.1 um from a spare flop, the farthest cell 317.7 um from a full group and the
+farthest ring-node register 154.6 um from a ring group's flop (run record Release 2.4).
 
 Tie-offs, scan and clock
 ^^^^^^^^^^^^^^^^^^^^^^^^

@@ -278,6 +278,9 @@ Records
   checkout
 - ``release-2.3.rst``: the spare-cell trials and release 2.3 built at 150 MHz and signed off at
   both grades from one clean checkout
+- ``release-2.4.rst``: the row-alignment mend, its bench segments and review, the ten layouts of
+  release 2.4, the routing marker and its ECO move, and release 2.4 built at 150 MHz and signed off
+  at both grades, with its release bars, hand-off and decks
 - ``metal-trial.rst``: a metal-only ECO on the release 2.3 layout from the spare cells of one
   group, with its frozen check, the layers it changed and its timing beside the release's
 
