@@ -64,7 +64,7 @@ released runs on ``final.v``      12 of 12 pass at 6.667 ns
 hand-off and models               24 views; models within 0.8 ps of the block at 150 MHz
 abstract against release 2.3      same outline, pins, layers, taps and blockages; only the pins'
                                   antenna areas differ
-CI                                6 passed, 0 failed, at 534bda5 (4 threads)
+CI                                6 passed, 0 failed, at 534bda5 (4 threads) and at 0f8e955
 ================================  ==========================================================
 
 Open for release 2.4, beside the points of release 2.3 below:

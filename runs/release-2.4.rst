@@ -214,4 +214,5 @@ CI
 --
 
 ``bash .ci/run`` in a clean clone of commit 534bda5 with an empty ``HOME`` and four threads passed
-6 of 6 steps in 27 minutes, with the grade comparison's bad-input test among the flow checks.
+6 of 6 steps in 27 minutes, with the grade comparison's bad-input test among the flow checks. The
+same at commit 0f8e955 with the default threads passed 6 of 6 in 22 minutes.
