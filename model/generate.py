@@ -104,6 +104,12 @@ class Case:
     def segment(self, **options):
         segment = Segment(len(self.segments), self.config.copy(), **options)
         self.write_changes(segment.name)
+        # The hand-over bounds hold for the bench's steps between segments with
+        # the STAGGER burst as the only set-up.
+        if self.segments and self.segments[-1].run_on:
+            if [(address, len(words)) for index, address, words in self.writes if index == segment.name] != [(0x0003, 4)]:
+                raise model.ModelError(f"{self.name}: segment {segment.name} follows one that runs on, "
+                                       "so it must change STAGGER and nothing else")
         self.segments.append(segment)
         self.script.append(("config", segment.name))
         return segment
@@ -448,6 +454,26 @@ def case_skew(taps):
         for p in range(3, 5):
             period(segment, p * PERIOD, scan_rows(scan, 0x5), skew)
             scan += 1
+
+    # STAGGER written while a line waits. Window A opens the first segment,
+    # and window A+1 without sensor 1 cuts the other sensors' rows of A, so
+    # line A waits for sensor 1 with the rows that stagger 0 selected. The
+    # next segment writes stagger 0x2, and sensor 1 opens window A+2 and cuts
+    # its row of A, so line A starts. Sensors 0, 2 and 3 cut their rows of A+1
+    # ten cycles later, and line A+1 under 0x2, which takes sensor 1's row of
+    # A, completes while line A reads and is dropped. The two lines take
+    # different rows of sensors 0, 2 and 3, so the beats tell them apart.
+    case.config.stagger = 0
+    segment = case.segment(run_on=True)
+    for sensor in range(4):
+        segment.row(sensor, 0, tagged(0, sensor)[:100])
+    for sensor in (0, 2, 3):
+        segment.row(sensor, 300, tagged(1, sensor)[:30])
+    case.config.stagger = 0x2
+    segment = case.segment()
+    segment.row(1, 0, tagged(2, 1)[:100])
+    for sensor in (0, 2, 3):
+        segment.row(sensor, 10, tagged(2, sensor)[:100])
 
     # Every sensor staggered. Each line starts as its rows end, and the
     # rows of the last period still make a line once the sensors stop. The

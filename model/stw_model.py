@@ -7,6 +7,10 @@ ROW_CYCLES = 2046
 SKEW_WINDOW = 16
 LATENCY_MAX = 2072
 SEGMENT_GAP = 100000                            # bench waits for every line before the next segment
+# Cycles from the last pixel of a segment that runs on to the first cycle of the next, with
+# margin over the bench's figures at every bench period (model README, Segments that run on)
+HAND_OVER_MIN = 800
+HAND_OVER_MAX = 1200
 READ_RELEASE = 2064                             # a latest row 16 cycles earlier still gets its line
 BUFFERS = 3
 
@@ -213,6 +217,7 @@ class Row:
         self.count = 0
         self.cut = False                        # ended by a new start of line
         self.stored = False                     # took a buffer
+        self.carried = False                    # still running when its segment handed over
 
 
 class Line:
@@ -232,12 +237,13 @@ class Line:
 class Segment:
     """Rows sent as one stretch of time, with the engine state that holds during it."""
 
-    def __init__(self, name, config, enabled=True, rows_valid=True, invalidate=False):
+    def __init__(self, name, config, enabled=True, rows_valid=True, invalidate=False, run_on=False):
         self.name = name
         self.config = config
         self.enabled = enabled
         self.rows_valid = rows_valid            # False while BIST runs
         self.invalidate = invalidate            # a BIST start or reset before it
+        self.run_on = run_on                    # rows run on into the next segment
         self.events = []                        # (start, sensor, sol, pace, pixels)
         self.underrun = None                    # True: must be set; None: set only outside the window
         self.unsure = 0                         # FLAGS bits that the note leaves open
@@ -265,7 +271,9 @@ class Engine:
         self.line_count = 0
         self.flags = 0
         self.busy = None                        # the line that may be in progress
-        self.started = set()
+        self.decided = {}                       # line number: its start cycle
+        self.kept = {}                          # line number: STAGGER when the next window opened
+        self.hand_over = None                   # last pixel of a segment whose rows run on
         self.offset = 0
         self.next_offset = 0
 
@@ -282,14 +290,17 @@ class Engine:
         raise ModelError(f"cycle {t} falls where the previous line may still read its rows")
 
     def run(self, segment):
-        """Run one segment, which starts long after the last one ended."""
+        """Run one segment, which starts long after the last one ended, or right after it if that one runs on."""
         if segment.invalidate:
             for buffers in self.buffers:
                 for row in buffers:
                     if row is not None:
                         row.valid = False
         self.segment = segment
-        self.offset = self.next_offset
+        if self.hand_over is None:
+            self.offset = self.next_offset
+        else:
+            self.offset = self.hand_over + HAND_OVER_MIN
         self.flags = 0
         if segment.underrun:
             self.flags |= UNDERRUN
@@ -303,10 +314,20 @@ class Engine:
                     raise ModelError(f"sensor {sensor} has two pixels in cycle {cycle}")
                 pixels[key] = (sol and n == 0, pixel)
 
-        end = self.offset + segment.end() + ROW_CYCLES + SKEW_WINDOW + 2
+        # The model runs the next segment as if it began HAND_OVER_MIN cycles
+        # after the last pixel, so a carried row's 2,046-cycle end may come up
+        # to HAND_OVER_MAX - HAND_OVER_MIN cycles earlier than the model has it.
+        early = HAND_OVER_MAX - HAND_OVER_MIN
+        if segment.run_on:
+            end = self.offset + segment.end()
+        else:
+            end = self.offset + segment.end() + ROW_CYCLES + SKEW_WINDOW + 2
         for t in range(self.offset, end + 1):
             for sensor in range(4):
                 row = self.active[sensor]
+                if row is not None and row.carried and t >= row.start + ROW_CYCLES - early:
+                    raise ModelError(f"segment {segment.name}: the row of sensor {sensor} from the segment "
+                                     "before may end by the 2,046-cycle rule at a cycle that the hand-over leaves open")
                 if row is not None and t > row.start + ROW_CYCLES:
                     self.end_row(sensor, row.start + ROW_CYCLES)
             for sensor in range(4):
@@ -318,11 +339,31 @@ class Engine:
                     if sensor not in self.window_sensors:
                         self.flags |= missing(sensor)
                 self.window_open = None
+
+        if segment.run_on:
+            self.run_on(end)
+            return self.flags
         for sensor in range(4):
             if self.active[sensor] is not None:
                 raise ModelError("a row is still open at the end of the segment")
+        self.hand_over = None
         self.next_offset = end + SEGMENT_GAP
         return self.flags
+
+    def run_on(self, end):
+        """Hand the running rows over to the next segment, which starts at a cycle the model does not know."""
+        name = self.segment.name
+        if self.window_open is not None:
+            raise ModelError(f"segment {name} ends with a skew window open")
+        for line in self.lines:
+            if line.segment == name and line.first_pixel + LATENCY_MAX + line.length - 1 > end:
+                raise ModelError(f"segment {name}: a line may still be on the ports after the last pixel")
+        if self.busy is not None and self.busy.start + READ_RELEASE > end + HAND_OVER_MIN:
+            raise ModelError(f"segment {name}: a line may still read its rows when the next segment starts")
+        for row in self.active:
+            if row is not None:
+                row.carried = True
+        self.hand_over = end
 
     def pixel(self, t, sensor, sol, value):
         if sol:
@@ -342,6 +383,7 @@ class Engine:
             self.window_open = t
             self.window_sensors = set()
             self.period += 1
+            self.keep(self.period - 1)
         self.window_sensors.add(sensor)
         row = Row(sensor, t, self.period, self.segment.rows_valid)
         target = (self.pointer[sensor] + 1) % BUFFERS
@@ -374,6 +416,17 @@ class Engine:
             return None
         return row
 
+    def selection(self, line, stagger):
+        return [self.period_row(sensor, line - ((stagger >> sensor) & 1)) for sensor in range(4)]
+
+    def keep(self, line):
+        """As a window opens, a line of the period before whose rows still run keeps them."""
+        stagger = self.segment.config.stagger
+        if line in self.decided:
+            return
+        if any(row is not None and row.end is None for row in self.selection(line, stagger)):
+            self.kept[line] = stagger
+
     def end_row(self, sensor, t, decide=True):
         row = self.active[sensor]
         self.active[sensor] = None
@@ -382,23 +435,41 @@ class Engine:
             self.flags |= short(sensor)
         if not decide or not row.stored:
             return
-        stagger = self.segment.config.stagger
-        line = row.period + ((stagger >> sensor) & 1)
-        rows = []
-        for other in range(4):
-            found = self.period_row(other, line - ((stagger >> other) & 1))
-            if found is None or found.end is None:
-                return
-            rows.append(found)
-        start = max(r.end for r in rows) + 1
-        if start != t + 1 or line in self.started:
+
+        # The row belongs to the line of its own period and, where that line
+        # or the next one takes its sensor's row of the period before, to the
+        # next one, which only a STAGGER change between the two brings about.
+        for line in (row.period, row.period + 1):
+            stagger = self.kept.get(line, self.segment.config.stagger)
+            if line - ((stagger >> sensor) & 1) == row.period:
+                self.decide(line, stagger, t)
+
+    def decide(self, line, stagger, t):
+        rows = self.selection(line, stagger)
+        if any(row is None or row.end is None for row in rows):
             return
-        self.started.add(line)
+        start = max(row.end for row in rows) + 1
+        if start != t + 1 or line in self.decided:
+            return
+
+        # Lines are decided oldest first. The model decides each as its last
+        # row ends, so it refuses an order that this would not give.
+        for other, kept in self.kept.items():
+            if other >= line or other in self.decided:
+                continue
+            waiting = self.selection(other, kept)
+            if all(row is not None for row in waiting) and any(row.end is None for row in waiting):
+                raise ModelError(f"line {line} completes while the older line {other} still waits")
+        if any(other > line and cycle == start for other, cycle in self.decided.items()):
+            raise ModelError(f"line {line} completes in the cycle of a newer line decided before it")
+        same_cycle = start in self.decided.values()
+        self.decided[line] = start
+
         if not self.segment.enabled:
             return
-        if not all(r.valid for r in rows):
+        if not all(row.valid for row in rows):
             return
-        if self.reading(start):
+        if same_cycle or self.reading(start):
             self.flags |= LINE_OVERRUN
             return
         config = self.segment.config
