@@ -178,7 +178,10 @@ A window's rows are final only once it has closed, so a line starts no
 earlier than the cycle after the last cycle of the window of its newest rows.
 This matters only where those rows all end inside their window. A line whose
 rows still run when the next window opens keeps the rows that ``STAGGER``
-selected then.
+selected then, whatever ``STAGGER`` is written while it waits. Lines are
+decided in period order. Where the rows of two lines end in the same cycle,
+which a ``STAGGER`` write can bring about, the older line is decided first and
+the newer one finds it reading.
 
 A line that starts in cycle *S* (*R* + 1 for rows that end in cycle *R*) and
 has *N* = ``(3904 + w0 + w1 + w2) / 2`` column cycles reads its rows from

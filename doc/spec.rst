@@ -156,15 +156,20 @@ have ended, and is then started, dropped for overrun, or passed over while
 ``enable`` is clear.
 
 A line whose rows still run when the next window opens is held with the rows
-chosen then, and any number of windows may open while it waits. A held line
-is replaced only by a line whose rows are all stored. Every sensor's row of
-that line ended the held line's rows, so the held line has been decided by
-then, and one held line is enough. A start of line that takes a macro of the
-held line ends it, as a missing row would. A start of line in the cycle in
-which a line is decided is checked against the macros of that line as well as
-those of a line already reading. A window's rows are final only when it
-closes, so a line whose rows all end inside their window still waits for the
-close. Two consequences matter for the design:
+chosen then, and any number of windows may open while it waits. Two lines can
+wait at once, and never three. A line that is all stored while an older one
+waits is the line of the next window and takes the older line's running rows
+as its previous rows, because the sensor of a running row stores no row before
+that row ends. That happens only after a ``STAGGER`` write, and the newer line
+then completes no earlier than the older one. Lines are decided oldest first.
+Where two complete in the same cycle, the older one is started and the newer
+one is dropped with ``FLAGS.line_overrun``, as if it had found the older one
+reading. A start of line that takes a macro of a held line ends that line, as
+a missing row would. A start of line in the cycle in which a line is decided
+is checked against the macros of that line as well as those of a line already
+reading. A window's rows are final only when it closes, so a line whose rows
+all end inside their window still waits for the close. Two consequences matter
+for the design:
 
 - A staggered sensor that lags by up to 16 cycles still supplies its row of
   period *T-1*, whether or not its row *T* has finished when the line starts.

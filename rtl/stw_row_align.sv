@@ -104,18 +104,27 @@ module stw_row_align (
     end
   end
 
-  // HELD LINE
-  // A line whose rows still run when the next window opens is held with the rows chosen then. A
-  // held line is replaced only by one whose rows are all stored, and every sensor's row of that
-  // line ended the rows of the held one, which has then been decided, so one is enough. A start
-  // of line that takes a held buffer ends the held line one cycle later, when the buffer's
-  // complete bit is already clear.
-  logic        held_valid;
-  logic [7:0]  held_buffer;
-  logic        held_complete;
+  // HELD LINES
+  // A line whose rows still run when the next window opens is held with the rows chosen then, the
+  // older of two in slot 0. A line all stored while an older one waits must be the next window's
+  // line and take the older line's running rows as previous rows, since a start of line would end
+  // such a row, so at most two lines wait and the newer completes no earlier. Two are needed only
+  // after a STAGGER write. A start of line that takes a held buffer ends that line one cycle later,
+  // when the buffer's complete bit is already clear.
+  logic        hold;
+  logic [1:0]  held_valid;
+  logic [15:0] held_buffer;             // slot k in [8k+7:8k]
+  logic [1:0]  held_complete;
+  logic [1:0]  held_kept;
   logic [11:0] taken_last;
 
-  assign held_complete = held_valid & (&buffer_pick(buffer_complete, held_buffer));
+  assign hold = window_opening & newest_open & ~newest_decided & ~newest_complete & (&newest_stored);
+
+  for (genvar k = 0; k < 2; k++) begin : gen_held
+    assign held_complete[k] = held_valid[k] & (&buffer_pick(buffer_complete, held_buffer[8*k +: 8]));
+    assign held_kept[k] = held_valid[k] & ~held_complete[k]
+                        & ~(|buffer_pick(taken_last, held_buffer[8*k +: 8]));
+  end
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -127,27 +136,43 @@ module stw_row_align (
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      held_valid <= 1'b0;
+      held_valid <= '0;
       held_buffer <= '0;
     end else if (invalidate) begin
-      held_valid <= 1'b0;
-    end else if (window_opening & newest_open & ~newest_decided & ~newest_complete & (&newest_stored)) begin
-      held_valid <= 1'b1;
-      held_buffer <= newest_buffer;
-    end else if (held_complete | (|buffer_pick(taken_last, held_buffer))) begin
-      held_valid <= 1'b0;
+      held_valid <= '0;
+    end else if (held_kept[0]) begin
+      held_valid[1] <= hold | held_kept[1];
+      if (hold) begin
+        held_buffer[15:8] <= newest_buffer;
+      end
+    end else if (held_kept[1]) begin
+      held_valid <= {hold, 1'b1};
+      held_buffer[7:0] <= held_buffer[15:8];
+      if (hold) begin
+        held_buffer[15:8] <= newest_buffer;
+      end
+    end else begin
+      held_valid <= {1'b0, hold};
+      if (hold) begin
+        held_buffer[7:0] <= newest_buffer;
+      end
     end
   end
 
   // LINE DECISION
-  // A start of line in the decision cycle already sees the line's buffers as being read.
+  // The oldest complete line is decided first. Another one complete in the same cycle finds it
+  // starting and is dropped. A start of line in the decision cycle already sees the line's
+  // buffers as being read.
   logic       decide;
+  logic       decide_second;
   logic       line_in_progress;
   logic       starting;
   logic [7:0] found_buffer;
 
-  assign decide = newest_complete | held_complete;
-  assign found_buffer = held_complete ? held_buffer : newest_buffer;
+  assign decide = (|held_complete) | newest_complete;
+  assign decide_second = (&held_complete) | ((|held_complete) & newest_complete);
+  assign found_buffer = held_complete[0] ? held_buffer[7:0]
+                      : held_complete[1] ? held_buffer[15:8] : newest_buffer;
   assign line_in_progress = line_start | line_reading;
   assign starting = decide & enable & ~line_in_progress;
   assign claim_busy = starting | line_in_progress;
@@ -172,7 +197,7 @@ module stw_row_align (
       flag_line_overrun <= 1'b0;
     end else begin
       flag_missing <= closing ? ~(window_seen | sol_event) : 4'd0;
-      flag_line_overrun <= decide & enable & line_in_progress;
+      flag_line_overrun <= enable & ((decide & line_in_progress) | decide_second);
     end
   end
 
