@@ -178,10 +178,9 @@ set eco_slew_margin 5
 set eco_hold_margin 0.05
 # Cells moved along their rows, in um, at the start of the ECO stage, with their nets routed again,
 # because sign-off's check of the routes found a Metal1 spacing marker at their pin access that
-# the router's own check passes. The flop's Q pin left one on the layout of release 2.4.
-set marker_moves {
-    {u_line_path.gen_lane[0].u_fir.gen_tap[0].low_product[4]$_DFF_P_} 0.96
-}
+# the router's own check passes. The layout of release 2.4 had one, at a flop's Q pin, and needed
+# a move of 0.96 um.
+set marker_moves {}
 # Setup slack, in ns, that the ECO stage repairs to where the extracted wires leave less. Its view
 # read 0.06 ns under sign-off's on the streets floorplan, and 0.25 keeps sign-off's slack at 150 MHz
 # above release 2.1's +0.229 ns.
