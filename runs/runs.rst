@@ -200,6 +200,21 @@ l9     v4     and only the north band's pins               +0.263 / 0.052  28,39
 l10    v4     and one flop moved off a routing marker      +0.263 / 0.052  28,396     34,834      passes
 =====  =====  ===========================================  ==============  =========  ==========  ==================================
 
+Release 2.5
+-----------
+
+The layouts of ``release-2.5.rst``, each a whole ``make gds`` at 4 threads in the working tree's
+build folder, on the RTL with two held lines. Columns as in the table above.
+
+=====  ===========================================  ==============  =========  ==========  ==================================
+run    flow change                                  setup / hold    synthesis  functional  spare check
+                                                    (ns)            cells      cells
+=====  ===========================================  ==============  =========  ==========  ==================================
+m1     none                                         ECO failed      28,451     --          not run: release 2.4's marker move
+                                                    (DPL-0033)                             put its flop on a neighbour
+m2     no marker moves                              +0.266 / 0.051  28,451     34,904      passes
+=====  ===========================================  ==============  =========  ==========  ==================================
+
 Records
 -------
 
