@@ -1035,3 +1035,15 @@ outcomes in the table and otherwise those of the first version.
      - moderate
      - A line decided in the cycle in which the next window opens is not held.
      - ``test=rows``, last segment, which fails on the RTL before the fix.
+   * - A4
+     - Release 2.4 held one waiting line. After a ``STAGGER`` write the line of the next window
+       took the waiting line's running row as its previous-window row, and a further window's
+       opening replaced the waiting line, which was neither made nor flagged.
+     - serious
+     - Two held lines, decided oldest first, and a line complete in the cycle of an older one
+       dropped with ``FLAGS.line_overrun`` (release 2.5). The review of the mend, a bench of the
+       sensor channels, the row alignment and the sequencer against its own reference, found
+       no mismatch in 19 directed cases and 12,000 random sequences, and corrected the wording
+       of the two-slot argument.
+     - ``test=skew``, the two segments that run on, which fail on release 2.4's RTL. The
+       same-cycle case is shown only by the review bench.

@@ -8,7 +8,10 @@ the release stay as they are, and only the touched nets are routed again. Releas
 this way on the database of release 1.0 (Runs, Release 1.1 ECO), and its change has since been
 folded into the RTL. The method below is the one that make runs on the release database of the
 head. A change that removes registers is outside it (see Limits), so release 2.4, whose row
-alignment drops its period registers, was synthesized and laid out again instead.
+alignment drops its period registers, was synthesized and laid out again instead. Release 2.5's
+mend adds nine registers beside the row alignment, which the spare cells, one flop per group,
+cannot supply, and it was laid out again as well, so that the release is what ``make signoff``
+builds from its RTL.
 
 Inputs
 ------

@@ -1,6 +1,44 @@
 Arjuno-STW release note
 =======================
 
+Release 2.5
+-----------
+
+Release 2.5 mends a fault of the row alignment and lays the block out again, built at 150 MHz with
+release 2.4's floorplan, grid, spare cells and settings. It is commit 96fed78 on main and replaces
+release 2.4's layout. ``make signoff`` on the working tree's build of its sources passed every
+check at both grades but ``record``, which the two ``--record`` runs then renewed. Its release run
+on a clean checkout, ``signoff run --release`` and ``make handoff`` have not been made, so it is
+not yet handed off. The runs and layouts are in the run record Release 2.5. Release 2.4's layout
+is rebuilt only at its own commit.
+
+Changes against release 2.4:
+
+- Two lines whose rows still run when the next window opens can wait at once, which a
+  ``STAGGER`` write brings about. Release 2.4 kept one and lost the older line, unflagged.
+- Lines are decided oldest first, and a line that completes in the cycle of an older one is
+  dropped with ``FLAGS.line_overrun`` (interface note, Row periods and alignment).
+- The bench's ``skew`` run has two segments that write ``STAGGER`` while a line waits.
+- The ECO stage's marker move of release 2.4 is gone.
+
+================================  ==========================================================
+figure                            ``make signoff`` in the working tree
+================================  ==========================================================
+sign-off verdict, both grades     every check passed but ``record``, then renewed
+planted faults, goals             7 of 7 caught, 7 of 7 met
+bench                             16 of 16 items, latency 2,064 cycles, line period 2,080,
+                                  2,048 output cycles
+global route                      no gcell edge over capacity, tightest area 116%
+detailed route                    no marker
+setup, slow corner                +0.325 ns at 150 MHz, +1.158 ns at 133 MHz
+hold, fast corner                 +0.052 ns
+power, virus window               61.337 mW at 150 MHz (goal 61.9), 54.545 mW at 133 MHz
+                                  (goal 55.0)
+placed cells                      35,324 (goal 35,420), of them 420 spares
+functional cells                  34,904 (goal 35,000)
+cell area                         646,946 um2 (goal 650,000)
+================================  ==========================================================
+
 Release 2.4
 -----------
 
