@@ -107,14 +107,46 @@ shift, reset state, skew at the typical (0.205 ns) and fast (0.134 ns) corners, 
 the TopMetal2 spacing, the clock-path transition in all three modes and the spares' groups,
 streets and regions passed at both grades.
 
+Release run
+-----------
+
+The release run read one clean clone of main at commit 00ac85b next to the project's other folders,
+so the locked limits and testbench were compared, with ``build/`` linked to a fresh folder.
+``make signoff THREADS=6`` built the layout there, byte for byte the working tree's::
+
+   667de8048e600d0bec1315aa4e6f3d4329b0bab3ce9e168691eef7b968778157  build/flow/final.def
+
+and signed it off at both grades::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  routing      6 of 6 items passed, 1370 s
+   PASS  bench        16 of 16 items passed, 1476 s
+   PASS  mutants      2 of 2 items passed, 1826 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  faults       7 of 7 items passed, 444 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS stw150: 31 passed; not applicable: frozen, rebuilt, levels
+   SIGNOFF PASS stw: 31 passed; not applicable: frozen, rebuilt, levels
+
+Every project check passed at both grades, with the figures of the working tree's run above (the
+IR margin check now from reports whose verdict is PASS). ``rtl`` rested 3 of its 20,236 compare
+points on 20,000 random cycles (``u_line_path.u_blend`` low products). The mutant check's
+survivors at both grades are the classes of rows M3, M4 and M5 of the design review and one new
+one in the held-line logic::
+
+   note: survivor 4 (all): rtl/stw_row_align.sv:146: u_memory_side.u_row_align.hold stuck at 1 as the condition of 'held_buffer[15:8] <= newest_buffer;', in the logic of u_memory_side.u_row_align.held_buffer
+
+With ``hold`` stuck at 1 there, the newer slot's buffers take the newest line's buffers in every
+cycle in which the older line waits. In the bench's case the older line is decided in the cycle
+after the newer one is held, so the newer slot is never rewritten. A case in which the older line
+waits on while the sensors' current buffers change would catch it. It has not been written.
+
 Not run or not checked
 ----------------------
 
-- The release run (``make signoff`` on a clean checkout beside the lock, then
-  ``signoff run --release`` with each configuration) was not run on this layout. The figures
-  above come from the working tree's build, whose sources are those of the release commit.
-- ``make handoff``, its checks, ``compare-abstract`` against release 2.4, ``drc-extra`` and
-  ``drc-density`` were not run.
+- ``signoff run --release`` with each configuration was started on the release clone's layout
+  and had not finished when this record was written. ``make handoff``, its checks,
+  ``compare-abstract`` against release 2.4, ``drc-extra`` and ``drc-density`` were not run.
 - The rise of the clock power since release 2.3 was not traced, and mutant seeds other than the
   default were not drawn.
 - The latency that the bench computes for line A of the new segments is short by the unknown
