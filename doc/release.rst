@@ -8,8 +8,9 @@ Release 2.5 mends a fault of the row alignment and lays the block out again, bui
 release 2.4's floorplan, grid, spare cells and settings. It is commit 00ac85b on main and replaces
 release 2.4's layout. A clean checkout of that commit or of the head builds the layout and signs
 it off at both grades with ``make signoff``. Its ``final.def`` has the SHA-256
-``667de8048e600d0bec1315aa4e6f3d4329b0bab3ce9e168691eef7b968778157``. ``signoff run --release``,
-``make handoff`` and the extra decks were not completed on it, so it is not yet handed off. The
+``667de8048e600d0bec1315aa4e6f3d4329b0bab3ce9e168691eef7b968778157``. ``signoff run --release`` passed
+with each configuration on it. ``make handoff`` and the extra decks were not run on it, so it is
+not yet handed off. The
 runs and layouts are in the run record Release 2.5. Release 2.4's layout is rebuilt only at its
 own commit.
 
@@ -26,6 +27,7 @@ Changes against release 2.4:
 figure                            release run (``make signoff`` on a clean checkout)
 ================================  ==========================================================
 sign-off verdict, both grades     SIGNOFF PASS, 31 checks each
+release bars (``--release``)      SIGNOFF PASS with each configuration
 planted faults, goals, record     7 of 7 caught, 7 of 7 met, 20 of 20 figures
 bench                             16 of 16 items, latency 2,064 cycles, line period 2,080,
                                   2,048 output cycles

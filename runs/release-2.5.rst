@@ -141,12 +141,20 @@ cycle in which the older line waits. In the bench's case the older line is decid
 after the newer one is held, so the newer slot is never rewritten. A case in which the older line
 waits on while the sensors' current buffers change would catch it. It has not been written.
 
+Release bars
+------------
+
+``signoff run --release`` with each configuration on the release clone's layout gave SIGNOFF
+PASS, 31 checks each::
+
+   SIGNOFF PASS stw150: 31 passed; not applicable: frozen, rebuilt, levels
+   SIGNOFF PASS stw: 31 passed; not applicable: frozen, rebuilt, levels
+
 Not run or not checked
 ----------------------
 
-- ``signoff run --release`` with each configuration was started on the release clone's layout
-  and had not finished when this record was written. ``make handoff``, its checks,
-  ``compare-abstract`` against release 2.4, ``drc-extra`` and ``drc-density`` were not run.
+- ``make handoff``, its checks, ``compare-abstract`` against release 2.4, ``drc-extra`` and
+  ``drc-density`` were not run.
 - The rise of the clock power since release 2.3 was not traced, and mutant seeds other than the
   default were not drawn.
 - The latency that the bench computes for line A of the new segments is short by the unknown
